@@ -1,0 +1,105 @@
+LOESS-H2S design review
+=======================
+
+The plan of LOESS-H2S was reviewed before design work by reviewers who had only the requirements and
+the plan. They worked concrete cases through it and reported only faults shown with a failing case
+(R1 to R9). Later changes got the same review (S1 to S3). The table keeps each case, its fix and the
+test or run that covers it. Entries marked "planned:" name a test or run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The read window was derived from the wrong overwrite. With all framers started together, no
+       phase fits both pairs of links, and links 3 and 4 go black in every frame.
+     - serious
+     - The window follows the slot rule (0.1 to 5.65 us at P = 2, 5.47 us at P = 4). One start event
+       places the first active read 4.58 to 4.71 us after the writer of links 1 and 2.
+     - Model test ``test_window_nominal_p2``. planned: testbench run ``window_edges`` (three frames,
+       short raster, all links enabled by one write, both window ends and one cycle outside).
+   * - R2
+     - The AXI master counted clk_core edges from the core reset, so about one time in nine it
+       captured one clk_core cycle early and the port had 36 ps left against 80 ps of clock to output.
+     - serious
+     - clk_cfg is forwarded on ``cfg_clk`` and the master runs on it. The divider is cleared by the
+       cfg reset.
+     - planned: testbench run ``cfg_reset_offsets`` (16 release offsets, access in the first clk_cfg
+       cycle). planned: sign-off timing of ``cfg_clk`` in both modes.
+   * - R3
+     - The CTA-861 8K60 raster (9000 x 4400) makes each link line read 168 ns ahead of the writer, and
+       every link misses its window within a few lines.
+     - serious
+     - The 8800 x 4500 total is an integration requirement. The block measures the raster and flags
+       any other.
+     - planned: testbench run ``raster_9000`` (two frames, expects the flag and the interrupt).
+   * - R4
+     - The link raster is not the 12G-SDI standards' four-way division, which would need about 942
+       words per sub-image against 768.
+     - moderate
+     - The specification names the link format, and the integration notes say the division is not
+       done.
+     - Model test ``test_nominal_link_format`` (Cb Y Cr Y, first sample in the least significant
+       bits, 2,200 words per line, 2,250 lines).
+   * - R5
+     - A reset of one domain alone left the other side of a two-clock FIFO running, so the port took
+       beats while the logic behind it was in reset and stale entries reached the splitter.
+     - serious
+     - Each crossing takes both resets, synchronized into both sides. The HDMI side drops and counts,
+       and the SDI side sends the idle word. Minimum reset lengths cover the slowest synchronizer.
+     - planned: testbench run ``reset_alone`` (each reset alone at its minimum length, FIFOs near
+       full, in each cycle of a pointer transfer).
+   * - R6
+     - With the divider cleared by the core reset, a cfg reset inside a core reset saw no clk_cfg
+       edge and the cfg registers kept their power-up values.
+     - moderate
+     - The cfg reset clears the divider, and the synchronizers assert asynchronously.
+     - planned: four-state reset simulation ``x_reset``. planned: testbench run ``cfg_in_core_reset``.
+   * - R7
+     - A flow SDC holding ``scan_en`` at 1 hides gated registers from hold repair, and a chain hop
+       stays about 20 ps short of hold at FF.
+     - moderate
+     - The flow SDC leaves ``scan_en`` free.
+     - planned: flow check of ``check_setup -unclocked``. planned: sign-off shift-mode hold at FF by
+       chain.
+   * - R8
+     - With the divider as an ordinary clk_core leaf, clk_cfg arrives 600 to 700 ps after the clk_core
+       port against 420 ps.
+     - moderate
+     - The divider is clocked from an early tap and left out of clk_core's skew count. The budget is
+       written stage by stage.
+     - planned: clock tree report of divider arrival and clk_cfg leaves per corner, failing above
+       420 ps.
+   * - R9
+     - A macro clock lead set at FF grows to about 60 ps at SS and breaks the 80 ps skew limit.
+     - moderate
+     - The lead is 30 to 40 ps at SS, and one delay cell per macro input is budgeted.
+     - planned: per-corner report of macro clock pins against register leaves, and the hold report by
+       macro.
+   * - S1
+     - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
+       registers untimed at sign-off.
+     - moderate
+     - The shift-mode sign-off SDC holds only ``scan_mode`` at 1 and times ``scan_en`` as an input, so
+       every gated register is clocked in both modes.
+     - planned: ``check_setup -unclocked`` on the shift-mode sign-off SDC, and sign-off shift-mode
+       hold by chain.
+   * - S2
+     - The AXI port accepted a transfer on the first clk_cfg edge after a cfg reset, because its
+       ready registers could not be cleared while clk_cfg was stopped.
+     - serious
+     - The ready and valid outputs are forced low by the cfg reset synchronizer output itself.
+     - planned: testbench run ``cfg_reset_offsets`` with an access on the first edge after release.
+   * - S3
+     - After a miss on two links, those two realigned while the other two kept the old phase, and the
+       four links left misaligned.
+     - serious
+     - The four window checks are combined. Any miss sends all four links black, and all realign on
+       the same start event.
+     - planned: testbench run ``window_miss_one_link`` (a miss forced on one link, all four EAVs
+       within one clk_sdi cycle after realignment).

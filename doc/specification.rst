@@ -1,0 +1,708 @@
+LOESS-H2S specification
+=======================
+
+LOESS-H2S is the conversion core of an 8K60 HDMI to quad-link 12G-SDI converter in ASAP7. It takes
+7680 x 4320 4:2:2 10-bit video from the HDMI 2.1 receiver at four pixels per clk_hdmi cycle (594 MHz),
+splits it by two-sample interleave into four 3840 x 2160 sub-images, and sends each sub-image on its
+own link as 40-bit words at 297 MHz. HDMI audio sample packets and InfoFrames travel with the video as
+SDI ancillary packets. The block also carries the frame synchronizer's 288-bit bus from its south edge
+to its north edge in exactly three register stages on clk_pass.
+
+The block is built flat as one level, ``loess_h2s``. Its requirements are in LOESS-H2S requirements,
+and this document turns the plan of LOESS-H2S architecture into the block's specification. Ports,
+registers and the formats at the ports are in LOESS-H2S interface. The outcome of every case in which
+requests meet on one address or resource is given there.
+
+Data flow
+---------
+
+Video enters on the west side and leaves on the east side. Every unit below is one module, or a small
+group of modules, and every internal stream uses a valid/ready handshake. The HDMI input and the SDI
+outputs cannot stall, so each of them ends at a FIFO with a counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 58
+
+   * - Unit
+     - Clock
+     - Count
+     - Function
+   * - ``hdmi_input``
+     - clk_hdmi
+     - 1
+     - Registers the receiver's video and packet words, marks line and frame starts, writes the input
+       FIFO, counts dropped beats and measures the raster
+   * - ``input_fifo``
+     - clk_hdmi to clk_core
+     - 1
+     - 128 entries of 128 bits in two ``regfile_128x64`` side by side, Gray pointers
+   * - ``splitter``
+     - clk_core
+     - 1
+     - Reads entries, routes pixel pairs to sub-images, packs three pairs per line-buffer word,
+       passes packet words to ``anc_formatter``
+   * - ``line_buffer``
+     - clk_core
+     - 4
+     - Three ``sram_256x128`` banks per sub-image, write-priority arbiter, one-cycle read
+   * - ``link_framer``
+     - gated clk_core
+     - 4
+     - Builds each SDI line: EAV, line number, CRC, HANC, SAV and active video
+   * - ``anc_formatter``
+     - clk_core
+     - 1
+     - Collects HDMI packets, routes them to link queues (one ``sram_256x32`` per link)
+   * - ``output_fifo``
+     - clk_core to clk_sdi
+     - 4
+     - One ``regfile_32x46`` each, Gray pointers, one word per clk_sdi cycle to the port
+   * - ``cfg_regs``
+     - clk_cfg
+     - 1
+     - AXI4-Lite slave, control, raster format, payload ID, counters, interrupt
+   * - ``pass_through``
+     - clk_pass
+     - 1
+     - Three register stages on the 288-bit bus, no reset
+   * - ``clock_reset``
+     - all
+     - 1
+     - clk_cfg divider and scan bypass mux, reset synchronizers
+
+Only the wrappers name kit cells or macros: ``sram_256x128``, ``sram_256x32``, ``regfile_128x64``,
+``regfile_32x46``, ``clock_gate``, ``clock_mux``, ``reset_sync`` and ``sync_bit``. The kit gives no
+usable model for the two register files (its model has one clock), so the testbench uses models of
+our own with a separate read and write clock.
+
+Sizing
+------
+
+Pixels per beat
+~~~~~~~~~~~~~~~
+
+``PIXELS_PER_BEAT`` (P) is the number of pixels the core takes per clk_core cycle. It is 2, and the
+RTL also works at 4. Pixel pairs are the interleave unit, so P stays even. At P = 2 the core takes
+2 x 1.125 G = 2.25 Gpixel/s against 7680 x 4320 x 60 = 1.99 Gpixel/s of active video. The read side
+of the input FIFO takes one entry (four pixels) every 4 / P clk_core cycles.
+
+Input FIFO budget
+~~~~~~~~~~~~~~~~~
+
+An active input line is 7680 / 4 = 1,920 entries written at 594 M entries/s. At P = 2 they are read
+at 1.125 G / 2 = 562.5 M entries/s, so the FIFO gains
+
+   1,920 x (1 - 562.5 / 594) = 101.8 entries
+
+per active line. Pointer synchronization adds about 6 entries, so the FIFO peaks at 108 of its 128
+entries and keeps 20 in reserve. The horizontal blanking is 280 clk_hdmi cycles (471 ns). Draining
+108 entries takes 108 x 1.778 ns = 192 ns, which leaves 279 ns, or about 150 entries, for packet
+words in every line. At P = 4 the read side (1.125 G entries/s) is faster than the write side and
+the FIFO holds a few entries only.
+
+Line-buffer slot rule
+~~~~~~~~~~~~~~~~~~~~~
+
+A sub-image line is 3,840 pixels, so 640 words of six pixels. Stream word w of a sub-image is
+counted from the frame-start word (w = 0) and is stored in slot s = w mod 768, at
+
+* bank s mod 3,
+* address floor(s / 3).
+
+For example, word 1,000 goes to slot 232, bank 1, address 77. Three banks of 256 words hold 768 words,
+which is one line plus 128 words. Word j of line L + 1 therefore overwrites word j - 128 of line L,
+and words 0 to 127 of line L + 1 overwrite words 512 to 639 of line L - 1.
+
+Every line buffer counts the words it has written (``write_count``, 21 bits, cleared by the
+frame-start word). A frame holds 2,160 x 640 = 1,382,400 words, which fits in 21 bits (2,097,152).
+
+Read window
+~~~~~~~~~~~
+
+The writer of a sub-image starts each of its lines 7.407 us (two input lines of 2,200 clk_hdmi
+cycles) after the previous one. At P = 2 it writes one word every 6 clk_core cycles (5.333 ns), set
+by the FIFO read rate. At P = 4 it writes one word every 3 clk_hdmi cycles (5.051 ns), set by the
+input. The reader takes one word every 3 clk_sdi cycles (10.101 ns), because a line-buffer word
+holds three link words.
+
+Let t0 be the time from the writer's first word of a line to the reader's first active word of the
+same line. The reader is slower than the writer, so the lower edge is set by word 0 and equals the
+write latency. We allow 0.1 us for it. The upper edge is set by the reader's word 511 of line L,
+which the writer's word 639 of line L + 1 overwrites. That word is read at t0 + 511 x 10.101 ns and
+overwritten at 7,407.4 ns + 639 x t_w:
+
+* P = 2: t0 < 7,407.4 + 639 x 5.333 - 511 x 10.101 = 5,653.8 ns,
+* P = 4: t0 < 7,407.4 + 639 x 5.051 - 511 x 10.101 = 5,473.1 ns.
+
+Words 512 to 639 are overwritten only by line L + 2, which leaves them more than 9 us of margin.
+
+.. list-table:: Read window for the nominal raster
+   :header-rows: 1
+
+   * - P
+     - Lower edge
+     - Upper edge
+     - Lower edge (clk_core)
+     - Upper edge (clk_core)
+   * - 2
+     - 0.1 us
+     - 5.654 us
+     - 113
+     - 6,360
+   * - 4
+     - 0.1 us
+     - 5.473 us
+     - 113
+     - 6,157
+
+The framer checks the window at every active read. For stream word r = (L - 1) x W + j, with
+W = H_ACTIVE / 12 words per sub-image line and c the line buffer's ``write_count`` in the cycle in
+which the read is issued, the read is a miss when
+
+* c <= r + 1 (the word, or the one after it, is not written yet), or
+* c - r > 766 (the slot is overwritten, or will be before the read completes).
+
+The margins of one word early and two words late cover a count that is one cycle old and a read that
+waits one cycle for a write. They move the upper edge in by 10.7 ns.
+
+Start event and output phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sub-images 1 and 2 take line L from input line 2L, and sub-images 3 and 4 from input line 2L + 1,
+which starts 3.704 us (4,167 clk_core cycles) later. All four framers start together so that the
+four links leave aligned. The first active read must then lie inside both windows, which means 3.80
+to 5.47 us after the writer of links 1 and 2 (the P = 4 edge binds), or 0.10 to 1.77 us after the
+writer of links 3 and 4. We round this range to 3.8 to 5.4 us and 0.1 to 1.7 us.
+
+The start event is the write of the frame-start word of sub-image 1 by the splitter. It starts a
+counter of START_DELAY clk_core cycles, and at its end every enabled framer that is waiting begins
+line 1 at word 0. The framer then reaches its first active word (word 280) once the port has taken
+the words ahead of it. That takes 245 to 283 clk_sdi cycles (0.82 to 0.95 us), depending on how full
+the output FIFO is when the line starts (empty at the first start, full after a realignment) and on
+the pointer synchronization. With the reset value of 4,224 cycles (3.755 us) the first active read
+comes
+
+* 4.58 to 4.71 us (5,152 to 5,296 clk_core cycles) after the writer of links 1 and 2, and
+* 0.88 to 1.00 us after the writer of links 3 and 4.
+
+This is near the middle of the common range, with 0.78 us to its lower edge, 0.76 us to the P = 4
+upper edge and 0.94 us to the P = 2 upper edge. clk_sdi is locked to clk_hdmi / 2, so the offset
+stays the same on every line of the frame.
+
+After the start, the framers run freely. A link line lasts 2,200 clk_sdi cycles, which is exactly two
+input lines, and a link frame of 2,250 lines lasts exactly one input frame, so the phase also holds
+from frame to frame. A running framer ignores later start events.
+
+Missed window
+~~~~~~~~~~~~~
+
+A miss on any enabled link sends all four links black: their framers replace the active words by
+black (Y 040h, C 200h) to the end of the frame, then send vertical-blanking lines numbered
+V_TOTAL / 2 until the next start event ends its START_DELAY count. At that moment each framer ends
+its current line at once and begins line 1, so all four links realign together. Every link counts
+its own missed lines in WINDOW_MISS_COUNT. A framer whose link was just enabled waits in the same way
+and sends nothing before its first line 1.
+
+Line timing and framers
+-----------------------
+
+Each link sends a 4400 x 2250 raster with 3840 x 2160 active, at two pixels per word, so 2,200
+clk_sdi cycles per line. In words and lines, for register values H_TOTAL, H_ACTIVE, V_TOTAL and
+V_ACTIVE:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Nominal
+   * - Words per line
+     - H_TOTAL / 4
+     - 2,200
+   * - Active words per line
+     - H_ACTIVE / 4
+     - 1,920
+   * - Blanking words B
+     - (H_TOTAL - H_ACTIVE) / 4
+     - 280
+   * - Lines per frame
+     - V_TOTAL / 2
+     - 2,250
+   * - Active lines
+     - V_ACTIVE / 2
+     - 2,160
+   * - Line-buffer words per sub-image line W
+     - H_ACTIVE / 12
+     - 640
+
+H_TOTAL and H_ACTIVE must be multiples of 12, V_TOTAL and V_ACTIVE even, and B at least 12 so that the
+payload ID packet fits. A short raster for simulation keeps these rules.
+
+Word n of a line is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 0, 1
+     - EAV
+   * - 2
+     - Line number
+   * - 3
+     - CRC
+   * - 4 to B - 3
+     - HANC: payload ID, ancillary packets, blanking
+   * - B - 2, B - 1
+     - SAV
+   * - B to H_TOTAL / 4 - 1
+     - Active video, or blanking on vertical-blanking lines
+
+Lines are numbered 1 to V_TOTAL / 2. Lines 1 to V_ACTIVE / 2 are active and the rest are vertical
+blanking. The exact format of each word, the CRC and the packets is in LOESS-H2S interface, section
+SDI link format.
+
+CRC
+~~~
+
+Each link computes CRC-18 (x^18 + x^5 + x^4 + 1) on its C stream and its Y stream separately. The
+register is cleared at the first active word of a line and covers that line's active words and the
+next line's EAV and line number words, so the CRC in line L covers the active part of line L - 1. The
+first line after a start covers only its own EAV and line number. HANC and SAV words are not covered.
+
+Ancillary data
+--------------
+
+``anc_formatter`` collects HDMI packets of eight words from the packet lane. Audio sample packets
+(HB0 = 02h) go to the queue of link 0 (sdi0) only. InfoFrames (HB0 = 81h to 8Fh) go to the queues of
+all four links. Any other packet is discarded, and a packet is queued only for enabled links. Each
+queue is one ``sram_256x32``, which holds 32 packets of eight words. A packet that meets a queue with
+fewer than eight free words is dropped for that link and counted in its ANC_DROP_COUNT.
+
+The framer turns each queued packet into an SDI ancillary packet of 37 samples (DID 50h, SDID = HB0,
+DC = 30), which fills 19 words of the Y stream. Packets are placed in HANC from word 4, after the
+payload ID on its line, back to back while the whole packet ends by word B - 3. A packet that does not
+fit waits for the next line, and packets leave each queue in their order of arrival.
+
+HANC capacity
+~~~~~~~~~~~~~
+
+At the nominal raster, HANC is words 4 to 277, or 274 words. That holds 14 packets of 19 words (266
+words). On the payload ID line 268 words remain after the payload ID's 6 words, which still holds 14
+packets. A link therefore carries 14 packets per line, or 14 x 2,250 x 60 = 1.89 million packets/s.
+
+Audio goes on link 0 only, so this is the audio limit, less the few InfoFrames of each frame. An
+8-channel 192 kHz stream in one-sample packets needs 192,000 packets/s, or 1.42 packets per line,
+which is about one tenth of the capacity. Packets arriving faster than 14 per link line fill the
+queue, and from the 33rd waiting packet on they are dropped and counted.
+
+Output FIFOs
+------------
+
+Each output FIFO (``regfile_32x46``) carries the 40-bit word with its line-start and frame-start
+marks. The port register ``sdiN_data`` is loaded in every clk_sdi cycle, with the next word or, when
+the FIFO is empty, with the idle word (Y 040h, C 200h). Once the FIFO has sent its first word since
+its reset, every idle word counts in UNDERFLOW_COUNT. The framer runs ahead of the port by at most
+the FIFO's 32 words (108 ns), so the port sets the link's line timing.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Insertion target (ps)
+   * - clk_core
+     - port ``clk_core``
+     - 888.889
+     - 26.667
+     - 350
+   * - clk_cfg
+     - clk_core divided by 2, forwarded on ``cfg_clk``
+     - 1777.778
+     - 53.333
+     - 420 from the clk_core port
+   * - clk_hdmi
+     - port ``clk_hdmi``
+     - 1683.502
+     - 50.505
+     - 350
+   * - clk_sdi
+     - port ``clk_sdi``
+     - 3367.003
+     - 101.010
+     - 350
+   * - clk_pass
+     - port ``clk_pass``
+     - 1000
+     - 30
+     - 350
+   * - clk_test (shift)
+     - ports ``clk_core``, ``clk_hdmi``, ``clk_sdi``, ``clk_pass``
+     - 5000
+     - 150
+     -
+
+Hold uncertainty is 8 ps in every mode. The derate is 5% early and late on cells and nets, and 10% on
+the macros, whose Liberty is typical only. Skew is at most 80 ps within each domain, counting
+register and macro clock pins together. clk_core and clk_cfg are synchronous and their paths are
+timed in both directions. clk_hdmi, clk_sdi and clk_pass are asynchronous to clk_core and to each
+other, although clk_sdi is frequency-locked to clk_hdmi / 2.
+
+The domains meet only at the input FIFO, the output FIFOs and two snapshot handshakes
+(``cdc_snapshot``) from clk_hdmi and clk_sdi into clk_cfg. clk_pass meets no other clock.
+
+clk_cfg
+~~~~~~~
+
+clk_cfg comes from a toggle register on clk_core, which is held clear while the cfg reset is
+asserted, followed by the ``clock_mux`` wrapper that selects clk_core in ``scan_mode``. The mux output
+drives the clk_cfg tree and the ``cfg_clk`` port, which is a generated clock in both modes. The
+420 ps insertion target is met stage by stage at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay (ps)
+   * - clk_core port to the early tap after the root buffer
+     - about 70
+   * - Divider register, clock to output
+     - 110
+   * - Scan bypass mux
+     - 50
+   * - clk_cfg tree
+     - at most 190
+   * - Total
+     - 420
+
+The divider's clock pin is the source of clk_cfg, not a clk_core leaf, so it is left out of
+clk_core's skew count. clk_cfg lags clk_core by about 70 ps at SS, so paths from clk_core to clk_cfg
+need hold delay, which the hold-buffer budget includes.
+
+Clock trees
+~~~~~~~~~~~
+
+The register trees use strong buffers and clock wires on M5. The register leaves of a domain stay
+within 40 ps of each other at SS. The macro clock pins of each domain hang on their own branch, which
+arrives 30 to 40 ps before the register leaves at SS. Buffer delay about halves from SS to FF, so the
+lead is 15 to 21 ps at FF, where hold binds. The macros' hold requirement of 50 ps (58 ps with
+uncertainty, an estimate from the typical-only Liberty) is then a few picoseconds short at most
+inputs. We budget one delay cell on each of the about 2,200 macro inputs (about 160 um2, 2.5% of the
+cell area). Lead and spread together stay within the 80 ps skew limit.
+
+Scan
+~~~~
+
+There are two modes, ``func`` and ``shift``. In ``shift`` one test clock, ``clk_test``, drives the four
+clock ports at 200 MHz, and ``scan_mode`` switches the clk_cfg tree to clk_core, so all five trees
+shift on one clock. The trees have different latencies, so every chain holds the registers of one
+tree only and no lockup latch is needed. There are N = 20 chains (``scan_in[19:0]``,
+``scan_out[19:0]``) of at most 600 flops. Each tree gets at least one chain and clk_core takes the
+rest, in proportion to the flop counts of the first scan insertion. ASAP7's scan flop has no
+asynchronous reset, so every register uses a synchronous reset. The reset synchronizers are the only
+flops with an asynchronous clear. They are not scan flops, stay out of the chains and are bypassed in
+``scan_mode``.
+
+``scan_en`` reaches only the test enable of the clock-gate wrappers and the scan flops. OpenSTA passes
+no clock edge through an ICG whose test enable is held at 1, so a held ``scan_en`` would hide the
+gated registers. The SDC that the flow builds and repairs with leaves ``scan_en`` free. So does the
+``shift`` sign-off SDC, which holds only ``scan_mode`` at 1 and times ``scan_en`` as an input. The
+``func`` sign-off SDC holds both at 0.
+
+Resets
+------
+
+Each domain has its own reset port and ``reset_sync`` wrapper. A synchronizer asserts asynchronously
+and releases on the second edge of its clock, and every register of the domain takes a synchronous
+reset from it. clk_pass has no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized into
+     - Slowest clock reached
+     - Minimum length
+   * - ``rst_hdmi_n``
+     - clk_hdmi; with ``rst_core_n`` into clk_core (input FIFO); with ``rst_cfg_n`` into clk_cfg
+       (snapshot)
+     - clk_cfg, 1.778 ns
+     - 6 ns
+   * - ``rst_core_n``
+     - clk_core; with ``rst_hdmi_n`` into clk_hdmi; with ``rst_sdi_n`` into clk_sdi (output FIFOs)
+     - clk_sdi, 3.367 ns
+     - 11 ns
+   * - ``rst_sdi_n``
+     - clk_sdi; with ``rst_core_n`` into clk_core; with ``rst_cfg_n`` into clk_cfg
+     - clk_sdi, 3.367 ns
+     - 11 ns
+   * - ``rst_cfg_n``
+     - clk_core (divider), clk_cfg; with ``rst_hdmi_n`` into clk_hdmi; with ``rst_sdi_n`` into clk_sdi
+     - clk_sdi, 3.367 ns
+     - 11 ns
+
+The minimum length follows from the crossings. Their pointer and handshake synchronizers
+(``sync_bit``) have no reset, so a reset must last until they have taken the reset values of their
+sources. That takes the source register and the two synchronizer flops, which are three edges of the
+receiving clock. A reset pulse must therefore cover three cycles of the slowest clock it reaches:
+3 x 1.778 = 5.3 ns for ``rst_hdmi_n``, rounded to 6 ns, and 3 x 3.367 = 10.1 ns for the others,
+rounded to 11 ns.
+
+Crossings
+~~~~~~~~~
+
+Each two-clock FIFO and each snapshot handshake takes the resets of both its domains, combined by AND
+and synchronized into each side:
+
+* input FIFO: ``rst_hdmi_n`` and ``rst_core_n``, into clk_hdmi and clk_core,
+* output FIFO n: ``rst_core_n`` and ``rst_sdi_n``, into clk_core and clk_sdi,
+* hdmi snapshot: ``rst_hdmi_n`` and ``rst_cfg_n``, into clk_hdmi and clk_cfg,
+* sdi snapshot: ``rst_sdi_n`` and ``rst_cfg_n``, into clk_sdi and clk_cfg.
+
+A reset of either side thus clears both pointers and holds both sides until both are out of reset.
+No port accepts a transfer while the logic behind it is in reset: the HDMI side drops beats, the SDI
+ports send the idle word and the AXI port keeps its ready and valid outputs low.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``rst_hdmi_n``
+     - Clears ``hdmi_input``, its raster measurement and DROP_COUNT, and both sides of the input FIFO.
+       The splitter sees the FIFO read side reset, drops any partial word and discards pixel data
+       until the next frame-start mark. Running links miss their window and go black, then realign
+       at the first start event after the input returns. The cfg copies of DROP_COUNT, RASTER_LINE
+       and RASTER_FRAME read 0 until the next snapshot.
+   * - ``rst_core_n``
+     - Clears the splitter, line buffers, framers, ancillary queues and the core counters
+       (WINDOW_MISS_COUNT, ANC_DROP_COUNT) and both sides of all five FIFOs. While it lasts the HDMI
+       side drops and counts every beat, and the SDI ports send the idle word without counting. The
+       framers start again at the first start event after the release. clk_cfg, ``cfg_clk`` and the
+       cfg registers keep running.
+   * - ``rst_sdi_n``
+     - Clears the SDI port registers and UNDERFLOW_COUNT and both sides of the output FIFOs. The
+       ports send the idle word without counting. The framers stall on their FIFOs for the length of
+       the reset and then continue, so the words held in the FIFOs are lost and one line at each port
+       is short. The four links lose the same words and stay aligned. The cfg copy of
+       UNDERFLOW_COUNT reads 0 until the next snapshot.
+   * - ``rst_cfg_n``
+     - Stops the divider, so clk_cfg and ``cfg_clk`` stay low, and clears every cfg register on the
+       first clk_cfg edges after the divider starts again. CONTROL returns to 0, so every link is
+       disabled: its framer stops, its FIFO drains and its port sends the idle word, counted as
+       underflow once the FIFO has sent a word. The AXI ready and valid outputs are low from the
+       assertion until the cfg synchronizer releases. Raster registers return to the nominal values.
+
+A link that is enabled again waits for the next start event and begins with line 1.
+
+cfg reset and divider
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_cfg_n`` is synchronized into clk_core to hold the divider clear, and into clk_cfg for the cfg
+registers. Both synchronizers assert asynchronously, so the cfg synchronizer output is asserted even
+while clk_cfg is stopped. After the release the divider starts two clk_core edges later, and the cfg
+synchronizer releases on the second clk_cfg edge, so the cfg registers take their reset values on
+those edges before any transfer. ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
+``cfg_rvalid`` are forced low by the cfg synchronizer output itself, so no transfer completes while
+cfg is in reset or before its registers have been cleared.
+
+Floorplan
+---------
+
+The die is 1.6 wide to 1 high. Video flows west to east along the long side and the pass-through
+crosses the short side.
+
+Outline
+~~~~~~~
+
+The outline is set at RTL freeze by 53% utilization of cells and macros:
+
+* macros: 12 x 1,404.5 + 2 x 280.9 + 4 x 351.1 + 4 x 102.1 = 19,229 um2,
+* standard cells: about 6,500 um2 (estimate before the first synthesis),
+* core area: (19,229 + 6,500) / 0.53 = 48,545 um2,
+* core: width sqrt(48,545 x 1.6) = 278.7 um, height 278.7 / 1.6 = 174.2 um.
+
+The line-buffer row needs 265.6 um plus about 2 um of halo at each end, so the core must be at least
+270 um wide. At 1.6:1 and 53% that needs 270 x 168.75 x 0.53 - 19,229 = 4,920 um2 of cells, which the
+first synthesis checks.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Wrapper
+     - Count
+     - Size (um)
+     - Place
+   * - ``fakeram_256x128``
+     - ``sram_256x128``
+     - 12
+     - 16.72 x 84.0
+     - One row across the die, between the south and north bands
+   * - ``fakeregfile_128x64``
+     - ``regfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - South-west, near the HDMI pins
+   * - ``fakeram7_256x32``
+     - ``sram_256x32``
+     - 4
+     - 8.36 x 42.0
+     - North band, each beside its framer
+   * - ``fakeregfile_32x46``
+     - ``regfile_32x46``
+     - 4
+     - 6.08 x 16.8
+     - North-east, near the SDI pins
+
+Line-buffer row
+~~~~~~~~~~~~~~~
+
+The row holds six facing pairs. The left macro of a pair is placed R180 and the right one MX, so both
+have their pins on the shared channel, with read data on the north half of that edge and write data,
+address and control on the south half. A channel is 10 um wide and holds only wires (rows under 14 um
+get no taps, so they take no cells). Back-to-back macros of neighbouring pairs are 1 um apart. The
+row is
+
+   6 x (2 x 16.72 + 10) + 5 x 1 = 265.6 um
+
+wide and 84 um high. At mid-height it leaves about 45 um for each band.
+
+A channel has 278 tracks on M3, 208 on M5 and 156 on M7 across its 10 um, or 642 vertical tracks. Its
+two macros have at most 2 x (128 + 128 + 8 + 3) = 534 signal pins, which fits even with no net shared.
+Writes enter each channel from the south band and reads leave it to the north band, so data flows up
+through the row. The read mux and capture register of each bank pair sit at the channel's north mouth.
+
+A line-buffer read takes one cycle: the registered address and bank select, the macro access (218 ps
+typical, 240 ps with the 10% derate), the 3:1 bank mux and the capture register. That is about 340 ps
+of the 862 ps left after uncertainty (an estimate, since it rests on the typical-only SRAM Liberty).
+
+Bands
+~~~~~
+
+The south band holds ``hdmi_input``, the input FIFO, the splitter, the write side of each bank pair,
+``cfg_regs`` and the clock and reset logic. The north band holds the read muxes, the four framers
+(each above its sub-image's banks), the ancillary queues, and in the north-east corner the output
+FIFOs and the SDI port registers. ``anc_formatter`` sits at the west end of the north band, and its
+packet input crosses the row over the westmost macros.
+
+Pass-through corridor
+~~~~~~~~~~~~~~~~~~~~~
+
+The bus runs south to north over the back-to-back macros of pairs 3 and 4 at the die's centre. They
+span 2 x 16.72 + 1 = 34.4 um and carry no pins or channel wiring there. The macros block M1 to M4, so
+the bus uses M5 (48 nm pitch) and M7 (64 nm pitch), which together give 36.5 tracks per um. At half
+use the 288 wires need 576 tracks, or 15.8 um of the 34.4 um. Stage 1 sits by the south pins, stage 2
+at the top of the south band and stage 3 by the north pins, with buffers in the north band.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Count
+     - Average pitch (um)
+   * - West
+     - HDMI video, packets, ``clk_hdmi``, ``rst_hdmi_n``
+     - 119
+     - 1.46
+   * - East
+     - ``sdi0_data`` to ``sdi3_data``, ``clk_sdi``, ``rst_sdi_n``
+     - 162
+     - 1.07
+   * - South
+     - AXI (114), ``pass_in`` (288), clocks, resets and scan (46)
+     - 448
+     - 0.62
+   * - North
+     - ``pass_out``
+     - 288
+     - 0.97
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails, M5 and M6 straps and
+the main mesh on M8 and M9. M7 holds only via stacks, and each macro has its own M5 grid. The strap
+pitch over the corridor leaves its tracks free. Static IR drop is at most 3% per rail, with 2.5 mW per
+``fakeram_256x128`` and 1 mW per other macro, 40 mW in all (an estimate, since the kit's SRAM views
+give no power).
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Need
+     - Available
+     - Margin
+   * - Input FIFO at P = 2
+     - 108 entries
+     - 128
+     - 20 entries
+   * - Input FIFO entry
+     - 117 bits
+     - 128
+     - 11 bits
+   * - Output FIFO entry
+     - 42 bits
+     - 46
+     - 4 bits
+   * - Line buffer
+     - 640 words a line
+     - 768 slots
+     - 128 words
+   * - Input throughput at P = 2
+     - 1.99 Gpixel/s
+     - 2.25
+     - 13%
+   * - First active read, P = 4 upper edge
+     - at most 5.47 us
+     - 4.71 us
+     - 0.76 us
+   * - First active read, lower edge
+     - at least 3.80 us
+     - 4.58 us
+     - 0.78 us
+   * - HANC per line
+     - 14 packets (266 words)
+     - 274 words
+     - 8 words
+   * - Line-buffer read (estimate)
+     - about 340 ps
+     - 862 ps
+     - about 520 ps
+   * - Corridor
+     - 15.8 um
+     - 34.4 um
+     - 18.6 um
+   * - Channel tracks
+     - at most 534
+     - 642
+     - 108
+   * - Core width
+     - 270 um
+     - 278.7 um
+     - 8.7 um
+   * - clk_cfg insertion
+     - 420 ps
+     - 420 ps
+     - none
