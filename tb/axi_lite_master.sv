@@ -1,0 +1,191 @@
+// AXI4-Lite master for the LOESS-H2S testbench, clocked by the block's cfg_clk
+module axi_lite_master (
+  input  logic        clk,
+  output logic        awvalid,
+  input  logic        awready,
+  output logic [11:0] awaddr,
+  output logic [2:0]  awprot,
+  output logic        wvalid,
+  input  logic        wready,
+  output logic [31:0] wdata,
+  output logic [3:0]  wstrb,
+  input  logic        bvalid,
+  output logic        bready,
+  input  logic [1:0]  bresp,
+  output logic        arvalid,
+  input  logic        arready,
+  output logic [11:0] araddr,
+  output logic [2:0]  arprot,
+  input  logic        rvalid,
+  output logic        rready,
+  input  logic [31:0] rdata,
+  input  logic [1:0]  rresp
+);
+
+  // A handshake that has not completed after this many cfg_clk cycles is an error
+  int timeout_cycles = 200;
+  int errors = 0;
+  int transfers = 0;
+
+  // Set when a transfer is presented while cfg_clk is stopped, so that it waits for the first edge
+  bit start_now = 0;
+
+  initial begin
+    awvalid = 0;
+    awaddr = 0;
+    awprot = 0;
+    wvalid = 0;
+    wdata = 0;
+    wstrb = 0;
+    bready = 0;
+    arvalid = 0;
+    araddr = 0;
+    arprot = 0;
+    rready = 0;
+  end
+
+  // Inputs change 1 ps after the falling edge and ready and valid are sampled there, so that
+  // a combinational ready that follows valid is seen before the rising edge that transfers.
+  task automatic settle();
+    @(negedge clk);
+    #1ps;
+  endtask
+
+  task automatic fail(string what);
+    errors++;
+    $display("ERROR axi: %s at %0t", what, $realtime);
+  endtask
+
+  task automatic address_write(input logic [11:0] address);
+    int cycles = 0;
+    awvalid = 1;
+    awaddr = address;
+    awprot = 3'($urandom);
+    #1ps;
+    while (!awready) begin
+      settle();
+      if (++cycles > timeout_cycles) begin
+        fail($sformatf("awready never came for %03h", address));
+        break;
+      end
+    end
+    @(posedge clk);
+    settle();
+    awvalid = 0;
+    awaddr = 12'($urandom);
+  endtask
+
+  task automatic data_write(input logic [31:0] data, input logic [3:0] strobe);
+    int cycles = 0;
+    wvalid = 1;
+    wdata = data;
+    wstrb = strobe;
+    #1ps;
+    while (!wready) begin
+      settle();
+      if (++cycles > timeout_cycles) begin
+        fail("wready never came");
+        break;
+      end
+    end
+    @(posedge clk);
+    settle();
+    wvalid = 0;
+    wdata = $urandom;
+  endtask
+
+  task automatic response_write(output logic [1:0] response);
+    int cycles = 0;
+    bready = 1;
+    #1ps;
+    while (!bvalid) begin
+      settle();
+      if (++cycles > timeout_cycles) begin
+        fail("bvalid never came");
+        break;
+      end
+    end
+    response = bresp;
+    @(posedge clk);
+    settle();
+    bready = 0;
+  endtask
+
+  task automatic address_read(input logic [11:0] address);
+    int cycles = 0;
+    arvalid = 1;
+    araddr = address;
+    arprot = 3'($urandom);
+    #1ps;
+    while (!arready) begin
+      settle();
+      if (++cycles > timeout_cycles) begin
+        fail($sformatf("arready never came for %03h", address));
+        break;
+      end
+    end
+    @(posedge clk);
+    settle();
+    arvalid = 0;
+    araddr = 12'($urandom);
+  endtask
+
+  task automatic response_read(output logic [31:0] data, output logic [1:0] response);
+    int cycles = 0;
+    rready = 1;
+    #1ps;
+    while (!rvalid) begin
+      settle();
+      if (++cycles > timeout_cycles) begin
+        fail("rvalid never came");
+        break;
+      end
+    end
+    data = rdata;
+    response = rresp;
+    @(posedge clk);
+    settle();
+    rready = 0;
+  endtask
+
+  // Channels are driven in parallel so that AW and W may be taken in either order
+  task automatic write(input logic [11:0] address, input logic [31:0] data,
+                       input logic [3:0] strobe = 4'hF, output logic [1:0] response);
+    if (!start_now)
+      settle();
+    fork
+      address_write(address);
+      data_write(data, strobe);
+      response_write(response);
+    join
+    transfers++;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data,
+                      output logic [1:0] response);
+    if (!start_now)
+      settle();
+    fork
+      address_read(address);
+      response_read(data, response);
+    join
+    transfers++;
+  endtask
+
+  // Write and read presented in the same cycle
+  task automatic write_and_read(input logic [11:0] write_address, input logic [31:0] write_data,
+                                input logic [11:0] read_address, output logic [1:0] write_response,
+                                output logic [31:0] read_data, output logic [1:0] read_response);
+    if (!start_now)
+      settle();
+    fork
+      address_write(write_address);
+      data_write(write_data, 4'hF);
+      response_write(write_response);
+      address_read(read_address);
+      response_read(read_data, read_response);
+    join
+    transfers += 2;
+  endtask
+
+endmodule

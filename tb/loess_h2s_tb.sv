@@ -1,0 +1,1341 @@
+// Self-checking top-level testbench of LOESS-H2S, one test per +test=NAME run
+module loess_h2s_tb;
+  import loess_tb_pkg::*;
+  import loess_pkg::*;
+
+  // Clock periods (ns); clk_core comes from +period_ns
+  real core_period_ns = 0.888889;
+  localparam real HDMI_PERIOD_NS = 1.683502;
+  localparam real PASS_PERIOD_NS = 1.0;
+  real sdi_phase_ns = 0.613;
+
+  // Short raster for simulation, in pixels and lines. Each link line is 120 words with B = 72,
+  // a sub-image line is W = 16 line-buffer words and a link frame is 6 lines with 4 active.
+  localparam int SHORT_H_TOTAL = 480;
+  localparam int SHORT_H_ACTIVE = 192;
+  localparam int SHORT_V_TOTAL = 12;
+  localparam int SHORT_V_ACTIVE = 8;
+
+  // START_DELAY for the short raster. Times are from the writer's first word of sub-image 1.
+  // Sub-images 3 and 4 start one input line (120 clk_hdmi cycles, 202 ns) later, so the first
+  // active read t0 must come at least 202 + 100 ns in (the 100 ns write latency allowance).
+  // A short frame holds 64 words, far fewer than the 768 slots, so no overwrite binds. Instead the
+  // frame-start word of the next frame (2,424 ns in) clears write_count, and the last active read
+  // of a frame, at t0 + 3 x 404.0 + 15 x 10.1 = t0 + 1,364 ns, must come before it, so t0 < 1,060 ns.
+  // The first active word (word 72) is read 72 - 35 to 72 + 3 clk_sdi cycles (125 to 253 ns) after
+  // line 1 begins. Hence 302 <= START_DELAY x 0.889 + 125 and START_DELAY x 0.889 + 253 <= 1,060,
+  // or 199 to 908 cycles. We take 560, which puts t0 at 623 to 751 ns, about 310 ns from each edge.
+  localparam int SHORT_START_DELAY = 560;
+
+  localparam int LINK_FRAME_WORDS = SHORT_H_TOTAL / 4 * SHORT_V_TOTAL / 2;
+
+  logic clk_core = 0;
+  logic clk_hdmi = 0;
+  logic clk_sdi = 0;
+  logic clk_pass = 0;
+  logic rst_core_n = 0;
+  logic rst_cfg_n = 0;
+  logic rst_hdmi_n = 0;
+  logic rst_sdi_n = 0;
+
+  // Clocks
+  // Edges fall on rounded absolute times, so that every mean period is exact and clk_sdi stays
+  // locked to clk_hdmi / 2 with its own phase and no drift.
+  initial begin
+    longint k;
+    longint now_ps;
+    longint next_ps;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.888889;
+    k = 0;
+    now_ps = 0;
+    forever begin
+      next_ps = longint'((k + 1) * core_period_ns * 500.0);
+      #((next_ps - now_ps) * 1ps);
+      now_ps = next_ps;
+      clk_core = ~clk_core;
+      k++;
+    end
+  end
+
+  initial begin
+    longint k;
+    longint now_ps;
+    longint next_ps;
+    k = 0;
+    now_ps = 0;
+    forever begin
+      next_ps = longint'((k + 1) * HDMI_PERIOD_NS * 500.0);
+      #((next_ps - now_ps) * 1ps);
+      now_ps = next_ps;
+      clk_hdmi = ~clk_hdmi;
+      k++;
+    end
+  end
+
+  initial begin
+    longint k;
+    longint now_ps;
+    longint next_ps;
+    k = 0;
+    now_ps = 0;
+    forever begin
+      next_ps = longint'((sdi_phase_ns + k * HDMI_PERIOD_NS) * 1000.0);
+      #((next_ps - now_ps) * 1ps);
+      now_ps = next_ps;
+      clk_sdi = ~clk_sdi;
+      k++;
+    end
+  end
+
+  initial begin
+    longint k;
+    longint now_ps;
+    longint next_ps;
+    k = 0;
+    now_ps = 0;
+    forever begin
+      next_ps = longint'((k + 1) * PASS_PERIOD_NS * 500.0);
+      #((next_ps - now_ps) * 1ps);
+      now_ps = next_ps;
+      clk_pass = ~clk_pass;
+      k++;
+    end
+  end
+
+  // Ports
+  logic [79:0] hdmi_pixel;
+  logic        hdmi_de;
+  logic        hdmi_hsync;
+  logic        hdmi_vsync;
+  logic [31:0] hdmi_pkt_data;
+  logic        hdmi_pkt_valid;
+  logic        hdmi_pkt_first;
+  logic [39:0] sdi0_data;
+  logic [39:0] sdi1_data;
+  logic [39:0] sdi2_data;
+  logic [39:0] sdi3_data;
+  logic        cfg_clk;
+  logic        cfg_awvalid;
+  logic        cfg_awready;
+  logic [11:0] cfg_awaddr;
+  logic [2:0]  cfg_awprot;
+  logic        cfg_wvalid;
+  logic        cfg_wready;
+  logic [31:0] cfg_wdata;
+  logic [3:0]  cfg_wstrb;
+  logic        cfg_bvalid;
+  logic        cfg_bready;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_arvalid;
+  logic        cfg_arready;
+  logic [11:0] cfg_araddr;
+  logic [2:0]  cfg_arprot;
+  logic        cfg_rvalid;
+  logic        cfg_rready;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic        cfg_irq;
+  logic [287:0] pass_in = '0;
+  logic [287:0] pass_out;
+  logic [19:0] scan_out;
+
+  loess_h2s dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .clk_hdmi(clk_hdmi),
+    .rst_hdmi_n(rst_hdmi_n),
+    .clk_sdi(clk_sdi),
+    .rst_sdi_n(rst_sdi_n),
+    .clk_pass(clk_pass),
+    .hdmi_pixel(hdmi_pixel),
+    .hdmi_de(hdmi_de),
+    .hdmi_hsync(hdmi_hsync),
+    .hdmi_vsync(hdmi_vsync),
+    .hdmi_pkt_data(hdmi_pkt_data),
+    .hdmi_pkt_valid(hdmi_pkt_valid),
+    .hdmi_pkt_first(hdmi_pkt_first),
+    .sdi0_data(sdi0_data),
+    .sdi1_data(sdi1_data),
+    .sdi2_data(sdi2_data),
+    .sdi3_data(sdi3_data),
+    .cfg_clk(cfg_clk),
+    .cfg_awvalid(cfg_awvalid),
+    .cfg_awready(cfg_awready),
+    .cfg_awaddr(cfg_awaddr),
+    .cfg_awprot(cfg_awprot),
+    .cfg_wvalid(cfg_wvalid),
+    .cfg_wready(cfg_wready),
+    .cfg_wdata(cfg_wdata),
+    .cfg_wstrb(cfg_wstrb),
+    .cfg_bvalid(cfg_bvalid),
+    .cfg_bready(cfg_bready),
+    .cfg_bresp(cfg_bresp),
+    .cfg_arvalid(cfg_arvalid),
+    .cfg_arready(cfg_arready),
+    .cfg_araddr(cfg_araddr),
+    .cfg_arprot(cfg_arprot),
+    .cfg_rvalid(cfg_rvalid),
+    .cfg_rready(cfg_rready),
+    .cfg_rdata(cfg_rdata),
+    .cfg_rresp(cfg_rresp),
+    .cfg_irq(cfg_irq),
+    .pass_in(pass_in),
+    .pass_out(pass_out),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(20'h0),
+    .scan_out(scan_out)
+  );
+
+  hdmi_source u_source (
+    .clk(clk_hdmi),
+    .pixel(hdmi_pixel),
+    .de(hdmi_de),
+    .hsync(hdmi_hsync),
+    .vsync(hdmi_vsync),
+    .packet_data(hdmi_pkt_data),
+    .packet_valid(hdmi_pkt_valid),
+    .packet_first(hdmi_pkt_first)
+  );
+
+  axi_lite_master u_axi (
+    .clk(cfg_clk),
+    .awvalid(cfg_awvalid),
+    .awready(cfg_awready),
+    .awaddr(cfg_awaddr),
+    .awprot(cfg_awprot),
+    .wvalid(cfg_wvalid),
+    .wready(cfg_wready),
+    .wdata(cfg_wdata),
+    .wstrb(cfg_wstrb),
+    .bvalid(cfg_bvalid),
+    .bready(cfg_bready),
+    .bresp(cfg_bresp),
+    .arvalid(cfg_arvalid),
+    .arready(cfg_arready),
+    .araddr(cfg_araddr),
+    .arprot(cfg_arprot),
+    .rvalid(cfg_rvalid),
+    .rready(cfg_rready),
+    .rdata(cfg_rdata),
+    .rresp(cfg_rresp)
+  );
+
+  sdi_link_monitor #(.LINK(0)) u_link0 (.clk(clk_sdi), .data(sdi0_data));
+  sdi_link_monitor #(.LINK(1)) u_link1 (.clk(clk_sdi), .data(sdi1_data));
+  sdi_link_monitor #(.LINK(2)) u_link2 (.clk(clk_sdi), .data(sdi2_data));
+  sdi_link_monitor #(.LINK(3)) u_link3 (.clk(clk_sdi), .data(sdi3_data));
+
+  `define ALL_LINKS(statement) begin u_link0.statement; u_link1.statement; u_link2.statement; u_link3.statement; end
+
+  // Bookkeeping
+  string test_name;
+  int seed = 1;
+  int errors = 0;
+  string first_failure = "";
+  real watchdog_us = 100.0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors == 1)
+      first_failure = message;
+    if (errors <= 20)
+      $display("ERROR %0t: %s", $realtime, message);
+  endtask
+
+  task automatic expect_equal(string what, longint value, longint expected);
+    if (value != expected)
+      fail($sformatf("%s is %0d (%0h), expected %0d (%0h)", what, value, value, expected, expected));
+  endtask
+
+  task automatic expect_range(string what, longint value, longint low, longint high);
+    if (value < low || value > high)
+      fail($sformatf("%s is %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  task automatic wait_ns(real ns);
+    #(ns * 1ns);
+  endtask
+
+  task automatic wait_sdi_cycles(int count);
+    repeat (count) @(posedge clk_sdi);
+  endtask
+
+  // Beats presented at the HDMI port, counted on the edge that samples them
+  longint presented = 0;
+  always @(posedge clk_hdmi)
+    if (hdmi_de || hdmi_pkt_valid)
+      presented++;
+
+  // The AXI port takes nothing while cfg is in reset, and clk_cfg stops within two clk_core edges
+  realtime cfg_reset_since = 0;
+  int quiet_checks = 0;
+  always @(negedge rst_cfg_n)
+    cfg_reset_since = $realtime;
+
+  always @(posedge clk_core or negedge clk_core)
+    if (!rst_cfg_n && $realtime > 0) begin
+      quiet_checks++;
+      if (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)
+        fail("AXI ready or valid output high while rst_cfg_n is asserted");
+    end
+
+  always @(posedge cfg_clk)
+    if (!rst_cfg_n && $realtime - cfg_reset_since > 2.5 * core_period_ns && $realtime > 0)
+      fail("cfg_clk still running while rst_cfg_n is asserted");
+
+  // Registers
+  function automatic bit mapped(logic [11:0] address);
+    case (address)
+      ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_H_TOTAL,
+      ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY, ADDR_PAYLOAD_ID,
+      ADDR_DROP_COUNT, ADDR_RASTER_LINE, ADDR_RASTER_FRAME:
+        return 1;
+      default:
+        return address[11:4] >= 8'h05 && address[11:4] <= 8'h07 && address[1:0] == 0;
+    endcase
+  endfunction
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    u_axi.write(address, data, strobe, response);
+    expect_equal($sformatf("write response at %03h", address), response,
+                 mapped(address) ? RESP_OKAY : RESP_SLVERR);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    u_axi.read(address, data, response);
+    expect_equal($sformatf("read response at %03h", address), response,
+                 mapped(address) ? RESP_OKAY : RESP_SLVERR);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data,
+                     expected, mask));
+  endtask
+
+  function automatic logic [31:0] reset_value(logic [11:0] address);
+    case (address)
+      ADDR_ID: return ID_VALUE;
+      ADDR_H_TOTAL: return 32'(RESET_H_TOTAL);
+      ADDR_H_ACTIVE: return 32'(RESET_H_ACTIVE);
+      ADDR_V_TOTAL: return 32'(RESET_V_TOTAL);
+      ADDR_V_ACTIVE: return 32'(RESET_V_ACTIVE);
+      ADDR_START_DELAY: return 32'(RESET_START_DELAY);
+      ADDR_PAYLOAD_ID: return RESET_PAYLOAD_ID;
+      default: return 0;
+    endcase
+  endfunction
+
+  logic [11:0] register_list[$] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_IRQ_STATUS,
+    ADDR_IRQ_ENABLE, ADDR_H_TOTAL, ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY,
+    ADDR_PAYLOAD_ID, ADDR_DROP_COUNT, ADDR_RASTER_LINE, ADDR_RASTER_FRAME, 12'h050, 12'h054,
+    12'h058, 12'h05C, 12'h060, 12'h064, 12'h068, 12'h06C, 12'h070, 12'h074, 12'h078, 12'h07C};
+
+  task automatic expect_reset_values(input logic [11:0] skip = 12'hFFF);
+    foreach (register_list[i])
+      if (register_list[i] != skip)
+        reg_expect(register_list[i], reset_value(register_list[i]));
+  endtask
+
+  // Resets
+  task automatic reset_all(real hold_ns = 20.0);
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    rst_hdmi_n = 0;
+    rst_sdi_n = 0;
+    wait_ns(hold_ns);
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    rst_hdmi_n = 1;
+    rst_sdi_n = 1;
+    wait_ns(20.0);
+  endtask
+
+  task automatic program_raster(int h_total, int h_active, int v_total, int v_active,
+                                int start_delay);
+    reg_write(ADDR_H_TOTAL, h_total);
+    reg_write(ADDR_H_ACTIVE, h_active);
+    reg_write(ADDR_V_TOTAL, v_total);
+    reg_write(ADDR_V_ACTIVE, v_active);
+    reg_write(ADDR_START_DELAY, start_delay);
+    u_source.h_total = h_total / 4;
+    u_source.h_active = h_active / 4;
+    u_source.v_total = v_total;
+    u_source.v_active = v_active;
+    `ALL_LINKS(words_per_line = h_total / 4)
+    `ALL_LINKS(active_words = h_active / 4)
+    `ALL_LINKS(lines_per_frame = v_total / 2)
+    `ALL_LINKS(active_lines = v_active / 2)
+  endtask
+
+  // Reset, short raster and one CONTROL write
+  task automatic start_links(logic [3:0] enable);
+    reset_all();
+    program_raster(SHORT_H_TOTAL, SHORT_H_ACTIVE, SHORT_V_TOTAL, SHORT_V_ACTIVE,
+                   SHORT_START_DELAY);
+    `ALL_LINKS(checking = 1)
+    reg_write(ADDR_CONTROL, {28'h0, enable});
+  endtask
+
+  // Link results by index
+  function automatic int link_errors();
+    return u_link0.errors + u_link1.errors + u_link2.errors + u_link3.errors;
+  endfunction
+
+  function automatic int link_restarts(int link);
+    case (link)
+      0: return u_link0.restarts;
+      1: return u_link1.restarts;
+      2: return u_link2.restarts;
+      default: return u_link3.restarts;
+    endcase
+  endfunction
+
+  function automatic int link_video_lines(int link);
+    case (link)
+      0: return u_link0.video_lines;
+      1: return u_link1.video_lines;
+      2: return u_link2.video_lines;
+      default: return u_link3.video_lines;
+    endcase
+  endfunction
+
+  function automatic int link_black_lines(int link);
+    case (link)
+      0: return u_link0.black_lines;
+      1: return u_link1.black_lines;
+      2: return u_link2.black_lines;
+      default: return u_link3.black_lines;
+    endcase
+  endfunction
+
+  function automatic int link_eav_count(int link);
+    case (link)
+      0: return u_link0.eav_cycles.size();
+      1: return u_link1.eav_cycles.size();
+      2: return u_link2.eav_cycles.size();
+      default: return u_link3.eav_cycles.size();
+    endcase
+  endfunction
+
+  function automatic longint link_eav_cycle(int link, int index);
+    case (link)
+      0: return u_link0.eav_cycles[index];
+      1: return u_link1.eav_cycles[index];
+      2: return u_link2.eav_cycles[index];
+      default: return u_link3.eav_cycles[index];
+    endcase
+  endfunction
+
+  // Every EAV of each enabled link since from_cycle lies within one clk_sdi cycle of one on
+  // every other enabled link
+  task automatic check_alignment(longint from_cycle, logic [3:0] links = 4'hF);
+    int matched = 0;
+    for (int a = 0; a < 4; a++) begin
+      if (!links[a])
+        continue;
+      for (int i = 0; i < link_eav_count(a); i++) begin
+        longint when = link_eav_cycle(a, i);
+        if (when < from_cycle || when > u_link0.cycle - 4)
+          continue;
+        for (int b = 0; b < 4; b++) begin
+          bit found = 0;
+          if (!links[b] || b == a)
+            continue;
+          for (int j = 0; j < link_eav_count(b); j++) begin
+            longint other = link_eav_cycle(b, j);
+            if (other >= when - 1 && other <= when + 1)
+              found = 1;
+          end
+          if (!found) begin
+            fail($sformatf("EAV of sdi%0d at cycle %0d has no EAV of sdi%0d within one cycle",
+                           a, when, b));
+            return;
+          end
+          matched++;
+        end
+      end
+    end
+    if (matched == 0)
+      fail("no EAV to compare for alignment");
+  endtask
+
+  task automatic wait_restart(int counted[4], logic [3:0] links, real timeout_ns);
+    realtime limit = $realtime + timeout_ns * 1ns;
+    for (int link = 0; link < 4; link++)
+      while (links[link] && link_restarts(link) <= counted[link]) begin
+        if ($realtime > limit) begin
+          fail($sformatf("sdi%0d did not start line 1 again", link));
+          return;
+        end
+        @(posedge clk_sdi);
+      end
+  endtask
+
+  task automatic wait_video_lines(int link, int count, real timeout_ns);
+    realtime limit = $realtime + timeout_ns * 1ns;
+    while (link_video_lines(link) < count) begin
+      if ($realtime > limit) begin
+        fail($sformatf("sdi%0d sent %0d video lines, expected %0d", link, link_video_lines(link),
+                       count));
+        return;
+      end
+      @(posedge clk_sdi);
+    end
+  endtask
+
+  // Expected link streams from the reference model
+  logic [39:0] expected_link0[0:3 * LINK_FRAME_WORDS - 1];
+  logic [39:0] expected_link1[0:3 * LINK_FRAME_WORDS - 1];
+  logic [39:0] expected_link2[0:3 * LINK_FRAME_WORDS - 1];
+  logic [39:0] expected_link3[0:3 * LINK_FRAME_WORDS - 1];
+
+  task automatic compare_with_model(string directory, int words);
+    logic [39:0] captured;
+    logic [39:0] expected;
+    $readmemh({directory, "/link0.hex"}, expected_link0);
+    $readmemh({directory, "/link1.hex"}, expected_link1);
+    $readmemh({directory, "/link2.hex"}, expected_link2);
+    $readmemh({directory, "/link3.hex"}, expected_link3);
+    for (int link = 0; link < 4; link++) begin
+      int mismatches = 0;
+      int size;
+      case (link)
+        0: size = u_link0.capture.size();
+        1: size = u_link1.capture.size();
+        2: size = u_link2.capture.size();
+        default: size = u_link3.capture.size();
+      endcase
+      if (size < words) begin
+        fail($sformatf("sdi%0d captured %0d words, expected %0d", link, size, words));
+        continue;
+      end
+      for (int i = 0; i < words; i++) begin
+        case (link)
+          0: captured = u_link0.capture[i];
+          1: captured = u_link1.capture[i];
+          2: captured = u_link2.capture[i];
+          default: captured = u_link3.capture[i];
+        endcase
+        case (link)
+          0: expected = expected_link0[i];
+          1: expected = expected_link1[i];
+          2: expected = expected_link2[i];
+          default: expected = expected_link3[i];
+        endcase
+        if (captured !== expected) begin
+          mismatches++;
+          if (mismatches <= 3)
+            fail($sformatf("sdi%0d word %0d (line %0d word %0d) is %010h, model %010h", link, i,
+                           i / (SHORT_H_TOTAL / 4) + 1, i % (SHORT_H_TOTAL / 4), captured,
+                           expected));
+        end
+      end
+      $display("sdi%0d: %0d words compared with the model, %0d differ", link, words, mismatches);
+    end
+  endtask
+
+  // Counters over AXI
+  task automatic read_counter(logic [11:0] address, output longint value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = data;
+  endtask
+
+  // Tests
+
+  // Sustained input: two frames of steady video for the activity window, then two bursts of
+  // continuous DE from an empty FIFO. Each burst fills the FIFO and then runs at the read rate,
+  // so the difference of the beats taken in the two bursts over the difference of their lengths
+  // is the core's rate, free of fill and drain effects and of the snapshot's age.
+  task automatic test_workload();
+    longint drops_start;
+    longint drops_first;
+    longint drops_second;
+    longint taken_first;
+    longint taken_second;
+    real rate;
+    int short_burst = 2800;
+    int long_burst = 5800;
+    watchdog_us = 60;
+    start_links(4'hF);
+    u_source.frames(1);
+    $display("FIGURE activity_start_ns %0.1f", $realtime);
+    u_source.frames(1);
+    $display("FIGURE activity_end_ns %0.1f", $realtime);
+    for (int link = 0; link < 4; link++)
+      if (link_video_lines(link) < 4)
+        fail($sformatf("sdi%0d sent %0d video lines in the steady frames", link,
+                       link_video_lines(link)));
+
+    `ALL_LINKS(allow_black = 1)
+    read_counter(ADDR_DROP_COUNT, drops_start);
+    u_source.burst(short_burst);
+    u_source.idle(300);
+    read_counter(ADDR_DROP_COUNT, drops_first);
+    u_source.burst(long_burst);
+    u_source.idle(300);
+    read_counter(ADDR_DROP_COUNT, drops_second);
+    taken_first = short_burst - (drops_first - drops_start);
+    taken_second = long_burst - (drops_second - drops_first);
+    $display("bursts of %0d and %0d beats: %0d and %0d dropped", short_burst, long_burst,
+             drops_first - drops_start, drops_second - drops_first);
+    if (drops_first == drops_start)
+      fail("the short burst never filled the input FIFO");
+    rate = real'(taken_second - taken_first) * 4.0 / (real'(long_burst - short_burst)
+           * HDMI_PERIOD_NS);
+    $display("FIGURE gpixels_per_s %0.4f", rate);
+    if (rate < 2.0 || rate > 2.5)
+      fail($sformatf("throughput %0.4f Gpixel/s is far from 2.25", rate));
+
+    // Links realign on the next frames and carry video again
+    begin
+      int video[4];
+      for (int link = 0; link < 4; link++)
+        video[link] = link_video_lines(link);
+      fork
+        u_source.frames(4);
+      join_none
+      for (int link = 0; link < 4; link++)
+        wait_video_lines(link, video[link] + 4, 6000);
+    end
+    `ALL_LINKS(allow_black = 0)
+    for (int n = 0; n < 4; n++)
+      reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
+  endtask
+
+  // Three frames, four links enabled by one write, compared word by word with the model
+  task automatic test_align();
+    logic [31:0] status;
+    watchdog_us = 40;
+    `ALL_LINKS(capture_limit = 3 * LINK_FRAME_WORDS)
+    start_links(4'hF);
+    fork
+      u_source.frames(5);
+    join_none
+    while (u_link0.capture.size() < 3 * LINK_FRAME_WORDS
+           || u_link1.capture.size() < 3 * LINK_FRAME_WORDS
+           || u_link2.capture.size() < 3 * LINK_FRAME_WORDS
+           || u_link3.capture.size() < 3 * LINK_FRAME_WORDS)
+      @(posedge clk_sdi);
+    compare_with_model("tb/expected/align", 3 * LINK_FRAME_WORDS);
+    check_alignment(0);
+    for (int link = 0; link < 4; link++) begin
+      expect_equal($sformatf("sdi%0d black lines", link), link_black_lines(link), 0);
+      expect_range($sformatf("sdi%0d video lines", link), link_video_lines(link), 12, 16);
+    end
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+      reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
+    end
+    reg_expect(ADDR_DROP_COUNT, 0);
+    reg_read(ADDR_STATUS, status);
+    expect_equal("STATUS.raster_error", status[0], 0);
+    expect_equal("STATUS.frame_measured", status[1], 1);
+    expect_equal("STATUS.link_running", status[7:4], 4'hF);
+    expect_equal("STATUS.link_black", status[11:8], 0);
+    reg_expect(ADDR_IRQ_STATUS, 0);
+    reg_expect(ADDR_RASTER_LINE, {16'(SHORT_H_ACTIVE / 4), 16'(SHORT_H_TOTAL / 4)});
+    reg_expect(ADDR_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL)});
+  endtask
+
+  // Register map, AXI ordering, and the cfg and core resets released at 16 phases
+  task automatic test_axi_reset();
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    watchdog_us = 40;
+    reset_all();
+    expect_reset_values();
+
+    // Read and write every register
+    foreach (register_list[i]) begin
+      logic [11:0] address = register_list[i];
+      logic [31:0] value = $urandom;
+      logic [31:0] mask;
+      reg_write(address, value);
+      case (address)
+        ADDR_CONTROL: mask = 32'h0000_000F;
+        ADDR_IRQ_ENABLE: mask = IRQ_MASK;
+        ADDR_H_TOTAL, ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY:
+          mask = 32'h0000_FFFF;
+        ADDR_PAYLOAD_ID: mask = 32'hFFFF_FFFF;
+        default: mask = 0;
+      endcase
+      if (address != ADDR_IRQ_STATUS && address != ADDR_STATUS && address != ADDR_CONTROL)
+        reg_expect(address, mask != 0 ? value & mask : reset_value(address));
+    end
+    reg_write(ADDR_CONTROL, 0);
+
+    // Byte strobes
+    reg_write(ADDR_PAYLOAD_ID, 32'h1122_3344);
+    reg_write(ADDR_PAYLOAD_ID, 32'hAABB_CCDD, 4'b0101);
+    reg_expect(ADDR_PAYLOAD_ID, 32'h11BB_33DD);
+    reg_write(ADDR_PAYLOAD_ID, 32'h5566_7788, 4'b1010);
+    reg_expect(ADDR_PAYLOAD_ID, 32'h55BB_77DD);
+
+    // Unmapped addresses and read-only registers
+    reg_write(12'h014, 32'hFFFF_FFFF);
+    reg_expect(12'h014, 0);
+    reg_expect(12'h018, 0);
+    reg_expect(12'h080, 0);
+    reg_expect(12'hFFC, 0);
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_write(ADDR_DROP_COUNT, 32'h1234);
+    reg_expect(ADDR_DROP_COUNT, 0);
+
+    // W before AW, and AW before W
+    begin
+      logic [1:0] response;
+      u_axi.settle();
+      u_axi.start_now = 1;
+      fork
+        u_axi.data_write(32'h0000_0ABC, 4'hF);
+        begin
+          repeat (3) u_axi.settle();
+          u_axi.address_write(ADDR_START_DELAY);
+        end
+        u_axi.response_write(response);
+      join
+      expect_equal("W-first write response", response, RESP_OKAY);
+      reg_expect(ADDR_START_DELAY, 32'h0ABC);
+      u_axi.settle();
+      fork
+        u_axi.address_write(ADDR_START_DELAY);
+        begin
+          repeat (4) u_axi.settle();
+          u_axi.data_write(32'h0000_0DEF, 4'hF);
+        end
+        u_axi.response_write(response);
+      join
+      expect_equal("AW-first write response", response, RESP_OKAY);
+      u_axi.start_now = 0;
+      reg_expect(ADDR_START_DELAY, 32'h0DEF);
+    end
+
+    // A write and a read of one register presented together: the write comes first
+    u_axi.settle();
+    u_axi.write_and_read(ADDR_V_TOTAL, 32'h0000_0777, ADDR_V_TOTAL, write_response, data,
+                         read_response);
+    expect_equal("read presented with a write", data, 32'h777);
+
+    // cfg and core resets released at 16 offsets across a clk_core period, with a write and a
+    // read already waiting so that they are taken in the first cfg_clk cycles
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [31:0] value = $urandom;
+      realtime released;
+      realtime done;
+      reg_write(ADDR_IRQ_ENABLE, 32'h0000_FFF3);
+      reg_write(ADDR_H_TOTAL, 32'h0000_1234);
+      @(posedge clk_core);
+      wait_ns(0.3);
+      rst_cfg_n = 0;
+      if (offset % 2 == 0)
+        rst_core_n = 0;
+      wait_ns(11.0);
+      u_axi.start_now = 1;
+      fork
+        u_axi.write_and_read(ADDR_PAYLOAD_ID, value, ADDR_PAYLOAD_ID, write_response, data,
+                             read_response);
+        begin
+          wait_ns(3.0);
+          @(posedge clk_core);
+          wait_ns(offset * core_period_ns / 16.0);
+          rst_cfg_n = 1;
+          rst_core_n = 1;
+          released = $realtime;
+        end
+      join
+      done = $realtime;
+      u_axi.start_now = 0;
+      expect_equal($sformatf("write response after release at offset %0d", offset),
+                   write_response, RESP_OKAY);
+      expect_equal($sformatf("read after release at offset %0d", offset), data, value);
+      if (done - released > 20 * 2 * core_period_ns * 1ns)
+        fail($sformatf("transfer after release at offset %0d took %0t", offset, done - released));
+      expect_reset_values(ADDR_PAYLOAD_ID);
+    end
+
+    // rst_cfg_n alone, then inside a core reset, each followed by a read in the first cycle
+    for (int within_core = 0; within_core < 2; within_core++) begin
+      reg_write(ADDR_CONTROL, 32'h0000_0005);
+      reg_write(ADDR_IRQ_ENABLE, 32'h0000_0003);
+      reg_write(ADDR_START_DELAY, 32'h0000_0100);
+      reg_write(ADDR_PAYLOAD_ID, 32'hDEAD_BEEF);
+      if (within_core)
+        rst_core_n = 0;
+      wait_ns(5.0);
+      rst_cfg_n = 0;
+      wait_ns(11.0);
+      u_axi.start_now = 1;
+      fork
+        begin
+          u_axi.read(ADDR_CONTROL, data, read_response);
+        end
+        begin
+          wait_ns(7.0);
+          rst_cfg_n = 1;
+          if (within_core) begin
+            wait_ns(9.0);
+            rst_core_n = 1;
+          end
+        end
+      join
+      u_axi.start_now = 0;
+      expect_equal("CONTROL read in the first cycle after the cfg reset", data, 0);
+      expect_reset_values();
+    end
+    if (quiet_checks == 0)
+      fail("the AXI outputs were never sampled during a cfg reset");
+  endtask
+
+  // 9000-pixel input lines at the reset raster registers, then a short raster whose frames are
+  // first right and then two lines too long
+  task automatic test_raster();
+    logic [31:0] status;
+    watchdog_us = 40;
+    reset_all();
+    reg_expect(ADDR_STATUS, 0);
+    u_source.h_total = 9000 / 4;
+    u_source.h_active = 7680 / 4;
+    u_source.line(0, 0, 1);
+    u_source.line(0, 1, 0);
+    u_source.idle(100);
+    reg_read(ADDR_STATUS, status);
+    expect_equal("STATUS.raster_error with 9000-pixel lines", status[0], 1);
+    reg_expect(ADDR_RASTER_LINE, {16'd1920, 16'd2250});
+    reg_expect(ADDR_IRQ_STATUS, 32'h1, 32'h1);
+    expect_equal("cfg_irq with the interrupt disabled", cfg_irq, 0);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    repeat (3) @(posedge cfg_clk);
+    expect_equal("cfg_irq with the raster interrupt enabled", cfg_irq, 1);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    reg_expect(ADDR_IRQ_STATUS, 32'h1, 32'h1);
+
+    // A right raster clears the live flag, and then a frame of 14 lines sets it again
+    program_raster(SHORT_H_TOTAL, SHORT_H_ACTIVE, SHORT_V_TOTAL, SHORT_V_ACTIVE,
+                   SHORT_START_DELAY);
+    u_source.frames(2);
+    u_source.line(99, -1, 1);
+    u_source.idle(60);
+    reg_read(ADDR_STATUS, status);
+    expect_equal("STATUS.raster_error with the programmed raster", status[0], 0);
+    expect_equal("STATUS.frame_measured", status[1], 1);
+    reg_write(ADDR_IRQ_STATUS, 32'h1);
+    reg_expect(ADDR_IRQ_STATUS, 0, 32'h1);
+    repeat (3) @(posedge cfg_clk);
+    expect_equal("cfg_irq after the raster bit is cleared", cfg_irq, 0);
+    reg_expect(ADDR_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL)});
+    u_source.v_total = SHORT_V_TOTAL + 2;
+    u_source.frames(2);
+    u_source.line(99, -1, 1);
+    u_source.idle(60);
+    reg_read(ADDR_STATUS, status);
+    expect_equal("STATUS.raster_error with 14-line frames", status[0], 1);
+    reg_expect(ADDR_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL + 2)});
+    expect_equal("cfg_irq with 14-line frames", cfg_irq, 1);
+    reg_expect(ADDR_DROP_COUNT, 0);
+  endtask
+
+  // One domain reset at its minimum length in mid-traffic, stepped by one receiving-clock cycle
+  // per iteration across a pointer transfer, and last at the end of a long burst with the input
+  // FIFO near full. Each iteration runs two input frames: the reset falls in the first, and the
+  // links are whole and aligned again within the second.
+  task automatic test_reset_one(string which);
+    real length_ns = which == "hdmi" ? 6.0 : 11.0;
+    real step_ns = which == "hdmi" ? core_period_ns : which == "core" ? HDMI_PERIOD_NS
+                   : 2.0 * HDMI_PERIOD_NS;
+    int iterations = 4;
+    watchdog_us = 60;
+    start_links(4'hF);
+    u_source.frames(1);
+    wait_video_lines(0, 2, 2000);
+
+    for (int iteration = 0; iteration < iterations; iteration++) begin
+      bit near_full = iteration == iterations - 1;
+      int burst = 2100;
+      int first_frame = u_source.next_frame;
+      longint burst_start = u_source.cycles;
+      fork
+        begin
+          if (near_full)
+            u_source.burst(burst);
+          u_source.frames(2);
+        end
+        begin
+          longint drops_before;
+          longint drops_after;
+          longint presented_fall;
+          longint presented_rise;
+          longint presented_settled;
+          longint reset_cycle;
+          int restarts_before[4];
+          int frame_at_reset;
+
+          // Reset point: mid-line of active line 3, or near the end of the burst
+          read_counter(ADDR_DROP_COUNT, drops_before);
+          if (near_full) begin
+            while (u_source.cycles < burst_start + burst - 100)
+              @(posedge clk_hdmi);
+            frame_at_reset = first_frame - 1;
+          end else begin
+            while (!(u_source.current_frame == first_frame && u_source.current_line == 5
+                     && u_source.current_cycle == 90))
+              @(posedge clk_hdmi);
+            frame_at_reset = first_frame;
+          end
+          wait_ns(iteration * step_ns + 0.37);
+
+          for (int link = 0; link < 4; link++)
+            restarts_before[link] = link_restarts(link);
+          reset_cycle = u_link0.cycle;
+          `ALL_LINKS(min_frame = which == "sdi" ? 0 : frame_at_reset + 1)
+          `ALL_LINKS(allow_black = which == "hdmi" || near_full)
+          `ALL_LINKS(cut_mode = which == "sdi" ? 2 : which == "core" ? 1 : 0)
+          presented_fall = presented;
+          case (which)
+            "hdmi": rst_hdmi_n = 0;
+            "core": rst_core_n = 0;
+            default: rst_sdi_n = 0;
+          endcase
+          wait_ns(length_ns);
+          presented_rise = presented;
+          rst_hdmi_n = 1;
+          rst_core_n = 1;
+          rst_sdi_n = 1;
+          repeat (4) @(posedge clk_hdmi);
+          presented_settled = presented;
+          $display("%s reset %0d at %0.1f ns, input frame %0d", which, iteration, $realtime,
+                   frame_at_reset);
+
+          // Drops: the beats presented while the input could not accept
+          wait_ns(200.0);
+          read_counter(ADDR_DROP_COUNT, drops_after);
+          case (which)
+            "core": expect_range($sformatf("drops over core reset %0d", iteration),
+                                 drops_after - drops_before, presented_rise - presented_fall - 1,
+                                 presented_settled - presented_fall + 1);
+            "hdmi": expect_range($sformatf("DROP_COUNT after hdmi reset %0d", iteration),
+                                 drops_after, 0, presented_settled - presented_rise);
+            default: expect_equal($sformatf("drops over sdi reset %0d", iteration),
+                                  drops_after - drops_before, 0);
+          endcase
+
+          // Whole lines again, aligned, with frames from after the reset
+          if (which == "sdi" && !near_full)
+            wait_sdi_cycles(3 * SHORT_H_TOTAL / 4);
+          else
+            wait_restart(restarts_before, 4'hF, 4000);
+          `ALL_LINKS(cut_mode = 0)
+          begin
+            int video[4];
+            for (int link = 0; link < 4; link++)
+              video[link] = link_video_lines(link);
+            for (int link = 0; link < 4; link++)
+              wait_video_lines(link, video[link] + 3, 3000);
+          end
+          `ALL_LINKS(allow_black = 0)
+          check_alignment(reset_cycle);
+          for (int n = 0; n < 4; n++)
+            reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
+          if (which == "core")
+            for (int n = 0; n < 4; n++)
+              reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+        end
+      join
+    end
+    if (which == "sdi")
+      expect_range("short lines after the SDI resets", u_link0.truncated_lines, 1, 2 * iterations);
+  endtask
+
+  // All resets together at their minimum lengths from a random state, then a clean frame
+  task automatic test_reset_all();
+    logic [31:0] status;
+    watchdog_us = 40;
+    reset_all();
+
+    // Random state: random traffic, registers and packets
+    reg_write(ADDR_CONTROL, $urandom);
+    reg_write(ADDR_IRQ_ENABLE, $urandom);
+    reg_write(ADDR_START_DELAY, $urandom_range(0, 600));
+    fork
+      repeat (1500) begin
+        u_source.cycle($urandom_range(0, 3) != 0, $urandom_range(0, 40) == 0,
+                       $urandom_range(0, 200) == 0, {$urandom, $urandom, $urandom});
+        if ($urandom_range(0, 10) == 0)
+          u_source.push_word($urandom_range(0, 7) == 0, $urandom);
+      end
+      repeat (8) begin
+        reg_write(12'($urandom_range(0, 13) * 4), $urandom);
+        reg_write(ADDR_CONTROL, 32'h0000_000F);
+      end
+    join
+    u_source.packet_queue.delete();
+
+    // All resets at once, each at its minimum length
+    @(posedge clk_core);
+    wait_ns($urandom_range(0, 888) / 1000.0);
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    rst_hdmi_n = 0;
+    rst_sdi_n = 0;
+    fork
+      begin
+        wait_ns(6.0);
+        rst_hdmi_n = 1;
+      end
+      begin
+        wait_ns(11.0);
+        rst_core_n = 1;
+        rst_cfg_n = 1;
+        rst_sdi_n = 1;
+      end
+      repeat (20)
+        u_source.cycle($urandom_range(0, 1), 0, 0, {$urandom, $urandom, $urandom});
+    join
+    u_source.idle(10);
+
+    // Everything is back at reset, the ports are idle, and a clean frame follows
+    `ALL_LINKS(checking = 1)
+    expect_reset_values(ADDR_DROP_COUNT);
+    program_raster(SHORT_H_TOTAL, SHORT_H_ACTIVE, SHORT_V_TOTAL, SHORT_V_ACTIVE,
+                   SHORT_START_DELAY);
+    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    fork
+      u_source.frames(5);
+    join_none
+    for (int link = 0; link < 4; link++)
+      wait_video_lines(link, 8, 8000);
+    check_alignment(0);
+    reg_read(ADDR_STATUS, status);
+    expect_equal("STATUS.link_running", status[7:4], 4'hF);
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+      reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
+      reg_expect(ADDR_ANC_DROP_COUNT + 12'(4 * n), 0);
+    end
+  endtask
+
+  // Input drops at a full FIFO, and output underflow from a link disabled while running
+  task automatic test_drops_underflow();
+    longint drops;
+    longint underflow;
+    longint later;
+    longint disabled_cycle;
+    int restarts_before[4];
+    int burst = 3000;
+    watchdog_us = 60;
+    start_links(4'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0002);
+    u_source.frames(1);
+    reg_expect(ADDR_IRQ_STATUS, 0);
+
+    // Burst from an empty FIFO: 2,400 beats fill it, the rest drop at about 1 in 19
+    `ALL_LINKS(allow_black = 1)
+    u_source.burst(burst);
+    u_source.idle(200);
+    read_counter(ADDR_DROP_COUNT, drops);
+    $display("burst of %0d beats: %0d dropped", burst, drops);
+    expect_range("drops in the burst", drops,
+                 longint'(burst * (1.0 - HDMI_PERIOD_NS / (2.0 * core_period_ns))) - 136,
+                 longint'(burst * (1.0 - HDMI_PERIOD_NS / (2.0 * core_period_ns))) - 110);
+    reg_expect(ADDR_IRQ_STATUS, 32'h2, 32'h2);
+    expect_equal("cfg_irq on an input drop", cfg_irq, 1);
+    reg_write(ADDR_IRQ_STATUS, 32'h2);
+    reg_expect(ADDR_IRQ_STATUS, 0, 32'h2);
+    repeat (3) @(posedge cfg_clk);
+    expect_equal("cfg_irq after the drop bit is cleared", cfg_irq, 0);
+
+    // Steady video, then sdi2 disabled: its FIFO drains and every idle word after that counts
+    u_source.frames(2);
+    `ALL_LINKS(allow_black = 0)
+    reg_write(ADDR_IRQ_STATUS, 32'hFFFF);
+    u_link2.cut_mode = 1;
+    disabled_cycle = u_link2.cycle;
+    reg_write(ADDR_CONTROL, 32'h0000_000B);
+    fork
+      u_source.frames(1);
+      begin
+        wait_ns(1000.0);
+        read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, underflow);
+        expect_range("UNDERFLOW_COUNT of the disabled link", underflow,
+                     u_link2.cycle - disabled_cycle - 80, u_link2.cycle - disabled_cycle);
+        reg_expect(ADDR_IRQ_STATUS, 32'h400, 32'hF00);
+        for (int n = 0; n < 4; n++)
+          if (n != 2)
+            reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
+      end
+    join
+
+    // Enabled again, it starts with line 1 aligned with the running links and underflows no more
+    for (int link = 0; link < 4; link++)
+      restarts_before[link] = link_restarts(link);
+    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    fork
+      u_source.frames(4);
+    join_none
+    wait_restart(restarts_before, 4'b0100, 4000);
+    u_link2.cut_mode = 0;
+    disabled_cycle = u_link2.eav_cycles[$];
+    wait_sdi_cycles(20);
+    read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, underflow);
+    wait_ns(1000.0);
+    read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, later);
+    expect_equal("UNDERFLOW_COUNT after the link is running again", later, underflow);
+    wait_video_lines(2, link_video_lines(2) + 2, 2000);
+    check_alignment(disabled_cycle);
+    for (int link = 0; link < 4; link++)
+      if (link != 2)
+        expect_equal($sformatf("restarts of running sdi%0d", link), link_restarts(link),
+                     restarts_before[link]);
+  endtask
+
+  // HDMI packets
+  logic [247:0] sent_packets[4][$];
+
+  task automatic send_packet(logic [7:0] type_code, int index);
+    logic [7:0] header[3];
+    logic [7:0] body[28];
+    logic [247:0] expected;
+    header[0] = type_code;
+    header[1] = 8'(index);
+    header[2] = 8'($urandom);
+    foreach (body[i])
+      body[i] = 8'($urandom);
+    u_source.push_packet(header, body);
+    expected[247:240] = type_code;
+    expected[239:232] = header[1];
+    expected[231:224] = header[2];
+    for (int i = 0; i < 28; i++)
+      expected[223 - 8 * i -: 8] = body[i];
+    if (type_code == 8'h02)
+      sent_packets[0].push_back(expected);
+    else if (type_code >= 8'h81 && type_code <= 8'h8F)
+      for (int link = 0; link < 4; link++)
+        sent_packets[link].push_back(expected);
+  endtask
+
+  // Received packets of each link are the sent ones in order, less exactly ANC_DROP_COUNT
+  task automatic check_packets();
+    for (int link = 0; link < 4; link++) begin
+      logic [247:0] received[$];
+      longint drops;
+      int next = 0;
+      case (link)
+        0: received = u_link0.packets;
+        1: received = u_link1.packets;
+        2: received = u_link2.packets;
+        default: received = u_link3.packets;
+      endcase
+      read_counter(ADDR_ANC_DROP_COUNT + 12'(4 * link), drops);
+      foreach (received[i]) begin
+        while (next < sent_packets[link].size() && sent_packets[link][next] != received[i])
+          next++;
+        if (next == sent_packets[link].size()) begin
+          fail($sformatf("sdi%0d packet %0d (%02h %02h) is not the next one sent", link, i,
+                         received[i][247:240], received[i][239:232]));
+          break;
+        end
+        next++;
+      end
+      $display("sdi%0d: %0d packets sent for it, %0d received, %0d dropped", link,
+               sent_packets[link].size(), received.size(), drops);
+      expect_equal($sformatf("sdi%0d packets received and dropped", link),
+                   received.size() + drops, sent_packets[link].size());
+    end
+  endtask
+
+  task automatic test_anc();
+    int index = 0;
+    watchdog_us = 60;
+    start_links(4'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_F000);
+    u_source.frames(1);
+
+    // A mix, some during DE, with a discarded type and a short packet
+    send_packet(8'h02, index++);
+    send_packet(8'h82, index++);
+    send_packet(8'h02, index++);
+    send_packet(8'h03, index++);
+    u_source.push_word(1, 32'h0000_0002);
+    u_source.push_word(0, 32'h1111_1111);
+    u_source.push_word(0, 32'h2222_2222);
+    send_packet(8'h84, index++);
+    send_packet(8'h02, index++);
+    send_packet(8'h8F, index++);
+    send_packet(8'h81, index++);
+    u_source.frames(1);
+
+    // Ten audio packets at once: at most three fit in each line's HANC
+    u_source.packets_in_blanking = 1;
+    repeat (10)
+      send_packet(8'h02, index++);
+    u_source.frames(2);
+    if (u_link0.max_packets_per_line != 3)
+      fail($sformatf("at most %0d packets in a line, expected 3", u_link0.max_packets_per_line));
+    reg_expect(ADDR_IRQ_STATUS, 0, 32'hF000);
+
+    // Forty audio packets and one InfoFrame at once: the queue of sdi0 holds 32
+    u_source.packets_in_blanking = 0;
+    repeat (40)
+      send_packet(8'h02, index++);
+    send_packet(8'h85, index++);
+    u_source.frames(2);
+    fork
+      u_source.frames(3);
+    join_none
+    wait_ns(2500.0);
+    check_packets();
+    reg_expect(ADDR_IRQ_STATUS, 32'h1000, 32'hF000);
+    expect_equal("cfg_irq on an ancillary drop", cfg_irq, 1);
+    begin
+      longint drops;
+      read_counter(ADDR_ANC_DROP_COUNT, drops);
+      expect_range("ANC_DROP_COUNT of sdi0", drops, 1, 20);
+    end
+    for (int n = 1; n < 4; n++)
+      reg_expect(ADDR_ANC_DROP_COUNT + 12'(4 * n), 0);
+    for (int n = 0; n < 4; n++)
+      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+  endtask
+
+  // Pass-through: three clk_pass stages from the first clock, no reset
+  task automatic test_pass();
+    logic [287:0] history[$];
+    int checked = 0;
+    watchdog_us = 10;
+    pass_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+               $urandom};
+    fork
+      reset_all();
+      repeat (600) begin
+        @(posedge clk_pass);
+        history.push_back(pass_in);
+        if (history.size() > 3) begin
+          logic [287:0] expected = history.pop_front();
+          checked++;
+          if (pass_out !== expected)
+            fail($sformatf("pass_out at clk_pass edge %0d is not pass_in of three edges before",
+                           checked + 3));
+        end
+        @(negedge clk_pass);
+        pass_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                   $urandom, $urandom};
+      end
+    join
+    expect_equal("pass_out comparisons", checked, 597);
+  endtask
+
+  // One long blanking interval: sdi2 and sdi3 miss, all four go black and realign together
+  task automatic test_realign();
+    logic [31:0] status;
+    longint realign_cycle;
+    int restarts_before[4];
+    watchdog_us = 40;
+    start_links(4'hF);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_00F0);
+    u_source.stretch_frame = 1;
+    u_source.stretch_line = 2;
+    u_source.stretch_cycles = 400;
+    u_source.frames(1);
+    `ALL_LINKS(allow_black = 1)
+    for (int link = 0; link < 4; link++)
+      restarts_before[link] = link_restarts(link);
+    fork
+      u_source.frames(4);
+    join_none
+    begin
+      begin
+        while (u_link0.black_lines == 0)
+          @(posedge clk_sdi);
+        reg_read(ADDR_STATUS, status);
+        expect_equal("STATUS.link_black after the miss", status[11:8], 4'hF);
+        expect_equal("STATUS.link_running after the miss", status[7:4], 0);
+        realign_cycle = u_link0.cycle;
+        wait_restart(restarts_before, 4'hF, 4000);
+        `ALL_LINKS(allow_black = 0)
+      end
+    end
+    for (int link = 0; link < 4; link++)
+      expect_range($sformatf("sdi%0d black lines", link), link_black_lines(link), 1, 4);
+    for (int link = 0; link < 4; link++)
+      wait_video_lines(link, 8, 3000);
+    check_alignment(realign_cycle);
+    begin
+      longint misses;
+      read_counter(ADDR_WINDOW_MISS_COUNT + 12'h8, misses);
+      expect_range("WINDOW_MISS_COUNT of sdi2", misses, 1, 4);
+      read_counter(ADDR_WINDOW_MISS_COUNT + 12'hC, misses);
+      expect_range("WINDOW_MISS_COUNT of sdi3", misses, 1, 4);
+    end
+    reg_expect(ADDR_IRQ_STATUS, 32'hC0, 32'hC0);
+    expect_equal("cfg_irq on a window miss", cfg_irq, 1);
+    reg_read(ADDR_STATUS, status);
+    expect_equal("STATUS.link_running after realignment", status[7:4], 4'hF);
+    expect_equal("STATUS.link_black after realignment", status[11:8], 0);
+  endtask
+
+  // Watchdog
+  initial begin
+    #1us;
+    while ($realtime < watchdog_us * 1us)
+      #1us;
+    fail($sformatf("watchdog: test %s still running at %0.0f us", test_name, watchdog_us));
+    finish_test();
+  end
+
+  task automatic finish_test();
+    int total;
+    total = errors + u_axi.errors + link_errors();
+    $display("links: %0d %0d %0d %0d video lines, %0d words checked on sdi0, %0d CRCs checked",
+             u_link0.video_lines, u_link1.video_lines, u_link2.video_lines, u_link3.video_lines,
+             u_link0.active_words_checked, u_link0.crc_checked);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      string reason = first_failure;
+      if (reason == "")
+        reason = u_link0.first_error != "" ? u_link0.first_error : u_link1.first_error != "" ?
+                 u_link1.first_error : u_link2.first_error != "" ? u_link2.first_error :
+                 u_link3.first_error != "" ? u_link3.first_error : "AXI handshake";
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, total, reason);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "align";
+    if ($value$plusargs("seed=%d", seed))
+      $display("seed %0d", seed);
+    void'($urandom(seed));
+    case (test_name)
+      "workload": test_workload();
+      "align": test_align();
+      "axi_reset": test_axi_reset();
+      "raster": test_raster();
+      "reset_hdmi": test_reset_one("hdmi");
+      "reset_core": test_reset_one("core");
+      "reset_sdi": test_reset_one("sdi");
+      "reset_all": test_reset_all();
+      "drops_underflow": test_drops_underflow();
+      "anc": test_anc();
+      "pass": test_pass();
+      "realign": test_realign();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_test();
+  end
+
+endmodule
