@@ -1,8 +1,8 @@
 // Ancillary packet queues. Eight-word HDMI packets from the packet lane are
-// classified by HB0 and written straight into the queue of every enabled link
-// that takes them, one 256 x 32 store per link holding 32 packets. A packet is
-// committed when its eighth word is written; one that met fewer than eight
-// free words is dropped for that link and counted. Writes have priority on
+// classified by HB0 and written straight into the queue of every link that
+// takes them, one 256 x 32 store per link holding 32 packets. A packet is
+// committed to the links that are enabled when its eighth word arrives; one
+// that met fewer than eight free words is dropped for such a link and counted. Writes have priority on
 // each single-port store, and a read granted in cycle t returns its word in
 // cycle t + 3.
 module anc_formatter
@@ -39,6 +39,10 @@ module anc_formatter
   logic [3:0]  link_write;
   logic        last_word;
   logic [3:0]  commit;
+  logic [3:0]  drop;
+  logic [3:0]  committed;
+  logic [3:0]  drop_full [4];
+  logic [3:0]  drop_carry [4];
   logic [3:0]  read_grant;
   logic [4:0]  write_packet [4];
   logic [7:0]  read_pointer [4];
@@ -49,6 +53,7 @@ module anc_formatter
   logic [31:0] macro_write_data [4];
   logic [31:0] macro_read_data [4];
   logic [3:0]  read_access;
+  logic [3:0]  read_first;
   logic [3:0]  read_output;
 
   // classification by HB0
@@ -64,16 +69,22 @@ module anc_formatter
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      has_space[l] = used_words[l] <= 9'd248;
-    end
-  end
 
   // collection
   assign packet_index = packet_first ? 3'd0 : word_index;
   assign last_word = packet_valid && !packet_first && collecting && word_index == 3'd7;
   assign commit = {4{last_word}} & write_links & link_enable;
+  // packets are counted and drops booked a cycle late, to keep the counters
+  // off the packet path
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      committed <= '0;
+      drop <= '0;
+    end else begin
+      committed <= commit;
+      drop <= {4{last_word}} & drop_links & link_enable;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -85,8 +96,8 @@ module anc_formatter
       if (packet_first) begin
         collecting <= 1'b1;
         word_index <= 3'd1;
-        write_links <= packet_links & link_enable & has_space;
-        drop_links <= packet_links & link_enable & ~has_space;
+        write_links <= packet_links & has_space;
+        drop_links <= packet_links & ~has_space;
       end else if (collecting) begin
         collecting <= word_index != 3'd7;
         word_index <= word_index + 3'd1;
@@ -98,7 +109,7 @@ module anc_formatter
     if (!packet_valid) begin
       link_write = '0;
     end else if (packet_first) begin
-      link_write = packet_links & link_enable & has_space;
+      link_write = packet_links & has_space;
     end else if (collecting) begin
       link_write = write_links;
     end else begin
@@ -106,19 +117,33 @@ module anc_formatter
     end
   end
 
-  // reads wait whenever a packet word is on the lane
-  assign queue_ready = {4{~(packet_valid & (packet_first | collecting))}};
+  // a read waits for a write to its queue
+  assign queue_ready = ~link_write;
   assign read_grant = queue_read & link_enable & queue_ready;
 
   // queue pointers, a disabled link's queue is emptied
   for (genvar l = 0; l < 4; l++) begin : g_queue
+
+    // drop counter in bytes with registered full flags, so no carry runs
+    // through more than one byte in a cycle
+    always_comb begin
+      logic carry;
+      carry = drop[l];
+      for (int k = 0; k < 4; k++) begin
+        drop_carry[l][k] = carry;
+        carry = carry & drop_full[l][k];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         write_packet[l] <= '0;
         read_pointer[l] <= '0;
         used_words[l] <= '0;
+        has_space[l] <= 1'b1;
         queue_packets[l] <= '0;
         anc_drop_count[l] <= '0;
+        drop_full[l] <= '0;
       end else begin
         if (commit[l]) begin
           write_packet[l] <= write_packet[l] + 5'd1;
@@ -126,21 +151,40 @@ module anc_formatter
         if (!link_enable[l]) begin
           read_pointer[l] <= {write_packet[l], 3'd0};
           used_words[l] <= '0;
+          has_space[l] <= 1'b1;
           queue_packets[l] <= '0;
         end else begin
-          if (read_grant[l]) begin
+          // room for a whole packet, counting a commit in this cycle but not
+          // the reads, which can only add room
+          has_space[l] <= commit[l] ? used_words[l] <= 9'd240 : used_words[l] <= 9'd248;
+          // reads are booked from the registered grant, a cycle after it, to
+          // keep the grant out of the arithmetic; the framer asks again no
+          // earlier than that
+          if (read_access[l]) begin
             read_pointer[l] <= read_pointer[l] + 8'd1;
           end
-          used_words[l] <= used_words[l] + (commit[l] ? 9'd8 : 9'd0) - {8'd0, read_grant[l]};
-          queue_packets[l] <= queue_packets[l] + {5'd0, commit[l]} - {5'd0, read_grant[l] && read_pointer[l][2:0] == 3'd0};
+          if (commit[l]) begin
+            used_words[l] <= read_access[l] ? used_words[l] + 9'd7 : used_words[l] + 9'd8;
+          end else if (read_access[l]) begin
+            used_words[l] <= used_words[l] - 9'd1;
+          end
+          if (committed[l] && !read_first[l]) begin
+            queue_packets[l] <= queue_packets[l] + 6'd1;
+          end else if (!committed[l] && read_first[l]) begin
+            queue_packets[l] <= queue_packets[l] - 6'd1;
+          end
         end
-        if (last_word && drop_links[l]) begin
-          anc_drop_count[l] <= anc_drop_count[l] + 32'd1;
+        for (int k = 0; k < 4; k++) begin
+          if (drop_carry[l][k]) begin
+            anc_drop_count[l][8*k +: 8] <= anc_drop_count[l][8*k +: 8] + 8'd1;
+            drop_full[l][k] <= anc_drop_count[l][8*k +: 8] == 8'hFE;
+          end
         end
       end
     end
 
-    // macro input registers
+    // macro input registers, each queue with its own data register loaded by
+    // its own writes, because the queues stand far apart
     always_ff @(posedge clk) begin
       if (reset) begin
         macro_enable[l] <= 1'b0;
@@ -153,7 +197,9 @@ module anc_formatter
 
     always_ff @(posedge clk) begin
       macro_address[l] <= link_write[l] ? {write_packet[l], packet_index} : read_pointer[l];
-      macro_write_data[l] <= packet_data;
+      if (link_write[l]) begin
+        macro_write_data[l] <= packet_data;
+      end
     end
 
     sram_256x32 u_queue (
@@ -174,10 +220,14 @@ module anc_formatter
   always_ff @(posedge clk) begin
     if (reset) begin
       read_access <= '0;
+      read_first <= '0;
       read_output <= '0;
       queue_data_valid <= '0;
     end else begin
       read_access <= read_grant;
+      for (int l = 0; l < 4; l++) begin
+        read_first[l] <= read_grant[l] && read_pointer[l][2:0] == 3'd0;
+      end
       read_output <= read_access;
       queue_data_valid <= read_output;
     end

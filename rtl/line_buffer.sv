@@ -28,6 +28,8 @@ module line_buffer
   logic [7:0]   next_address;
   logic         frame_word;
   logic [1:0]   slot_bank;
+  logic [2:0]   count_full;
+  logic [2:0]   count_carry;
   logic [7:0]   slot_address;
   logic         read_grant;
   logic [2:0]   bank_write;
@@ -49,7 +51,6 @@ module line_buffer
     if (reset) begin
       next_bank <= '0;
       next_address <= '0;
-      write_count <= '0;
     end else if (write_valid) begin
       if (slot_bank == 2'd2) begin
         next_bank <= 2'd0;
@@ -58,7 +59,34 @@ module line_buffer
         next_bank <= slot_bank + 2'd1;
         next_address <= slot_address;
       end
-      write_count <= frame_word ? 21'd1 : write_count + 21'd1;
+    end
+  end
+
+  // write count in 7-bit pieces with registered full flags, so no carry runs
+  // through more than one piece in a cycle
+  always_comb begin
+    logic carry;
+    carry = write_valid & ~frame_word;
+    for (int k = 0; k < 3; k++) begin
+      count_carry[k] = carry;
+      carry = carry & count_full[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_count <= '0;
+      count_full <= '0;
+    end else if (write_valid && frame_word) begin
+      write_count <= 21'd1;
+      count_full <= '0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (count_carry[k]) begin
+          write_count[7*k +: 7] <= write_count[7*k +: 7] + 7'd1;
+          count_full[k] <= write_count[7*k +: 7] == 7'h7E;
+        end
+      end
     end
   end
 
@@ -84,10 +112,14 @@ module line_buffer
     end
   end
 
+  // each bank keeps its own data register, loaded only by its own writes, so
+  // that it can sit at its macro and the data pins toggle only when written
   always_ff @(posedge clk) begin
     for (int b = 0; b < 3; b++) begin
       macro_address[b] <= bank_write[b] ? slot_address : read_address;
-      macro_write_data[b] <= write_data;
+      if (bank_write[b]) begin
+        macro_write_data[b] <= write_data;
+      end
     end
   end
 

@@ -94,21 +94,27 @@ module link_framer
   // raster constants
   logic [13:0] words_last;
   logic [13:0] blank_words;
-  logic [13:0] active_pairs;
   logic [14:0] last_line;
   logic [14:0] active_lines;
-  logic [13:0] hanc_last;
-  logic [13:0] packet_last;
+  logic [13:0] words_before_last;
+  logic [13:0] reads_last_word;
+  logic [13:0] hanc_before_last;
+  logic [13:0] packet_before_last;
+  logic [14:0] last_line_before;
+  logic [14:0] active_lines_before;
   logic        packet_fits_first;
 
   always_ff @(posedge clk) begin
     words_last <= h_total[15:2] - 14'd1;
     blank_words <= h_total[15:2] - h_active[15:2];
-    active_pairs <= h_active[15:2];
     last_line <= v_total[15:1];
     active_lines <= v_active[15:1];
-    hanc_last <= blank_words - 14'd3;
-    packet_last <= blank_words - 14'd21;
+    words_before_last <= words_last - 14'd1;
+    reads_last_word <= words_last - 14'd6;
+    hanc_before_last <= blank_words - 14'd4;
+    packet_before_last <= blank_words - 14'd22;
+    last_line_before <= last_line - 15'd1;
+    active_lines_before <= active_lines - 15'd1;
     packet_fits_first <= blank_words >= 14'd25;
   end
 
@@ -165,12 +171,17 @@ module link_framer
   logic        start_hdmi;
   logic        sending_payload;
   logic        sending_hdmi;
-  logic [4:0]  current_packet_word;
+  logic        packet_active;
   logic        video_from_buffer;
   logic        needs_queue;
   logic        queue_pop;
   logic        video_pop;
   logic        line_end;
+  logic        word_at_last;
+  logic        word_at_hanc_last;
+  logic        word_at_packet_last;
+  logic        line_at_last;
+  logic        line_at_active_last;
   logic [2:0]  credits;
   logic        out_pop;
 
@@ -178,7 +189,10 @@ module link_framer
   logic [1:0]   slot_bank;
   logic [7:0]   slot_address;
   logic [20:0]  read_word;
-  logic [14:0]  pairs_left;
+  logic [2:0]   read_word_full;
+  logic [2:0]   read_word_carry;
+  logic [1:0]   reads_owed;
+  logic         reads_open;
   logic         read_grant;
   logic [1:0]   video_inflight;
   logic [1:0]   video_discard;
@@ -201,16 +215,18 @@ module link_framer
   logic [31:0] queue_store [2];
   logic        queue_grant;
   logic        queue_idle;
+  logic        queue_available;
   logic        queue_take;
   logic [31:0] queue_head;
   logic [3:0]  queue_pops_next;
 
   // window check
   logic        check_sample;
-  logic [20:0] check_written;
-  logic [20:0] check_read;
-  logic        check_subtract;
-  logic [21:0] check_distance;
+  logic [11:0] check_low;
+  logic [10:0] check_high;
+  logic        check_high_negative;
+  logic        check_high_zero;
+  logic        check_low_outside;
   logic        check_fail;
 
   assign restart = start_event & (~started | black);
@@ -220,10 +236,10 @@ module link_framer
   // issue a word when a credit is free and its data is at hand
   assign start_payload = phase_hanc & hanc_first & payload_line;
   assign start_hdmi = phase_hanc & ~in_payload & ~in_hdmi & ~start_payload & packet_fits
-                      & (queue_packets != 6'd0) & queue_idle;
+                      & queue_available;
   assign sending_payload = in_payload | start_payload;
   assign sending_hdmi = in_hdmi | start_hdmi;
-  assign current_packet_word = (start_payload | start_hdmi) ? 5'd0 : packet_word;
+  assign packet_active = sending_payload | sending_hdmi;
   assign video_from_buffer = phase_active & ~vertical_blank & ~black;
   assign needs_queue = in_hdmi && packet_word >= 5'd2 && packet_word <= 5'd17;
   assign issue = started && credits != 3'd0
@@ -231,7 +247,7 @@ module link_framer
                  && !(needs_queue && queue_count == 2'd0);
   assign video_pop = issue & video_from_buffer & (pair_index == 2'd2);
   assign queue_pop = issue && in_hdmi && (packet_word == 5'd3 || (packet_word >= 5'd5 && packet_word[0]));
-  assign line_end = phase_active && word == words_last;
+  assign line_end = phase_active & word_at_last;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -246,7 +262,7 @@ module link_framer
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (clear || restart) begin
       word <= '0;
       {phase_eav0, phase_eav1, phase_line_number, phase_crc} <= 4'b1000;
       {phase_hanc, phase_sav0, phase_sav1, phase_active} <= 4'b0000;
@@ -261,31 +277,24 @@ module link_framer
       in_hdmi <= 1'b0;
       packet_word <= '0;
       pair_index <= '0;
-    end else if (restart) begin
-      word <= '0;
-      {phase_eav0, phase_eav1, phase_line_number, phase_crc} <= 4'b1000;
-      {phase_hanc, phase_sav0, phase_sav1, phase_active} <= 4'b0000;
-      line <= 15'd1;
-      vertical_blank <= 1'b0;
-      payload_line <= 1'b0;
-      hanc_first <= 1'b0;
-      active_first <= 1'b0;
-      packet_fits <= 1'b0;
-      crc_restart <= 1'b1;
-      in_payload <= 1'b0;
-      in_hdmi <= 1'b0;
-      packet_word <= '0;
-      pair_index <= '0;
+      word_at_last <= 1'b0;
+      word_at_hanc_last <= 1'b0;
+      word_at_packet_last <= 1'b0;
+      line_at_last <= last_line == 15'd1;
+      line_at_active_last <= active_lines == 15'd1;
     end else if (issue) begin
       word <= line_end ? 14'd0 : word + 14'd1;
+      word_at_last <= !line_end && word == words_before_last;
+      word_at_hanc_last <= !line_end && word == hanc_before_last;
+      word_at_packet_last <= !line_end && word == packet_before_last;
 
       // phases
       phase_eav0 <= line_end;
       phase_eav1 <= phase_eav0;
       phase_line_number <= phase_eav1;
       phase_crc <= phase_line_number;
-      phase_hanc <= phase_crc | (phase_hanc && word != hanc_last);
-      phase_sav0 <= phase_hanc && word == hanc_last;
+      phase_hanc <= phase_crc | (phase_hanc & ~word_at_hanc_last);
+      phase_sav0 <= phase_hanc & word_at_hanc_last;
       phase_sav1 <= phase_sav0;
       phase_active <= phase_sav1 | (phase_active && !line_end);
       hanc_first <= phase_crc;
@@ -297,15 +306,15 @@ module link_framer
       // packets in HANC
       if (phase_crc) begin
         packet_fits <= packet_fits_first;
-      end else if (phase_hanc && word == packet_last) begin
+      end else if (phase_hanc && word_at_packet_last) begin
         packet_fits <= 1'b0;
       end
       if (sending_payload) begin
-        in_payload <= current_packet_word != 5'd5;
-        packet_word <= current_packet_word == 5'd5 ? 5'd0 : current_packet_word + 5'd1;
+        in_payload <= packet_word != 5'd5;
+        packet_word <= packet_word == 5'd5 ? 5'd0 : packet_word + 5'd1;
       end else if (sending_hdmi) begin
-        in_hdmi <= current_packet_word != 5'd18;
-        packet_word <= current_packet_word == 5'd18 ? 5'd0 : current_packet_word + 5'd1;
+        in_hdmi <= packet_word != 5'd18;
+        packet_word <= packet_word == 5'd18 ? 5'd0 : packet_word + 5'd1;
       end
 
       // pixel pairs
@@ -317,16 +326,20 @@ module link_framer
 
       // lines, held at the last line while black
       if (line_end) begin
-        if (line == last_line) begin
+        if (line_at_last) begin
           if (!black) begin
             line <= 15'd1;
             vertical_blank <= 1'b0;
+            line_at_last <= last_line == 15'd1;
+            line_at_active_last <= active_lines == 15'd1;
           end
           payload_line <= 1'b0;
         end else begin
           line <= line + 15'd1;
-          vertical_blank <= vertical_blank | (line == active_lines);
-          payload_line <= line == active_lines;
+          line_at_last <= line == last_line_before;
+          line_at_active_last <= line == active_lines_before;
+          vertical_blank <= vertical_blank | line_at_active_last;
+          payload_line <= line_at_active_last;
         end
       end
     end
@@ -337,18 +350,32 @@ module link_framer
   assign read_bank = slot_bank;
   assign read_address = slot_address;
 
+  // the stream word counter steps in 7-bit pieces with registered full flags,
+  // so no carry runs through more than one piece in a cycle
+  always_comb begin
+    logic carry;
+    carry = read_grant;
+    for (int k = 0; k < 3; k++) begin
+      read_word_carry[k] = carry;
+      carry = carry & read_word_full[k];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear || restart) begin
       slot_bank <= '0;
       slot_address <= '0;
       read_word <= '0;
-      pairs_left <= '0;
+      read_word_full <= '0;
+      reads_owed <= '0;
+      reads_open <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      if (issue && line_end && line == last_line && !black) begin
+      if (issue && line_end && line_at_last && !black) begin
         slot_bank <= '0;
         slot_address <= '0;
         read_word <= '0;
+        read_word_full <= '0;
       end else if (read_grant) begin
         if (slot_bank == 2'd2) begin
           slot_bank <= 2'd0;
@@ -356,15 +383,26 @@ module link_framer
         end else begin
           slot_bank <= slot_bank + 2'd1;
         end
-        read_word <= read_word + 21'd1;
+        for (int k = 0; k < 3; k++) begin
+          if (read_word_carry[k]) begin
+            read_word[7*k +: 7] <= read_word[7*k +: 7] + 7'd1;
+            read_word_full[k] <= read_word[7*k +: 7] == 7'h7E;
+          end
+        end
       end
+
+      // two reads at SAV, then one for every word taken until the word
+      // taken is the line's third last
       if (issue && phase_sav0 && !vertical_blank && !black) begin
-        pairs_left <= {1'b0, active_pairs};
-      end else if (read_grant) begin
-        pairs_left <= pairs_left - 15'd3;
+        reads_owed <= 2'd2;
+        reads_open <= 1'b1;
+      end else begin
+        reads_owed <= reads_owed + {1'b0, video_pop & reads_open} - {1'b0, read_grant};
+        if (issue && word == reads_last_word) begin
+          reads_open <= 1'b0;
+        end
       end
-      read_valid <= !black_set && !black && !read_grant && !pairs_left[14] && pairs_left != 15'd0
-                    && {1'b0, video_inflight} + {1'b0, video_count} < 3'd2;
+      read_valid <= !black_set && !black && !read_grant && reads_owed != 2'd0;
     end
   end
 
@@ -410,6 +448,16 @@ module link_framer
   // queue reads, eight per packet; an aborted packet is read out and dropped
   assign queue_grant = queue_read & queue_ready;
   assign queue_idle = queue_reads_left == 4'd0 && queue_pops_left == 4'd0;
+
+  // a packet may start one cycle after the queue shows one, which is early
+  // enough because the count only drops on this framer's own first read
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      queue_available <= 1'b0;
+    end else begin
+      queue_available <= queue_packets != 6'd0 && queue_idle && !(issue && start_hdmi);
+    end
+  end
   assign queue_take = queue_pop | (queue_drain && queue_count != 2'd0);
   assign queue_pops_next = queue_pops_left - {3'd0, queue_take};
   assign queue_head = queue_store[queue_read_index];
@@ -456,31 +504,54 @@ module link_framer
     end
   end
 
-  // window check: written count minus read word must lie in 1 to 768
+  // window check on the count in the grant cycle. A counted word reaches its
+  // bank at least one edge before the read does, so the lower edge needs no
+  // margin; the upper edge keeps two words for a read that waits on a write.
+  // The distance is taken in two halves of 11 bits: the low half with its
+  // borrow, then the high half, which only has to be compared with 0 and 1.
+  always_ff @(posedge clk) begin
+    check_low <= {1'b0, write_count[10:0]} - {1'b0, read_word[10:0]};
+    check_high <= {1'b0, write_count[20:11]} - {1'b0, read_word[20:11]};
+  end
+
+  assign check_high_negative = check_high[10] || (check_high == 11'd0 && check_low[11]);
+  assign check_high_zero = check_low[11] ? check_high == 11'd1 : check_high == 11'd0;
+  assign check_low_outside = check_low[10:0] == 11'd0 || check_low[10:0] > 11'd766;
+
   always_ff @(posedge clk) begin
     if (clear || flush) begin
       check_sample <= 1'b0;
-      check_subtract <= 1'b0;
       check_fail <= 1'b0;
     end else begin
       check_sample <= read_grant;
-      check_subtract <= check_sample;
-      check_fail <= check_subtract
-                    && (check_distance[21] || check_distance == 22'd0 || check_distance > 22'd768);
+      check_fail <= check_sample && (check_high_negative || !check_high_zero || check_low_outside);
     end
   end
 
-  always_ff @(posedge clk) begin
-    check_written <= write_count;
-    check_read <= read_word;
-    check_distance <= {1'b0, check_written} - {1'b0, check_read};
+  // miss counter in bytes, carried like the stream word counter
+  logic [3:0] miss_count_full;
+  logic [3:0] miss_count_carry;
+
+  always_comb begin
+    logic carry;
+    carry = miss;
+    for (int k = 0; k < 4; k++) begin
+      miss_count_carry[k] = carry;
+      carry = carry & miss_count_full[k];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       window_miss_count <= '0;
-    end else if (miss) begin
-      window_miss_count <= window_miss_count + 32'd1;
+      miss_count_full <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (miss_count_carry[k]) begin
+          window_miss_count[8*k +: 8] <= window_miss_count[8*k +: 8] + 8'd1;
+          miss_count_full[k] <= window_miss_count[8*k +: 8] == 8'hFE;
+        end
+      end
     end
   end
 
@@ -511,7 +582,7 @@ module link_framer
   assign video_pair = video_head[40*pair_index +: 40];
   assign line_low = {~line[6], line[6:0], 2'b00};
   assign line_high = {1'b1, 2'b00, line[11:7], 2'b00};
-  assign queue_bytes = current_packet_word[0] ? queue_head[31:16] : queue_head[15:0];
+  assign queue_bytes = packet_word[0] ? queue_head[31:16] : queue_head[15:0];
 
   always_comb begin
     ancillary_y0 = BLANK_Y;
@@ -520,8 +591,8 @@ module link_framer
     ancillary_byte1 = 1'b0;
     ancillary_clear = 1'b0;
     ancillary_checksum = 1'b0;
-    if (sending_payload) begin
-      case (current_packet_word)
+    if (in_payload) begin
+      case (packet_word)
         5'd0: begin
           ancillary_y0 = TRS_ZEROS;
           ancillary_y1 = TRS_ONES;
@@ -554,8 +625,8 @@ module link_framer
           ancillary_checksum = 1'b1;
         end
       endcase
-    end else if (sending_hdmi) begin
-      case (current_packet_word)
+    end else begin
+      case (packet_word)
         5'd0: begin
           ancillary_y0 = TRS_ZEROS;
           ancillary_y1 = TRS_ONES;
@@ -601,7 +672,7 @@ module link_framer
       assembled = {xyz(vertical_blank, 1'b0), xyz(vertical_blank, 1'b0), TRS_ZEROS, TRS_ZEROS};
     end else if (phase_line_number) begin
       assembled = {line_high, line_high, line_low, line_low};
-    end else if (phase_hanc) begin
+    end else if (phase_hanc && packet_active) begin
       assembled = {ancillary_y1, BLANK_C, ancillary_y0, BLANK_C};
     end else if (video_from_buffer) begin
       assembled = video_pair;
@@ -633,10 +704,10 @@ module link_framer
     stage1_word <= assembled;
     stage1_line_start <= phase_eav0;
     stage1_frame_start <= phase_eav0 && line == 15'd1;
-    stage1_byte0 <= phase_hanc & ancillary_byte0;
-    stage1_byte1 <= phase_hanc & ancillary_byte1;
-    stage1_clear <= phase_hanc & ancillary_clear;
-    stage1_checksum <= phase_hanc & ancillary_checksum;
+    stage1_byte0 <= phase_hanc & packet_active & ancillary_byte0;
+    stage1_byte1 <= phase_hanc & packet_active & ancillary_byte1;
+    stage1_clear <= phase_hanc & packet_active & ancillary_clear;
+    stage1_checksum <= phase_hanc & packet_active & ancillary_checksum;
     stage1_crc_word <= phase_crc;
     stage1_crc_use <= phase_eav0 | phase_eav1 | phase_line_number | phase_active;
     stage1_crc_restart <= (phase_eav0 & crc_restart) | (phase_active & active_first);
