@@ -236,7 +236,7 @@ V_ACTIVE:
      - H_ACTIVE / 12
      - 640
 
-H_TOTAL and H_ACTIVE must be multiples of 12, V_TOTAL and V_ACTIVE even, and B at least 12 so that the
+H_TOTAL must be a multiple of 4, H_ACTIVE a multiple of 12, V_TOTAL and V_ACTIVE even, and B at least 12 so that the
 payload ID packet fits. A short raster for simulation keeps these rules.
 
 Word n of a line is:

@@ -147,6 +147,42 @@ class SizingTest(unittest.TestCase):
     def test_hanc_capacity(self):
         self.assertEqual(m.hanc_capacity(8800, 7680), 14)
         self.assertEqual(m.hanc_capacity(8800, 7680, payload_line=True), 14)
+        # a packet must end by word B - 3: B = 24 holds none, B = 25 holds one
+        self.assertEqual(m.hanc_capacity(144, 48), 0)
+        self.assertEqual(m.hanc_capacity(148, 48), 1)
+        self.assertEqual(m.hanc_capacity(168, 48, payload_line=True), 0)
+        self.assertEqual(m.hanc_capacity(172, 48, payload_line=True), 1)
+
+
+class PixelTest(unittest.TestCase):
+    def test_random_pattern(self):
+        state = 9
+        expected = []
+        for _ in range(8):
+            values = []
+            for _ in range(2):
+                state ^= state << 13 & 0xFFFFFFFF
+                state ^= state >> 17
+                state ^= state << 5 & 0xFFFFFFFF
+                values.append(4 + state % 1016)
+            expected.append(tuple(values))
+        source = m.PixelSource({"pattern": "random", "seed": 9}, 8)
+        self.assertEqual(source.line(0, 0), expected)
+        values = [v for x in source.line(0, 1) for v in x]
+        self.assertTrue(all(0x004 <= v <= 0x3FB for v in values))
+
+    def test_ramp_pattern(self):
+        source = m.PixelSource({"pattern": "ramp"}, 900)
+        line = source.line(2, 7)
+        self.assertEqual(line[0], (0x040 + 31, 0x040 + 21))
+        self.assertEqual(line[850], (0x040 + (850 + 31) % 877, 0x040 + (1700 + 21) % 897))
+
+    def test_beat_packing(self):
+        pixels = [(0x100 + i, 0x200 + i) for i in range(4)]
+        value = m.beat_value(pixels, 0)
+        for i in range(4):
+            self.assertEqual(value >> 20 * i & 0x3FF, 0x100 + i)
+            self.assertEqual(value >> 20 * i + 10 & 0x3FF, 0x200 + i)
 
 
 class LinkFormatTest(unittest.TestCase):
