@@ -158,13 +158,14 @@ Words 512 to 639 are overwritten only by line L + 2, which leaves them more than
 
 The framer checks the window at every active read. For stream word r = (L - 1) x W + j, with
 W = H_ACTIVE / 12 words per sub-image line and c the line buffer's ``write_count`` in the cycle in
-which the read is issued, the read is a miss when
+which the read is granted, the read is a miss when
 
-* c <= r + 1 (the word, or the one after it, is not written yet), or
+* c <= r (the word is not written yet), or
 * c - r > 766 (the slot is overwritten, or will be before the read completes).
 
-The margins of one word early and two words late cover a count that is one cycle old and a read that
-waits one cycle for a write. They move the upper edge in by 10.7 ns.
+A counted word reaches its bank at least one edge before a read granted in the same cycle, so the
+lower edge needs no margin. The upper edge keeps two words for a read that waits one cycle on a write,
+which moves it in by 10.7 ns.
 
 Start event and output phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

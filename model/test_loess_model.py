@@ -139,8 +139,8 @@ class SizingTest(unittest.TestCase):
         self.assertTrue(100 <= low and high <= 1700, placement)
 
     def test_window_check_margins(self):
-        self.assertTrue(m.window_miss(11, 10))
-        self.assertFalse(m.window_miss(12, 10))
+        self.assertTrue(m.window_miss(10, 10))
+        self.assertFalse(m.window_miss(11, 10))
         self.assertFalse(m.window_miss(776, 10))
         self.assertTrue(m.window_miss(777, 10))
 
