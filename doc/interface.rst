@@ -608,8 +608,8 @@ Where requests meet
    * - Case
      - Outcome
    * - Write and read to one bank of a line buffer in the same cycle
-     - The write is performed. The read waits one cycle and then returns its data one cycle after it
-       is granted.
+     - The write is performed. The read waits one cycle and then returns its data three cycles after
+       it is granted.
    * - Write and read to one ancillary queue in the same cycle
      - The write is performed and the read waits one cycle. The framer fetches ahead, so its words
        are not delayed.

@@ -587,9 +587,12 @@ two macros have at most 2 x (128 + 128 + 8 + 3) = 534 signal pins, which fits ev
 Writes enter each channel from the south band and reads leave it to the north band, so data flows up
 through the row. The read mux and capture register of each bank pair sit at the channel's north mouth.
 
-A line-buffer read takes one cycle: the registered address and bank select, the macro access (218 ps
+The timing path of a line-buffer read is one cycle: from the macro's clock through the access (218 ps
 typical, 240 ps with the 10% derate), the 3:1 bank mux and the capture register. That is about 340 ps
 of the 862 ps left after uncertainty (an estimate, since it rests on the typical-only SRAM Liberty).
+Counted from the grant, a read delivers its data three cycles later. The address and bank select are
+registered at the macro's inputs in the grant cycle, the macro captures them on the next edge, and
+the mux result is registered one cycle after that.
 
 Bands
 ~~~~~
