@@ -148,44 +148,93 @@ module axi_lite_master (
     rready = 0;
   endtask
 
-  // Channels are driven in parallel so that AW and W may be taken in either order
-  task automatic write(input logic [11:0] address, input logic [31:0] data,
-                       input logic [3:0] strobe = 4'hF, output logic [1:0] response);
+  // Requests are served one at a time by the process below, so that a call site holds only the
+  // request and its wait. Kinds: 1 write, 2 read, 3 write and read together, 4 write with W
+  // three cycles ahead of AW, 5 write with AW four cycles ahead of W.
+  int request = 0;
+  logic [11:0] request_address;
+  logic [11:0] request_read_address;
+  logic [31:0] request_data;
+  logic [3:0] request_strobe;
+  logic [1:0] write_response;
+  logic [1:0] read_response;
+  logic [31:0] read_data;
+
+  initial forever begin
+    wait (request != 0);
     if (!start_now)
       settle();
-    fork
-      address_write(address);
-      data_write(data, strobe);
-      response_write(response);
-    join
+    case (request)
+      1: fork
+        address_write(request_address);
+        data_write(request_data, request_strobe);
+        response_write(write_response);
+      join
+      2: fork
+        address_read(request_read_address);
+        response_read(read_data, read_response);
+      join
+      3: fork
+        address_write(request_address);
+        data_write(request_data, request_strobe);
+        response_write(write_response);
+        address_read(request_read_address);
+        response_read(read_data, read_response);
+      join
+      4: fork
+        data_write(request_data, request_strobe);
+        begin
+          repeat (3)
+            settle();
+          address_write(request_address);
+        end
+        response_write(write_response);
+      join
+      default: fork
+        address_write(request_address);
+        begin
+          repeat (4)
+            settle();
+          data_write(request_data, request_strobe);
+        end
+        response_write(write_response);
+      join
+    endcase
     transfers++;
+    request = 0;
+  end
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data,
+                       input logic [3:0] strobe, output logic [1:0] response, input int kind = 1);
+    request_address = address;
+    request_data = data;
+    request_strobe = strobe;
+    request = kind;
+    wait (request == 0);
+    response = write_response;
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data,
                       output logic [1:0] response);
-    if (!start_now)
-      settle();
-    fork
-      address_read(address);
-      response_read(data, response);
-    join
-    transfers++;
+    request_read_address = address;
+    request = 2;
+    wait (request == 0);
+    data = read_data;
+    response = read_response;
   endtask
 
-  // Write and read presented in the same cycle
-  task automatic write_and_read(input logic [11:0] write_address, input logic [31:0] write_data,
-                                input logic [11:0] read_address, output logic [1:0] write_response,
-                                output logic [31:0] read_data, output logic [1:0] read_response);
-    if (!start_now)
-      settle();
-    fork
-      address_write(write_address);
-      data_write(write_data, 4'hF);
-      response_write(write_response);
-      address_read(read_address);
-      response_read(read_data, read_response);
-    join
-    transfers += 2;
+  task automatic write_and_read(input logic [11:0] address, input logic [31:0] data,
+                                input logic [11:0] read_address, output logic [1:0] response,
+                                output logic [31:0] data_read, output logic [1:0] response_read);
+    request_address = address;
+    request_data = data;
+    request_strobe = 4'hF;
+    request_read_address = read_address;
+    request = 3;
+    wait (request == 0);
+    response = write_response;
+    data_read = read_data;
+    response_read = read_response;
   endtask
 
 endmodule

@@ -86,8 +86,8 @@ module hdmi_source
   endfunction
 
   // Input line: sync pulse, blanking, then DE at the end of the line
-  task automatic line(input int frame, input int active_line, input logic vertical,
-                      input int extra = 0);
+  task automatic run_line(input int frame, input int active_line, input logic vertical,
+                          input int extra);
     int first_active = h_total - h_active;
     for (int h = 0; h < h_total + extra && !stop; h++) begin
       logic data_enable;
@@ -98,7 +98,7 @@ module hdmi_source
     end
   endtask
 
-  task automatic frame(input int number);
+  task automatic run_frame(input int number);
     for (int v = 0; v < v_total && !stop; v++) begin
       int active_line;
       int extra;
@@ -107,32 +107,32 @@ module hdmi_source
       extra = (number == stretch_frame && v == stretch_line) ? stretch_cycles : 0;
       current_frame = number;
       current_line = v;
-      line(number, active_line, v < vsync_lines, extra);
+      run_line(number, active_line, v < vsync_lines, extra);
     end
   endtask
 
-  task automatic frames(input int count);
+  task automatic run_frames(input int count);
     repeat (count) begin
       if (stop)
         break;
-      frame(next_frame);
+      run_frame(next_frame);
       next_frame++;
       frames_sent++;
     end
     if (stop)
-      idle(1);
+      cycle(0, 0, 0, '0);
   endtask
 
-  task automatic idle(input int count);
+  task automatic run_idle(input int count);
     repeat (count)
       cycle(0, 0, 0, '0);
   endtask
 
   // Continuous DE with no sync, counted as one long line of the pattern
-  task automatic burst(input int count, input int frame = 0);
+  task automatic run_burst(input int count);
     for (int b = 0; b < count && !stop; b++)
-      cycle(1, 0, 0, beat_pixels(frame, 0, 4 * b));
-    idle(1);
+      cycle(1, 0, 0, beat_pixels(0, 0, 4 * b));
+    cycle(0, 0, 0, '0);
   endtask
 
   task automatic push_word(input logic first, input logic [31:0] data);
@@ -146,9 +146,53 @@ module hdmi_source
       push_word(0, {body[4 * w + 3], body[4 * w + 2], body[4 * w + 1], body[4 * w]});
   endtask
 
-  task automatic wait_packets_sent();
-    while (packet_queue.size() > 0)
-      idle(1);
+  // Commands run one at a time by the process below, so that a call site holds only the
+  // command and its wait. Kinds: 1 frames, 2 burst, 3 idle, 4 one line.
+  int command = 0;
+  int command_count;
+  int command_frame;
+  int command_active_line;
+  logic command_vertical;
+
+  initial forever begin
+    wait (command != 0);
+    case (command)
+      1: run_frames(command_count);
+      2: run_burst(command_count);
+      3: run_idle(command_count);
+      default: run_line(command_frame, command_active_line, command_vertical, 0);
+    endcase
+    command = 0;
+  end
+
+  task automatic start(input int kind, input int count);
+    wait (command == 0);
+    command_count = count;
+    command = kind;
+  endtask
+
+  task automatic frames(input int count);
+    start(1, count);
+    wait (command == 0);
+  endtask
+
+  task automatic burst(input int count);
+    start(2, count);
+    wait (command == 0);
+  endtask
+
+  task automatic idle(input int count);
+    start(3, count);
+    wait (command == 0);
+  endtask
+
+  task automatic line(input int frame, input int active_line, input logic vertical);
+    wait (command == 0);
+    command_frame = frame;
+    command_active_line = active_line;
+    command_vertical = vertical;
+    command = 4;
+    wait (command == 0);
   endtask
 
 endmodule

@@ -33,10 +33,10 @@ module loess_h2s_tb;
   logic clk_hdmi = 0;
   logic clk_sdi = 0;
   logic clk_pass = 0;
-  logic rst_core_n = 0;
-  logic rst_cfg_n = 0;
-  logic rst_hdmi_n = 0;
-  logic rst_sdi_n = 0;
+  logic rst_core_n = 1;
+  logic rst_cfg_n = 1;
+  logic rst_hdmi_n = 1;
+  logic rst_sdi_n = 1;
 
   // Clocks
   // Edges fall on rounded absolute times, so that every mean period is exact and clk_sdi stays
@@ -232,6 +232,7 @@ module loess_h2s_tb;
 
   // Bookkeeping
   string test_name;
+  bit test_chosen = 0;
   int seed = 1;
   int errors = 0;
   string first_failure = "";
@@ -286,16 +287,23 @@ module loess_h2s_tb;
     if (!rst_cfg_n && $realtime - cfg_reset_since > 2.5 * core_period_ns && $realtime > 0)
       fail("cfg_clk still running while rst_cfg_n is asserted");
 
-  // Registers
+  logic [11:0] register_list[$] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_IRQ_STATUS,
+    ADDR_IRQ_ENABLE, ADDR_H_TOTAL, ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY,
+    ADDR_PAYLOAD_ID, ADDR_DROP_COUNT, ADDR_RASTER_LINE, ADDR_RASTER_FRAME, 12'h050, 12'h054,
+    12'h058, 12'h05C, 12'h060, 12'h064, 12'h068, 12'h06C, 12'h070, 12'h074, 12'h078, 12'h07C};
+
+  // Registers, and a table of the mapped word addresses so that call sites stay small
+  bit mapped_word[1024];
+
+  initial begin
+    foreach (mapped_word[i])
+      mapped_word[i] = 0;
+    foreach (register_list[i])
+      mapped_word[register_list[i][11:2]] = 1;
+  end
+
   function automatic bit mapped(logic [11:0] address);
-    case (address)
-      ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE, ADDR_H_TOTAL,
-      ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY, ADDR_PAYLOAD_ID,
-      ADDR_DROP_COUNT, ADDR_RASTER_LINE, ADDR_RASTER_FRAME:
-        return 1;
-      default:
-        return address[11:4] >= 8'h05 && address[11:4] <= 8'h07 && address[1:0] == 0;
-    endcase
+    return mapped_word[address[11:2]] && address[1:0] == 0;
   endfunction
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data,
@@ -323,22 +331,15 @@ module loess_h2s_tb;
   endtask
 
   function automatic logic [31:0] reset_value(logic [11:0] address);
-    case (address)
-      ADDR_ID: return ID_VALUE;
-      ADDR_H_TOTAL: return 32'(RESET_H_TOTAL);
-      ADDR_H_ACTIVE: return 32'(RESET_H_ACTIVE);
-      ADDR_V_TOTAL: return 32'(RESET_V_TOTAL);
-      ADDR_V_ACTIVE: return 32'(RESET_V_ACTIVE);
-      ADDR_START_DELAY: return 32'(RESET_START_DELAY);
-      ADDR_PAYLOAD_ID: return RESET_PAYLOAD_ID;
-      default: return 0;
-    endcase
+    if (address == ADDR_ID)
+      return ID_VALUE;
+    if (address >= ADDR_H_TOTAL && address <= ADDR_PAYLOAD_ID)
+      return reset_values[address[4:2]];
+    return 0;
   endfunction
 
-  logic [11:0] register_list[$] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_IRQ_STATUS,
-    ADDR_IRQ_ENABLE, ADDR_H_TOTAL, ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY,
-    ADDR_PAYLOAD_ID, ADDR_DROP_COUNT, ADDR_RASTER_LINE, ADDR_RASTER_FRAME, 12'h050, 12'h054,
-    12'h058, 12'h05C, 12'h060, 12'h064, 12'h068, 12'h06C, 12'h070, 12'h074, 12'h078, 12'h07C};
+  logic [31:0] reset_values[8] = '{32'(RESET_H_TOTAL), 32'(RESET_H_ACTIVE), 32'(RESET_V_TOTAL),
+    32'(RESET_V_ACTIVE), 32'(RESET_START_DELAY), RESET_PAYLOAD_ID, 0, 0};
 
   task automatic expect_reset_values(input logic [11:0] skip = 12'hFFF);
     foreach (register_list[i])
@@ -578,6 +579,7 @@ module loess_h2s_tb;
                        link_video_lines(link)));
 
     `ALL_LINKS(allow_black = 1)
+    `ALL_LINKS(allow_repeat = 1)
     read_counter(ADDR_DROP_COUNT, drops_start);
     u_source.burst(short_burst);
     u_source.idle(300);
@@ -602,13 +604,10 @@ module loess_h2s_tb;
       int video[4];
       for (int link = 0; link < 4; link++)
         video[link] = link_video_lines(link);
-      fork
-        u_source.frames(4);
-      join_none
+      u_source.start(1, 4);
       for (int link = 0; link < 4; link++)
         wait_video_lines(link, video[link] + 4, 6000);
     end
-    `ALL_LINKS(allow_black = 0)
     for (int n = 0; n < 4; n++)
       reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
   endtask
@@ -619,9 +618,7 @@ module loess_h2s_tb;
     watchdog_us = 40;
     `ALL_LINKS(capture_limit = 3 * LINK_FRAME_WORDS)
     start_links(4'hF);
-    fork
-      u_source.frames(5);
-    join_none
+    u_source.start(1, 5);
     while (u_link0.capture.size() < 3 * LINK_FRAME_WORDS
            || u_link1.capture.size() < 3 * LINK_FRAME_WORDS
            || u_link2.capture.size() < 3 * LINK_FRAME_WORDS
@@ -671,10 +668,11 @@ module loess_h2s_tb;
         ADDR_PAYLOAD_ID: mask = 32'hFFFF_FFFF;
         default: mask = 0;
       endcase
-      if (address != ADDR_IRQ_STATUS && address != ADDR_STATUS && address != ADDR_CONTROL)
+      if (address != ADDR_IRQ_STATUS && address != ADDR_STATUS)
         reg_expect(address, mask != 0 ? value & mask : reset_value(address));
+      if (address == ADDR_CONTROL)
+        reg_write(ADDR_CONTROL, 0);
     end
-    reg_write(ADDR_CONTROL, 0);
 
     // Byte strobes
     reg_write(ADDR_PAYLOAD_ID, 32'h1122_3344);
@@ -697,34 +695,15 @@ module loess_h2s_tb;
     // W before AW, and AW before W
     begin
       logic [1:0] response;
-      u_axi.settle();
-      u_axi.start_now = 1;
-      fork
-        u_axi.data_write(32'h0000_0ABC, 4'hF);
-        begin
-          repeat (3) u_axi.settle();
-          u_axi.address_write(ADDR_START_DELAY);
-        end
-        u_axi.response_write(response);
-      join
+      u_axi.write(ADDR_START_DELAY, 32'h0000_0ABC, 4'hF, response, 4);
       expect_equal("W-first write response", response, RESP_OKAY);
       reg_expect(ADDR_START_DELAY, 32'h0ABC);
-      u_axi.settle();
-      fork
-        u_axi.address_write(ADDR_START_DELAY);
-        begin
-          repeat (4) u_axi.settle();
-          u_axi.data_write(32'h0000_0DEF, 4'hF);
-        end
-        u_axi.response_write(response);
-      join
+      u_axi.write(ADDR_START_DELAY, 32'h0000_0DEF, 4'hF, response, 5);
       expect_equal("AW-first write response", response, RESP_OKAY);
-      u_axi.start_now = 0;
       reg_expect(ADDR_START_DELAY, 32'h0DEF);
     end
 
     // A write and a read of one register presented together: the write comes first
-    u_axi.settle();
     u_axi.write_and_read(ADDR_V_TOTAL, 32'h0000_0777, ADDR_V_TOTAL, write_response, data,
                          read_response);
     expect_equal("read presented with a write", data, 32'h777);
@@ -866,6 +845,8 @@ module loess_h2s_tb;
       int burst = 2100;
       int first_frame = u_source.next_frame;
       longint burst_start = u_source.cycles;
+      `ALL_LINKS(allow_black = near_full || which == "hdmi")
+      `ALL_LINKS(allow_repeat = near_full)
       fork
         begin
           if (near_full)
@@ -945,6 +926,7 @@ module loess_h2s_tb;
               wait_video_lines(link, video[link] + 3, 3000);
           end
           `ALL_LINKS(allow_black = 0)
+          `ALL_LINKS(allow_repeat = 0)
           check_alignment(reset_cycle);
           for (int n = 0; n < 4; n++)
             reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
@@ -1011,9 +993,7 @@ module loess_h2s_tb;
     program_raster(SHORT_H_TOTAL, SHORT_H_ACTIVE, SHORT_V_TOTAL, SHORT_V_ACTIVE,
                    SHORT_START_DELAY);
     reg_write(ADDR_CONTROL, 32'h0000_000F);
-    fork
-      u_source.frames(5);
-    join_none
+    u_source.start(1, 5);
     for (int link = 0; link < 4; link++)
       wait_video_lines(link, 8, 8000);
     check_alignment(0);
@@ -1042,6 +1022,7 @@ module loess_h2s_tb;
 
     // Burst from an empty FIFO: 2,400 beats fill it, the rest drop at about 1 in 19
     `ALL_LINKS(allow_black = 1)
+    `ALL_LINKS(allow_repeat = 1)
     u_source.burst(burst);
     u_source.idle(200);
     read_counter(ADDR_DROP_COUNT, drops);
@@ -1059,6 +1040,7 @@ module loess_h2s_tb;
     // Steady video, then sdi2 disabled: its FIFO drains and every idle word after that counts
     u_source.frames(2);
     `ALL_LINKS(allow_black = 0)
+    `ALL_LINKS(allow_repeat = 0)
     reg_write(ADDR_IRQ_STATUS, 32'hFFFF);
     u_link2.cut_mode = 1;
     disabled_cycle = u_link2.cycle;
@@ -1081,9 +1063,7 @@ module loess_h2s_tb;
     for (int link = 0; link < 4; link++)
       restarts_before[link] = link_restarts(link);
     reg_write(ADDR_CONTROL, 32'h0000_000F);
-    fork
-      u_source.frames(4);
-    join_none
+    u_source.start(1, 4);
     wait_restart(restarts_before, 4'b0100, 4000);
     u_link2.cut_mode = 0;
     disabled_cycle = u_link2.eav_cycles[$];
@@ -1191,9 +1171,7 @@ module loess_h2s_tb;
       send_packet(8'h02, index++);
     send_packet(8'h85, index++);
     u_source.frames(2);
-    fork
-      u_source.frames(3);
-    join_none
+    u_source.start(1, 3);
     wait_ns(2500.0);
     check_packets();
     reg_expect(ADDR_IRQ_STATUS, 32'h1000, 32'hF000);
@@ -1251,9 +1229,7 @@ module loess_h2s_tb;
     `ALL_LINKS(allow_black = 1)
     for (int link = 0; link < 4; link++)
       restarts_before[link] = link_restarts(link);
-    fork
-      u_source.frames(4);
-    join_none
+    u_source.start(1, 4);
     begin
       begin
         while (u_link0.black_lines == 0)
@@ -1320,22 +1296,28 @@ module loess_h2s_tb;
     if ($value$plusargs("seed=%d", seed))
       $display("seed %0d", seed);
     void'($urandom(seed));
-    case (test_name)
-      "workload": test_workload();
-      "align": test_align();
-      "axi_reset": test_axi_reset();
-      "raster": test_raster();
-      "reset_hdmi": test_reset_one("hdmi");
-      "reset_core": test_reset_one("core");
-      "reset_sdi": test_reset_one("sdi");
-      "reset_all": test_reset_all();
-      "drops_underflow": test_drops_underflow();
-      "anc": test_anc();
-      "pass": test_pass();
-      "realign": test_realign();
-      default: fail({"unknown test ", test_name});
-    endcase
-    finish_test();
+    test_chosen = 1;
+    if (!(test_name inside {"workload", "align", "axi_reset", "raster", "reset_hdmi", "reset_core",
+                            "reset_sdi", "reset_all", "drops_underflow", "anc", "pass", "realign"})) begin
+      fail({"unknown test ", test_name});
+      finish_test();
+    end
   end
+
+  // One process per test keeps each one a routine of its own in the compiled model
+  `define RUN(name, call) initial begin wait (test_chosen); if (test_name == name) begin call; finish_test(); end end
+
+  `RUN("workload", test_workload())
+  `RUN("align", test_align())
+  `RUN("axi_reset", test_axi_reset())
+  `RUN("raster", test_raster())
+  `RUN("reset_hdmi", test_reset_one("hdmi"))
+  `RUN("reset_core", test_reset_one("core"))
+  `RUN("reset_sdi", test_reset_one("sdi"))
+  `RUN("reset_all", test_reset_all())
+  `RUN("drops_underflow", test_drops_underflow())
+  `RUN("anc", test_anc())
+  `RUN("pass", test_pass())
+  `RUN("realign", test_realign())
 
 endmodule

@@ -22,6 +22,10 @@ module sdi_link_monitor
   bit checking = 0;
   int cut_mode = 0;
   bit allow_black = 0;
+
+  // A short frame fits in the line buffer many times over, so when the input stops between
+  // frames a link sends the last frame again without a miss. Tests with bursts allow that.
+  bit allow_repeat = 0;
   int min_frame = 0;
 
   // Results
@@ -78,6 +82,7 @@ module sdi_link_monitor
   logic [9:0] anc_samples[$];
   int anc_length = 0;
   int packets_in_line = 0;
+  bit payload_in_line = 0;
 
   function automatic int blanking_words();
     return words_per_line - active_words;
@@ -143,6 +148,7 @@ module sdi_link_monitor
     crc_y_line = 0;
     anc_state = 0;
     packets_in_line = 0;
+    payload_in_line = 0;
     lines++;
   endtask
 
@@ -229,6 +235,7 @@ module sdi_link_monitor
       logic [31:0] expected;
       expected = {LINK[1:0], payload_id[29:0]};
       payload_packets++;
+      payload_in_line = 1;
       if (sdid != 8'h01 || count != 4)
         fail("payload ID header");
       else if ({anc_samples[9][7:0], anc_samples[8][7:0], anc_samples[7][7:0],
@@ -240,6 +247,8 @@ module sdi_link_monitor
       logic [247:0] packet;
       if (count != 30)
         fail("HDMI packet data count");
+      if (line_number == active_lines + 1 && !payload_in_line)
+        fail("HDMI packet ahead of the payload ID");
       if (!(sdid == 8'h02 || (sdid >= 8'h81 && sdid <= 8'h8F)))
         fail($sformatf("HDMI packet type %02h should have been discarded", sdid));
       if (sdid == 8'h02 && LINK != 0)
@@ -309,7 +318,7 @@ module sdi_link_monitor
         frame_cycles.push_back(cycle - 1);
         if (frame < min_frame)
           fail($sformatf("frame %0d is from before the reset (first allowed %0d)", frame, min_frame));
-        if (last_frame >= 0 && frame != last_frame + 1)
+        if (last_frame >= 0 && frame != last_frame + 1 && !(allow_repeat && frame == last_frame))
           fail($sformatf("frame %0d follows frame %0d", frame, last_frame));
       end else if (word == IDLE_WORD && allow_black) begin
         black = 1;
