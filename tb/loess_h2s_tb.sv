@@ -881,6 +881,7 @@ module loess_h2s_tb;
             restarts_before[link] = link_restarts(link);
           reset_cycle = u_link0.cycle;
           `ALL_LINKS(min_frame = which == "sdi" ? 0 : frame_at_reset + 1)
+          `ALL_LINKS(min_frame_cycle = u_link0.cycle)
           `ALL_LINKS(allow_black = which == "hdmi" || near_full)
           `ALL_LINKS(cut_mode = which == "sdi" ? 2 : which == "core" ? 1 : 0)
           presented_fall = presented;
@@ -943,6 +944,9 @@ module loess_h2s_tb;
   // All resets together at their minimum lengths from a random state, then a clean frame
   task automatic test_reset_all();
     logic [31:0] status;
+    longint presented_hdmi_out;
+    longint presented_core_out;
+    longint drops;
     watchdog_us = 40;
     reset_all();
 
@@ -964,7 +968,7 @@ module loess_h2s_tb;
     join
     u_source.packet_queue.delete();
 
-    // All resets at once, each at its minimum length
+    // All resets at once, each at its minimum length, with random beats still coming
     @(posedge clk_core);
     wait_ns($urandom_range(0, 888) / 1000.0);
     rst_core_n = 0;
@@ -975,21 +979,31 @@ module loess_h2s_tb;
       begin
         wait_ns(6.0);
         rst_hdmi_n = 1;
+        presented_hdmi_out = presented;
       end
       begin
         wait_ns(11.0);
         rst_core_n = 1;
         rst_cfg_n = 1;
         rst_sdi_n = 1;
+        repeat (4) @(posedge clk_hdmi);
+        presented_core_out = presented;
       end
       repeat (20)
         u_source.cycle($urandom_range(0, 1), 0, 0, {$urandom, $urandom, $urandom});
     join
     u_source.idle(10);
 
-    // Everything is back at reset, the ports are idle, and a clean frame follows
+    // Everything is back at reset and the ports are idle. Beats that came while the core was
+    // still in reset after the HDMI side was out are dropped and counted.
     `ALL_LINKS(checking = 1)
-    expect_reset_values(ADDR_DROP_COUNT);
+    wait_ns(150.0);
+    read_counter(ADDR_DROP_COUNT, drops);
+    expect_range("DROP_COUNT after all resets", drops, 0, presented_core_out - presented_hdmi_out);
+    reg_expect(ADDR_IRQ_STATUS, drops != 0 ? 32'h2 : 32'h0);
+    foreach (register_list[i])
+      if (register_list[i] != ADDR_DROP_COUNT && register_list[i] != ADDR_IRQ_STATUS)
+        reg_expect(register_list[i], reset_value(register_list[i]));
     program_raster(SHORT_H_TOTAL, SHORT_H_ACTIVE, SHORT_V_TOTAL, SHORT_V_ACTIVE,
                    SHORT_START_DELAY);
     reg_write(ADDR_CONTROL, 32'h0000_000F);
@@ -1214,7 +1228,8 @@ module loess_h2s_tb;
     expect_equal("pass_out comparisons", checked, 597);
   endtask
 
-  // One long blanking interval: sdi2 and sdi3 miss, all four go black and realign together
+  // One long blanking interval after active line 2 delays line 2 of sub-images 3 and 4, so sdi2
+  // and sdi3 miss; all four go black and realign together on the next start
   task automatic test_realign();
     logic [31:0] status;
     longint realign_cycle;
@@ -1223,7 +1238,7 @@ module loess_h2s_tb;
     start_links(4'hF);
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_00F0);
     u_source.stretch_frame = 1;
-    u_source.stretch_line = 2;
+    u_source.stretch_line = 4;
     u_source.stretch_cycles = 400;
     u_source.frames(1);
     `ALL_LINKS(allow_black = 1)

@@ -27,6 +27,7 @@ module sdi_link_monitor
   // frames a link sends the last frame again without a miss. Tests with bursts allow that.
   bit allow_repeat = 0;
   int min_frame = 0;
+  longint min_frame_cycle = 0;
 
   // Results
   longint cycle = 0;
@@ -61,7 +62,6 @@ module sdi_link_monitor
   bit have_previous = 0;
   logic [39:0] current;
   int line_number = 0;
-  int last_line_number = 0;
   bit last_line_whole = 0;
   bit vertical = 0;
   bit black = 0;
@@ -88,7 +88,13 @@ module sdi_link_monitor
     return words_per_line - active_words;
   endfunction
 
+  bit cut_requested = 0;
+
   task automatic fail(string message);
+    if (cut_mode == 2 && position >= 0) begin
+      cut_requested = 1;
+      return;
+    end
     errors++;
     if (errors == 1)
       first_error = $sformatf("sdi%0d line %0d word %0d: %s", LINK, line_number, position, message);
@@ -153,6 +159,7 @@ module sdi_link_monitor
   endtask
 
   task automatic check_line_number(logic [39:0] word);
+    int previous_number;
     logic [9:0] ln0;
     logic [9:0] ln1;
     int number;
@@ -163,6 +170,7 @@ module sdi_link_monitor
     if (word[19:10] != ln0 || word[39:30] != ln1 || ln0[9] != ~ln0[8] || ln0[1:0] != 0
         || ln1[9:7] != 3'b100 || ln1[1:0] != 0)
       fail("bad line number word");
+    previous_number = line_number;
     line_number = number;
     eav_lines.push_back(number);
     restart_line = 0;
@@ -171,7 +179,7 @@ module sdi_link_monitor
 
     // Numbering: whole lines count up and wrap, black frames end in repeated blanking lines,
     // and a start or a reset may begin line 1 at any time
-    expected = last_line_number == lines_per_frame ? 1 : last_line_number + 1;
+    expected = previous_number == lines_per_frame ? 1 : previous_number + 1;
     if (number == 1 && (after_break || !last_line_whole || black)) begin
       restart_line = 1;
       restarts++;
@@ -179,8 +187,8 @@ module sdi_link_monitor
       if (!(cut_mode == 2 && number == expected))
         fail($sformatf("line %0d after a break", number));
     end else if (!(number == expected || (black && number == lines_per_frame
-                                           && last_line_number == lines_per_frame))) begin
-      fail($sformatf("line %0d follows line %0d", number, last_line_number));
+                                           && previous_number == lines_per_frame))) begin
+      fail($sformatf("line %0d follows line %0d", number, previous_number));
     end
     if (number == 1) begin
       if (black)
@@ -316,7 +324,7 @@ module sdi_link_monitor
       if (frame >= 0) begin
         frame_ids.push_back(frame);
         frame_cycles.push_back(cycle - 1);
-        if (frame < min_frame)
+        if (frame < min_frame && eav_cycles[$] > min_frame_cycle)
           fail($sformatf("frame %0d is from before the reset (first allowed %0d)", frame, min_frame));
         if (last_frame >= 0 && frame != last_frame + 1 && !(allow_repeat && frame == last_frame))
           fail($sformatf("frame %0d follows frame %0d", frame, last_frame));
@@ -349,7 +357,12 @@ module sdi_link_monitor
   endtask
 
   // A word that ends the current line early, in the reset tests
+  int cut_active = -1;
+  int hunt_active = -1;
+
   task automatic cut_line();
+    cut_active = position > blanking_words() ? position - blanking_words() - 1 : -1;
+    hunt_active = cut_active;
     truncated_lines++;
     last_line_whole = 0;
     after_break = 1;
@@ -363,17 +376,39 @@ module sdi_link_monitor
   // Word inside a cut line after an SDI reset: any word of the line's own kinds, never a stale one
   task automatic check_loose(logic [39:0] word);
     bit known;
+    int candidate;
     known = word == IDLE_WORD || word == TRS_FIRST_WORD || (word[9:0] == BLANK_C
             && word[29:20] == BLANK_C) || (word[19:0] == 0 && word[39:30] == word[29:20]);
-    if (!known && frame >= 0 && line_number <= active_lines)
-      for (int a = 0; a < active_words; a++)
-        if (word == pair_word(frame, input_line(), input_pair(a)))
-          known = 1;
+    // Frame of the cut line: known, or the one after the last (the same one again when repeats are allowed)
+    for (int k = 0; k < 2 && !known; k++) begin
+      candidate = frame >= 0 ? frame : last_frame + 1 - k;
+      if (candidate >= 0 && line_number <= active_lines && (k == 0 || allow_repeat))
+        for (int a = 0; a < active_words; a++)
+          if (word == pair_word(candidate, input_line(), input_pair(a))) begin
+            known = 1;
+
+            // Video after the cut moves on, and the words held in the FIFO are lost
+            if (a <= hunt_active)
+              fail($sformatf("active word %0d again after an SDI reset", a));
+            else if (hunt_active == cut_active && cut_active >= 0 && a == cut_active + 1)
+              fail("no word lost over an SDI reset");
+            hunt_active = a;
+          end
+    end
     if (!known)
       fail("word after an SDI reset belongs to no part of the current line");
   endtask
 
   task automatic take(logic [39:0] word, logic [39:0] next);
+    cut_requested = 0;
+    take_word(word, next);
+    if (cut_requested && position >= 0) begin
+      cut_line();
+      check_loose(word);
+    end
+  endtask
+
+  task automatic take_word(logic [39:0] word, logic [39:0] next);
     int b;
     b = blanking_words();
     if (capture_limit > 0 && capture.size() < capture_limit && (started || is_timing_word(word, next, 1)))
@@ -441,7 +476,6 @@ module sdi_link_monitor
           black_lines++;
         else if (!vertical)
           video_lines++;
-        last_line_number = line_number;
         last_line_whole = 1;
         position = -1;
         gap_length = 0;
