@@ -1234,7 +1234,7 @@ module loess_h2s_tb;
     logic [31:0] status;
     longint realign_cycle;
     int restarts_before[4];
-    watchdog_us = 40;
+    watchdog_us = 60;
     start_links(4'hF);
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_00F0);
     u_source.stretch_frame = 1;
@@ -1244,7 +1244,7 @@ module loess_h2s_tb;
     `ALL_LINKS(allow_black = 1)
     for (int link = 0; link < 4; link++)
       restarts_before[link] = link_restarts(link);
-    u_source.start(1, 4);
+    u_source.start(1, 20);
     begin
       begin
         while (u_link0.black_lines == 0)
@@ -1274,6 +1274,44 @@ module loess_h2s_tb;
     reg_read(ADDR_STATUS, status);
     expect_equal("STATUS.link_running after realignment", status[7:4], 4'hF);
     expect_equal("STATUS.link_black after realignment", status[11:8], 0);
+    wait_ns(1000.0);
+
+    // Window ends: START_DELAY 50 ns inside each end of the range derived for the short raster
+    // runs without a miss, and 1400 cycles, past the upper end, misses at the end of the frame
+    for (int step = 0; step < 3; step++) begin
+      int delay = step == 0 ? 230 : step == 1 ? 850 : 1400;
+      int video[4];
+      longint misses;
+      `ALL_LINKS(checking = 0)
+      reg_write(ADDR_CONTROL, 0);
+      reg_write(ADDR_START_DELAY, delay);
+      rst_core_n = 0;
+      wait_ns(20.0);
+      rst_core_n = 1;
+      wait_ns(30.0);
+      `ALL_LINKS(checking = 1)
+      `ALL_LINKS(allow_black = step == 2)
+      for (int link = 0; link < 4; link++)
+        video[link] = link_video_lines(link);
+      reg_write(ADDR_CONTROL, 32'h0000_000F);
+      wait_ns(3.0 * SHORT_V_TOTAL * SHORT_H_TOTAL / 4 * HDMI_PERIOD_NS);
+      misses = 0;
+      for (int n = 0; n < 4; n++) begin
+        longint count;
+        read_counter(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), count);
+        misses += count;
+      end
+      $display("START_DELAY %0d: %0d missed lines, %0d video lines on sdi0", delay, misses,
+               link_video_lines(0) - video[0]);
+      if (step < 2) begin
+        expect_equal($sformatf("missed lines at START_DELAY %0d", delay), misses, 0);
+        for (int link = 0; link < 4; link++)
+          expect_range($sformatf("sdi%0d video lines at START_DELAY %0d", link, delay),
+                       link_video_lines(link) - video[link], 8, 12);
+      end else if (misses == 0) begin
+        fail("no miss at START_DELAY 1400, beyond the window");
+      end
+    end
   endtask
 
   // Watchdog

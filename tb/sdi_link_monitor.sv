@@ -493,6 +493,10 @@ module sdi_link_monitor
       position = -1;
       started = 0;
       gap_length = 0;
+      black = 0;
+      frame = -1;
+      last_frame = -1;
+      last_line_whole = 0;
     end else begin
       if (have_previous) begin
         current = previous_word;
