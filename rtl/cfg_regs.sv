@@ -66,6 +66,7 @@ module cfg_regs
   output logic [31:0]      payload_id
 );
 
+  logic             irq_pending;
   logic             awready;
   logic             wready;
   logic             arready;
@@ -127,12 +128,13 @@ module cfg_regs
     end
   endfunction
 
-  // Handshake outputs, held low by the cfg reset itself
+  // Handshake and interrupt outputs, held low by the cfg reset itself
   assign cfg_awready = awready && !cfg_reset;
   assign cfg_wready = wready && !cfg_reset;
   assign cfg_arready = arready && !cfg_reset;
   assign cfg_bvalid = bvalid && !cfg_reset;
   assign cfg_rvalid = rvalid && !cfg_reset;
+  assign cfg_irq = irq_pending && !cfg_reset;
 
   // Transaction control
   assign write_go = write_address_held && write_data_held && !bvalid && !rvalid;
@@ -278,10 +280,10 @@ module cfg_regs
   always_ff @(posedge cfg_clock) begin
     if (cfg_reset) begin
       irq_status <= '0;
-      cfg_irq <= 1'b0;
+      irq_pending <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_set;
-      cfg_irq <= |(irq_status & irq_enable);
+      irq_pending <= |(irq_status & irq_enable);
     end
   end
 
