@@ -130,6 +130,7 @@ module loess_h2s
   logic [3:0][31:0]  anc_drop_count;
 
   logic [3:0]        framer_clock;
+  logic [3:0]        link_enable_delayed;
   logic [3:0]        read_valid;
   logic [3:0]        read_ready;
   logic [3:0][1:0]   read_bank;
@@ -265,6 +266,15 @@ module loess_h2s
   // Black video on every enabled link after a miss on any of them
   assign any_miss = |(miss & link_enable);
 
+  // A framer must see its enable low on one edge before its clock stops, or it would
+  // resume from its frozen state when the link is enabled again.
+  always_ff @(posedge clk_core) begin
+    if (core_reset)
+      link_enable_delayed <= '0;
+    else
+      link_enable_delayed <= link_enable;
+  end
+
   // Links
   for (genvar n = 0; n < 4; n++) begin : g_link
     line_buffer u_line_buffer (
@@ -284,7 +294,7 @@ module loess_h2s
     // The gate stays open during a core reset so that the framer sees its reset.
     clock_gate u_framer_gate (
       .clk(clk_core),
-      .enable(link_enable[n] || core_reset),
+      .enable(link_enable[n] || link_enable_delayed[n] || core_reset),
       .scan_en(scan_en),
       .gated_clk(framer_clock[n])
     );
