@@ -93,7 +93,8 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
      - The AXI port accepted a transfer on the first clk_cfg edge after a cfg reset, because its
        ready registers could not be cleared while clk_cfg was stopped.
      - serious
-     - The ready and valid outputs are forced low by the cfg reset synchronizer output itself.
+     - The ready and valid outputs, and ``cfg_irq``, are forced low by the cfg reset synchronizer
+       output itself.
      - planned: testbench run ``cfg_reset_offsets`` with an access on the first edge after release.
    * - S3
      - After a miss on two links, those two realigned while the other two kept the old phase, and the

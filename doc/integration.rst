@@ -105,8 +105,9 @@ At power-up we suggest this order:
    from their reset values.
 #. Enable the links with one write to CONTROL, so that they start on the same start event.
 
-The links begin line 1 START_DELAY clk_core cycles after the next input frame start. Until then their
-ports send the idle word.
+The links begin line 1 about START_DELAY clk_core cycles after the next input frame start. Until then
+their ports send the idle word. A link that is disabled after it has sent video counts an underflow
+in every clk_sdi cycle, so its underflow interrupt should be masked while it is disabled.
 
 Scan
 ----

@@ -207,7 +207,7 @@ delay, not by a budget.
      - 1
      - out
      - clk_cfg
-     - Registered OR of IRQ_STATUS and IRQ_ENABLE
+     - Registered OR of IRQ_STATUS AND IRQ_ENABLE, low during the cfg reset
      - 800 / 0 ps
    * - ``clk_pass``
      - 1
@@ -265,14 +265,40 @@ limited-range video always is. The raster must be 8800 x 4500 in total with 7680
 clk_hdmi cycles per line).
 
 ``hdmi_hsync`` and ``hdmi_vsync`` are active high. A frame begins at a rising edge of ``hdmi_vsync``,
-and the first line with ``hdmi_de`` after it is active line 0. Pixel data before the first frame
-start after a reset of the input path is discarded.
+and the first line with ``hdmi_de`` after it is active line 0. A line starts at its first cycle with
+``hdmi_de`` after a cycle without it, so a line that is already running when the HDMI reset ends
+gets no line start. Pixel data before the first frame start after a reset of the input path is
+discarded.
 
-The block measures the cycles between ``hdmi_hsync`` rising edges, the ``hdmi_de`` cycles of the last
-active line, the lines between ``hdmi_vsync`` rising edges and the active lines of a frame. It
-compares them with H_TOTAL / 4, H_ACTIVE / 4, V_TOTAL and V_ACTIVE, the line values once a full line
-has been measured and the frame values once a full frame has been measured. Any difference sets
-STATUS.raster_error.
+The block measures the raster in windows that run from one rising edge of a sync to the cycle before
+the next. Every count saturates at FFFFh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Value
+     - Count in the window
+     - Updated
+   * - Line total
+     - Cycles between ``hdmi_hsync`` rises
+     - At every ``hdmi_hsync`` rise after the first
+   * - Line active
+     - Cycles with ``hdmi_de`` between ``hdmi_hsync`` rises
+     - At an ``hdmi_hsync`` rise that ends a window with ``hdmi_de``, which also marks the line
+       measured
+   * - Frame total
+     - ``hdmi_hsync`` rises between ``hdmi_vsync`` rises
+     - At every ``hdmi_vsync`` rise after the first, which also marks the frame measured
+   * - Frame active
+     - Line starts between ``hdmi_vsync`` rises
+     - With the frame total
+
+STATUS.raster_error is a register. Once a line has been measured, it is 1 while the last line total
+differs from H_TOTAL[15:2] or the last line active count from H_ACTIVE[15:2]. Once a frame has been
+measured, it is also 1 while the last frame total differs from V_TOTAL or the last frame active count
+from V_ACTIVE. The comparison uses the values held in clk_cfg, as read in RASTER_LINE and
+RASTER_FRAME.
 
 HDMI packet format
 ~~~~~~~~~~~~~~~~~~
@@ -299,7 +325,8 @@ words is discarded. Packet words may arrive in any cycle, including cycles with 
      - discarded
      -
 
-A packet is queued only for links that are enabled when its last word is taken.
+A packet is queued only for links that are enabled when its last word is taken. Whether a queue
+has room for it is decided at its first word.
 
 SDI link format
 ---------------
@@ -458,9 +485,11 @@ payload ID is sent at word 4 of the first vertical-blanking line (line V_ACTIVE 
 frame.
 
 HDMI packets follow from word 4, or after the payload ID on its line, back to back while the whole
-packet ends by word B - 3. The rest of HANC is blanking. Each link sends its packets in their order of
-arrival, less those dropped for it. The line on which a packet appears depends on internal timing and
-is not specified, but a packet that meets an empty queue is sent within 15 us of its last input word.
+packet ends by word B - 3. The rest of HANC is blanking. Packets are also sent while a link's video
+is black. Each link sends its packets in their order of arrival, less those dropped for it and a
+packet cut off when a start event ends a line early. The line on which a packet appears depends on
+internal timing and is not specified, but a packet that meets an empty queue is sent within 15 us of
+its last input word.
 
 Framing events
 ~~~~~~~~~~~~~~
@@ -473,8 +502,8 @@ specification, section Sizing, gives the start event and the windows.
 Registers
 ---------
 
-The registers are on clk_cfg, at 12-bit byte addresses, 32 bits wide. Unlisted bits read 0 and ignore
-writes.
+The registers are on clk_cfg, at 12-bit byte addresses, 32 bits wide. Address bits 1:0 are ignored.
+Unlisted bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -573,20 +602,28 @@ writes.
      - 0
      - [31:0] packets dropped for link n at a full queue
 
-All counters are 32 bits and wrap. A reset of a counter's own domain clears it: DROP_COUNT (clk_hdmi),
-WINDOW_MISS_COUNT and ANC_DROP_COUNT (clk_core), UNDERFLOW_COUNT (clk_sdi). The clk_core counters are
-read directly. The clk_hdmi and clk_sdi values, and the raster measurements, reach clk_cfg through a
-snapshot handshake, so a read returns a value a few handshake round trips old (well under 100 ns). The cfg copies of
-these values read 0 after a reset of either side of their handshake until the next snapshot arrives.
+All counters are 32 bits and wrap. A reset of a counter's own domain clears it: DROP_COUNT
+(clk_hdmi), WINDOW_MISS_COUNT and ANC_DROP_COUNT (clk_core), UNDERFLOW_COUNT (clk_sdi). The clk_core
+counters and the link running and link black bits of STATUS are sampled into clk_cfg in every clk_cfg
+cycle, so a read returns a value at most one clk_cfg cycle old. The clk_hdmi and clk_sdi values, and
+the raster measurements, reach clk_cfg through a snapshot handshake (LOESS-H2S specification, section
+Snapshots), so a read returns a value at most about 16 ns (clk_hdmi) or 21 ns (clk_sdi) old. The cfg
+copies of these values read 0 after a reset of either side of their handshake until the next
+snapshot arrives.
 
-An IRQ_STATUS bit is set in a clk_cfg cycle in which its counter differs from its value in the
-previous clk_cfg cycle and is not zero, so a counter cleared by a reset sets no bit. The raster bit is
-set in every cycle in which STATUS.raster_error is 1. ``cfg_irq`` is the OR of IRQ_STATUS AND
-IRQ_ENABLE, registered once.
+The window miss and ancillary drop bits of IRQ_STATUS are set in a clk_cfg cycle in which the
+clk_core counter differs from its sample of the previous clk_cfg cycle, except while the core reset
+is asserted. The input drop and underflow bits are set when a snapshot arrives whose changed flag
+for that counter is set, that is, when the counter has moved since the previous snapshot. A reset
+that clears a counter therefore sets no bit. The raster bit is set in every cycle in which
+STATUS.raster_error is 1. ``cfg_irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, registered once, and is
+held low while the cfg reset is asserted.
 
-H_TOTAL, H_ACTIVE, V_TOTAL, V_ACTIVE, START_DELAY and PAYLOAD_ID are used by the core directly. They
-must be written only while every link is disabled. The link streams after a write while a link is
-enabled are not specified until every link has been disabled and enabled again.
+The core uses copies of CONTROL, H_TOTAL, H_ACTIVE, V_TOTAL, V_ACTIVE, START_DELAY and PAYLOAD_ID in
+clk_core registers, which follow the cfg registers one clk_core cycle later and take their reset
+values as soon as the cfg reset is asserted. The raster registers, START_DELAY and PAYLOAD_ID must be
+written only while every link is disabled. The link streams after a write while a link is enabled
+are not specified until every link has been disabled and enabled again.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -611,8 +648,8 @@ Where requests meet
      - The write is performed. The read waits one cycle and then returns its data three cycles after
        it is granted.
    * - Write and read to one ancillary queue in the same cycle
-     - The write is performed and the read waits one cycle. The framer fetches ahead, so its words
-       are not delayed.
+     - The write is performed, and the read waits for a cycle without a write to that queue. The
+       framer fetches ahead, so its words at the port are not delayed.
    * - HDMI beat or packet word at a full input FIFO
      - The entry is dropped and DROP_COUNT increments. Every entry presented while the core is in
        reset is dropped and counted in the same way.
@@ -620,10 +657,11 @@ Where requests meet
      - The splitter waits. Nothing is lost.
    * - SDI port at an empty output FIFO
      - The idle word is sent. UNDERFLOW_COUNT increments once the FIFO has sent its first word since
-       its reset, and never while the SDI side is in reset.
-   * - HDMI packet at a queue with fewer than eight free words
-     - The packet is dropped for that link only and its ANC_DROP_COUNT increments. Other links still
-       queue it.
+       its reset, and never while the SDI side is in reset. A disabled link that has sent a word
+       counts in every clk_sdi cycle once its FIFO has drained.
+   * - HDMI packet whose first word meets a queue with fewer than eight free words
+     - The packet is dropped for that link only and its ANC_DROP_COUNT increments, if the link is
+       enabled at the packet's last word. Other links still queue it.
    * - AXI write (address and data both accepted) and read pending together, same or different
        register
      - The write is performed first, so a read of the same register returns the new value.
@@ -639,5 +677,7 @@ Where requests meet
      - Each link counts its own miss. All four links go black once and realign on one start.
    * - Start event while a framer runs aligned
      - Ignored.
+   * - Start event while a START_DELAY count runs
+     - The count starts again.
    * - Link enable written while the other links run
      - The new link starts with line 1 at the next start, aligned with the running ones.

@@ -36,7 +36,8 @@ outputs cannot stall, so each of them ends at a FIFO with a counter.
    * - ``input_fifo``
      - clk_hdmi to clk_core
      - 1
-     - 128 entries of 128 bits in two ``regfile_128x64`` side by side, Gray pointers
+     - 128 entries of 128 bits in two ``regfile_128x64`` side by side, Gray pointers, two-entry
+       output buffer
    * - ``splitter``
      - clk_core
      - 1
@@ -45,7 +46,8 @@ outputs cannot stall, so each of them ends at a FIFO with a counter.
    * - ``line_buffer``
      - clk_core
      - 4
-     - Three ``sram_256x128`` banks per sub-image, write-priority arbiter, one-cycle read
+     - Three ``sram_256x128`` banks per sub-image, write-priority arbiter, read data three cycles
+       after the grant
    * - ``link_framer``
      - gated clk_core
      - 4
@@ -84,8 +86,14 @@ Pixels per beat
 
 ``PIXELS_PER_BEAT`` (P) is the number of pixels the core takes per clk_core cycle. It is 2, and the
 RTL also works at 4. Pixel pairs are the interleave unit, so P stays even. At P = 2 the core takes
-2 x 1.125 G = 2.25 Gpixel/s against 7680 x 4320 x 60 = 1.99 Gpixel/s of active video. The read side
-of the input FIFO takes one entry (four pixels) every 4 / P clk_core cycles.
+2 x 1.125 G = 2.25 Gpixel/s against 7680 x 4320 x 60 = 1.99 Gpixel/s of active video, which meets
+the throughput goal.
+
+P sets only the rate at which the splitter pops the input FIFO, one entry (four pixels) every 4 / P
+clk_core cycles. Every entry carries one pixel pair for each of the two sub-images of its line
+whatever P is, so P does not change the size of any unit. LOESS-H2S architecture, section Sizing
+parameter, expected the cell count to follow P. It does not, so P is not used to size the block and
+stays 2.
 
 Input FIFO budget
 ~~~~~~~~~~~~~~~~~
@@ -95,11 +103,16 @@ at 1.125 G / 2 = 562.5 M entries/s, so the FIFO gains
 
    1,920 x (1 - 562.5 / 594) = 101.8 entries
 
-per active line. Pointer synchronization adds about 6 entries, so the FIFO peaks at 108 of its 128
-entries and keeps 20 in reserve. The horizontal blanking is 280 clk_hdmi cycles (471 ns). Draining
-108 entries takes 108 x 1.778 ns = 192 ns, which leaves 279 ns, or about 150 entries, for packet
-words in every line. At P = 4 the read side (1.125 G entries/s) is faster than the write side and
-the FIFO holds a few entries only.
+per active line. Pointer synchronization adds about 6 entries, so the FIFO peaks at 108 entries. It
+holds 130 before a beat is dropped (128 in the macros and 2 in the output buffer that feeds the
+splitter), which keeps 22 in reserve. The horizontal blanking is 280 clk_hdmi cycles (471 ns).
+Draining 108 entries takes 108 x 1.778 ns = 192 ns, which leaves 279 ns, or about 150 entries, for
+packet words in every line. At P = 4 the read side (1.125 G entries/s) is faster than the write side
+and the FIFO holds a few entries only.
+
+Each side of the FIFO publishes its Gray pointer one cycle after the pointer moves, once the macro
+access behind it is done. An entry is presented to the splitter 6 to 7 clk_core cycles after the
+clk_hdmi edge that writes it.
 
 Line-buffer slot rule
 ~~~~~~~~~~~~~~~~~~~~~
@@ -114,8 +127,14 @@ For example, word 1,000 goes to slot 232, bank 1, address 77. Three banks of 256
 which is one line plus 128 words. Word j of line L + 1 therefore overwrites word j - 128 of line L,
 and words 0 to 127 of line L + 1 overwrite words 512 to 639 of line L - 1.
 
-Every line buffer counts the words it has written (``write_count``, 21 bits, cleared by the
+Every line buffer counts the words it has written (``write_count``, 21 bits, set to 1 by the
 frame-start word). A frame holds 2,160 x 640 = 1,382,400 words, which fits in 21 bits (2,097,152).
+A word written in cycle t (``write_valid`` high) is counted from cycle t + 1 and reaches its bank at
+the end of cycle t + 1.
+
+The splitter packs three pixel pairs into each line-buffer word and drops a partial word at the end
+of a line. Sub-images 1 and 3 share one write-data register, and sub-images 2 and 4 the other,
+because even and odd input lines never overlap.
 
 Read window
 ~~~~~~~~~~~
@@ -126,9 +145,11 @@ by the FIFO read rate. At P = 4 it writes one word every 3 clk_hdmi cycles (5.05
 input. The reader takes one word every 3 clk_sdi cycles (10.101 ns), because a line-buffer word
 holds three link words.
 
-Let t0 be the time from the writer's first word of a line to the reader's first active word of the
-same line. The reader is slower than the writer, so the lower edge is set by word 0 and equals the
-write latency. We allow 0.1 us for it. The upper edge is set by the reader's word 511 of line L,
+The framer issues two reads at SAV word 0 (word B - 2) and then one for each line-buffer word it
+uses, so a read leads the use of its word by at most two words. The times below are those of the
+reads. Let t0 be the time from the writer's first word of a line to the reader's first active read
+of the same line. The reader is slower than the writer, so the lower edge is set by word 0 and equals
+the write latency. We allow 0.1 us for it. The upper edge is set by the reader's word 511 of line L,
 which the writer's word 639 of line L + 1 overwrites. That word is read at t0 + 511 x 10.101 ns and
 overwritten at 7,407.4 ns + 639 x t_w:
 
@@ -156,7 +177,7 @@ Words 512 to 639 are overwritten only by line L + 2, which leaves them more than
      - 113
      - 6,157
 
-The framer checks the window at every active read. For stream word r = (L - 1) x W + j, with
+The framer checks the window at every read. For stream word r = (L - 1) x W + j, with
 W = H_ACTIVE / 12 words per sub-image line and c the line buffer's ``write_count`` in the cycle in
 which the read is granted, the read is a miss when
 
@@ -164,8 +185,7 @@ which the read is granted, the read is a miss when
 * c - r > 766 (the slot is overwritten, or will be before the read completes).
 
 A counted word reaches its bank at least one edge before a read granted in the same cycle, so the
-lower edge needs no margin. The upper edge keeps two words for a read that waits one cycle on a write,
-which moves it in by 10.7 ns.
+lower edge needs no margin. The upper edge keeps a margin of two words, which moves it in by 10.7 ns.
 
 Start event and output phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,12 +197,14 @@ to 5.47 us after the writer of links 1 and 2 (the P = 4 edge binds), or 0.10 to 
 writer of links 3 and 4. We round this range to 3.8 to 5.4 us and 0.1 to 1.7 us.
 
 The start event is the write of the frame-start word of sub-image 1 by the splitter. It starts a
-counter of START_DELAY clk_core cycles, and at its end every enabled framer that is waiting begins
-line 1 at word 0. The framer then reaches its first active word (word 280) once the port has taken
-the words ahead of it. That takes 245 to 283 clk_sdi cycles (0.82 to 0.95 us), depending on how full
-the output FIFO is when the line starts (empty at the first start, full after a realignment) and on
-the pointer synchronization. With the reset value of 4,224 cycles (3.755 us) the first active read
-comes
+count of START_DELAY clk_core cycles in every enabled framer, and at its end every framer that is
+waiting begins line 1 at word 0. With the start event in clk_core cycle x, the framer offers its
+first word (line 1, word 0) to its output FIFO in cycle x + START_DELAY + 7. A start event during the
+count starts the count again. The framer then issues its first active read at SAV (word 278) once
+the port has taken the words ahead of it. That takes 245 to 283 clk_sdi cycles (0.82 to 0.95 us),
+depending on how full the output FIFO is when the line starts (empty at the first start, full after
+a realignment) and on the pointer synchronization. With the reset value of 4,224 cycles (3.755 us)
+the first active read comes
 
 * 4.58 to 4.71 us (5,152 to 5,296 clk_core cycles) after the writer of links 1 and 2, and
 * 0.88 to 1.00 us after the writer of links 3 and 4.
@@ -198,12 +220,14 @@ from frame to frame. A running framer ignores later start events.
 Missed window
 ~~~~~~~~~~~~~
 
-A miss on any enabled link sends all four links black: their framers replace the active words by
+A miss on any enabled link sends all four links black. Their framers replace the active words by
 black (Y 040h, C 200h) to the end of the frame, then send vertical-blanking lines numbered
-V_TOTAL / 2 until the next start event ends its START_DELAY count. At that moment each framer ends
-its current line at once and begins line 1, so all four links realign together. Every link counts
-its own missed lines in WINDOW_MISS_COUNT. A framer whose link was just enabled waits in the same way
-and sends nothing before its first line 1.
+V_TOTAL / 2 until the next start event ends its START_DELAY count. Ancillary packets are still sent
+in HANC while a link is black. At the end of the count each framer ends its current line at once
+and begins line 1, so all four links realign together. An ancillary packet cut off there is lost.
+Its remaining words are read from the queue and dropped, and it is not counted in ANC_DROP_COUNT.
+Every link counts its own missed lines in WINDOW_MISS_COUNT. A framer whose link was just enabled
+waits in the same way and sends nothing before its first line 1.
 
 Line timing and framers
 -----------------------
@@ -237,8 +261,10 @@ V_ACTIVE:
      - H_ACTIVE / 12
      - 640
 
-H_TOTAL must be a multiple of 4, H_ACTIVE a multiple of 12, V_TOTAL and V_ACTIVE even, and B at least 12 so that the
-payload ID packet fits. A short raster for simulation keeps these rules.
+H_TOTAL must be a multiple of 4, H_ACTIVE a multiple of 12 and at least 24, and V_TOTAL and
+V_ACTIVE even. B must be at least 12 for the payload ID to fit, and at least 25 for an HDMI packet to
+fit. With a smaller B no HDMI packet is sent and the queues fill. A short raster for simulation keeps
+these rules.
 
 Word n of a line is:
 
@@ -264,6 +290,17 @@ Lines are numbered 1 to V_TOTAL / 2. Lines 1 to V_ACTIVE / 2 are active and the 
 blanking. The exact format of each word, the CRC and the packets is in LOESS-H2S interface, section
 SDI link format.
 
+A framer's sequencer walks the line word by word. Each word passes a three-stage pipeline, which
+adds the ancillary parity, the checksums and the CRCs, and then waits for the output FIFO in a
+four-entry buffer. Four credits bound the words in the pipeline and the buffer together, so the
+pipeline never stalls.
+
+Each framer runs on its own clk_core branch behind a ``clock_gate`` wrapper. The gate enable is the
+link enable, OR the link enable delayed by one clk_core cycle, OR the core reset. A framer thus sees
+its enable low on one edge, which clears its state, before its clock stops, and it sees the core
+reset while its link is disabled. The window checks are combined as the OR over the links of miss
+AND link enable, so a disabled link cannot send the others black.
+
 CRC
 ~~~
 
@@ -277,9 +314,15 @@ Ancillary data
 
 ``anc_formatter`` collects HDMI packets of eight words from the packet lane. Audio sample packets
 (HB0 = 02h) go to the queue of link 0 (sdi0) only. InfoFrames (HB0 = 81h to 8Fh) go to the queues of
-all four links. Any other packet is discarded, and a packet is queued only for enabled links. Each
-queue is one ``sram_256x32``, which holds 32 packets of eight words. A packet that meets a queue with
-fewer than eight free words is dropped for that link and counted in its ANC_DROP_COUNT.
+all four links. Any other packet is discarded. Each queue is one ``sram_256x32``, which holds 32
+packets of eight words. Free space is checked at the first word of a packet, and a queue with fewer
+than eight free words drops the packet for its link. A packet is committed, or its drop counted in
+ANC_DROP_COUNT, only for the links that are enabled when its eighth word arrives. The queue of a
+disabled link is emptied, and reads from it are ignored.
+
+Each framer reads its queue through its own port. ``queue_packets`` counts the complete packets in
+the queue whose first word has not yet been requested, and a read returns its word three cycles after
+the grant. A read waits while a write to the same queue takes the cycle.
 
 The framer turns each queued packet into an SDI ancillary packet of 37 samples (DID 50h, SDID = HB0,
 DC = 30), which fills 19 words of the Y stream. Packets are placed in HANC from word 4, after the
@@ -302,10 +345,16 @@ Output FIFOs
 ------------
 
 Each output FIFO (``regfile_32x46``) carries the 40-bit word with its line-start and frame-start
-marks. The port register ``sdiN_data`` is loaded in every clk_sdi cycle, with the next word or, when
-the FIFO is empty, with the idle word (Y 040h, C 200h). Once the FIFO has sent its first word since
-its reset, every idle word counts in UNDERFLOW_COUNT. The framer runs ahead of the port by at most
-the FIFO's 32 words (108 ns), so the port sets the link's line timing.
+marks. The SDI side does not use the marks, which fill otherwise unused bits of the macro. The port
+register ``sdiN_data`` is loaded in every clk_sdi cycle, with the next word or, when the FIFO is
+empty, with the idle word (Y 040h, C 200h). Once the FIFO has sent its first word since its reset,
+every idle word counts in UNDERFLOW_COUNT. This includes a disabled link. Its framer stops, its FIFO
+drains, and from then on its UNDERFLOW_COUNT increments in every clk_sdi cycle.
+
+The pointers cross as in the input FIFO. A word accepted from the framer is on ``sdiN_data`` 4.3 to
+5.3 clk_sdi cycles after the clk_core edge that accepts it, depending on the phase of the two clocks.
+The framer runs ahead of the port by the FIFO's 32 words, its own four and the few in the pointer
+synchronization, at most about 40 words (135 ns), so the port sets the link's line timing.
 
 Clocks and modes
 ----------------
@@ -356,7 +405,40 @@ timed in both directions. clk_hdmi, clk_sdi and clk_pass are asynchronous to clk
 other, although clk_sdi is frequency-locked to clk_hdmi / 2.
 
 The domains meet only at the input FIFO, the output FIFOs and two snapshot handshakes
-(``cdc_snapshot``) from clk_hdmi and clk_sdi into clk_cfg. clk_pass meets no other clock.
+(``cdc_snapshot``) from clk_hdmi and clk_sdi into clk_cfg. clk_pass meets no other clock. Between
+clk_core and clk_cfg, ``cfg_regs`` samples the clk_core counters and link status into clk_cfg
+registers in every clk_cfg cycle, and copies CONTROL and the raster, START_DELAY and PAYLOAD_ID
+settings into clk_core registers in every clk_core cycle, so every path between the two clocks runs
+from register to register.
+
+Snapshots
+~~~~~~~~~
+
+A snapshot copies a group of values into clk_cfg with a toggle handshake. The source captures the
+values into a holding register, keeps it still until the acknowledge returns and then captures
+again at once. A capture reaches clk_cfg 2 to 3 clk_cfg cycles later, and captures follow each other
+about every three source plus three clk_cfg cycles (10.4 ns from clk_hdmi, 15.4 ns from clk_sdi).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 8 68
+
+   * - Snapshot
+     - Source
+     - Bits
+     - Contents
+   * - hdmi
+     - clk_hdmi
+     - 99
+     - DROP_COUNT, line total, line active, frame total, frame active, line and frame measured
+       flags, drop changed flag
+   * - sdi
+     - clk_sdi
+     - 132
+     - UNDERFLOW_COUNT of the four links, four underflow changed flags
+
+A changed flag is set by every increment of its counter and cleared by the next capture, so a
+snapshot that arrives with the flag set shows that the counter moved since the previous one.
 
 clk_cfg
 ~~~~~~~
@@ -420,8 +502,10 @@ Resets
 ------
 
 Each domain has its own reset port and ``reset_sync`` wrapper. A synchronizer asserts asynchronously
-and releases on the second edge of its clock, and every register of the domain takes a synchronous
-reset from it. clk_pass has no reset.
+and releases on the second edge of its own clock, and every register of the domain takes a
+synchronous reset from it. clk_pass has no reset. There are 13 synchronizers: one for each of the
+four domain resets, one that takes ``rst_cfg_n`` into clk_core for the divider, and one on each side
+of each crossing listed below.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +546,8 @@ Each two-clock FIFO and each snapshot handshake takes the resets of both its dom
 and synchronized into each side:
 
 * input FIFO: ``rst_hdmi_n`` and ``rst_core_n``, into clk_hdmi and clk_core,
-* output FIFO n: ``rst_core_n`` and ``rst_sdi_n``, into clk_core and clk_sdi,
+* output FIFOs: ``rst_core_n`` and ``rst_sdi_n``, into clk_core and clk_sdi, one pair shared by the
+  four links,
 * hdmi snapshot: ``rst_hdmi_n`` and ``rst_cfg_n``, into clk_hdmi and clk_cfg,
 * sdi snapshot: ``rst_sdi_n`` and ``rst_cfg_n``, into clk_sdi and clk_cfg.
 
@@ -487,10 +572,11 @@ Reset of one domain alone
        and RASTER_FRAME read 0 until the next snapshot.
    * - ``rst_core_n``
      - Clears the splitter, line buffers, framers, ancillary queues and the core counters
-       (WINDOW_MISS_COUNT, ANC_DROP_COUNT) and both sides of all five FIFOs. While it lasts the HDMI
-       side drops and counts every beat, and the SDI ports send the idle word without counting. The
-       framers start again at the first start event after the release. clk_cfg, ``cfg_clk`` and the
-       cfg registers keep running.
+       (WINDOW_MISS_COUNT, ANC_DROP_COUNT) and both sides of all five FIFOs. While the input FIFO's
+       write side is held, ``hdmi_input`` drops and counts every beat, and the SDI ports send the
+       idle word without counting. UNDERFLOW_COUNT keeps its value, because only the sdi reset clears
+       it. The framers start again at the first start event after the release. clk_cfg, ``cfg_clk``
+       and the cfg registers keep running.
    * - ``rst_sdi_n``
      - Clears the SDI port registers and UNDERFLOW_COUNT and both sides of the output FIFOs. The
        ports send the idle word without counting. The framers stall on their FIFOs for the length of
@@ -499,9 +585,10 @@ Reset of one domain alone
        UNDERFLOW_COUNT reads 0 until the next snapshot.
    * - ``rst_cfg_n``
      - Stops the divider, so clk_cfg and ``cfg_clk`` stay low, and clears every cfg register on the
-       first clk_cfg edges after the divider starts again. CONTROL returns to 0, so every link is
-       disabled: its framer stops, its FIFO drains and its port sends the idle word, counted as
-       underflow once the FIFO has sent a word. The AXI ready and valid outputs are low from the
+       first clk_cfg edges after the divider starts again. The clk_core copies of the settings take
+       their reset values at once, so every link is disabled from the start of the reset, and its
+       framer stops, its FIFO drains and its port sends the idle word, counted as underflow once the
+       FIFO has sent a word. The AXI ready and valid outputs and ``cfg_irq`` are low from the
        assertion until the cfg synchronizer releases. Raster registers return to the nominal values.
 
 A link that is enabled again waits for the next start event and begins with line 1.
@@ -513,9 +600,11 @@ cfg reset and divider
 registers. Both synchronizers assert asynchronously, so the cfg synchronizer output is asserted even
 while clk_cfg is stopped. After the release the divider starts two clk_core edges later, and the cfg
 synchronizer releases on the second clk_cfg edge, so the cfg registers take their reset values on
-those edges before any transfer. ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
-``cfg_rvalid`` are forced low by the cfg synchronizer output itself, so no transfer completes while
-cfg is in reset or before its registers have been cleared.
+those edges before any transfer. ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
+``cfg_rvalid`` and ``cfg_irq`` are forced low by the cfg synchronizer output itself, so no transfer
+completes and no interrupt is raised while cfg is in reset or before its registers have been cleared.
+The clk_core copies of the settings take their synchronous reset from the same output on clk_core
+edges, so the link enables are known while clk_cfg is stopped.
 
 Floorplan
 ---------
@@ -660,8 +749,8 @@ Main sizes and margins
      - Margin
    * - Input FIFO at P = 2
      - 108 entries
-     - 128
-     - 20 entries
+     - 130
+     - 22 entries
    * - Input FIFO entry
      - 117 bits
      - 128
