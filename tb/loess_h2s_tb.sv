@@ -450,16 +450,20 @@ module loess_h2s_tb;
           continue;
         for (int b = 0; b < 4; b++) begin
           bit found = 0;
+          longint nearest = 0;
           if (!links[b] || b == a)
             continue;
           for (int j = 0; j < link_eav_count(b); j++) begin
             longint other = link_eav_cycle(b, j);
             if (other >= when - 1 && other <= when + 1)
               found = 1;
+            if (j == 0 || (other > when ? other - when : when - other)
+                          < (nearest > when ? nearest - when : when - nearest))
+              nearest = other;
           end
           if (!found) begin
-            fail($sformatf("EAV of sdi%0d at cycle %0d has no EAV of sdi%0d within one cycle",
-                           a, when, b));
+            fail($sformatf("EAV of sdi%0d at cycle %0d has no EAV of sdi%0d within one cycle (nearest %0d)",
+                           a, when, b, nearest));
             return;
           end
           matched++;
@@ -826,16 +830,16 @@ module loess_h2s_tb;
     reg_expect(ADDR_DROP_COUNT, 0);
   endtask
 
-  // One domain reset at its minimum length in mid-traffic, stepped by one receiving-clock cycle
-  // per iteration across a pointer transfer, and last at the end of a long burst with the input
-  // FIFO near full. Each iteration runs two input frames: the reset falls in the first, and the
+  // One domain reset at its minimum length in mid-traffic, stepped by half a receiving-clock
+  // cycle per iteration across the three cycles of a pointer transfer, and last at the end of a
+  // long burst with the input FIFO near full. Each iteration runs two input frames: the reset falls in the first, and the
   // links are whole and aligned again within the second.
   task automatic test_reset_one(string which);
     real length_ns = which == "hdmi" ? 6.0 : 11.0;
     real step_ns = which == "hdmi" ? core_period_ns : which == "core" ? HDMI_PERIOD_NS
                    : 2.0 * HDMI_PERIOD_NS;
-    int iterations = 4;
-    watchdog_us = 60;
+    int iterations = 7;
+    watchdog_us = 80;
     start_links(4'hF);
     u_source.frames(1);
     wait_video_lines(0, 2, 2000);
@@ -875,7 +879,7 @@ module loess_h2s_tb;
               @(posedge clk_hdmi);
             frame_at_reset = first_frame;
           end
-          wait_ns(iteration * step_ns + 0.37);
+          wait_ns(iteration * step_ns / 2.0 + 0.37);
 
           for (int link = 0; link < 4; link++)
             restarts_before[link] = link_restarts(link);

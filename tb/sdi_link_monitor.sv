@@ -70,6 +70,7 @@ module sdi_link_monitor
   int last_frame = -1;
   bit after_break = 0;
   bit restart_line = 0;
+  bit frame_restarted = 0;
   int gap_length = 0;
   logic [17:0] crc_c_run = 0;
   logic [17:0] crc_y_run = 0;
@@ -191,6 +192,7 @@ module sdi_link_monitor
       fail($sformatf("line %0d follows line %0d", number, previous_number));
     end
     if (number == 1) begin
+      frame_restarted = restart_line;
       if (black)
         black = 0;
       last_frame = restart_line ? -1 : frame;
@@ -324,8 +326,9 @@ module sdi_link_monitor
       if (frame >= 0) begin
         frame_ids.push_back(frame);
         frame_cycles.push_back(cycle - 1);
-        if (frame < min_frame && eav_cycles[$] > min_frame_cycle)
-          fail($sformatf("frame %0d is from before the reset (first allowed %0d)", frame, min_frame));
+        if (frame < min_frame && frame_restarted && eav_cycles[$] > min_frame_cycle)
+          fail($sformatf("frame %0d is from before the reset (first allowed %0d), line 1 began at cycle %0d, reset at %0d",
+                         frame, min_frame, eav_cycles[$], min_frame_cycle));
         if (last_frame >= 0 && frame != last_frame + 1 && !(allow_repeat && frame == last_frame))
           fail($sformatf("frame %0d follows frame %0d", frame, last_frame));
       end else if (word == IDLE_WORD && allow_black) begin
@@ -377,6 +380,21 @@ module sdi_link_monitor
   task automatic check_loose(logic [39:0] word);
     bit known;
     int candidate;
+    // A line number inside a cut line means its EAV was lost: the words after it are of that line
+    if (word[19:10] == word[9:0] && word[39:30] == word[29:20] && word[9] == ~word[8]
+        && word[1:0] == 0 && word[29:27] == 3'b100 && word[21:20] == 0) begin
+      int number = {word[26:22], word[8:2]};
+      if (number == (line_number == lines_per_frame ? 1 : line_number + 1)) begin
+        if (number == 1) begin
+          last_frame = frame;
+          frame = -1;
+        end
+        line_number = number;
+        hunt_active = -1;
+        cut_active = -2;
+        return;
+      end
+    end
     known = word == IDLE_WORD || word == TRS_FIRST_WORD || (word[9:0] == BLANK_C
             && word[29:20] == BLANK_C) || (word[19:0] == 0 && word[39:30] == word[29:20]);
     // Frame of the cut line: known, or the one after the last (the same one again when repeats are allowed)
@@ -394,6 +412,15 @@ module sdi_link_monitor
               fail("no word lost over an SDI reset");
             hunt_active = a;
           end
+    end
+    if (!known && frame >= 0 && line_number < active_lines) begin
+      line_number++;
+      for (int a = 0; a < active_words && !known; a++)
+        if (word == pair_word(frame, input_line(), input_pair(a))) begin
+          known = 1;
+          fail($sformatf("video of line %0d without its EAV after an SDI reset", line_number));
+        end
+      line_number--;
     end
     if (!known)
       fail("word after an SDI reset belongs to no part of the current line");
