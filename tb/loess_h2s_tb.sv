@@ -1,5 +1,7 @@
 // Self-checking top-level testbench of LOESS-H2S, one test per +test=NAME run
 module loess_h2s_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
   import loess_tb_pkg::*;
   import loess_pkg::*;
 
