@@ -713,6 +713,7 @@ module loess_h2s_tb;
     u_axi.write_and_read(ADDR_V_TOTAL, 32'h0000_0777, ADDR_V_TOTAL, write_response, data,
                          read_response);
     expect_equal("read presented with a write", data, 32'h777);
+    expect_equal("response of the read presented with a write", read_response, RESP_OKAY);
 
     // cfg and core resets released at 16 offsets across a clk_core period, with a write and a
     // read already waiting so that they are taken in the first cfg_clk cycles
@@ -746,6 +747,8 @@ module loess_h2s_tb;
       expect_equal($sformatf("write response after release at offset %0d", offset),
                    write_response, RESP_OKAY);
       expect_equal($sformatf("read after release at offset %0d", offset), data, value);
+      expect_equal($sformatf("read response after release at offset %0d", offset), read_response,
+                   RESP_OKAY);
       if (done - released > 20 * 2 * core_period_ns * 1ns)
         fail($sformatf("transfer after release at offset %0d took %0t", offset, done - released));
       expect_reset_values(ADDR_PAYLOAD_ID);
@@ -762,21 +765,23 @@ module loess_h2s_tb;
       wait_ns(5.0);
       rst_cfg_n = 0;
       wait_ns(11.0);
-      u_axi.start_now = 1;
-      fork
-        begin
+      if (!within_core) begin
+        u_axi.start_now = 1;
+        fork
           u_axi.read(ADDR_CONTROL, data, read_response);
-        end
-        begin
-          wait_ns(7.0);
-          rst_cfg_n = 1;
-          if (within_core) begin
-            wait_ns(9.0);
-            rst_core_n = 1;
+          begin
+            wait_ns(7.0);
+            rst_cfg_n = 1;
           end
-        end
-      join
-      u_axi.start_now = 0;
+        join
+        u_axi.start_now = 0;
+      end else begin
+        wait_ns(7.0);
+        rst_cfg_n = 1;
+        wait_ns(9.0);
+        rst_core_n = 1;
+        u_axi.read(ADDR_CONTROL, data, read_response);
+      end
       expect_equal("CONTROL read in the first cycle after the cfg reset", data, 0);
       expect_reset_values();
     end
