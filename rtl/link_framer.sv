@@ -156,11 +156,12 @@ module link_framer
   logic        phase_sav1;
   logic        phase_active;
   logic [14:0] line;
+  logic [14:0] line_following;
   logic        vertical_blank;
   logic        payload_line;
   logic        hanc_first;
   logic        active_first;
-  logic        packet_fits;
+  logic        packet_open;
   logic        crc_restart;
   logic        in_payload;
   logic        in_hdmi;
@@ -235,13 +236,12 @@ module link_framer
 
   // issue a word when a credit is free and its data is at hand
   assign start_payload = phase_hanc & hanc_first & payload_line;
-  assign start_hdmi = phase_hanc & ~in_payload & ~in_hdmi & ~start_payload & packet_fits
+  assign start_hdmi = phase_hanc & ~in_payload & ~in_hdmi & ~start_payload & packet_open
                       & queue_available;
   assign sending_payload = in_payload | start_payload;
   assign sending_hdmi = in_hdmi | start_hdmi;
   assign packet_active = sending_payload | sending_hdmi;
   assign video_from_buffer = phase_active & ~vertical_blank & ~black;
-  assign needs_queue = in_hdmi && packet_word >= 5'd2 && packet_word <= 5'd17;
   assign issue = started && credits != 3'd0
                  && !(video_from_buffer && video_count == 2'd0)
                  && !(needs_queue && queue_count == 2'd0);
@@ -271,10 +271,11 @@ module link_framer
       payload_line <= 1'b0;
       hanc_first <= 1'b0;
       active_first <= 1'b0;
-      packet_fits <= 1'b0;
+      packet_open <= 1'b0;
       crc_restart <= 1'b1;
       in_payload <= 1'b0;
       in_hdmi <= 1'b0;
+      needs_queue <= 1'b0;
       packet_word <= '0;
       pair_index <= '0;
       word_at_last <= 1'b0;
@@ -303,11 +304,13 @@ module link_framer
         crc_restart <= 1'b0;
       end
 
-      // packets in HANC
+      // packets in HANC, back to back from word 4. Receivers stop looking at
+      // the first word that is not a packet, so HANC closes with the first
+      // blanking word and a later packet waits for the next line.
       if (phase_crc) begin
-        packet_fits <= packet_fits_first;
-      end else if (phase_hanc && word_at_packet_last) begin
-        packet_fits <= 1'b0;
+        packet_open <= packet_fits_first;
+      end else if (phase_hanc && (word_at_packet_last || !packet_active)) begin
+        packet_open <= 1'b0;
       end
       if (sending_payload) begin
         in_payload <= packet_word != 5'd5;
@@ -316,6 +319,10 @@ module link_framer
         in_hdmi <= packet_word != 5'd18;
         packet_word <= packet_word == 5'd18 ? 5'd0 : packet_word + 5'd1;
       end
+
+      // words 2 to 17 of an HDMI packet wait for queue data; registered one
+      // word ahead to keep the compare out of the issue path
+      needs_queue <= in_hdmi && packet_word >= 5'd1 && packet_word <= 5'd16;
 
       // pixel pairs
       if (phase_sav0) begin
@@ -335,7 +342,7 @@ module link_framer
           end
           payload_line <= 1'b0;
         end else begin
-          line <= line + 15'd1;
+          line <= line_following;
           line_at_last <= line == last_line_before;
           line_at_active_last <= line == active_lines_before;
           vertical_blank <= vertical_blank | line_at_active_last;
@@ -343,6 +350,12 @@ module link_framer
         end
       end
     end
+  end
+
+  // the next line number is ready long before the line ends, so the adder
+  // stays out of the issue path
+  always_ff @(posedge clk) begin
+    line_following <= line + 15'd1;
   end
 
   // line-buffer reads from SAV on, two words ahead
