@@ -233,10 +233,11 @@ module loess_h2s
     .dest_load(hdmi_snapshot_load)
   );
 
-  // Splitter and line buffers
+  // Splitter and line buffers. The splitter is reset with the input FIFO's read side, which
+  // also follows an HDMI reset, so it drops its partial word and waits for the next frame start.
   splitter u_splitter (
     .clk(clk_core),
-    .reset(core_reset),
+    .reset(input_read_reset),
     .fifo_valid(fifo_valid),
     .fifo_entry(fifo_entry),
     .fifo_ready(fifo_ready),
