@@ -613,9 +613,11 @@ snapshot arrives.
 
 The window miss and ancillary drop bits of IRQ_STATUS are set in a clk_cfg cycle in which the
 clk_core counter differs from its sample of the previous clk_cfg cycle, except while the core reset
-is asserted. The input drop and underflow bits are set when a snapshot arrives whose changed flag
-for that counter is set, that is, when the counter has moved since the previous snapshot. A reset
-that clears a counter therefore sets no bit. The raster bit is set in every cycle in which
+is asserted. The samples are also taken on the clk_cfg edges before the cfg synchronizer releases,
+so a cfg reset sets none of these bits, even for a counter that moved while clk_cfg was stopped. The
+input drop and underflow bits are set when a snapshot arrives whose changed flag for that counter is
+set, that is, when the counter has moved since the previous snapshot. A reset that clears a counter
+therefore sets no bit. The raster bit is set in every cycle in which
 STATUS.raster_error is 1. ``cfg_irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, registered once, and is
 held low while the cfg reset is asserted.
 

@@ -585,11 +585,13 @@ Reset of one domain alone
        UNDERFLOW_COUNT reads 0 until the next snapshot.
    * - ``rst_cfg_n``
      - Stops the divider, so clk_cfg and ``cfg_clk`` stay low, and clears every cfg register on the
-       first clk_cfg edges after the divider starts again. The clk_core copies of the settings take
-       their reset values at once, so every link is disabled from the start of the reset, and its
-       framer stops, its FIFO drains and its port sends the idle word, counted as underflow once the
-       FIFO has sent a word. The AXI ready and valid outputs and ``cfg_irq`` are low from the
-       assertion until the cfg synchronizer releases. Raster registers return to the nominal values.
+       first clk_cfg edges after the divider starts again. The samples of the clk_core counters and
+       link status are not cleared but taken again on those edges. The clk_core copies of the
+       settings take their reset values at once, so every link is disabled from the start of the
+       reset, and its framer stops, its FIFO drains and its port sends the idle word, counted as
+       underflow once the FIFO has sent a word. The AXI ready and valid outputs and ``cfg_irq`` are
+       low from the assertion until the cfg synchronizer releases. Raster registers return to the
+       nominal values.
 
 A link that is enabled again waits for the next start event and begins with line 1.
 

@@ -232,19 +232,14 @@ module cfg_regs
     end
   end
 
-  // clk_core samples
+  // clk_core samples. They have no reset and are also taken on the clk_cfg edges that come
+  // while the cfg reset is still asserted, so they already hold the core values when it
+  // releases, and a cfg reset, which leaves the core counters alone, raises no interrupt.
   always_ff @(posedge cfg_clock) begin
-    if (cfg_reset) begin
-      window_miss_sample <= '0;
-      anc_drop_sample <= '0;
-      running_sample <= '0;
-      black_sample <= '0;
-    end else begin
-      window_miss_sample <= window_miss_count;
-      anc_drop_sample <= anc_drop_count;
-      running_sample <= link_running;
-      black_sample <= link_black;
-    end
+    window_miss_sample <= window_miss_count;
+    anc_drop_sample <= anc_drop_count;
+    running_sample <= link_running;
+    black_sample <= link_black;
   end
 
   // A core reset clears the core counters, which is not an event.
