@@ -67,7 +67,11 @@ if {[llength $banks] != 12} {
   fail "line buffers: [llength $banks] macros, not 12"
 }
 set channels {}
-set row_y [[[lindex $banks 0] getBBox] yMin]
+set levels {}
+foreach inst $banks {
+  dict incr levels [[$inst getBBox] yMin]
+}
+set row_y [lindex [lsort -integer -stride 2 -index 1 -decreasing $levels] 0]
 for {set slot 0} {$slot < [llength $banks]} {incr slot} {
   set inst [lindex $banks $slot]
   set box [$inst getBBox]
@@ -103,7 +107,7 @@ foreach inst [macros_of fakeregfile_128x64] {
   }
 }
 foreach inst [macros_of fakeram7_256x32] {
-  if {[[$inst getBBox] yMin] < [[[lindex $banks 0] getBBox] yMax]} {
+  if {[[$inst getBBox] yMin] < $row_y + round(84.0 * $dbu)} {
     fail "ancillary queue: [$inst getName] is not in the north band"
   }
 }

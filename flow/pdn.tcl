@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 21.6 -offset 5.257
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 10.8 -offset 5.257
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 21.6 -offset 4.96
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -35,7 +35,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
 # The macros' supply pins run on M4. Each macro gets M5 straps of its own,
-# which the core grid's M6 straps cross.
+# which reach the M8 mesh through via stacks. The M8 pitch of 10.8 um puts
+# straps of both nets over the smallest macro, 16.8 um high.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo {2 2 2 2}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -52,6 +52,10 @@ hierarchy -top loess_h2s
 synth -top loess_h2s -run fine: -noabc -extra-map $platform/../common/lcu_kogge_stone.v
 opt_clean -purge
 
+# Registers take the names of the signals they drive, so that paths and scan
+# chains read in RTL terms.
+yosys rename -wire {t:$_*DFF*}
+
 # Flops map to DFFHQNx1, whose scan twin SDFHx1 replaces it later. DFFHQx4
 # has no scan twin.
 dfflibmap -liberty $seq_lib -dont_use DFFHQx4_ASAP7_75t_L
