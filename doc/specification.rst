@@ -579,10 +579,12 @@ Reset of one domain alone
        and the cfg registers keep running.
    * - ``rst_sdi_n``
      - Clears the SDI port registers and UNDERFLOW_COUNT and both sides of the output FIFOs. The
-       ports send the idle word without counting. The framers stall on their FIFOs for the length of
-       the reset and then continue, so the words held in the FIFOs are lost and one line at each port
-       is short. The four links lose the same words and stay aligned. The cfg copy of
-       UNDERFLOW_COUNT reads 0 until the next snapshot.
+       ports send the idle word without counting. The words held in the FIFOs are lost, which would
+       move every link about 24 words ahead of the input for good, so the output FIFOs' clk_core
+       reset also acts as a miss on every enabled link. The framers stall on their FIFOs while the
+       reset lasts, then send black video to the end of the frame and realign at the next start
+       event. No window miss is counted for it. The cfg copy of UNDERFLOW_COUNT reads 0 until the
+       next snapshot.
    * - ``rst_cfg_n``
      - Stops the divider, so clk_cfg and ``cfg_clk`` stay low, and clears every cfg register on the
        first clk_cfg edges after the divider starts again. The samples of the clk_core counters and

@@ -264,8 +264,9 @@ module loess_h2s
     .anc_drop_count(anc_drop_count)
   );
 
-  // Black video on every enabled link after a miss on any of them
-  assign any_miss = |(miss & link_enable);
+  // Black video on every enabled link after a miss on any of them. An SDI reset empties the
+  // output FIFOs and so shifts every link against the input, which a realignment puts right.
+  assign any_miss = |(miss & link_enable) || output_core_reset;
 
   // A framer must see its enable low on one edge before its clock stops, or it would
   // resume from its frozen state when the link is enabled again.
