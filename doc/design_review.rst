@@ -20,7 +20,7 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
        phase fits both pairs of links, and links 3 and 4 go black in every frame.
      - serious
      - The window follows the slot rule (0.1 to 5.65 us at P = 2, 5.47 us at P = 4). One start event
-       places the first active read 4.58 to 4.71 us after the writer of links 1 and 2.
+       places the first active read 4.69 to 4.70 us after the writer of links 1 and 2.
      - Model test ``test_window_nominal_p2``. planned: testbench run ``window_edges`` (three frames,
        short raster, all links enabled by one write, both window ends and one cycle outside).
    * - R2

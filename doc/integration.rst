@@ -17,7 +17,7 @@ input lines, which make one line of each sub-image, take 7.407 us. That is exact
 
 The CTA-861 8K60 format (VIC 199) has the same 2,376 MHz pixel clock but a 9000 x 4400 total. Two of
 its lines take 4,500 clk_hdmi cycles (7.576 us), so each link line would read 168 ns ahead of the
-writer compared with the line before. The first active read of links 3 and 4 starts 0.78 us inside its
+writer compared with the line before. The first active read of links 3 and 4 starts 0.89 us inside its
 window (LOESS-H2S specification, section Start event and output phase), so links 3 and 4 would miss the
 window after about five lines, go black and realign in every frame. No buffer of the required size can
 absorb 168 ns per line. The block measures the raster and sets STATUS.raster_error and
@@ -106,8 +106,9 @@ At power-up we suggest this order:
 #. Enable the links with one write to CONTROL, so that they start on the same start event.
 
 The links begin line 1 about START_DELAY clk_core cycles after the next input frame start. Until then
-their ports send the idle word. A link that is disabled after it has sent video counts an underflow
-in every clk_sdi cycle, so its underflow interrupt should be masked while it is disabled.
+they send vertical-blanking lines, from about 25 ns after the CONTROL write. A link that is disabled
+after it has sent words counts an underflow in every clk_sdi cycle, so its underflow interrupt should
+be masked while it is disabled.
 
 Scan
 ----

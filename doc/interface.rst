@@ -494,10 +494,15 @@ its last input word.
 Framing events
 ~~~~~~~~~~~~~~
 
-Before the first line 1 after a reset or after its link is enabled, a link's port sends idle words.
-After a window miss, all four links send black active video to the end of the frame, then
-vertical-blanking lines numbered V_TOTAL / 2, and begin line 1 together at the next start. LOESS-H2S
-specification, section Sizing, gives the start event and the windows.
+An enabled link that is not running sends vertical-blanking lines numbered V_TOTAL / 2, with
+blanking in the active area and ancillary packets in HANC. It does so from its enable, or from the
+end of a core reset, until its first start. The first of these words is on the port about 25 ns
+after the enable, and idle words are sent before it. After a window miss, all four links send black
+active video to the end of the frame, then the same vertical-blanking lines. At the next start every
+link that is not running ends its current line at once and begins line 1. Links enabled together
+and links realigned after a miss leave within one clk_sdi cycle of each other. A link enabled while
+others run does the same, provided the input frames have kept their timing since those links
+started. LOESS-H2S specification, section Sizing, gives the start event and the windows.
 
 Registers
 ---------
@@ -682,4 +687,5 @@ Where requests meet
    * - Start event while a START_DELAY count runs
      - The count starts again.
    * - Link enable written while the other links run
-     - The new link starts with line 1 at the next start, aligned with the running ones.
+     - The new link sends vertical-blanking lines and starts with line 1 at the next start, aligned
+       with the running ones if the input frame timing has not moved since they started.

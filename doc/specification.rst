@@ -196,26 +196,41 @@ four links leave aligned. The first active read must then lie inside both window
 to 5.47 us after the writer of links 1 and 2 (the P = 4 edge binds), or 0.10 to 1.77 us after the
 writer of links 3 and 4. We round this range to 3.8 to 5.4 us and 0.1 to 1.7 us.
 
+An enabled framer that is not running sends vertical-blanking lines (V = 1, line number
+V_TOTAL / 2, blanking in the active area, ancillary packets in HANC). This is the state of a link
+from its enable, or from the end of a core reset, to its first start, and after a miss once its
+black frame has ended. The framer begins these lines two clk_core cycles after its enable rises,
+and the first word is on the port about 25 ns (seven clk_sdi cycles) after the enable. The framer
+is faster than the port, so its output FIFO is full about 60 clk_core cycles after the enable and
+stays full.
+
 The start event is the write of the frame-start word of sub-image 1 by the splitter. It starts a
-count of START_DELAY clk_core cycles in every enabled framer, and at its end every framer that is
-waiting begins line 1 at word 0. With the start event in clk_core cycle x, the framer offers its
-first word (line 1, word 0) to its output FIFO in cycle x + START_DELAY + 7. A start event during the
-count starts the count again. The framer then issues its first active read at SAV (word 278) once
-the port has taken the words ahead of it. That takes 245 to 283 clk_sdi cycles (0.82 to 0.95 us),
-depending on how full the output FIFO is when the line starts (empty at the first start, full after
-a realignment) and on the pointer synchronization. With the reset value of 4,224 cycles (3.755 us)
-the first active read comes
+count of START_DELAY clk_core cycles in every enabled framer. A start event during the count starts
+the count again. With the start event in clk_core cycle x, every framer that is not running ends its
+current line in cycle x + START_DELAY + 2 and begins line 1 at word 0. The words of the cut line that
+are already in the output FIFO and the framer (32 and 4) are still sent, so word 0 of line 1 is on
+the port about 37 clk_sdi cycles (125 ns) later. A framer starts its count only on a start event
+that comes while its link is enabled, so with START_DELAY at least 64 every start finds the FIFO
+held full in this way. That is why a link started alone leaves aligned with links started earlier.
 
-* 4.58 to 4.71 us (5,152 to 5,296 clk_core cycles) after the writer of links 1 and 2, and
-* 0.88 to 1.00 us after the writer of links 3 and 4.
+The framer issues its first active read when it issues SAV word 0 (word B - 2). By then the port has
+taken B - 2 to B words since line 1 began (278 to 280 clk_sdi cycles, 0.94 us), because the FIFO and
+the framer hold as many words ahead of the port as they held at the start. With the reset value of
+4,224 cycles (3.755 us) the first active read comes
 
-This is near the middle of the common range, with 0.78 us to its lower edge, 0.76 us to the P = 4
-upper edge and 0.94 us to the P = 2 upper edge. clk_sdi is locked to clk_hdmi / 2, so the offset
-stays the same on every line of the frame.
+* 4.69 to 4.70 us (5,279 to 5,287 clk_core cycles) after the writer of links 1 and 2, and
+* 0.99 to 1.00 us after the writer of links 3 and 4.
+
+This is inside the common range, 0.89 us from its lower edge, 0.77 us from the P = 4 upper edge and
+0.95 us from the P = 2 upper edge. clk_sdi is locked to clk_hdmi / 2, so the offset stays the same
+on every line of the frame.
 
 After the start, the framers run freely. A link line lasts 2,200 clk_sdi cycles, which is exactly two
 input lines, and a link frame of 2,250 lines lasts exactly one input frame, so the phase also holds
-from frame to frame. A running framer ignores later start events.
+from frame to frame. A running framer ignores later start events. A link enabled while others run
+therefore starts aligned with them only if the input frames have kept their timing since those links
+started. An input that moves by less than the read window causes no miss, and it shifts a later
+start against the running links by as much as it moved.
 
 Missed window
 ~~~~~~~~~~~~~
@@ -227,7 +242,7 @@ in HANC while a link is black. At the end of the count each framer ends its curr
 and begins line 1, so all four links realign together. An ancillary packet cut off there is lost.
 Its remaining words are read from the queue and dropped, and it is not counted in ANC_DROP_COUNT.
 Every link counts its own missed lines in WINDOW_MISS_COUNT. A framer whose link was just enabled
-waits in the same way and sends nothing before its first line 1.
+waits on the same vertical-blanking lines.
 
 Line timing and framers
 -----------------------
@@ -298,7 +313,9 @@ pipeline never stalls.
 Each framer runs on its own clk_core branch behind a ``clock_gate`` wrapper. The gate enable is the
 link enable, OR the link enable delayed by one clk_core cycle, OR the core reset. A framer thus sees
 its enable low on one edge, which clears its state, before its clock stops, and it sees the core
-reset while its link is disabled. The window checks are combined as the OR over the links of miss
+reset while its link is disabled. Its raster settings are copied into registers that do not follow
+the settings while its clock is stopped, so the framer holds its state clear for two edges after its
+enable rises. The window checks are combined as the OR over the links of miss
 AND link enable, so a disabled link cannot send the others black.
 
 CRC
@@ -349,7 +366,9 @@ marks. The SDI side does not use the marks, which fill otherwise unused bits of 
 register ``sdiN_data`` is loaded in every clk_sdi cycle, with the next word or, when the FIFO is
 empty, with the idle word (Y 040h, C 200h). Once the FIFO has sent its first word since its reset,
 every idle word counts in UNDERFLOW_COUNT. This includes a disabled link. Its framer stops, its FIFO
-drains, and from then on its UNDERFLOW_COUNT increments in every clk_sdi cycle.
+drains, and from then on its UNDERFLOW_COUNT increments in every clk_sdi cycle. An enabled link
+sends vertical-blanking lines until its first start, so its count does not move while it waits. A
+link enabled again counts the idle words before its first word, about seven.
 
 The pointers cross as in the input FIFO. A word accepted from the framer is on ``sdiN_data`` 4.3 to
 5.3 clk_sdi cycles after the clk_core edge that accepts it, depending on the phase of the two clocks.
@@ -575,8 +594,9 @@ Reset of one domain alone
        (WINDOW_MISS_COUNT, ANC_DROP_COUNT) and both sides of all five FIFOs. While the input FIFO's
        write side is held, ``hdmi_input`` drops and counts every beat, and the SDI ports send the
        idle word without counting. UNDERFLOW_COUNT keeps its value, because only the sdi reset clears
-       it. The framers start again at the first start event after the release. clk_cfg, ``cfg_clk``
-       and the cfg registers keep running.
+       it. The framers of enabled links send vertical-blanking lines from the release and begin
+       line 1 at the first start event after it. clk_cfg, ``cfg_clk`` and the cfg registers keep
+       running.
    * - ``rst_sdi_n``
      - Clears the SDI port registers and UNDERFLOW_COUNT and both sides of the output FIFOs. The
        ports send the idle word without counting. The words held in the FIFOs are lost, which would
@@ -595,7 +615,8 @@ Reset of one domain alone
        low from the assertion until the cfg synchronizer releases. Raster registers return to the
        nominal values.
 
-A link that is enabled again waits for the next start event and begins with line 1.
+A link that is enabled again sends vertical-blanking lines until the next start event and then
+begins with line 1.
 
 cfg reset and divider
 ~~~~~~~~~~~~~~~~~~~~~
@@ -773,12 +794,12 @@ Main sizes and margins
      - 13%
    * - First active read, P = 4 upper edge
      - at most 5.47 us
-     - 4.71 us
-     - 0.76 us
+     - 4.70 us
+     - 0.77 us
    * - First active read, lower edge
      - at least 3.80 us
-     - 4.58 us
-     - 0.78 us
+     - 4.69 us
+     - 0.89 us
    * - HANC per line
      - 14 packets (266 words)
      - 274 words

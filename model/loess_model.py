@@ -6,7 +6,8 @@ Command line:
     python3 -m model.loess_model --compare STIMULUS.json EXPECTED_DIR CAPTURED_DIR
 
 The first form writes OUTDIR/link0.hex to link3.hex, one 40-bit word per text line (10 hex digits),
-for lines 1 to V_TOTAL/2 of every frame in turn, from line 1 word 0 of the first frame on. A disabled
+for lines 1 to V_TOTAL/2 of every frame in turn, from line 1 word 0 of the first frame on. The
+vertical-blanking lines that a link sends before its first line 1 are not in the files. A disabled
 link gets an empty file. With --stimulus it also writes the input: pixels.hex (one 80-bit beat per
 text line, every active beat of every active line, frame by frame) and packets.hex (one packet word
 per text line as 64 bits: [63:48] frame + 1, [47] first word, [46:32] input line, [31:0] word).
@@ -64,7 +65,7 @@ QUEUE_PACKETS = 32
 WRITE_LATENCY_NS = 100.0
 WINDOW_MARGIN_EARLY = 0
 WINDOW_MARGIN_LATE = 2
-OUTPUT_FIFO_WORDS = 32
+LINE_START_CYCLES = 2
 
 # Samples
 BLANK_Y = 0x040
@@ -298,10 +299,15 @@ def read_window(h_total=8800, h_active=7680, pixels_per_beat=2):
 
 
 def first_read_range(start_delay=4224, h_total=8800, h_active=7680):
-    """First active read after the writers of links 1/2 and 3/4 (ns), output FIFO empty to full."""
+    """First active read after the writers of links 1/2 and 3/4 (ns).
+
+    Line 1 begins START_DELAY + 2 clk_core cycles after the start event. Every start finds the output
+    FIFO held full by vertical-blanking lines, so the read issued with SAV word 0 follows when the port
+    has taken B - 2 to B words of line 1.
+    """
     blank = (h_total - h_active) // 4
-    lead_in = ((blank - OUTPUT_FIFO_WORDS - 3) * SDI_PERIOD, (blank + 3) * SDI_PERIOD)
-    start = start_delay * CORE_PERIOD
+    lead_in = ((blank - 2) * SDI_PERIOD, blank * SDI_PERIOD)
+    start = (start_delay + LINE_START_CYCLES) * CORE_PERIOD
     offset = h_total / 4 * HDMI_PERIOD
     return {
         "links_12_ns": (start + lead_in[0], start + lead_in[1]),

@@ -4,8 +4,10 @@
 // checksums and the line CRCs before a four-entry output buffer; credits keep
 // the pipeline from ever stalling. Active words come from the line buffer,
 // read ahead by two words from SAV on, and every read is checked against the
-// writer's count. A miss on any enabled link turns the video black until the
-// next start event, which also starts a link that has just been enabled.
+// writer's count. A link that is not running sends vertical-blanking lines
+// until the next start event, which begins line 1 on every such link. A miss
+// on any enabled link turns the video black to the end of the frame, and the
+// link then waits in the same way.
 //
 // The framer must see enable low on at least one clock edge after its link
 // is disabled, so the clock gate enable has to include enable delayed by one
@@ -87,9 +89,22 @@ module link_framer
     return {1'b1, 1'b0, v, h, v ^ h, h, v, v ^ h, 2'b00};
   endfunction
 
-  // control state is cleared while the link is disabled
-  logic clear;
-  assign clear = reset | ~enable;
+  // Control state is cleared while the link is disabled and for two edges
+  // after it is enabled again. The raster constants below are not updated
+  // while the clock is stopped, and they take those two edges to follow
+  // settings written in the meantime.
+  logic       clear;
+  logic [1:0] waking;
+
+  always_ff @(posedge clk) begin
+    if (reset || !enable) begin
+      waking <= 2'b11;
+    end else begin
+      waking <= {1'b0, waking[1]};
+    end
+  end
+
+  assign clear = reset | ~enable | waking[0];
 
   // raster constants
   logic [13:0] words_last;
@@ -159,9 +174,9 @@ module link_framer
   logic [14:0] line_following;
   logic        vertical_blank;
   logic        payload_line;
-  logic        hanc_first;
   logic        active_first;
   logic        packet_open;
+  logic        packet_slot;
   logic        crc_restart;
   logic        in_payload;
   logic        in_hdmi;
@@ -178,6 +193,7 @@ module link_framer
   logic        queue_pop;
   logic        video_pop;
   logic        line_end;
+  logic        line_step;
   logic        word_at_last;
   logic        word_at_hanc_last;
   logic        word_at_packet_last;
@@ -230,19 +246,19 @@ module link_framer
   logic        check_low_outside;
   logic        check_fail;
 
-  assign restart = start_event & (~started | black);
-  assign black_set = ~restart & started & ~black & (check_fail | any_miss);
+  // black covers the filler lines before the first start as well, so a
+  // start event always meets the same state
+  assign restart = start_event & black;
+  assign black_set = ~restart & ~black & (check_fail | any_miss);
   assign flush = restart | black_set;
 
   // issue a word when a credit is free and its data is at hand
-  assign start_payload = phase_hanc & hanc_first & payload_line;
-  assign start_hdmi = phase_hanc & ~in_payload & ~in_hdmi & ~start_payload & packet_open
-                      & queue_available;
+  assign start_hdmi = packet_slot & queue_available;
   assign sending_payload = in_payload | start_payload;
   assign sending_hdmi = in_hdmi | start_hdmi;
   assign packet_active = sending_payload | sending_hdmi;
   assign video_from_buffer = phase_active & ~vertical_blank & ~black;
-  assign issue = started && credits != 3'd0
+  assign issue = credits != 3'd0
                  && !(video_from_buffer && video_count == 2'd0)
                  && !(needs_queue && queue_count == 2'd0);
   assign video_pop = issue & video_from_buffer & (pair_index == 2'd2);
@@ -252,7 +268,7 @@ module link_framer
   always_ff @(posedge clk) begin
     if (clear) begin
       started <= 1'b0;
-      black <= 1'b0;
+      black <= 1'b1;
     end else if (restart) begin
       started <= 1'b1;
       black <= 1'b0;
@@ -261,17 +277,20 @@ module link_framer
     end
   end
 
+  // a start begins line 1; an enabled link waits on blanking lines
+  // numbered like the last line of a frame
   always_ff @(posedge clk) begin
     if (clear || restart) begin
       word <= '0;
       {phase_eav0, phase_eav1, phase_line_number, phase_crc} <= 4'b1000;
       {phase_hanc, phase_sav0, phase_sav1, phase_active} <= 4'b0000;
-      line <= 15'd1;
-      vertical_blank <= 1'b0;
+      line <= clear ? last_line : 15'd1;
+      vertical_blank <= clear;
       payload_line <= 1'b0;
-      hanc_first <= 1'b0;
+      start_payload <= 1'b0;
       active_first <= 1'b0;
       packet_open <= 1'b0;
+      packet_slot <= 1'b0;
       crc_restart <= 1'b1;
       in_payload <= 1'b0;
       in_hdmi <= 1'b0;
@@ -281,8 +300,8 @@ module link_framer
       word_at_last <= 1'b0;
       word_at_hanc_last <= 1'b0;
       word_at_packet_last <= 1'b0;
-      line_at_last <= last_line == 15'd1;
-      line_at_active_last <= active_lines == 15'd1;
+      line_at_last <= clear || last_line == 15'd1;
+      line_at_active_last <= !clear && active_lines == 15'd1;
     end else if (issue) begin
       word <= line_end ? 14'd0 : word + 14'd1;
       word_at_last <= !line_end && word == words_before_last;
@@ -298,19 +317,26 @@ module link_framer
       phase_sav0 <= phase_hanc & word_at_hanc_last;
       phase_sav1 <= phase_sav0;
       phase_active <= phase_sav1 | (phase_active && !line_end);
-      hanc_first <= phase_crc;
+      start_payload <= phase_crc & payload_line;
       active_first <= phase_sav1;
       if (phase_eav0) begin
         crc_restart <= 1'b0;
       end
 
-      // packets in HANC, back to back from word 4. Receivers stop looking at
+      // Packets in HANC, back to back from word 4. Receivers stop looking at
       // the first word that is not a packet, so HANC closes with the first
-      // blanking word and a later packet waits for the next line.
+      // blanking word and a later packet waits for the next line. An HDMI
+      // packet may start in the word after word 3 or after a packet's last
+      // word (packet_slot), while the whole packet fits.
       if (phase_crc) begin
         packet_open <= packet_fits_first;
-      end else if (phase_hanc && (word_at_packet_last || !packet_active)) begin
-        packet_open <= 1'b0;
+        packet_slot <= packet_fits_first & ~payload_line;
+      end else begin
+        if (phase_hanc && (word_at_packet_last || !packet_active)) begin
+          packet_open <= 1'b0;
+        end
+        packet_slot <= phase_hanc && packet_open && !word_at_packet_last
+                       && ((in_payload && packet_word == 5'd5) || (in_hdmi && packet_word == 5'd18));
       end
       if (sending_payload) begin
         in_payload <= packet_word != 5'd5;
@@ -331,24 +357,36 @@ module link_framer
         pair_index <= pair_index == 2'd2 ? 2'd0 : pair_index + 2'd1;
       end
 
-      // lines, held at the last line while black
-      if (line_end) begin
-        if (line_at_last) begin
-          if (!black) begin
-            line <= 15'd1;
-            vertical_blank <= 1'b0;
-            line_at_last <= last_line == 15'd1;
-            line_at_active_last <= active_lines == 15'd1;
-          end
-          payload_line <= 1'b0;
-        end else begin
-          line <= line_following;
-          line_at_last <= line == last_line_before;
-          line_at_active_last <= line == active_lines_before;
-          vertical_blank <= vertical_blank | line_at_active_last;
-          payload_line <= line_at_active_last;
+    end
+
+    // lines, held at the last line while black or waiting
+    if (!clear && !restart && line_step) begin
+      if (line_at_last) begin
+        if (!black) begin
+          line <= 15'd1;
+          vertical_blank <= 1'b0;
+          line_at_last <= last_line == 15'd1;
+          line_at_active_last <= active_lines == 15'd1;
         end
+        payload_line <= 1'b0;
+      end else begin
+        line <= line_following;
+        line_at_last <= line == last_line_before;
+        line_at_active_last <= line == active_lines_before;
+        vertical_blank <= vertical_blank | line_at_active_last;
+        payload_line <= line_at_active_last;
       end
+    end
+  end
+
+  // The line state steps in the cycle after the last word of a line is
+  // issued, which keeps issue away from its wide muxes. Nothing reads it
+  // before the EAV's second word, except the frame-start mark below.
+  always_ff @(posedge clk) begin
+    if (clear || restart) begin
+      line_step <= 1'b0;
+    end else begin
+      line_step <= issue & line_end;
     end
   end
 
@@ -572,12 +610,12 @@ module link_framer
     if (clear) begin
       miss <= 1'b0;
     end else begin
-      miss <= started & ~black & check_fail & ~restart;
+      miss <= ~black & check_fail & ~restart;
     end
   end
 
   assign link_running = started & ~black;
-  assign link_black = black;
+  assign link_black = started & black;
 
   // word assembly {Y1, C1, Y0, C0}
   logic [39:0] video_pair;
@@ -716,7 +754,7 @@ module link_framer
   always_ff @(posedge clk) begin
     stage1_word <= assembled;
     stage1_line_start <= phase_eav0;
-    stage1_frame_start <= phase_eav0 && line == 15'd1;
+    stage1_frame_start <= phase_eav0 && (line_step ? line_at_last && !black : line == 15'd1);
     stage1_byte0 <= phase_hanc & packet_active & ancillary_byte0;
     stage1_byte1 <= phase_hanc & packet_active & ancillary_byte1;
     stage1_clear <= phase_hanc & packet_active & ancillary_clear;
