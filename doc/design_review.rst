@@ -104,3 +104,22 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
        the same start event.
      - planned: testbench run ``window_miss_one_link`` (a miss forced on one link, all four EAVs
        within one clk_sdi cycle after realignment).
+   * - S4
+     - Links started together from reset began with empty output FIFOs, while links realigned after
+       a miss began with full ones, so their frame boundaries left at phases about 32 clk_sdi cycles
+       apart. A link enabled while realigned links ran left 25 clk_sdi cycles ahead of them.
+     - moderate
+     - An enabled link that is not running sends vertical-blanking lines until the start event, so
+       every start finds its FIFO full. A link enabled later lines up while the input frames run
+       without a break.
+     - planned: testbench run ``drops_underflow`` (a link enabled later against links started
+       fresh and against links realigned after a miss, within one clk_sdi cycle).
+   * - S5
+     - An SDI reset empties the output FIFOs, about 24 words more than the framers stall for. Each
+       such reset moves every link that much further ahead of the input, and after about nine the
+       reads cross the lower edge of the window.
+     - moderate
+     - The output FIFOs' clk_core reset acts as a miss on every enabled link, so the links realign
+       at the next start event.
+     - planned: testbench run ``reset_sdi`` (a realignment after every SDI reset, no window miss
+       counted).
