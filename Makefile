@@ -72,7 +72,7 @@ check-floorplan: $(PD)/5_place.odb
 # Pictures of the placed design
 images: $(PD)/5_place.odb
 	$(OPENROAD) flow/write_def.tcl > $(LOG)/write_def.log
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(PD)/5_place.def -rd png=$(PD)/5_place.png -r flow/image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(PD)/5_place.def -rd png_file=$(PD)/5_place.png -r flow/image.py
 
 # CI: the flow through placement, failing on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply
@@ -82,3 +82,12 @@ ci-flow: $(PD)/5_place.odb
 
 clean-pd:
 	rm -rf $(PD)
+
+# Verification scripts: four-state reset run of the RTL, scan shift through the placed netlist
+.PHONY: xreset scan-shift
+
+xreset:
+	tests/xreset/run.sh
+
+scan-shift: $(PD)/5_place.odb
+	python3 tests/scan/run.py

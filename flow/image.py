@@ -18,6 +18,8 @@ config.cell_outline_layer = "OUTLINE"
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 view.max_hier()
+# The die outline sits in the top cell; only the cells below are drawn.
+view.min_hier_levels = 1
 for layer in view.each_layer():
     name = layer.source
     layer.visible = name.startswith("OUTLINE") or name.startswith("M9") or "PIN" in name

@@ -18,13 +18,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Global placement
-# A first pass without the pins places the cells, the pins then move along
-# their sides to the cells, and the timing-driven pass places again.
+# Global placement, first pass
+# The first pass, without the pins, places the cells roughly. The scan
+# chains and the scan_en tree are built on that placement, the pins move
+# along their sides to the cells, and the timing-driven pass places again.
+# The chains and the tree must exist before that pass, whose repair of
+# scan_en would otherwise be kept as a chain of buffers 40 deep.
 global_placement -skip_io -density 0.60
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
-global_placement -timing_driven -routability_driven -density 0.60
-write_db $result_dir/5_1_global_place.odb
 
 # Scan chains
 # The flops of one clock tree are ordered along a serpentine path in bands
@@ -111,8 +111,75 @@ foreach {root first last period} $scan_chain_clocks {
 }
 close $chain_file
 
-# Port buffers and electrical repair
+# Port buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# scan_en tree
+# scan_en reaches every scan flop and clock gate. Its loads are cut into
+# groups of at most 16 along a serpentine path, each group gets a buffer at
+# its centre, and the buffers are grouped again until the port buffer
+# drives 16 or fewer.
+proc build_buffer_tree {net master fanout} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set level 0
+  while {[llength $loads] > $fanout} {
+    set band [expr {int(sqrt(double([$core dx]) * [$core dy] * $fanout / [llength $loads]))}]
+    set ordered {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set row [expr {($y - [$core yMin]) / $band}]
+      lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $x $y $iterm]
+    }
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+    set inputs {}
+    for {set start 0} {$start < [llength $ordered]} {incr start $fanout} {
+      set group [lrange $ordered $start [expr {$start + $fanout - 1}]]
+      set name "[$net getName]_tree_${level}_[expr {$start / $fanout}]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $output
+      set x 0
+      set y 0
+      foreach item $group {
+        lassign $item row key load_x load_y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr x $load_x
+        incr y $load_y
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+    }
+    set loads $inputs
+    incr level
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+build_buffer_tree $scan_enable [$db findMaster BUFx4_ASAP7_75t_L] 16
+
+# Pins and global placement
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
+global_placement -timing_driven -routability_driven -density 0.60
+write_db $result_dir/5_1_global_place.odb
+
+# Electrical repair
 estimate_parasitics -placement
 repair_design
 global_connect
