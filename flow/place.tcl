@@ -196,13 +196,11 @@ estimate_parasitics -placement
 set report [open $result_dir/5_place_timing.txt w]
 puts $report [format "%-10s %10s %12s %10s" clock "WNS ps" "TNS ps" failing]
 foreach clock {clk_core clk_cfg clk_hdmi clk_sdi clk_pass} {
-  set worst 0.0
+  set worst [get_property [find_timing_paths -path_group $clock -path_delay max] slack]
   set total 0.0
   set failing 0
   foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set slack [get_property $path slack]
-    set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
+    set total [expr {$total + [get_property $path slack]}]
     incr failing
   }
   puts $report [format "%-10s %10.1f %12.1f %10d" $clock $worst $total $failing]
