@@ -17,9 +17,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Shift mode
 # scan_mode selects clk_core for the clk_cfg tree and bypasses the reset
-# synchronizers; scan_en selects the scan input of every scan flop.
+# synchronizers. scan_en stays an ordinary input against clk_test: held at 1,
+# it would stop every clock gate's output in OpenSTA and leave the scan paths
+# of the gated registers untimed.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join $constraint_dir environment.sdc]
 
