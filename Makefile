@@ -91,3 +91,19 @@ xreset:
 
 scan-shift: $(PD)/5_place.odb
 	python3 tests/scan/run.py
+
+# Continuous integration, the README's test command: model tests, the bench,
+# the four-state reset run, the flow through placement with its checks, the
+# early sign-off run on the placed database and the scan shift run
+.PHONY: ci model-test bench early
+
+model-test:
+	python3 -m unittest discover model
+
+bench:
+	signoff run signoff/loess_h2s.toml --only lock,design,bench -j 4 --out build/ci/bench
+
+early: $(PD)/5_place.odb
+	signoff run signoff/loess_h2s.toml --early $(PD)/5_place.odb -j 4 --out build/ci/early
+
+ci: model-test xreset bench ci-flow early scan-shift
