@@ -1,0 +1,43 @@
+Runs
+====
+
+Every run that decided something has a record here. Figures are at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and the setup uncertainty of each clock. Placement runs use ideal clocks and the
+flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk_core WNS (ps)
+     - Worst other clock WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`p1_scan_en_chain`
+     - 2836da8
+     - placement
+     - -1,067.5
+     - -1,141.9 (clk_sdi)
+     - -2,126,781
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`p3_placement`
+     - 1f2c0cd
+     - placement
+     - +29.4
+     - +141.3 (clk_pass)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,273
+
+Pictures: ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light
+blue, taps yellow).
