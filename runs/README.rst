@@ -23,7 +23,7 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - placement
      - -1,067.5
      - -1,141.9 (clk_sdi)
-     - -2,126,781
+     - -2,037,282 (all clocks)
      - not run
      - not run
      - not run
