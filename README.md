@@ -1,0 +1,69 @@
+# LOESS-H2S
+
+LOESS-H2S is the conversion core of an 8K60 HDMI to quad-link 12G-SDI converter, built in ASAP7 for
+1.125 GHz at the slow corner (SS, 0.63 V, 100 C). It takes 7680 x 4320 4:2:2 10-bit video from an
+HDMI 2.1 receiver at four pixels per 594 MHz cycle, splits it by two-sample interleave into four
+3840 x 2160 sub-images in twelve line-buffer SRAMs, and sends each sub-image as one link of 40-bit
+words at 297 MHz with its own timing references, line numbers, CRCs, payload ID and ancillary
+packets for the HDMI audio and InfoFrames. A 288-bit bus of the frame synchronizer passes through in
+exactly three register stages on its own clock. The block is one flat level, `loess_h2s`, with 22
+SRAMs, five clocks and the modes `func` and `shift`.
+
+![Placed design, run p3](runs/p3_place.png)
+
+The design is **not signed off**. It is placed, not yet routed. The table gives each target of the
+specification with the figure measured so far and the run that gave it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 5% OCV, clk_core 888.889 ps | WNS >= 0 | +29.4 ps at placement, ideal clocks | p3, 1f2c0cd |
+| Setup at SS, other clocks | WNS >= 0 | +141.3 ps worst (clk_pass), placement | p3, 1f2c0cd |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | not yet measured (no clock tree) | |
+| Placed cells | about 48,000 | 45,763 | p3, 1f2c0cd |
+| SRAMs | 22 | 22 | p3, 1f2c0cd |
+| SLVT share | at most 35% of cells | 8.4% (synthesis) | p3, 1f2c0cd |
+| Utilization at start | 53% | 53.8% placed (cells and macros) | p3, 1f2c0cd |
+| Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s | bench `workload` |
+| Clock skew per domain | 80 ps | not yet measured | |
+| Insertion delay | 350 ps, clk_cfg 420 ps | not yet measured | |
+| Hold buffers | under 10% of cell area | not yet measured | |
+| Static IR drop | 3% per rail | not yet measured | |
+
+## Building
+
+The flow is our own Yosys and OpenROAD Tcl, one script per stage under `flow/`, driven by make.
+Each stage saves its database under `build/pd/` and runs again only when the content of one of its
+inputs changes.
+
+| Command | Does |
+|---|---|
+| `make synth` | Synthesis at 888.889 ps with LVT, RVT and SLVT, and the cell count by unit |
+| `make floorplan`, `make scan`, `make pdn` | Outline, macros, pins and taps; scan flops swapped in; power grid |
+| `make place` | Scan chains and the scan_en tree, timing-driven global placement, detailed placement |
+| `make ci-flow` | The flow through placement with its checks (unconstrained endpoints, constraints that match nothing, macros, supplies, floorplan rules) |
+| `make xreset` | Four-state reset simulation of the RTL in Icarus |
+| `make scan-shift` | Shift simulation of every scan chain of the placed netlist |
+| `make ci` | All of the CI checks below |
+
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's tests, the
+four-state reset simulation, `signoff run signoff/loess_h2s.toml --only lock,design,bench`, the flow
+through placement with its checks, `signoff run --early` on the placed database, and the scan shift
+simulation.
+
+Tools: `signoff` (the sign-off command, which judges the design in `signoff/loess_h2s.toml`), Yosys
+with read_slang, OpenROAD, Verilator, Icarus Verilog 13, KLayout, Python 3, GNU make, and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, used where it lies.
+
+## Contents
+
+| Folder | Holds |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Self-checking testbench, twelve runs, and the register-file models |
+| `model/` | Python reference model and its tests |
+| `constraints/` | Sign-off SDCs for `func` and `shift`, and the flow SDC |
+| `flow/` | Stage scripts and checks |
+| `signoff/` | Sign-off configuration, locked limits and the open items |
+| `doc/` | Specification, interface, integration notes and design review |
+| `runs/` | Runs table, records and pictures |
+| `tests/` | Test inputs and the reset and scan simulations |
