@@ -18,15 +18,17 @@ module loess_h2s_tb;
   localparam int SHORT_V_TOTAL = 12;
   localparam int SHORT_V_ACTIVE = 8;
 
-  // START_DELAY for the short raster. Times are from the writer's first word of sub-image 1.
-  // Sub-images 3 and 4 start one input line (120 clk_hdmi cycles, 202 ns) later, so the first
-  // active read t0 must come at least 202 + 100 ns in (the 100 ns write latency allowance).
-  // A short frame holds 64 words, far fewer than the 768 slots, so no overwrite binds. Instead the
-  // frame-start word of the next frame (2,424 ns in) clears write_count, and the last active read
-  // of a frame, at t0 + 3 x 404.0 + 15 x 10.1 = t0 + 1,364 ns, must come before it, so t0 < 1,060 ns.
-  // The first active word (word 72) is read 72 - 35 to 72 + 3 clk_sdi cycles (125 to 253 ns) after
-  // line 1 begins. Hence 302 <= START_DELAY x 0.889 + 125 and START_DELAY x 0.889 + 253 <= 1,060,
-  // or 199 to 908 cycles. We take 560, which puts t0 at 623 to 751 ns, about 310 ns from each edge.
+  // START_DELAY for the short raster. Times are from the writer's first word of sub-image 1,
+  // which is the start event. A link that is not running begins line 1 START_DELAY + 2 cycles
+  // later and issues its first active read with SAV word 0, once the port has taken 70 to 72
+  // words of line 1 (236 to 242 ns), so t0 = (START_DELAY + 2) x 0.889 ns + 236 to 242 ns.
+  // Sub-images 3 and 4 start one input line (120 clk_hdmi cycles, 202 ns) later, so t0 must be
+  // at least 202 + 100 ns (the 100 ns write latency allowance). A short frame holds 64 words,
+  // far fewer than the 768 slots, so no overwrite binds. Instead the frame-start word of the
+  // next frame (2,424 ns in) clears write_count, and the last active read of a frame, at
+  // t0 + 3 x 404.0 + 15 x 10.1 = t0 + 1,364 ns, must come before it, so t0 < 1,060 ns. Hence
+  // START_DELAY runs from 73 to 918 cycles. We take 560, which puts t0 at 735 to 742 ns, 433 ns
+  // above the lower edge and 318 ns below the upper one.
   localparam int SHORT_START_DELAY = 560;
 
   localparam int LINK_FRAME_WORDS = SHORT_H_TOTAL / 4 * SHORT_V_TOTAL / 2;
@@ -262,10 +264,6 @@ module loess_h2s_tb;
     #(ns * 1ns);
   endtask
 
-  task automatic wait_sdi_cycles(int count);
-    repeat (count) @(posedge clk_sdi);
-  endtask
-
   // Beats presented at the HDMI port, counted on the edge that samples them
   longint presented = 0;
   always @(posedge clk_hdmi)
@@ -343,9 +341,12 @@ module loess_h2s_tb;
   logic [31:0] reset_values[8] = '{32'(RESET_H_TOTAL), 32'(RESET_H_ACTIVE), 32'(RESET_V_TOTAL),
     32'(RESET_V_ACTIVE), 32'(RESET_START_DELAY), RESET_PAYLOAD_ID, 0, 0};
 
-  task automatic expect_reset_values(input logic [11:0] skip = 12'hFFF);
+  // With links_counting set, IRQ_STATUS and UNDERFLOW_COUNT are left to the caller
+  task automatic expect_reset_values(input logic [11:0] skip = 12'hFFF,
+                                     input bit links_counting = 0);
     foreach (register_list[i])
-      if (register_list[i] != skip)
+      if (register_list[i] != skip && !(links_counting && (register_list[i] == ADDR_IRQ_STATUS
+          || register_list[i][11:4] == ADDR_UNDERFLOW_COUNT[11:4])))
         reg_expect(register_list[i], reset_value(register_list[i]));
   endtask
 
@@ -361,6 +362,16 @@ module loess_h2s_tb;
     rst_hdmi_n = 1;
     rst_sdi_n = 1;
     wait_ns(20.0);
+  endtask
+
+  // A link that has sent words counts underflow once it is disabled. With every link disabled
+  // and its FIFO drained, an SDI reset clears the counts and nothing counts after it.
+  task automatic clear_underflow();
+    wait_ns(200.0);
+    rst_sdi_n = 0;
+    wait_ns(11.0);
+    rst_sdi_n = 1;
+    wait_ns(50.0);
   endtask
 
   task automatic program_raster(int h_total, int h_active, int v_total, int v_active,
@@ -400,6 +411,24 @@ module loess_h2s_tb;
       1: return u_link1.restarts;
       2: return u_link2.restarts;
       default: return u_link3.restarts;
+    endcase
+  endfunction
+
+  function automatic int link_stops(int link);
+    case (link)
+      0: return u_link0.stops;
+      1: return u_link1.stops;
+      2: return u_link2.stops;
+      default: return u_link3.stops;
+    endcase
+  endfunction
+
+  function automatic int link_resumes(int link);
+    case (link)
+      0: return u_link0.resumes;
+      1: return u_link1.resumes;
+      2: return u_link2.resumes;
+      default: return u_link3.resumes;
     endcase
   endfunction
 
@@ -676,8 +705,10 @@ module loess_h2s_tb;
       endcase
       if (address != ADDR_IRQ_STATUS && address != ADDR_STATUS)
         reg_expect(address, mask != 0 ? value & mask : reset_value(address));
-      if (address == ADDR_CONTROL)
+      if (address == ADDR_CONTROL) begin
         reg_write(ADDR_CONTROL, 0);
+        clear_underflow();
+      end
     end
 
     // Byte strobes
@@ -754,12 +785,16 @@ module loess_h2s_tb;
       expect_reset_values(ADDR_PAYLOAD_ID);
     end
 
-    // rst_cfg_n alone, then inside a core reset, each followed by a read in the first cycle
+    // rst_cfg_n alone, then inside a core reset, each followed by a read in the first cycle.
+    // Links 0 and 2 send vertical-blanking lines from the CONTROL write. The cfg reset alone
+    // disables them, so they drain and count underflow. Inside a core reset their FIFOs are
+    // cleared first, and after it nothing is sent, so nothing is counted.
     for (int within_core = 0; within_core < 2; within_core++) begin
-      reg_write(ADDR_CONTROL, 32'h0000_0005);
       reg_write(ADDR_IRQ_ENABLE, 32'h0000_0003);
       reg_write(ADDR_START_DELAY, 32'h0000_0100);
       reg_write(ADDR_PAYLOAD_ID, 32'hDEAD_BEEF);
+      reg_write(ADDR_CONTROL, 32'h0000_0005);
+      wait_ns(50.0);
       if (within_core)
         rst_core_n = 0;
       wait_ns(5.0);
@@ -783,7 +818,21 @@ module loess_h2s_tb;
         u_axi.read(ADDR_CONTROL, data, read_response);
       end
       expect_equal("CONTROL read in the first cycle after the cfg reset", data, 0);
-      expect_reset_values();
+      expect_reset_values(12'hFFF, !within_core);
+      if (!within_core) begin
+        wait_ns(300.0);
+        for (int n = 0; n < 4; n++) begin
+          longint count;
+          read_counter(ADDR_UNDERFLOW_COUNT + 12'(4 * n), count);
+          if (n % 2 == 1)
+            expect_equal($sformatf("UNDERFLOW_COUNT of sdi%0d, never enabled", n), count, 0);
+          else if (count == 0)
+            fail($sformatf("sdi%0d, disabled by the cfg reset after sending words, counts no underflow",
+                           n));
+        end
+        reg_expect(ADDR_IRQ_STATUS, 32'h0000_0500);
+        clear_underflow();
+      end
     end
     if (quiet_checks == 0)
       fail("the AXI outputs were never sampled during a cfg reset");
@@ -839,12 +888,15 @@ module loess_h2s_tb;
 
   // One domain reset at its minimum length in mid-traffic, stepped by half a receiving-clock
   // cycle per iteration across the three cycles of a pointer transfer, and last at the end of a
-  // long burst with the input FIFO near full. Each iteration runs two input frames: the reset falls in the first, and the
-  // links are whole and aligned again within the second.
+  // long burst with the input FIFO near full. Core and SDI resets also move by 20 clk_sdi cycles
+  // per iteration, so they cut the link lines at words spread over the whole line. Each
+  // iteration runs two input frames: the reset falls in the first, and the links are whole and
+  // aligned again within the second.
   task automatic test_reset_one(string which);
     real length_ns = which == "hdmi" ? 6.0 : 11.0;
     real step_ns = which == "hdmi" ? core_period_ns : which == "core" ? HDMI_PERIOD_NS
                    : 2.0 * HDMI_PERIOD_NS;
+    int cut = which == "sdi" ? CUT_RESUME : which == "core" ? CUT_STOP : CUT_NONE;
     int iterations = 7;
     watchdog_us = 80;
     start_links(4'hF);
@@ -871,8 +923,12 @@ module loess_h2s_tb;
           longint presented_rise;
           longint presented_settled;
           longint reset_cycle;
+          longint aligned_from;
+          longint status_cycle;
           int restarts_before[4];
+          int cuts_before[4];
           int frame_at_reset;
+          logic [31:0] status;
 
           // Reset point: mid-line of active line 3, or near the end of the burst
           read_counter(ADDR_DROP_COUNT, drops_before);
@@ -884,17 +940,21 @@ module loess_h2s_tb;
             while (!(u_source.current_frame == first_frame && u_source.current_line == 5
                      && u_source.current_cycle == 90))
               @(posedge clk_hdmi);
+            if (which != "hdmi")
+              repeat (40 * iteration) @(posedge clk_hdmi);
             frame_at_reset = first_frame;
           end
           wait_ns(iteration * step_ns / 2.0 + 0.37);
 
-          for (int link = 0; link < 4; link++)
+          for (int link = 0; link < 4; link++) begin
             restarts_before[link] = link_restarts(link);
+            cuts_before[link] = which == "sdi" ? link_resumes(link) : link_stops(link);
+          end
           reset_cycle = u_link0.cycle;
           `ALL_LINKS(min_frame = which == "sdi" ? 0 : frame_at_reset + 1)
           `ALL_LINKS(min_frame_cycle = u_link0.cycle)
           `ALL_LINKS(allow_black = which == "hdmi" || near_full)
-          `ALL_LINKS(cut_mode = which == "sdi" ? 2 : which == "core" ? 1 : 0)
+          `ALL_LINKS(arm_cut(cut))
           presented_fall = presented;
           case (which)
             "hdmi": rst_hdmi_n = 0;
@@ -910,6 +970,10 @@ module loess_h2s_tb;
           presented_settled = presented;
           $display("%s reset %0d at %0.1f ns, input frame %0d", which, iteration, $realtime,
                    frame_at_reset);
+          if (which == "sdi") begin
+            reg_read(ADDR_STATUS, status);
+            status_cycle = u_link0.cycle;
+          end
 
           // Drops: the beats presented while the input could not accept
           wait_ns(200.0);
@@ -924,12 +988,26 @@ module loess_h2s_tb;
                                   drops_after - drops_before, 0);
           endcase
 
-          // Whole lines again, aligned, with frames from after the reset
-          if (which == "sdi" && !near_full)
-            wait_sdi_cycles(3 * SHORT_H_TOTAL / 4);
-          else
-            wait_restart(restarts_before, 4'hF, 4000);
-          `ALL_LINKS(cut_mode = 0)
+          // Every link realigns: whole lines again, aligned, with frames from after the reset
+          wait_restart(restarts_before, 4'hF, 4000);
+
+          // An SDI reset acts as a miss on every link, without a window miss of its own. The
+          // status read just after it shows the links black, unless a START_DELAY count ended
+          // before the read: line 1 then reaches the port less than 45 clk_sdi cycles later.
+          if (which == "sdi" && u_link0.restart_cycles[restarts_before[0]] > status_cycle + 45)
+          begin
+            expect_equal($sformatf("STATUS.link_black after sdi reset %0d", iteration),
+                         status[11:8], 4'hF);
+            expect_equal($sformatf("STATUS.link_running after sdi reset %0d", iteration),
+                         status[7:4], 0);
+          end
+          `ALL_LINKS(arm_cut(CUT_NONE))
+          aligned_from = which == "sdi" ? u_link0.restart_cycles[$] - 2 : reset_cycle;
+          if (which != "hdmi")
+            for (int link = 0; link < 4; link++)
+              expect_equal($sformatf("sdi%0d lines cut by %s reset %0d", link, which, iteration),
+                           (which == "sdi" ? link_resumes(link) : link_stops(link))
+                           - cuts_before[link], 1);
           begin
             int video[4];
             for (int link = 0; link < 4; link++)
@@ -939,17 +1017,24 @@ module loess_h2s_tb;
           end
           `ALL_LINKS(allow_black = 0)
           `ALL_LINKS(allow_repeat = 0)
-          check_alignment(reset_cycle);
+          check_alignment(aligned_from);
           for (int n = 0; n < 4; n++)
             reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
-          if (which == "core")
+          // The burst may itself send the links black and count misses
+          if (which == "core" || (which == "sdi" && !near_full))
             for (int n = 0; n < 4; n++)
               reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+          if (which != "hdmi" && !near_full)
+            reg_expect(ADDR_IRQ_STATUS, 0, 32'h0000_00F0);
         end
       join
     end
-    if (which == "sdi")
-      expect_range("short lines after the SDI resets", u_link0.truncated_lines, 1, 2 * iterations);
+    if (which == "sdi") begin
+      $display("words lost over the SDI resets on sdi0: %p", u_link0.lost_words);
+      if (u_link0.lost_words.size() == 0 || u_link1.lost_words.size() == 0
+          || u_link2.lost_words.size() == 0 || u_link3.lost_words.size() == 0)
+        fail("no SDI reset shifted a link by the words it lost");
+    end
   endtask
 
   // All resets together at their minimum lengths from a random state, then a clean frame
@@ -1031,18 +1116,42 @@ module loess_h2s_tb;
     end
   endtask
 
-  // Input drops at a full FIFO, and output underflow from a link disabled while running
+  // Input drops at a full FIFO, and link enables against a running input. A link enabled later
+  // lines up within one clk_sdi cycle with links started fresh and with links realigned after a
+  // miss, and a link disabled and enabled again counts underflow only while it is off. A running
+  // link keeps the input timing it started on, so the source runs without a break from before
+  // each of those starts until after each enable.
   task automatic test_drops_underflow();
     longint drops;
     longint underflow;
     longint later;
     longint disabled_cycle;
+    longint joined_cycle;
     int restarts_before[4];
     int burst = 3000;
-    watchdog_us = 60;
-    start_links(4'hF);
+    watchdog_us = 80;
+
+    // sdi2 enabled a frame after links 0, 1 and 3 started from reset
+    start_links(4'b1011);
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_0002);
-    u_source.frames(1);
+    u_source.start(1, 4);
+    wait_video_lines(0, 2, 4000);
+    for (int link = 0; link < 4; link++)
+      restarts_before[link] = link_restarts(link);
+    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    wait_restart(restarts_before, 4'b0100, 4000);
+    joined_cycle = u_link2.restart_cycles[$] - 2;
+    wait_video_lines(2, 2, 2000);
+    check_alignment(joined_cycle);
+    for (int link = 0; link < 4; link++)
+      if (link != 2)
+        expect_equal($sformatf("restarts of running sdi%0d", link), link_restarts(link),
+                     restarts_before[link]);
+    wait (u_source.command == 0);
+
+    // A link enabled for the first time counts none of the idle words before its first word
+    for (int n = 0; n < 4; n++)
+      reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
     reg_expect(ADDR_IRQ_STATUS, 0);
 
     // Burst from an empty FIFO: 2,400 beats fill it, the rest drop at about 1 in 19
@@ -1062,47 +1171,65 @@ module loess_h2s_tb;
     repeat (3) @(posedge cfg_clk);
     expect_equal("cfg_irq after the drop bit is cleared", cfg_irq, 0);
 
-    // Steady video, then sdi2 disabled: its FIFO drains and every idle word after that counts
-    u_source.frames(2);
+    // Two frames settle the links after the burst. In the third, one stretched line makes sdi2
+    // and sdi3 miss, and all four realign on the next start.
+    u_source.stretch_frame = u_source.next_frame + 2;
+    u_source.stretch_line = 4;
+    u_source.stretch_cycles = 400;
+    u_source.start(1, 8);
+    wait (u_source.current_frame == u_source.stretch_frame);
+    begin
+      longint misses_before;
+      longint misses_after;
+      read_counter(ADDR_WINDOW_MISS_COUNT + 12'hC, misses_before);
+      for (int link = 0; link < 4; link++)
+        restarts_before[link] = link_restarts(link);
+      wait_restart(restarts_before, 4'hF, 6000);
+      read_counter(ADDR_WINDOW_MISS_COUNT + 12'hC, misses_after);
+      if (misses_after == misses_before)
+        fail("no window miss on sdi3 in the stretched frame");
+    end
     `ALL_LINKS(allow_black = 0)
     `ALL_LINKS(allow_repeat = 0)
+    wait_video_lines(2, link_video_lines(2) + 2, 2000);
+
+    // sdi2 disabled: its FIFO drains and every idle word after that counts
     reg_write(ADDR_IRQ_STATUS, 32'hFFFF);
-    u_link2.cut_mode = 1;
+    u_link2.arm_cut(CUT_STOP);
     disabled_cycle = u_link2.cycle;
     reg_write(ADDR_CONTROL, 32'h0000_000B);
-    fork
-      u_source.frames(1);
-      begin
-        wait_ns(1000.0);
-        read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, underflow);
-        expect_range("UNDERFLOW_COUNT of the disabled link", underflow,
-                     u_link2.cycle - disabled_cycle - 80, u_link2.cycle - disabled_cycle);
-        reg_expect(ADDR_IRQ_STATUS, 32'h400, 32'hF00);
-        for (int n = 0; n < 4; n++)
-          if (n != 2)
-            reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
-      end
-    join
+    wait_ns(1000.0);
+    read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, underflow);
+    expect_range("UNDERFLOW_COUNT of the disabled link", underflow,
+                 u_link2.cycle - disabled_cycle - 80, u_link2.cycle - disabled_cycle);
+    reg_expect(ADDR_IRQ_STATUS, 32'h400, 32'hF00);
+    for (int n = 0; n < 4; n++)
+      if (n != 2)
+        reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
+    expect_equal("stops of the disabled sdi2", u_link2.stops, 1);
 
-    // Enabled again, it starts with line 1 aligned with the running links and underflows no more
+    // Enabled again, it counts only the idle words before its first word (about seven), sends
+    // vertical-blanking lines and starts line 1 aligned with the links realigned after the miss
     for (int link = 0; link < 4; link++)
       restarts_before[link] = link_restarts(link);
     reg_write(ADDR_CONTROL, 32'h0000_000F);
-    u_source.start(1, 4);
-    wait_restart(restarts_before, 4'b0100, 4000);
-    u_link2.cut_mode = 0;
-    disabled_cycle = u_link2.eav_cycles[$];
-    wait_sdi_cycles(20);
     read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, underflow);
-    wait_ns(1000.0);
+    wait_ns(300.0);
+    read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, later);
+    expect_range("idle words counted after sdi2 is enabled again", later - underflow, 0, 20);
+    wait_restart(restarts_before, 4'b0100, 4000);
+    joined_cycle = u_link2.restart_cycles[$] - 2;
+    read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, underflow);
+    expect_equal("UNDERFLOW_COUNT of sdi2 while it waits for line 1", underflow, later);
+    wait_video_lines(2, link_video_lines(2) + 2, 2000);
     read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, later);
     expect_equal("UNDERFLOW_COUNT after the link is running again", later, underflow);
-    wait_video_lines(2, link_video_lines(2) + 2, 2000);
-    check_alignment(disabled_cycle);
+    check_alignment(joined_cycle);
     for (int link = 0; link < 4; link++)
       if (link != 2)
         expect_equal($sformatf("restarts of running sdi%0d", link), link_restarts(link),
                      restarts_before[link]);
+    wait (u_source.command == 0);
   endtask
 
   // HDMI packets
@@ -1130,21 +1257,27 @@ module loess_h2s_tb;
         sent_packets[link].push_back(expected);
   endtask
 
-  // Received packets of each link are the sent ones in order, less exactly ANC_DROP_COUNT
+  // Received packets of each link are the sent ones in order, less exactly ANC_DROP_COUNT. A
+  // packet cut off when a start ends its line early is matched on the bytes it got out.
   task automatic check_packets();
     for (int link = 0; link < 4; link++) begin
       logic [247:0] received[$];
+      int bytes[$];
       longint drops;
       int next = 0;
       case (link)
-        0: received = u_link0.packets;
-        1: received = u_link1.packets;
-        2: received = u_link2.packets;
-        default: received = u_link3.packets;
+        0: begin received = u_link0.packets; bytes = u_link0.packet_bytes; end
+        1: begin received = u_link1.packets; bytes = u_link1.packet_bytes; end
+        2: begin received = u_link2.packets; bytes = u_link2.packet_bytes; end
+        default: begin received = u_link3.packets; bytes = u_link3.packet_bytes; end
       endcase
       read_counter(ADDR_ANC_DROP_COUNT + 12'(4 * link), drops);
       foreach (received[i]) begin
-        while (next < sent_packets[link].size() && sent_packets[link][next] != received[i])
+        logic [247:0] known = bytes[i] >= 31 ? '1 : ~({248{1'b1}} >> (8 * bytes[i]));
+        if (bytes[i] < 31)
+          $display("sdi%0d packet %0d cut off after %0d bytes", link, i, bytes[i]);
+        while (next < sent_packets[link].size()
+               && (sent_packets[link][next] & known) != (received[i] & known))
           next++;
         if (next == sent_packets[link].size()) begin
           fail($sformatf("sdi%0d packet %0d (%02h %02h) is not the next one sent", link, i,
@@ -1290,7 +1423,7 @@ module loess_h2s_tb;
     // Window ends: START_DELAY 50 ns inside each end of the range derived for the short raster
     // runs without a miss, and 1400 cycles, past the upper end, misses at the end of the frame
     for (int step = 0; step < 3; step++) begin
-      int delay = step == 0 ? 230 : step == 1 ? 850 : 1400;
+      int delay = step == 0 ? 130 : step == 1 ? 860 : 1400;
       int video[4];
       longint misses;
       `ALL_LINKS(checking = 0)
@@ -1340,6 +1473,8 @@ module loess_h2s_tb;
     $display("links: %0d %0d %0d %0d video lines, %0d words checked on sdi0, %0d CRCs checked",
              u_link0.video_lines, u_link1.video_lines, u_link2.video_lines, u_link3.video_lines,
              u_link0.active_words_checked, u_link0.crc_checked);
+    $display("sdi0: %0d vertical-blanking lines while waiting, %0d starts of line 1, %0d stops, %0d resumes",
+             u_link0.filler_lines, u_link0.restarts, u_link0.stops, u_link0.resumes);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin

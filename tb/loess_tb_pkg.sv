@@ -6,6 +6,13 @@ package loess_tb_pkg;
   localparam logic [39:0] IDLE_WORD = {BLANK_Y, BLANK_C, BLANK_Y, BLANK_C};
   localparam logic [39:0] TRS_FIRST_WORD = {10'h000, 10'h000, 10'h3FF, 10'h3FF};
 
+  // Cuts that a reset may make in a link's stream. After a stop (core reset, link disabled)
+  // only idle words follow until the first line after it. After a resume (SDI reset) the words
+  // held in the output FIFO are lost and the link goes on, black, until it realigns.
+  localparam int CUT_NONE = 0;
+  localparam int CUT_STOP = 1;
+  localparam int CUT_RESUME = 2;
+
   // Test pattern, the reference model's ramp: pixel x of active line n of frame f
   function automatic logic [9:0] pixel_y(int frame, int line, int x);
     return 10'(64 + (x + 3 * line + 5 * frame) % 877);
