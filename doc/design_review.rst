@@ -21,23 +21,29 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
      - serious
      - The window follows the slot rule (0.1 to 5.65 us at P = 2, 5.47 us at P = 4). One start event
        places the first active read 4.69 to 4.70 us after the writer of links 1 and 2.
-     - Model test ``test_window_nominal_p2``. planned: testbench run ``window_edges`` (three frames,
-       short raster, all links enabled by one write, both window ends and one cycle outside).
+     - Model test ``test_window_nominal_p2``. Testbench run ``align`` (three frames, all four links
+       enabled by one write, bit-exact against the model, the four EAVs of every line within one
+       clk_sdi cycle). Run ``realign`` steps START_DELAY inside both ends of the short raster's
+       window (no miss) and past the upper end (miss counted). The window ends are not tested to
+       the cycle, because the specification gives them in microseconds and word counts.
    * - R2
      - The AXI master counted clk_core edges from the core reset, so about one time in nine it
        captured one clk_core cycle early and the port had 36 ps left against 80 ps of clock to output.
      - serious
      - clk_cfg is forwarded on ``cfg_clk`` and the master runs on it. The divider is cleared by the
        cfg reset.
-     - planned: testbench run ``cfg_reset_offsets`` (16 release offsets, access in the first clk_cfg
-       cycle). planned: sign-off timing of ``cfg_clk`` in both modes.
+     - Testbench run ``axi_reset`` (the master on ``cfg_clk``, the cfg and core resets released at 16
+       offsets across a clk_core period, a write and a read in the first ``cfg_clk`` cycle after
+       each). The early sign-off run times ``cfg_clk`` as a generated clock on the port in both
+       modes. planned: sign-off timing on the routed layout.
    * - R3
      - The CTA-861 8K60 raster (9000 x 4400) makes each link line read 168 ns ahead of the writer, and
        every link misses its window within a few lines.
      - serious
      - The 8800 x 4500 total is an integration requirement. The block measures the raster and flags
        any other.
-     - planned: testbench run ``raster_9000`` (two frames, expects the flag and the interrupt).
+     - Testbench run ``raster`` (9000-pixel lines set the status bit, the interrupt bit and
+       ``cfg_irq``; the flag clears on the right raster).
    * - R4
      - The link raster is not the 12G-SDI standards' four-way division, which would need about 942
        words per sub-image against 768.
@@ -52,21 +58,25 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
      - serious
      - Each crossing takes both resets, synchronized into both sides. The HDMI side drops and counts,
        and the SDI side sends the idle word. Minimum reset lengths cover the slowest synchronizer.
-     - planned: testbench run ``reset_alone`` (each reset alone at its minimum length, FIFOs near
-       full, in each cycle of a pointer transfer).
+     - Testbench runs ``reset_hdmi``, ``reset_core`` and ``reset_sdi`` (each reset alone at its
+       minimum length, FIFOs near full, stepped across a pointer transfer) and ``reset_all`` (all
+       resets together from random traffic).
    * - R6
      - With the divider cleared by the core reset, a cfg reset inside a core reset saw no clk_cfg
        edge and the cfg registers kept their power-up values.
      - moderate
      - The cfg reset clears the divider, and the synchronizers assert asynchronously.
-     - planned: four-state reset simulation ``x_reset``. planned: testbench run ``cfg_in_core_reset``.
+     - Four-state reset simulation ``make xreset`` (Icarus, rst_cfg_n alone and inside a core
+       reset, no control output unknown). Testbench run ``axi_reset`` reads every register in the
+       first ``cfg_clk`` cycle after the later release.
    * - R7
      - A flow SDC holding ``scan_en`` at 1 hides gated registers from hold repair, and a chain hop
        stays about 20 ps short of hold at FF.
      - moderate
      - The flow SDC leaves ``scan_en`` free.
-     - planned: flow check of ``check_setup -unclocked``. planned: sign-off shift-mode hold at FF by
-       chain.
+     - The flow SDC leaves ``scan_en`` free, and the early sign-off run on the placed database
+       passes ``constrained`` (no unclocked register) in both modes. planned: sign-off shift-mode
+       hold at FF by chain on the routed layout.
    * - R8
      - With the divider as an ordinary clk_core leaf, clk_cfg arrives 600 to 700 ps after the clk_core
        port against 420 ps.
@@ -87,23 +97,26 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
      - moderate
      - The shift-mode sign-off SDC holds only ``scan_mode`` at 1 and times ``scan_en`` as an input, so
        every gated register is clocked in both modes.
-     - planned: ``check_setup -unclocked`` on the shift-mode sign-off SDC, and sign-off shift-mode
-       hold by chain.
+     - The early sign-off run on the placed database (commit c12e53e) passes ``constrained`` with
+       ``scan_en`` free in shift mode. planned: shift-mode hold at FF by chain on the routed
+       layout.
    * - S2
      - The AXI port accepted a transfer on the first clk_cfg edge after a cfg reset, because its
        ready registers could not be cleared while clk_cfg was stopped.
      - serious
      - The ready and valid outputs, and ``cfg_irq``, are forced low by the cfg reset synchronizer
        output itself.
-     - planned: testbench run ``cfg_reset_offsets`` with an access on the first edge after release.
+     - Testbench run ``axi_reset`` (no ready or valid output high during a cfg reset with
+       ``cfg_awvalid`` and ``cfg_arvalid`` held high, access in the first cycle after release) and
+       ``make xreset``.
    * - S3
      - After a miss on two links, those two realigned while the other two kept the old phase, and the
        four links left misaligned.
      - serious
      - The four window checks are combined. Any miss sends all four links black, and all realign on
        the same start event.
-     - planned: testbench run ``window_miss_one_link`` (a miss forced on one link, all four EAVs
-       within one clk_sdi cycle after realignment).
+     - Testbench run ``realign`` (one long input line makes links 3 and 4 miss, all four go black
+       and realign on one start event, the four EAVs within one clk_sdi cycle after).
    * - S4
      - Links started together from reset began with empty output FIFOs, while links realigned after
        a miss began with full ones, so their frame boundaries left at phases about 32 clk_sdi cycles
@@ -112,8 +125,8 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
      - An enabled link that is not running sends vertical-blanking lines until the start event, so
        every start finds its FIFO full. A link enabled later lines up while the input frames run
        without a break.
-     - planned: testbench run ``drops_underflow`` (a link enabled later against links started
-       fresh and against links realigned after a miss, within one clk_sdi cycle).
+     - Testbench run ``drops_underflow`` (a link enabled later against links started fresh and
+       against links realigned after a miss, within one clk_sdi cycle).
    * - S5
      - An SDI reset empties the output FIFOs, about 24 words more than the framers stall for. Each
        such reset moves every link that much further ahead of the input, and after about nine the
@@ -121,5 +134,4 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
      - moderate
      - The output FIFOs' clk_core reset acts as a miss on every enabled link, so the links realign
        at the next start event.
-     - planned: testbench run ``reset_sdi`` (a realignment after every SDI reset, no window miss
-       counted).
+     - Testbench run ``reset_sdi`` (a realignment after every SDI reset, no window miss counted).
