@@ -313,10 +313,12 @@ pipeline never stalls.
 Each framer runs on its own clk_core branch behind a ``clock_gate`` wrapper. The gate enable is the
 link enable, OR the link enable delayed by one clk_core cycle, OR the core reset. A framer thus sees
 its enable low on one edge, which clears its state, before its clock stops, and it sees the core
-reset while its link is disabled. Its raster settings are copied into registers that do not follow
-the settings while its clock is stopped, so the framer holds its state clear for two edges after its
-enable rises. The window checks are combined as the OR over the links of miss
-AND link enable, so a disabled link cannot send the others black.
+reset while its link is disabled. The core reset also sets the delayed enable, so the gate stays open
+for one edge after the core reset ends, on which the framer's own copy of the reset is released. Its
+raster settings are copied into registers that do not follow the settings while its clock is
+stopped, so the framer holds its state clear for two edges after its enable rises. The window checks
+are combined as the OR over the links of miss AND link enable, so a disabled link cannot send the
+others black.
 
 CRC
 ~~~
@@ -557,6 +559,18 @@ sources. That takes the source register and the two synchronizer flops, which ar
 receiving clock. A reset pulse must therefore cover three cycles of the slowest clock it reaches:
 3 x 1.778 = 5.3 ns for ``rst_hdmi_n``, rounded to 6 ns, and 3 x 3.367 = 10.1 ns for the others,
 rounded to 11 ns.
+
+The splitter, the line buffers, the framers, the ancillary formatter and the write sides of the
+output FIFOs register their synchronizer's output once and reset their state from that copy, which
+keeps the large reset trees inside the units. These units enter and leave reset one clk_core cycle
+after their synchronizer, so their reset ends on the third clk_core edge after the reset port is
+released instead of the second. Units that exchange data and share a reset leave it on the same
+edge, except the input FIFO's read side, which keeps the synchronizer output and leaves reset one
+cycle before the splitter. Its first entry is presented three cycles after its release at the
+earliest, so the splitter never meets one while it is still in reset. The output FIFO holds its
+ready low while its copy is asserted. The copy clears the output FIFO's write pointer on the second
+clk_core edge of a reset, which is still inside the first clk_sdi cycle, so the minimum lengths
+above still hold.
 
 Crossings
 ~~~~~~~~~

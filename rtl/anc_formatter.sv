@@ -56,6 +56,13 @@ module anc_formatter
   logic [3:0]  read_first;
   logic [3:0]  read_output;
 
+  // own copy of the reset, so the unit's reset tree starts here
+  logic local_reset;
+
+  always_ff @(posedge clk) begin
+    local_reset <= reset;
+  end
+
   // classification by HB0
   assign header_type = packet_data[7:0];
 
@@ -77,7 +84,7 @@ module anc_formatter
   // packets are counted and drops booked a cycle late, to keep the counters
   // off the packet path
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       committed <= '0;
       drop <= '0;
     end else begin
@@ -87,7 +94,7 @@ module anc_formatter
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       collecting <= 1'b0;
       word_index <= '0;
       write_links <= '0;
@@ -136,7 +143,7 @@ module anc_formatter
     end
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (local_reset) begin
         write_packet[l] <= '0;
         read_pointer[l] <= '0;
         used_words[l] <= '0;
@@ -186,7 +193,7 @@ module anc_formatter
     // macro input registers, each queue with its own data register loaded by
     // its own writes, because the queues stand far apart
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (local_reset) begin
         macro_enable[l] <= 1'b0;
         macro_write[l] <= 1'b0;
       end else begin
@@ -218,7 +225,7 @@ module anc_formatter
 
   // read data capture
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       read_access <= '0;
       read_first <= '0;
       read_output <= '0;

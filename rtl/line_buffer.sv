@@ -42,13 +42,20 @@ module line_buffer
   logic [2:0]   select_access;
   logic [2:0]   select_output;
 
+  // own copy of the reset, so the unit's reset tree starts here
+  logic local_reset;
+
+  always_ff @(posedge clk) begin
+    local_reset <= reset;
+  end
+
   // write slot
   assign frame_word = write_data[WORD_FRAME_START];
   assign slot_bank = frame_word ? 2'd0 : next_bank;
   assign slot_address = frame_word ? 8'd0 : next_address;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       next_bank <= '0;
       next_address <= '0;
     end else if (write_valid) begin
@@ -74,7 +81,7 @@ module line_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       write_count <= '0;
       count_full <= '0;
     end else if (write_valid && frame_word) begin
@@ -103,7 +110,7 @@ module line_buffer
 
   // macro input registers
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       macro_enable <= '0;
       macro_write <= '0;
     end else begin
@@ -137,7 +144,7 @@ module line_buffer
 
   // bank select follows the access
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       select_access <= '0;
       select_output <= '0;
       read_data_valid <= 1'b0;

@@ -89,6 +89,15 @@ module link_framer
     return {1'b1, 1'b0, v, h, v ^ h, h, v, v ^ h, 2'b00};
   endfunction
 
+  // Own copy of the core reset, so the reset tree of the framer starts here.
+  // The top keeps the clock gate open for one edge after the core reset ends,
+  // on which this copy releases.
+  logic local_reset;
+
+  always_ff @(posedge clk) begin
+    local_reset <= reset;
+  end
+
   // Control state is cleared while the link is disabled and for two edges
   // after it is enabled again. The raster constants below are not updated
   // while the clock is stopped, and they take those two edges to follow
@@ -97,14 +106,14 @@ module link_framer
   logic [1:0] waking;
 
   always_ff @(posedge clk) begin
-    if (reset || !enable) begin
+    if (local_reset || !enable) begin
       waking <= 2'b11;
     end else begin
       waking <= {1'b0, waking[1]};
     end
   end
 
-  assign clear = reset | ~enable | waking[0];
+  assign clear = local_reset | ~enable | waking[0];
 
   // raster constants
   logic [13:0] words_last;
@@ -277,16 +286,12 @@ module link_framer
     end
   end
 
-  // a start begins line 1; an enabled link waits on blanking lines
-  // numbered like the last line of a frame
+  // word sequencer, restarted at word 0 by a start
   always_ff @(posedge clk) begin
     if (clear || restart) begin
       word <= '0;
       {phase_eav0, phase_eav1, phase_line_number, phase_crc} <= 4'b1000;
       {phase_hanc, phase_sav0, phase_sav1, phase_active} <= 4'b0000;
-      line <= clear ? last_line : 15'd1;
-      vertical_blank <= clear;
-      payload_line <= 1'b0;
       start_payload <= 1'b0;
       active_first <= 1'b0;
       packet_open <= 1'b0;
@@ -300,8 +305,6 @@ module link_framer
       word_at_last <= 1'b0;
       word_at_hanc_last <= 1'b0;
       word_at_packet_last <= 1'b0;
-      line_at_last <= clear || last_line == 15'd1;
-      line_at_active_last <= !clear && active_lines == 15'd1;
     end else if (issue) begin
       word <= line_end ? 14'd0 : word + 14'd1;
       word_at_last <= !line_end && word == words_before_last;
@@ -356,11 +359,25 @@ module link_framer
       end else if (video_from_buffer) begin
         pair_index <= pair_index == 2'd2 ? 2'd0 : pair_index + 2'd1;
       end
-
     end
+  end
 
-    // lines, held at the last line while black or waiting
-    if (!clear && !restart && line_step) begin
+  // Lines. A start begins line 1, and an enabled link waits on blanking
+  // lines numbered like the last line of a frame, held there while black.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      line <= last_line;
+      vertical_blank <= 1'b1;
+      payload_line <= 1'b0;
+      line_at_last <= 1'b1;
+      line_at_active_last <= 1'b0;
+    end else if (restart) begin
+      line <= 15'd1;
+      vertical_blank <= 1'b0;
+      payload_line <= 1'b0;
+      line_at_last <= last_line == 15'd1;
+      line_at_active_last <= active_lines == 15'd1;
+    end else if (line_step) begin
       if (line_at_last) begin
         if (!black) begin
           line <= 15'd1;
@@ -593,7 +610,7 @@ module link_framer
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       window_miss_count <= '0;
       miss_count_full <= '0;
     end else begin

@@ -269,10 +269,12 @@ module loess_h2s
   assign any_miss = |(miss & link_enable) || output_core_reset;
 
   // A framer must see its enable low on one edge before its clock stops, or it would
-  // resume from its frozen state when the link is enabled again.
+  // resume from its frozen state when the link is enabled again. The core reset sets
+  // these, so that the gates stay open for the edge on which each framer's own copy of
+  // the reset releases.
   always_ff @(posedge clk_core) begin
     if (core_reset)
-      link_enable_delayed <= '0;
+      link_enable_delayed <= '1;
     else
       link_enable_delayed <= link_enable;
   end

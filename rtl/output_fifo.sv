@@ -22,6 +22,7 @@ module output_fifo
   input  logic        snapshot_capture
 );
 
+  logic        write_local_reset;
   logic        write_accept;
   logic [5:0]  write_pointer;
   logic [5:0]  write_pointer_next;
@@ -47,8 +48,14 @@ module output_fifo
   logic [45:0] read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Own copy of the write-side reset, so its reset tree starts here. The framer
+  // is held off until this copy releases.
+  always_ff @(posedge write_clk) begin
+    write_local_reset <= write_reset;
+  end
+
   // Write pointer and full flag
-  assign out_ready = !full && !write_reset;
+  assign out_ready = !full && !write_local_reset;
   assign write_accept = out_valid && out_ready;
   assign write_pointer_next = write_pointer + {5'd0, write_accept};
 
@@ -65,7 +72,7 @@ module output_fifo
   end
 
   always_ff @(posedge write_clk) begin
-    if (write_reset) begin
+    if (write_local_reset) begin
       write_pointer <= '0;
       write_pointer_gray <= '0;
       full <= 1'b0;

@@ -57,12 +57,19 @@ module splitter
   logic [39:0]  held_pair [2][2];
   logic [127:0] lane_data [2];
 
+  // own copy of the reset, so the unit's reset tree starts here
+  logic local_reset;
+
+  always_ff @(posedge clk) begin
+    local_reset <= reset;
+  end
+
   // pop pacing
   assign fifo_ready = pace_count == 2'd0;
   assign pop = fifo_valid & fifo_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       pace_count <= '0;
     end else if (pop) begin
       pace_count <= 2'(POP_INTERVAL - 1);
@@ -73,7 +80,7 @@ module splitter
 
   // entry register
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       entry_valid <= 1'b0;
     end else begin
       entry_valid <= pop;
@@ -118,7 +125,7 @@ module splitter
   assign word_frame_start = line_first_word && line_line_index != 2'd2;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       framed <= 1'b0;
       odd_line <= 1'b0;
       pair_index <= '0;
@@ -149,7 +156,7 @@ module splitter
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       write_valid <= '0;
       frame_start <= 1'b0;
     end else begin
@@ -166,7 +173,7 @@ module splitter
 
   // packet lane
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (local_reset) begin
       packet_valid <= 1'b0;
     end else begin
       packet_valid <= entry_valid & entry[ENTRY_PACKET_VALID];
