@@ -316,8 +316,13 @@ its enable low on one edge, which clears its state, before its clock stops, and 
 reset while its link is disabled. The core reset also sets the delayed enable, so the gate stays open
 for one edge after the core reset ends, on which the framer's own copy of the reset is released. Its
 raster settings are copied into registers that do not follow the settings while its clock is
-stopped, so the framer holds its state clear for two edges after its enable rises. The window checks
-are combined as the OR over the links of miss AND link enable, so a disabled link cannot send the
+stopped, so the framer holds its state clear for two edges after its enable rises.
+
+A miss on one link reaches the other framers across the die, so every framer registers the OR of
+the window misses of the four links and the output FIFOs' clk_core reset. The misses are taken from
+the inputs of the links' miss registers, so the other links still go black one cycle after the link
+that missed, and the registered reset term follows the output FIFOs' own copies of that reset. A
+framer holds its own term low while its link is disabled, so a disabled link cannot send the
 others black.
 
 CRC

@@ -56,9 +56,10 @@ module link_framer
   output logic [41:0]  out_data,
   input  logic         out_ready,
 
-  // window check, any_miss is the OR of miss over the enabled links
-  output logic         miss,
-  input  logic         any_miss,
+  // window check; miss_next is the value miss takes on the next edge, and
+  // any_miss_next the OR of miss_next over the links with the output FIFO reset
+  output logic         miss_next,
+  input  logic         any_miss_next,
   output logic [31:0]  window_miss_count,
   output logic         link_running,
   output logic         link_black
@@ -167,6 +168,8 @@ module link_framer
   // sequencer state
   logic        started;
   logic        black;
+  logic        any_miss;
+  logic        miss_detect;
   logic        restart;
   logic        black_set;
   logic        flush;
@@ -247,6 +250,7 @@ module link_framer
   logic [3:0]  queue_pops_next;
 
   // window check
+  logic        miss;
   logic        check_sample;
   logic [11:0] check_low;
   logic [10:0] check_high;
@@ -258,6 +262,20 @@ module link_framer
   // black covers the filler lines before the first start as well, so a
   // start event always meets the same state
   assign restart = start_event & black;
+  assign miss_detect = ~black & check_fail & ~restart;
+  assign miss_next = miss_detect & ~clear;
+
+  // The OR over the links comes from across the die, so every framer
+  // registers it. It is built from each link's miss_next, so a miss still
+  // reaches the other links on the edge on which its own miss register sets.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      any_miss <= 1'b0;
+    end else begin
+      any_miss <= any_miss_next;
+    end
+  end
+
   assign black_set = ~restart & ~black & (check_fail | any_miss);
   assign flush = restart | black_set;
 
@@ -627,7 +645,7 @@ module link_framer
     if (clear) begin
       miss <= 1'b0;
     end else begin
-      miss <= ~black & check_fail & ~restart;
+      miss <= miss_detect;
     end
   end
 

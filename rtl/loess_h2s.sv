@@ -141,8 +141,8 @@ module loess_h2s
   logic [3:0]        out_valid;
   logic [3:0][41:0]  out_data;
   logic [3:0]        out_ready;
-  logic [3:0]        miss;
-  logic              any_miss;
+  logic [3:0]        miss_next;
+  logic              any_miss_next;
   logic [3:0][31:0]  window_miss_count;
   logic [3:0]        link_running;
   logic [3:0]        link_black;
@@ -264,9 +264,10 @@ module loess_h2s
     .anc_drop_count(anc_drop_count)
   );
 
-  // Black video on every enabled link after a miss on any of them. An SDI reset empties the
-  // output FIFOs and so shifts every link against the input, which a realignment puts right.
-  assign any_miss = |(miss & link_enable) || output_core_reset;
+  // Black video on every enabled link after a miss on any of them. A disabled link's framer
+  // holds its miss_next low. An SDI reset empties the output FIFOs and so shifts every link
+  // against the input, which a realignment puts right. Each framer registers this OR.
+  assign any_miss_next = |miss_next || output_core_reset;
 
   // A framer must see its enable low on one edge before its clock stops, or it would
   // resume from its frozen state when the link is enabled again. The core reset sets
@@ -329,8 +330,8 @@ module loess_h2s
       .out_valid(out_valid[n]),
       .out_data(out_data[n]),
       .out_ready(out_ready[n]),
-      .miss(miss[n]),
-      .any_miss(any_miss),
+      .miss_next(miss_next[n]),
+      .any_miss_next(any_miss_next),
       .window_miss_count(window_miss_count[n]),
       .link_running(link_running[n]),
       .link_black(link_black[n])
