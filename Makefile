@@ -92,18 +92,22 @@ xreset:
 scan-shift: $(PD)/5_place.odb
 	python3 tests/scan/run.py
 
-# Continuous integration, the README's test command: model tests, the bench,
-# the four-state reset run, the flow through placement with its checks, the
-# early sign-off run on the placed database and the scan shift run
+# Continuous integration, the README's test command: model tests, the bench
+# with mutants and coverage, the four-state reset run, the flow through
+# placement with its checks, the early sign-off run on the placed database and
+# the scan shift run
 .PHONY: ci model-test bench early
 
 model-test:
 	python3 -m unittest discover model
 
 bench:
-	signoff run signoff/loess_h2s.toml --only lock,design,bench -j 4 --out build/ci/bench
+	signoff run signoff/loess_h2s.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/bench
 
 early: $(PD)/5_place.odb
 	signoff run signoff/loess_h2s.toml --early $(PD)/5_place.odb -j 4 --out build/ci/early
 
-ci: model-test xreset bench ci-flow early scan-shift
+# The bench checks and the flow run side by side, 6 and 8 threads
+ci: model-test xreset
+	$(MAKE) -j 2 bench ci-flow
+	$(MAKE) early scan-shift
