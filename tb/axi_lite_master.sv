@@ -148,9 +148,55 @@ module axi_lite_master (
     rready = 0;
   endtask
 
+  // Several writes in flight: every W beat is offered as soon as the one before it is taken,
+  // the addresses follow address_lag cycles behind, and each response is taken response_lag
+  // cycles after bvalid rises, so the slave meets W beats while its write is still pending.
+  logic [11:0] queued_addresses[$];
+  logic [31:0] queued_data[$];
+  logic [1:0] queued_responses[$];
+  int address_lag = 3;
+  int response_lag = 5;
+
+  task automatic data_writes();
+    foreach (queued_data[i])
+      data_write(queued_data[i], 4'hF);
+  endtask
+
+  task automatic address_writes();
+    repeat (address_lag)
+      settle();
+    foreach (queued_addresses[i])
+      address_write(queued_addresses[i]);
+  endtask
+
+  task automatic responses_write();
+    queued_responses.delete();
+    foreach (queued_addresses[i]) begin
+      int cycles = 0;
+      while (!bvalid) begin
+        settle();
+        if (++cycles > timeout_cycles) begin
+          fail($sformatf("bvalid never came for write %0d of %0d", i + 1,
+                         queued_addresses.size()));
+          return;
+        end
+      end
+      repeat (response_lag) begin
+        settle();
+        if (!bvalid)
+          fail("bvalid fell before bready");
+      end
+      bready = 1;
+      queued_responses.push_back(bresp);
+      @(posedge clk);
+      settle();
+      bready = 0;
+    end
+  endtask
+
   // Requests are served one at a time by the process below, so that a call site holds only the
   // request and its wait. Kinds: 1 write, 2 read, 3 write and read together, 4 write with W
-  // three cycles ahead of AW, 5 write with AW four cycles ahead of W.
+  // three cycles ahead of AW, 5 write with AW four cycles ahead of W, 6 the queued writes.
   int request = 0;
   logic [11:0] request_address;
   logic [11:0] request_read_address;
@@ -190,7 +236,7 @@ module axi_lite_master (
         end
         response_write(write_response);
       join
-      default: fork
+      5: fork
         address_write(request_address);
         begin
           repeat (4)
@@ -198,6 +244,11 @@ module axi_lite_master (
           data_write(request_data, request_strobe);
         end
         response_write(write_response);
+      join
+      default: fork
+        data_writes();
+        address_writes();
+        responses_write();
       join
     endcase
     transfers++;
@@ -221,6 +272,15 @@ module axi_lite_master (
     wait (request == 0);
     data = read_data;
     response = read_response;
+  endtask
+
+  task automatic write_queued(input logic [11:0] addresses[$], input logic [31:0] data[$],
+                              output logic [1:0] responses[$]);
+    queued_addresses = addresses;
+    queued_data = data;
+    request = 6;
+    wait (request == 0);
+    responses = queued_responses;
   endtask
 
   task automatic write_and_read(input logic [11:0] address, input logic [31:0] data,

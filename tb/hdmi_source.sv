@@ -26,10 +26,19 @@ module hdmi_source
   int stretch_line = -1;
   int stretch_cycles = 0;
 
+  // Sync pulse widths by line and vsync widths (in lines) by frame, taken in turn when set.
+  // Windows run from rise to rise, so the widths change no measurement.
+  int sync_widths[$];
+  int vsync_widths[$];
+  longint lines_sent = 0;
+
   // Packet words wait here until the lane is free; with packets_in_blanking set they go only
-  // in cycles without DE, as a receiver's data islands do.
+  // in cycles without DE, as a receiver's data islands do. With packet_pause set, one cycle
+  // without DE in every packet_pause stays empty, which keeps a long packet stream below the
+  // rate at which the core reads the input FIFO.
   logic [32:0] packet_queue[$];
   bit packets_in_blanking = 0;
+  int packet_pause = 0;
 
   // Set to end the running frames at the next cycle, with the outputs left idle
   bit stop = 0;
@@ -61,7 +70,8 @@ module hdmi_source
     hsync = horizontal;
     vsync = vertical;
     pixel = data_enable ? pixels : 80'($urandom) << 48 | 80'($urandom);
-    if (packet_queue.size() > 0 && !(packets_in_blanking && data_enable)) begin
+    if (packet_queue.size() > 0 && !(packets_in_blanking && data_enable)
+        && !(packet_pause > 0 && !data_enable && cycles % packet_pause == packet_pause - 1)) begin
       logic [32:0] word;
       word = packet_queue.pop_front();
       packet_valid = 1;
@@ -89,16 +99,21 @@ module hdmi_source
   task automatic run_line(input int frame, input int active_line, input logic vertical,
                           input int extra);
     int first_active = h_total - h_active;
+    int sync_width = sync_widths.size() > 0 ? sync_widths[lines_sent % sync_widths.size()]
+                     : sync_cycles;
+    lines_sent++;
     for (int h = 0; h < h_total + extra && !stop; h++) begin
       logic data_enable;
       current_cycle = h;
       data_enable = active_line >= 0 && h >= first_active && h < h_total;
-      cycle(data_enable, h < sync_cycles, vertical,
+      cycle(data_enable, h < sync_width, vertical,
             beat_pixels(frame, active_line, 4 * (h - first_active)));
     end
   endtask
 
   task automatic run_frame(input int number);
+    int vsync_width = vsync_widths.size() > 0 ? vsync_widths[number % vsync_widths.size()]
+                      : vsync_lines;
     for (int v = 0; v < v_total && !stop; v++) begin
       int active_line;
       int extra;
@@ -107,7 +122,7 @@ module hdmi_source
       extra = (number == stretch_frame && v == stretch_line) ? stretch_cycles : 0;
       current_frame = number;
       current_line = v;
-      run_line(number, active_line, v < vsync_lines, extra);
+      run_line(number, active_line, v < vsync_width, extra);
     end
   endtask
 

@@ -142,6 +142,8 @@ module loess_h2s_tb;
   logic        cfg_irq;
   logic [287:0] pass_in = '0;
   logic [287:0] pass_out;
+  logic        scan_en = 0;
+  logic        scan_mode = 0;
   logic [19:0] scan_out;
 
   loess_h2s dut (
@@ -187,8 +189,8 @@ module loess_h2s_tb;
     .cfg_irq(cfg_irq),
     .pass_in(pass_in),
     .pass_out(pass_out),
-    .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
     .scan_in(20'h0),
     .scan_out(scan_out)
   );
@@ -284,8 +286,42 @@ module loess_h2s_tb;
     end
 
   always @(posedge cfg_clk)
-    if (!rst_cfg_n && $realtime - cfg_reset_since > 2.5 * core_period_ns && $realtime > 0)
+    if (!rst_cfg_n && !scan_mode && $realtime - cfg_reset_since > 2.5 * core_period_ns
+        && $realtime > 0)
       fail("cfg_clk still running while rst_cfg_n is asserted");
+
+  // AXI handshakes: a write response never runs ahead of the addresses or the data beats taken,
+  // nor read data ahead of the read addresses
+  int aw_taken = 0;
+  int w_taken = 0;
+  int b_taken = 0;
+  int ar_taken = 0;
+  int r_taken = 0;
+
+  always @(posedge cfg_clk or negedge rst_cfg_n)
+    if (!rst_cfg_n) begin
+      aw_taken = 0;
+      w_taken = 0;
+      b_taken = 0;
+      ar_taken = 0;
+      r_taken = 0;
+    end else begin
+      if (cfg_awvalid && cfg_awready)
+        aw_taken++;
+      if (cfg_wvalid && cfg_wready)
+        w_taken++;
+      if (cfg_bvalid && cfg_bready)
+        b_taken++;
+      if (cfg_arvalid && cfg_arready)
+        ar_taken++;
+      if (cfg_rvalid && cfg_rready)
+        r_taken++;
+      if (b_taken > aw_taken || b_taken > w_taken)
+        fail($sformatf("write response %0d with %0d addresses and %0d data beats taken", b_taken,
+                       aw_taken, w_taken));
+      if (r_taken > ar_taken)
+        fail($sformatf("read data %0d with %0d read addresses taken", r_taken, ar_taken));
+    end
 
   logic [11:0] register_list[$] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_IRQ_STATUS,
     ADDR_IRQ_ENABLE, ADDR_H_TOTAL, ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY,
@@ -350,8 +386,11 @@ module loess_h2s_tb;
         reg_expect(register_list[i], reset_value(register_list[i]));
   endtask
 
-  // Resets
+  // Resets. The synchronizers clear on a falling edge of their port, and a port that falls at
+  // time 0 may show no edge, so the first reset waits for the clocks to run.
   task automatic reset_all(real hold_ns = 20.0);
+    if ($realtime < 1.0)
+      wait_ns(1.0);
     rst_core_n = 0;
     rst_cfg_n = 0;
     rst_hdmi_n = 0;
@@ -392,10 +431,9 @@ module loess_h2s_tb;
   endtask
 
   // Reset, short raster and one CONTROL write
-  task automatic start_links(logic [3:0] enable);
+  task automatic start_links(logic [3:0] enable, int h_total = SHORT_H_TOTAL);
     reset_all();
-    program_raster(SHORT_H_TOTAL, SHORT_H_ACTIVE, SHORT_V_TOTAL, SHORT_V_ACTIVE,
-                   SHORT_START_DELAY);
+    program_raster(h_total, SHORT_H_ACTIVE, SHORT_V_TOTAL, SHORT_V_ACTIVE, SHORT_START_DELAY);
     `ALL_LINKS(checking = 1)
     reg_write(ADDR_CONTROL, {28'h0, enable});
   endtask
@@ -466,6 +504,22 @@ module loess_h2s_tb;
       2: return u_link2.eav_cycles[index];
       default: return u_link3.eav_cycles[index];
     endcase
+  endfunction
+
+  // First frame of the test pattern that a link began after a cycle, or -1
+  function automatic int link_frame_after(int link, longint from_cycle);
+    int frames[$];
+    longint cycles[$];
+    case (link)
+      0: begin frames = u_link0.frame_ids; cycles = u_link0.frame_cycles; end
+      1: begin frames = u_link1.frame_ids; cycles = u_link1.frame_cycles; end
+      2: begin frames = u_link2.frame_ids; cycles = u_link2.frame_cycles; end
+      default: begin frames = u_link3.frame_ids; cycles = u_link3.frame_cycles; end
+    endcase
+    foreach (cycles[i])
+      if (cycles[i] > from_cycle)
+        return frames[i];
+    return -1;
   endfunction
 
   // Every EAV of each enabled link since from_cycle lies within one clk_sdi cycle of one on
@@ -680,6 +734,95 @@ module loess_h2s_tb;
     reg_expect(ADDR_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL)});
   endtask
 
+  // cfg_clk is clk_core in scan mode, in and out of the cfg reset
+  task automatic expect_cfg_clock_is_core(int cycles);
+    repeat (cycles) begin
+      @(posedge clk_core);
+      wait_ns(core_period_ns / 4.0);
+      if (cfg_clk !== 1'b1)
+        fail("cfg_clk low in the high phase of clk_core in scan mode");
+      @(negedge clk_core);
+      wait_ns(core_period_ns / 4.0);
+      if (cfg_clk !== 1'b0)
+        fail("cfg_clk high in the low phase of clk_core in scan mode");
+    end
+  endtask
+
+  // Scan mode with scan_en low: clk_cfg runs on clk_core and every reset port acts directly,
+  // so the registers clear inside the reset and take transfers as soon as it ends. We leave
+  // it through a full reset.
+  task automatic test_scan_mode();
+    logic [31:0] value = $urandom;
+    longint drops;
+    longint presented_before;
+    bit sent = 0;
+    @(posedge clk_core);
+    wait_ns(0.3);
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    rst_hdmi_n = 0;
+    rst_sdi_n = 0;
+    wait_ns(20.0);
+    scan_mode = 1;
+    wait_ns(5.0);
+    expect_cfg_clock_is_core(8);
+    rst_cfg_n = 1;
+    rst_hdmi_n = 1;
+    rst_sdi_n = 1;
+    expect_cfg_clock_is_core(8);
+
+    reg_write(ADDR_PAYLOAD_ID, value);
+    reg_expect(ADDR_PAYLOAD_ID, value);
+    reg_expect(ADDR_CONTROL, 0);
+
+    // Beats that meet the core reset are dropped and counted
+    presented_before = presented;
+    u_source.burst(12);
+    wait_ns(60.0);
+    read_counter(ADDR_DROP_COUNT, drops);
+    expect_equal("DROP_COUNT of beats sent in scan mode with the core in reset", drops,
+                 presented - presented_before);
+    if (presented == presented_before)
+      fail("no beat presented in scan mode");
+
+    // With the core out of reset, an enabled link sends its first line at once
+    rst_core_n = 1;
+    reg_write(ADDR_CONTROL, 32'h1);
+    for (int i = 0; i < 100 && !sent; i++) begin
+      @(posedge clk_sdi);
+      sent = sdi0_data != IDLE_WORD;
+    end
+    if (!sent)
+      fail("sdi0 sends nothing after its enable in scan mode");
+    reg_write(ADDR_CONTROL, 0);
+
+    // A cfg reset clears the registers while it lasts
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0FF0);
+    @(posedge clk_core);
+    wait_ns(0.3);
+    rst_cfg_n = 0;
+    expect_cfg_clock_is_core(13);
+    rst_cfg_n = 1;
+    foreach (register_list[i])
+      if (register_list[i] inside {ADDR_ID, ADDR_CONTROL, ADDR_IRQ_ENABLE, ADDR_H_TOTAL,
+                                   ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY,
+                                   ADDR_PAYLOAD_ID})
+        reg_expect(register_list[i], reset_value(register_list[i]));
+
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    rst_hdmi_n = 0;
+    rst_sdi_n = 0;
+    wait_ns(20.0);
+    scan_mode = 0;
+    wait_ns(20.0);
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    rst_hdmi_n = 1;
+    rst_sdi_n = 1;
+    wait_ns(20.0);
+  endtask
+
   // Register map, AXI ordering, and the cfg and core resets released at 16 phases
   task automatic test_axi_reset();
     logic [31:0] data;
@@ -687,6 +830,7 @@ module loess_h2s_tb;
     logic [1:0] read_response;
     watchdog_us = 40;
     reset_all();
+    test_scan_mode();
     expect_reset_values();
 
     // Read and write every register
@@ -738,6 +882,24 @@ module loess_h2s_tb;
       u_axi.write(ADDR_START_DELAY, 32'h0000_0DEF, 4'hF, response, 5);
       expect_equal("AW-first write response", response, RESP_OKAY);
       reg_expect(ADDR_START_DELAY, 32'h0DEF);
+    end
+
+    // Writes in flight: each W beat is offered while the write before it waits for its address
+    // or its slow response, and every register takes its own data
+    for (int lag = 0; lag < 2; lag++) begin
+      logic [11:0] addresses[$] = '{ADDR_H_TOTAL, ADDR_H_ACTIVE, ADDR_V_ACTIVE, ADDR_PAYLOAD_ID};
+      logic [31:0] values[$];
+      logic [1:0] responses[$];
+      foreach (addresses[i])
+        values.push_back(addresses[i] == ADDR_PAYLOAD_ID ? $urandom : $urandom & 32'hFFFF);
+      u_axi.address_lag = lag == 0 ? 3 : 0;
+      u_axi.response_lag = lag == 0 ? 5 : 2;
+      u_axi.write_queued(addresses, values, responses);
+      expect_equal("responses to the writes in flight", responses.size(), addresses.size());
+      foreach (responses[i])
+        expect_equal($sformatf("response to write %0d in flight", i), responses[i], RESP_OKAY);
+      foreach (addresses[i])
+        reg_expect(addresses[i], values[i]);
     end
 
     // A write and a read of one register presented together: the write comes first
@@ -839,11 +1001,14 @@ module loess_h2s_tb;
   endtask
 
   // 9000-pixel input lines at the reset raster registers, then a short raster whose frames are
-  // first right and then two lines too long
+  // first right and then two lines too long. The sync pulses change width from line to line and
+  // from frame to frame, and the measurements run from rise to rise.
   task automatic test_raster();
     logic [31:0] status;
     watchdog_us = 40;
     reset_all();
+    u_source.sync_widths = '{4, 11, 7, 1};
+    u_source.vsync_widths = '{2, 1, 1};
     reg_expect(ADDR_STATUS, 0);
     u_source.h_total = 9000 / 4;
     u_source.h_active = 7680 / 4;
@@ -874,6 +1039,7 @@ module loess_h2s_tb;
     reg_expect(ADDR_IRQ_STATUS, 0, 32'h1);
     repeat (3) @(posedge cfg_clk);
     expect_equal("cfg_irq after the raster bit is cleared", cfg_irq, 0);
+    reg_expect(ADDR_RASTER_LINE, {16'(SHORT_H_ACTIVE / 4), 16'(SHORT_H_TOTAL / 4)});
     reg_expect(ADDR_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL)});
     u_source.v_total = SHORT_V_TOTAL + 2;
     u_source.frames(2);
@@ -891,13 +1057,15 @@ module loess_h2s_tb;
   // long burst with the input FIFO near full. Core and SDI resets also move by 20 clk_sdi cycles
   // per iteration, so they cut the link lines at words spread over the whole line. Each
   // iteration runs two input frames: the reset falls in the first, and the links are whole and
-  // aligned again within the second.
+  // aligned again within the second. One more core reset ends 2.5 clk_hdmi cycles before the
+  // first beat of a frame, which the input FIFO then takes as its first entry, and that frame
+  // must be the first one every link sends.
   task automatic test_reset_one(string which);
     real length_ns = which == "hdmi" ? 6.0 : 11.0;
     real step_ns = which == "hdmi" ? core_period_ns : which == "core" ? HDMI_PERIOD_NS
                    : 2.0 * HDMI_PERIOD_NS;
     int cut = which == "sdi" ? CUT_RESUME : which == "core" ? CUT_STOP : CUT_NONE;
-    int iterations = 7;
+    int iterations = which == "core" ? 8 : 7;
     watchdog_us = 80;
     start_links(4'hF);
     u_source.frames(1);
@@ -905,6 +1073,7 @@ module loess_h2s_tb;
 
     for (int iteration = 0; iteration < iterations; iteration++) begin
       bit near_full = iteration == iterations - 1;
+      bit frame_edge = which == "core" && iteration == iterations - 2;
       int burst = 2100;
       int first_frame = u_source.next_frame;
       longint burst_start = u_source.cycles;
@@ -936,6 +1105,12 @@ module loess_h2s_tb;
             while (u_source.cycles < burst_start + burst - 100)
               @(posedge clk_hdmi);
             frame_at_reset = first_frame - 1;
+          end else if (frame_edge) begin
+            while (!(u_source.current_frame == first_frame
+                     && u_source.current_line == u_source.first_active_line
+                     && u_source.current_cycle == u_source.h_total - u_source.h_active - 9))
+              @(posedge clk_hdmi);
+            frame_at_reset = first_frame - 1;
           end else begin
             while (!(u_source.current_frame == first_frame && u_source.current_line == 5
                      && u_source.current_cycle == 90))
@@ -944,7 +1119,7 @@ module loess_h2s_tb;
               repeat (40 * iteration) @(posedge clk_hdmi);
             frame_at_reset = first_frame;
           end
-          wait_ns(iteration * step_ns / 2.0 + 0.37);
+          wait_ns((frame_edge ? 0.0 : iteration * step_ns / 2.0) + 0.37);
 
           for (int link = 0; link < 4; link++) begin
             restarts_before[link] = link_restarts(link);
@@ -1018,6 +1193,11 @@ module loess_h2s_tb;
           `ALL_LINKS(allow_black = 0)
           `ALL_LINKS(allow_repeat = 0)
           check_alignment(aligned_from);
+          if (which == "core")
+            for (int link = 0; link < 4; link++)
+              expect_equal($sformatf("first frame of sdi%0d after core reset %0d", link,
+                                     iteration), link_frame_after(link, reset_cycle),
+                           frame_at_reset + 1);
           for (int n = 0; n < 4; n++)
             reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
           // The burst may itself send the links black and count misses
@@ -1257,14 +1437,36 @@ module loess_h2s_tb;
         sent_packets[link].push_back(expected);
   endtask
 
-  // Received packets of each link are the sent ones in order, less exactly ANC_DROP_COUNT. A
-  // packet cut off when a start ends its line early is matched on the bytes it got out.
-  task automatic check_packets();
+  // Packet bookkeeping of some links starts again: what was sent, received and dropped so far
+  // no longer counts
+  longint drops_before[4] = '{0, 0, 0, 0};
+
+  task automatic restart_packet_check(logic [3:0] links);
+    for (int link = 0; link < 4; link++) begin
+      if (!links[link])
+        continue;
+      sent_packets[link].delete();
+      case (link)
+        0: begin u_link0.packets.delete(); u_link0.packet_bytes.delete(); end
+        1: begin u_link1.packets.delete(); u_link1.packet_bytes.delete(); end
+        2: begin u_link2.packets.delete(); u_link2.packet_bytes.delete(); end
+        default: begin u_link3.packets.delete(); u_link3.packet_bytes.delete(); end
+      endcase
+      read_counter(ADDR_ANC_DROP_COUNT + 12'(4 * link), drops_before[link]);
+    end
+  endtask
+
+  // Received packets of each link are the sent ones in order, less exactly the drops counted in
+  // ANC_DROP_COUNT. A packet cut off when a start ends its line early is matched on the bytes
+  // it got out. A link in tail_lost was disabled, which loses the packets still in its queue.
+  task automatic check_packets(logic [3:0] links = 4'hF, logic [3:0] tail_lost = 4'h0);
     for (int link = 0; link < 4; link++) begin
       logic [247:0] received[$];
       int bytes[$];
       longint drops;
       int next = 0;
+      if (!links[link])
+        continue;
       case (link)
         0: begin received = u_link0.packets; bytes = u_link0.packet_bytes; end
         1: begin received = u_link1.packets; bytes = u_link1.packet_bytes; end
@@ -1272,6 +1474,7 @@ module loess_h2s_tb;
         default: begin received = u_link3.packets; bytes = u_link3.packet_bytes; end
       endcase
       read_counter(ADDR_ANC_DROP_COUNT + 12'(4 * link), drops);
+      drops -= drops_before[link];
       foreach (received[i]) begin
         logic [247:0] known = bytes[i] >= 31 ? '1 : ~({248{1'b1}} >> (8 * bytes[i]));
         if (bytes[i] < 31)
@@ -1288,15 +1491,25 @@ module loess_h2s_tb;
       end
       $display("sdi%0d: %0d packets sent for it, %0d received, %0d dropped", link,
                sent_packets[link].size(), received.size(), drops);
-      expect_equal($sformatf("sdi%0d packets received and dropped", link),
-                   received.size() + drops, sent_packets[link].size());
+      if (!tail_lost[link])
+        expect_equal($sformatf("sdi%0d packets received and dropped", link),
+                     received.size() + drops, sent_packets[link].size());
+      else if (received.size() + drops > sent_packets[link].size())
+        fail($sformatf("sdi%0d received and dropped %0d packets of %0d sent", link,
+                       received.size() + drops, sent_packets[link].size()));
     end
   endtask
 
+  // HDMI packets on lines of 444 input pixels, B = 63, whose HANC holds exactly three packets
+  // and ends with the last word of the third. With START_DELAY 560 the first active read then
+  // comes at t0 = 705 to 712 ns, 418 ns above the lower window edge (187 + 100 ns) and 258 ns
+  // below the upper one (970 ns, from a frame of 2,243 ns less 1,273 ns of reads).
+  localparam int ANC_H_TOTAL = 444;
+
   task automatic test_anc();
     int index = 0;
-    watchdog_us = 60;
-    start_links(4'hF);
+    watchdog_us = 80;
+    start_links(4'hF, ANC_H_TOTAL);
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_F000);
     u_source.frames(1);
 
@@ -1343,6 +1556,52 @@ module loess_h2s_tb;
       reg_expect(ADDR_ANC_DROP_COUNT + 12'(4 * n), 0);
     for (int n = 0; n < 4; n++)
       reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+
+    // Twenty-eight InfoFrames at once, so every queue holds more than half its 32 packets and
+    // queue 3 wraps past its 32nd packet. sdi0 is disabled while its queue still holds most of
+    // them, which empties it, and once enabled again it sends only the packets that follow.
+    restart_packet_check(4'hF);
+    fork
+      u_source.start(1, 8);
+    join_none
+    repeat (28)
+      send_packet(8'h81 + 8'(index % 15), index++);
+    wait (u_source.packet_queue.size() == 0);
+    wait_ns(40.0);
+    u_link0.arm_cut(CUT_STOP);
+    reg_write(ADDR_CONTROL, 32'h0000_000E);
+    wait_ns(500.0);
+    if (u_link0.packets.size() > 20)
+      fail($sformatf("sdi0 sent %0d of the 28 InfoFrames before it was disabled",
+                     u_link0.packets.size()));
+    check_packets(4'b0001, 4'b0001);
+    restart_packet_check(4'b0001);
+    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    wait_ns(100.0);
+    for (int i = 0; i < 6; i++)
+      send_packet(i % 2 == 0 ? 8'h02 : 8'h8A, index++);
+    wait_ns(4000.0);
+    check_packets();
+    expect_equal("stops of the disabled sdi0", u_link0.stops, 1);
+
+    // InfoFrames far faster than the links carry them: more than 256 are dropped for every
+    // link, so each ANC_DROP_COUNT carries past its low byte
+    restart_packet_check(4'hF);
+    u_source.packet_pause = 8;
+    repeat (360)
+      send_packet(8'h81 + 8'(index % 15), index++);
+    wait (u_source.packet_queue.size() == 0);
+    wait_ns(5000.0);
+    check_packets();
+    for (int n = 0; n < 4; n++) begin
+      longint drops;
+      read_counter(ADDR_ANC_DROP_COUNT + 12'(4 * n), drops);
+      expect_range($sformatf("packets dropped for sdi%0d in the long stream", n),
+                   drops - drops_before[n], 256, 360 - 32);
+    end
+    reg_expect(ADDR_DROP_COUNT, 0);
+    for (int n = 0; n < 4; n++)
+      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
   endtask
 
   // Pass-through: three clk_pass stages from the first clock, no reset
@@ -1378,7 +1637,7 @@ module loess_h2s_tb;
     logic [31:0] status;
     longint realign_cycle;
     int restarts_before[4];
-    watchdog_us = 60;
+    watchdog_us = 80;
     start_links(4'hF);
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_00F0);
     u_source.stretch_frame = 1;
@@ -1426,6 +1685,7 @@ module loess_h2s_tb;
       int delay = step == 0 ? 130 : step == 1 ? 860 : 1400;
       int video[4];
       longint misses;
+      longint link_misses[4];
       `ALL_LINKS(checking = 0)
       reg_write(ADDR_CONTROL, 0);
       reg_write(ADDR_START_DELAY, delay);
@@ -1441,21 +1701,87 @@ module loess_h2s_tb;
       wait_ns(3.0 * SHORT_V_TOTAL * SHORT_H_TOTAL / 4 * HDMI_PERIOD_NS);
       misses = 0;
       for (int n = 0; n < 4; n++) begin
-        longint count;
-        read_counter(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), count);
-        misses += count;
+        read_counter(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), link_misses[n]);
+        misses += link_misses[n];
       end
-      $display("START_DELAY %0d: %0d missed lines, %0d video lines on sdi0", delay, misses,
+      $display("START_DELAY %0d: %0d missed lines (%0d %0d %0d %0d), %0d video lines on sdi0",
+               delay, misses, link_misses[0], link_misses[1], link_misses[2], link_misses[3],
                link_video_lines(0) - video[0]);
       if (step < 2) begin
         expect_equal($sformatf("missed lines at START_DELAY %0d", delay), misses, 0);
         for (int link = 0; link < 4; link++)
           expect_range($sformatf("sdi%0d video lines at START_DELAY %0d", link, delay),
                        link_video_lines(link) - video[link], 8, 12);
-      end else if (misses == 0) begin
-        fail("no miss at START_DELAY 1400, beyond the window");
+      end else begin
+        // sdi0 and sdi1 read the same words as their writers write them, so both miss
+        if (link_misses[0] == 0)
+          fail("no miss on sdi0 at START_DELAY 1400, beyond the window");
+        expect_equal("WINDOW_MISS_COUNT of sdi1 against sdi0 at START_DELAY 1400", link_misses[1],
+                     link_misses[0]);
       end
     end
+
+    test_overwrite();
+  endtask
+
+  // Readers more than 766 words behind their writers. A raster of 1696 x 16 input pixels and
+  // lines with 1536 x 12 active gives W = 128 words and a sub-image frame of 768, so every line
+  // buffer counts 768 words once input line 13 is written, 10.0 us after the frame's vsync, and
+  // the next frame-start word comes 12.9 us after the vsync. START_DELAY 11000 puts the first
+  // active read 1.51 + 9.78 + 0.13 = 11.4 us after the vsync, between the two, so the first read
+  // of every link finds its word overwritten. All four count one missed line, go black, and
+  // realign together on the next start, where each misses again.
+  localparam int OVERWRITE_H_TOTAL = 1696;
+  localparam int OVERWRITE_H_ACTIVE = 1536;
+  localparam int OVERWRITE_V_TOTAL = 16;
+  localparam int OVERWRITE_V_ACTIVE = 12;
+  localparam int OVERWRITE_START_DELAY = 11000;
+
+  task automatic test_overwrite();
+    logic [31:0] status;
+    longint realign_cycle;
+    int restarts_before[4];
+    int video[4];
+    `ALL_LINKS(checking = 0)
+    u_source.stop = 1;
+    wait (u_source.command == 0);
+    u_source.stop = 0;
+    reg_write(ADDR_CONTROL, 0);
+    rst_core_n = 0;
+    wait_ns(20.0);
+    rst_core_n = 1;
+    wait_ns(30.0);
+    program_raster(OVERWRITE_H_TOTAL, OVERWRITE_H_ACTIVE, OVERWRITE_V_TOTAL, OVERWRITE_V_ACTIVE,
+                   OVERWRITE_START_DELAY);
+    `ALL_LINKS(checking = 1)
+    `ALL_LINKS(allow_black = 1)
+    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    for (int link = 0; link < 4; link++) begin
+      restarts_before[link] = link_restarts(link);
+      video[link] = link_video_lines(link);
+    end
+    u_source.start(1, 3);
+
+    wait_restart(restarts_before, 4'hF, 14000);
+    wait_ns(1000.0);
+    for (int n = 0; n < 4; n++)
+      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 1);
+    reg_read(ADDR_STATUS, status);
+    expect_equal("STATUS.link_black after the overwritten reads", status[11:8], 4'hF);
+    expect_equal("STATUS.link_running after the overwritten reads", status[7:4], 0);
+    for (int link = 0; link < 4; link++) begin
+      expect_equal($sformatf("sdi%0d video lines with every read overwritten", link),
+                   link_video_lines(link) - video[link], 0);
+      restarts_before[link] = link_restarts(link);
+    end
+
+    wait_restart(restarts_before, 4'hF, 13000);
+    realign_cycle = u_link0.restart_cycles[$] - 2;
+    wait_ns(1000.0);
+    check_alignment(realign_cycle);
+    for (int n = 0; n < 4; n++)
+      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 2);
+    u_source.stop = 1;
   endtask
 
   // Watchdog

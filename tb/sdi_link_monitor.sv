@@ -406,10 +406,13 @@ module sdi_link_monitor
     end
   endtask
 
+  // An SDI reset loses the words held in the output FIFO, at most its 32, less the idle words
+  // the port sends while the reset lasts. Words that the FIFO took while it was in reset would
+  // add to the loss.
   task automatic check_lost_words();
     lost_words.push_back(pending_lost);
-    if (pending_lost < 1 || pending_lost > 40)
-      fail($sformatf("%0d words lost over an SDI reset, expected 1 to 40", pending_lost));
+    if (pending_lost < 1 || pending_lost > 32)
+      fail($sformatf("%0d words lost over an SDI reset, expected 1 to 32", pending_lost));
   endtask
 
   task automatic check_crc(logic [39:0] word);
@@ -495,6 +498,13 @@ module sdi_link_monitor
   task automatic check_hanc(logic [39:0] word);
     if (word[9:0] != BLANK_C || word[29:20] != BLANK_C)
       fail("C sample in HANC");
+
+    // No sample of a packet is 040h, except the one that pads its last word, so a blanking
+    // word inside a packet is where the stream was cut
+    if (anc_state == 1 && word == IDLE_WORD) begin
+      fail("blanking word inside an ancillary packet");
+      return;
+    end
     if (anc_state == 1) begin
       for (int s = 0; s < 2; s++) begin
         logic [9:0] sample;
