@@ -646,7 +646,8 @@ module loess_h2s_tb;
   // Sustained input: two frames of steady video for the activity window, then two bursts of
   // continuous DE from an empty FIFO. Each burst fills the FIFO and then runs at the read rate,
   // so the difference of the beats taken in the two bursts over the difference of their lengths
-  // is the core's rate, free of fill and drain effects and of the snapshot's age.
+  // is the core's rate, free of fill and drain effects and of the snapshot's age. The two bursts
+  // drop more than 512 beats together, so DROP_COUNT runs past bit 9.
   task automatic test_workload();
     longint drops_start;
     longint drops_first;
@@ -655,7 +656,7 @@ module loess_h2s_tb;
     longint taken_second;
     real rate;
     int short_burst = 2800;
-    int long_burst = 5800;
+    int long_burst = 12800;
     watchdog_us = 60;
     start_links(4'hF);
     u_source.frames(1);
@@ -682,11 +683,14 @@ module loess_h2s_tb;
              drops_first - drops_start, drops_second - drops_first);
     if (drops_first == drops_start)
       fail("the short burst never filled the input FIFO");
+    if (drops_second - drops_start < 512)
+      fail($sformatf("the bursts dropped %0d beats, too few to pass bit 9 of DROP_COUNT",
+                     drops_second - drops_start));
     rate = real'(taken_second - taken_first) * 4.0 / (real'(long_burst - short_burst)
            * HDMI_PERIOD_NS);
     $display("FIGURE gpixels_per_s %0.4f", rate);
-    if (rate < 2.0 || rate > 2.5)
-      fail($sformatf("throughput %0.4f Gpixel/s is far from 2.25", rate));
+    if (rate < 2.2275 || rate > 2.2725)
+      fail($sformatf("throughput %0.4f Gpixel/s is more than 1%% from 2.25", rate));
 
     // Links realign on the next frames and carry video again
     begin
@@ -732,6 +736,79 @@ module loess_h2s_tb;
     reg_expect(ADDR_IRQ_STATUS, 0);
     reg_expect(ADDR_RASTER_LINE, {16'(SHORT_H_ACTIVE / 4), 16'(SHORT_H_TOTAL / 4)});
     reg_expect(ADDR_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL)});
+    test_large_frames();
+  endtask
+
+  // Frames of 2,048 words per sub-image, so the writers' counts reach 2,048 while the readers are
+  // still below it. Input lines of 3328 pixels with 3072 active take 1,400.7 ns (W = 256, B = 64)
+  // and a frame of 20 lines with 16 active takes 28.01 us. The writer of links 3 and 4 runs one
+  // input line behind that of links 1 and 2, and a reader finishes a line 2.58 us after it
+  // begins. START_DELAY 2290 puts the first active read at t0 = 2.25 us, 0.85 us behind the
+  // later writer, and the last read of the frame 3.6 us ahead of the next frame-start word, so
+  // the frame runs without a miss. Then sdi3 runs alone at START_DELAY 8309 (t0 = 7.60 us, 6.2
+  // us behind its writer), which keeps it at most about 700 words behind. At the next frame-start
+  // word of its sub-image it is reading word 2,010 or so, a miss found only in the high halves
+  // of the distance.
+  localparam int LARGE_H_TOTAL = 3328;
+  localparam int LARGE_H_ACTIVE = 3072;
+  localparam int LARGE_V_TOTAL = 20;
+  localparam int LARGE_V_ACTIVE = 16;
+  localparam int LARGE_START_DELAY = 2290;
+  localparam int LATE_START_DELAY = 8309;
+
+  task automatic test_large_frames();
+    int video[4];
+    int restarts_before[4];
+    int black_before;
+    longint started_cycle;
+    logic [31:0] status;
+    watchdog_us = 90;
+    `ALL_LINKS(checking = 0)
+    u_source.stop = 1;
+    wait (u_source.command == 0);
+    u_source.stop = 0;
+    reg_write(ADDR_CONTROL, 0);
+    program_raster(LARGE_H_TOTAL, LARGE_H_ACTIVE, LARGE_V_TOTAL, LARGE_V_ACTIVE,
+                   LARGE_START_DELAY);
+    `ALL_LINKS(checking = 1)
+    for (int link = 0; link < 4; link++) begin
+      video[link] = link_video_lines(link);
+      restarts_before[link] = link_restarts(link);
+    end
+    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    u_source.start(1, 3);
+    wait_restart(restarts_before, 4'hF, 6000);
+    started_cycle = u_link0.restart_cycles[$] - 2;
+    for (int link = 0; link < 4; link++)
+      wait_video_lines(link, video[link] + LARGE_V_ACTIVE / 2, 32000);
+    check_alignment(started_cycle);
+
+    // sdi3 alone, late, on the next frame
+    u_link0.checking = 0;
+    u_link1.checking = 0;
+    u_link2.checking = 0;
+    u_link3.arm_cut(CUT_STOP);
+    reg_write(ADDR_CONTROL, 0);
+    reg_write(ADDR_START_DELAY, LATE_START_DELAY);
+    reg_write(ADDR_CONTROL, 32'h0000_0008);
+    for (int n = 0; n < 4; n++)
+      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+    u_link3.allow_black = 1;
+    restarts_before[3] = link_restarts(3);
+    video[3] = link_video_lines(3);
+    black_before = u_link3.black_lines;
+    wait_restart(restarts_before, 4'b1000, 12000);
+    while (u_link3.black_lines == black_before && u_link3.errors == 0
+           && u_link3.cycle < u_link3.restart_cycles[$] + 9000)
+      @(posedge clk_sdi);
+    $display("sdi3 alone: %0d video lines before the miss", link_video_lines(3) - video[3]);
+    expect_range("video lines of sdi3 alone before its miss", link_video_lines(3) - video[3],
+                 6, 8);
+    for (int n = 0; n < 4; n++)
+      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), n == 3 ? 1 : 0);
+    reg_read(ADDR_STATUS, status);
+    expect_equal("STATUS.link_black with sdi3 alone after its miss", status[11:8], 4'h8);
+    u_source.stop = 1;
   endtask
 
   // cfg_clk is clk_core in scan mode, in and out of the cfg reset
@@ -754,6 +831,7 @@ module loess_h2s_tb;
   task automatic test_scan_mode();
     logic [31:0] value = $urandom;
     longint drops;
+    longint later;
     longint presented_before;
     bit sent = 0;
     @(posedge clk_core);
@@ -785,8 +863,13 @@ module loess_h2s_tb;
     if (presented == presented_before)
       fail("no beat presented in scan mode");
 
-    // With the core out of reset, an enabled link sends its first line at once
+    // With the core out of reset the input FIFO drains at once, so a burst drops nothing, and
+    // an enabled link sends its first line at once, then counts underflow once disabled
     rst_core_n = 1;
+    u_source.burst(200);
+    wait_ns(100.0);
+    read_counter(ADDR_DROP_COUNT, later);
+    expect_equal("DROP_COUNT after a burst in scan mode with the core running", later, drops);
     reg_write(ADDR_CONTROL, 32'h1);
     for (int i = 0; i < 100 && !sent; i++) begin
       @(posedge clk_sdi);
@@ -795,6 +878,10 @@ module loess_h2s_tb;
     if (!sent)
       fail("sdi0 sends nothing after its enable in scan mode");
     reg_write(ADDR_CONTROL, 0);
+    wait_ns(200.0);
+    read_counter(ADDR_UNDERFLOW_COUNT, later);
+    if (later == 0)
+      fail("sdi0 counts no underflow after it is disabled in scan mode");
 
     // A cfg reset clears the registers while it lasts
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_0FF0);
@@ -1513,7 +1600,8 @@ module loess_h2s_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h0000_F000);
     u_source.frames(1);
 
-    // A mix, some during DE, with a discarded type and a short packet
+    // A mix, some during DE, with a discarded type, a short packet and, after a whole packet,
+    // nine words without a first word, which belong to no packet
     send_packet(8'h02, index++);
     send_packet(8'h82, index++);
     send_packet(8'h02, index++);
@@ -1522,6 +1610,8 @@ module loess_h2s_tb;
     u_source.push_word(0, 32'h1111_1111);
     u_source.push_word(0, 32'h2222_2222);
     send_packet(8'h84, index++);
+    repeat (9)
+      u_source.push_word(0, $urandom);
     send_packet(8'h02, index++);
     send_packet(8'h8F, index++);
     send_packet(8'h81, index++);
