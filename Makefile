@@ -1,4 +1,4 @@
-# Implementation flow of loess_h2s: synthesis to placement
+# Implementation flow of loess_h2s: synthesis to GDS and hand-off views
 #
 # Each stage reads the previous stage's database and writes its own under
 # build/pd. A stage runs again when the content of one of its inputs changes:
@@ -16,19 +16,25 @@ LOG := $(PD)/logs
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+TIMING_SCRIPTS := flow/platform.tcl flow/corners.tcl
 TIME := /usr/bin/time -f "%C: %e s, %M kB" -a -o $(LOG)/times.txt
 OPENROAD := openroad -no_init -exit
+export QT_QPA_PLATFORM := offscreen
 
 export RESULT_DIR := $(PD)
 export MERGED_LIB := $(PD)/lib/merged_ss.lib
 
-.PHONY: synth floorplan scan pdn place ci-flow check-floorplan images clean-pd FORCE
+.PHONY: synth floorplan scan pdn place cts route eco final views ci-flow check-floorplan check-clocks hold-report images clean-pd FORCE
 
 synth: $(PD)/1_synth.v
 floorplan: $(PD)/2_floorplan.odb
 scan: $(PD)/3_scan.odb
 pdn: $(PD)/4_pdn.odb
 place: $(PD)/5_place.odb
+cts: $(PD)/6_cts.odb
+route: $(PD)/8_route.odb
+eco: $(PD)/9_eco.odb
+final: $(PD)/final.gds
 
 # Stamps
 $(STAMP)/%: FORCE
@@ -41,6 +47,11 @@ $(STAMP)/floorplan: flow/floorplan.tcl flow/platform.tcl $(CONSTRAINTS) $(PD)/1_
 $(STAMP)/scan: flow/scan.tcl flow/platform.tcl $(PD)/2_floorplan.odb
 $(STAMP)/pdn: flow/pdn.tcl flow/platform.tcl $(PD)/3_scan.odb
 $(STAMP)/place: flow/place.tcl flow/platform.tcl $(CONSTRAINTS) $(PD)/4_pdn.odb
+$(STAMP)/cts: flow/cts.tcl flow/clock_tree.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/5_place.odb
+$(STAMP)/grt: flow/route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/6_cts.odb
+$(STAMP)/route: flow/route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/7_grt.odb
+$(STAMP)/eco: flow/eco.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/8_route.odb
+$(STAMP)/final: flow/finish.tcl $(TIMING_SCRIPTS) $(PD)/9_eco.odb
 
 # ABC reads one Liberty file: the slow corner's combinational cells, three Vt
 $(MERGED_LIB): $(STAMP)/lib
@@ -64,6 +75,60 @@ $(PD)/4_pdn.odb: $(STAMP)/pdn
 
 $(PD)/5_place.odb: $(STAMP)/place
 	$(TIME) $(OPENROAD) flow/place.tcl > $(LOG)/5_place.log
+
+$(PD)/6_cts.odb: $(STAMP)/cts
+	CTS_STEP=tree $(TIME) $(OPENROAD) flow/cts.tcl > $(LOG)/6_1_tree.log
+	CTS_STEP=hold $(TIME) $(OPENROAD) flow/cts.tcl > $(LOG)/6_2_hold.log
+	CTS_STEP=final $(TIME) $(OPENROAD) flow/cts.tcl > $(LOG)/6_cts.log
+
+$(PD)/7_grt.odb: $(STAMP)/grt
+	ROUTE_STEP=global $(TIME) $(OPENROAD) flow/route.tcl > $(LOG)/7_grt.log
+
+$(PD)/8_route.odb: $(STAMP)/route
+	ROUTE_STEP=detailed $(TIME) $(OPENROAD) flow/route.tcl > $(LOG)/8_route.log
+
+$(PD)/9_eco.odb: $(STAMP)/eco
+	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco.log
+
+# Filler, final database, DEF and GDS
+# KLayout reads relative LEF paths from the DEF's folder, so its technology
+# file names them in full. The kit ships no GDS for the fake macros, which
+# stay empty cells.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46,$(ASAP7)/lef/$(macro).lef)
+$(PD)/final.gds: $(STAMP)/final
+	$(TIME) $(OPENROAD) flow/finish.tcl > $(LOG)/final.log
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(PD)/klayout.lyt \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(PD)
+	GDS_ALLOW_EMPTY='fake.*' $(TIME) klayout -zz -rd design_name=loess_h2s -rd in_def=$(PD)/final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(PD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/gds.log
+
+# Hand-off views: abstract, timing model per corner (one session each),
+# netlist, parasitics per corner and the constraints of each mode as read
+VIEWS := $(PD)/views
+views: $(PD)/final.gds
+	@mkdir -p $(VIEWS)
+	VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOG)/views_abstract.log
+	VIEW=slow $(OPENROAD) flow/views.tcl > $(LOG)/views_slow.log
+	VIEW=fast $(OPENROAD) flow/views.tcl > $(LOG)/views_fast.log
+	cp constraints/func.sdc $(VIEWS)/loess_h2s_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/loess_h2s_shift.sdc
+
+# Insertion delay and skew of every tree, per mode and corner
+CLOCK_DB ?= $(PD)/6_cts.odb
+check-clocks: $(CLOCK_DB)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  CHECK_DB=$(CLOCK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OPENROAD) flow/check_clocks.tcl \
+	    > $(LOG)/check_clocks_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  cat $(PD)/check_clocks_$${mode}_$${corner}.txt 2>/dev/null || status=1; \
+	done; done; exit $$status
+
+# Hold buffers against their share of the standard-cell area
+HOLD_DB ?= $(PD)/6_cts.odb
+hold-report: $(HOLD_DB)
+	HOLD_DB=$(HOLD_DB) HOLD_CHAINS=$(PD)/5_place_chains.txt $(OPENROAD) flow/report_hold_buffers.tcl > $(LOG)/hold_report.log
 
 # Floorplan and scan rules on the placed design
 check-floorplan: $(PD)/5_place.odb

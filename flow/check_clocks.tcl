@@ -1,0 +1,107 @@
+# Insertion delay and skew of each clock tree in one mode at one corner
+# (CHECK_MODE func or shift, CHECK_CORNER slow or fast, CHECK_DB, and
+# optionally CHECK_SPEF). Limits in ps: INSERTION_LIMIT, CFG_INSERTION_LIMIT,
+# SKEW_LIMIT.
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir platform.tcl]
+source [file join $flow_dir corners.tcl]
+source [file join $flow_dir clock_tree.tcl]
+
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 350.0}]
+set cfg_insertion_limit [expr {[info exists ::env(CFG_INSERTION_LIMIT)] ? $::env(CFG_INSERTION_LIMIT) : 420.0}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
+
+read_db $::env(CHECK_DB)
+read_corner_views [list $corner]
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+# Tree delays are judged at the corner's nominal delay, without the OCV
+# derate of the timing checks.
+unset_timing_derate
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# The divider register is the source of clk_cfg. It is clocked from the
+# early tap after the clk_core root buffer, ahead of every clk_core leaf, so
+# it is not a clk_core leaf and stays out of the clk_core skew.
+set divider ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_clock_reset.divider* [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    set divider [$inst getName]
+  }
+}
+
+proc stats {values} {
+  set values [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  list [lindex $values 0] [lindex $values end] [expr {$total / [llength $values]}]
+}
+
+set failures 0
+set report [open $::env(RESULT_DIR)/check_clocks_${mode}_${corner}.txt w]
+proc out {line} {
+  global report
+  puts $line
+  puts $report $line
+}
+out "Clock trees, mode $mode, corner $corner (ps from the clock port; clk_cfg from the clk_core port)"
+out "Left out of clk_core: $divider (clk_cfg divider on the early tap, the source of clk_cfg)"
+out [format "%-9s %6s %6s %7s %7s %7s %7s %7s %7s  %s" domain regs macros min max mean skew ins_lim skew_lim verdict]
+foreach domain {clk_core clk_cfg clk_hdmi clk_sdi clk_pass} {
+  array unset children
+  array unset sinks
+  array unset gated
+  walk_tree [domain_root_net $domain] children sinks gated [list $divider]
+  set registers {}
+  set macros {}
+  foreach net [array names sinks] {
+    foreach iterm $sinks($net) {
+      if {[is_macro_clock $iterm]} {
+        lappend macros [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [rise_arrival $iterm]]
+      } else {
+        lappend registers [rise_arrival $iterm]
+      }
+    }
+  }
+  if {![llength $registers]} {
+    out "FAIL $domain: no register leaves found"
+    incr failures
+    continue
+  }
+  set all [concat $registers [lmap macro $macros {lindex $macro 1}]]
+  lassign [stats $all] low high mean
+  set skew [expr {$high - $low}]
+  set limit [expr {$domain eq "clk_cfg" ? $cfg_insertion_limit : $insertion_limit}]
+  set verdict pass
+  if {$high > $limit || $skew > $skew_limit} {
+    set verdict FAIL
+    incr failures
+  }
+  out [format "%-9s %6d %6d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f  %s" $domain [llength $registers] [llength $macros] \
+    $low $high $mean $skew $limit $skew_limit $verdict]
+  lassign [stats $registers] register_low register_high register_mean
+  out [format "          registers: min %.1f max %.1f mean %.1f spread %.1f" $register_low $register_high $register_mean [expr {$register_high - $register_low}]]
+  foreach macro [lsort -index 0 $macros] {
+    lassign $macro name arrival
+    out [format "          macro %-60s %7.1f lead %6.1f" $name $arrival [expr {$register_mean - $arrival}]]
+  }
+}
+if {$divider ne ""} {
+  set divider_pin [get_pins "$divider/CLK"]
+  out [format "Divider clock pin: %.1f ps" [get_property $divider_pin arrival_max_rise]]
+}
+close $report
+if {$failures} {
+  utl::error FLW 30 "$failures clock trees over their limits in mode $mode at corner $corner"
+}
+puts "Clock trees within limits in mode $mode at corner $corner"

@@ -1,0 +1,506 @@
+# Clock trees, macro clock branches, the clk_cfg divider tap, and post-tree
+# repair. Three sessions, each with one corner loaded (CTS_STEP): the trees
+# and repair at the slow corner, hold repair at the fast corner, and a last
+# repair and the reports at the slow corner. With both corners in one
+# session, the clk_cfg latency up to the divider is the slow corner's at the
+# fast corner too, and hold repair then fixes misses that do not exist.
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir platform.tcl]
+source [file join $flow_dir corners.tcl]
+source [file join $flow_dir clock_tree.tcl]
+set result_dir $::env(RESULT_DIR)
+set step $::env(CTS_STEP)
+set_thread_count 8
+
+set input [dict get {tree 5_place hold 6_1_tree final 6_2_hold} $step]
+read_db $result_dir/$input.odb
+set corner [expr {$step eq "hold" ? "fast" : "slow"}]
+read_corner_views [list $corner]
+if {$step ne "tree"} {
+  set ::clock_tree_built 1
+}
+read_constraints constraints/flow.sdc
+set_flow_dont_use
+source $platform/setRC.tcl
+# Clock wires are estimated on M5, where the trees are routed.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 15 -allow_setup_violations
+  set_flow_dont_use
+}
+
+proc slack_line {kind} {
+  global corner
+  set paths [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach path $paths {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  set worst [get_property [lindex [find_timing_paths -path_delay $kind -sort_by_slack] 0] slack]
+  return [format "%-5s %-5s WNS %8.1f ps TNS %10.1f ps failing %6d" $corner [dict get {max setup min hold} $kind] $worst $total [llength $paths]]
+}
+
+# Hold at the fast corner
+if {$step eq "hold"} {
+  estimate_parasitics -placement
+  set report [open $result_dir/6_2_hold_timing.txt w]
+  puts $report "before: [slack_line min]"
+  repair_hold 10
+  detailed_placement
+  estimate_parasitics -placement
+  puts $report "after:  [slack_line max]"
+  puts $report "after:  [slack_line min]"
+  close $report
+  puts [read [open $result_dir/6_2_hold_timing.txt]]
+  write_db $result_dir/6_2_hold.odb
+}
+
+# Last repair and reports at the slow corner
+if {$step eq "final"} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_hold 10
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supplies
+  estimate_parasitics -placement
+  set report [open $result_dir/6_cts_timing.txt w]
+  puts $report [slack_line max]
+  puts $report [slack_line min]
+  puts $report [read [open $result_dir/6_2_hold_timing.txt]]
+  set hold_count 0
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  puts $report [format "hold buffers %d, %.1f um2 of %.1f um2 cell area (%.2f%%)" $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+  close $report
+  puts [read [open $result_dir/6_cts_timing.txt]]
+  report_design_area
+  write_db $result_dir/6_cts.odb
+}
+
+# Trees, balancing, divider tap and macro branches at the slow corner
+if {$step eq "tree"} {
+  set domains {clk_core clk_cfg clk_hdmi clk_sdi clk_pass}
+
+  # Macro clock pins and the divider off the trees
+  # The tree builder would put the macros on a tree of their own with its own
+  # latency. They are hung on the register trees after balancing instead. The
+  # divider is clocked from the clk_core root buffer, not from a leaf.
+  set macro_clocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[is_macro_clock $iterm] && [$iterm getNet] ne "NULL"} {
+        set root [lindex [split [[$iterm getNet] getName] /] end]
+        lappend macro_clocks [list $iterm $root]
+        $iterm disconnect
+      }
+    }
+  }
+  set divider ""
+  foreach inst [$block getInsts] {
+    if {[string match *u_clock_reset.divider* [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      set divider $inst
+    }
+  }
+  if {$divider eq ""} {
+    utl::error FLW 21 "no clk_cfg divider register"
+  }
+  set divider_clock [[$divider findITerm CLK] getNet]
+  [$divider findITerm CLK] disconnect
+  puts "Tree: [llength $macro_clocks] macro clock pins and [$divider getName] taken off the trees"
+
+  # Register trees
+  # SLVT buffers: with LVT the trees came out about 45 ps slower at SS. Leaf
+  # clusters are kept to 30 um and long wires get a buffer every 40 um, which
+  # keeps leaf wires short across the bands.
+  set clock_buffers [lmap size {4 8 12f 16f} {set size BUFx${size}_ASAP7_75t_SL}]
+  clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_max_diameter 30 -distance_between_buffers 40 \
+    -dont_use_dummy_load
+
+  # Tree builder's own delay buffers out
+  # They balance the register tree against the clock-gated trees at the tree
+  # builder's estimate; the balancing below does it on the legal placement.
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+
+  # Clock gates beside their trees' root buffers
+  # ICGx1 is weak: driving the wire to the root buffer of its tree it took
+  # about 90 ps at SS. Beside the root buffer it drives a short stub.
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads [[$inst findITerm GCLK] getNet]
+    foreach iterm [$loads getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        $inst setLocation {*}[[$iterm getInst] getLocation]
+      }
+    }
+  }
+
+  # Port buffers
+  # Each clock port drives its root buffers over long wires, which took the
+  # outside driver 60 to 100 ps at SS. A buffer at the pin takes that load.
+  foreach port {clk_core clk_hdmi clk_sdi clk_pass} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] ${port}_port_buffer]
+    set output [odb::dbNet_create $block ${port}_buffered]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "Tree: $removed delay buffers of the tree builder removed"
+  detailed_placement
+
+  set ::clock_tree_built 1
+  read_constraints constraints/flow.sdc
+  estimate_parasitics -placement
+
+  # Balance each tree
+  # The tree builder leaves the clock-gated framer trees and branches that
+  # cross the macro row later than the rest. Working down from the root, each
+  # net whose latest leaf is more than one buffer early gets buffers in front
+  # of all its loads, so early subtrees are delayed as a whole. The target is
+  # the 98th percentile of the leaves, so that a few late leaves do not set the
+  # latency of the whole tree.
+  set pad_step 20.0
+  proc leaf_arrivals {} {
+    global sinks
+    set values {}
+    foreach net [array names sinks] {
+      foreach iterm $sinks($net) {
+        lappend values [rise_arrival $iterm]
+      }
+    }
+    lsort -real $values
+  }
+
+  proc latest_below {net} {
+    global children sinks latest
+    set value 0.0
+    foreach iterm $sinks($net) {
+      set value [expr {max($value, [rise_arrival $iterm])}]
+    }
+    foreach child $children($net) {
+      set value [expr {max($value, [latest_below $child])}]
+    }
+    set latest($net) $value
+    return $value
+  }
+
+  proc pad_net {net count master} {
+    set block [ord::get_db_block]
+    set driver [net_driver $net]
+    lassign [[$driver getInst] getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set input $net
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set name "clkpad_[incr ::pad_count]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set input $output
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+
+  proc pad_tree {net target shift} {
+    global children latest pad_step db
+    set early [expr {$target - $latest($net) - $shift}]
+    if {$early >= $pad_step} {
+      set count [expr {min(8, int($early / $pad_step))}]
+      set master [[[net_driver $net] getInst] getMaster]
+      if {![string match BUF* [$master getName]]} {
+        set master [$db findMaster BUFx16f_ASAP7_75t_SL]
+      }
+      pad_net $net $count $master
+      set shift [expr {$shift + $count * $pad_step}]
+    }
+    foreach child $children($net) {
+      pad_tree $child $target $shift
+    }
+  }
+
+  set ::pad_count 0
+
+  # Divider, its output inverter and the clock mux beside the clk_core root
+  # buffer at the port, and a strong buffer after the mux
+  # The divider is clocked from the root buffer's output, the earliest point
+  # of the tree. The mux (AO22x2) and the divider's inverter are weak: each took
+  # about 100 ps at SS driving a wire, so they sit together and a BUFx16f at the
+  # mux drives the wire to the clk_cfg tree.
+  set root_buffer [$block findInst clk_core_port_buffer]
+  lassign [$root_buffer getLocation] root_x root_y
+  set cfg_mux [[net_driver [cfg_clock_root_net]] getInst]
+  $divider setLocation $root_x [expr {$root_y + 2 * $dbu}]
+  $cfg_mux setLocation [expr {$root_x + 4 * $dbu}] [expr {$root_y + 2 * $dbu}]
+  foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setLocation [expr {$root_x + 2 * $dbu}] [expr {$root_y + 2 * $dbu}]
+    }
+  }
+  # The mux's scan input takes clk_core from the root buffer beside it; left on
+  # the tree it would load the clock-gate branch with a wire to the port.
+  set root_net [[$root_buffer findITerm Y] getNet]
+  foreach iterm [$cfg_mux getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  pad_net [cfg_clock_root_net] 1 [$db findMaster BUFx16f_ASAP7_75t_SL]
+  [$block findInst clkpad_1] setLocation [expr {$root_x + 6 * $dbu}] [expr {$root_y + 2 * $dbu}]
+  detailed_placement
+  estimate_parasitics -placement
+
+  foreach domain $domains {
+    for {set pass 0} {$pass < 2} {incr pass} {
+      array unset children
+      array unset sinks
+      array unset gated
+      array unset latest
+      set root [domain_root_net $domain]
+      walk_tree $root children sinks gated
+      latest_below $root
+      set arrivals [leaf_arrivals]
+      set target [lindex $arrivals [expr {int(0.98 * ([llength $arrivals] - 1))}]]
+      # The root net stays as it is: the divider tap sits on it.
+      foreach child $children($root) {
+        set tops [expr {$domain eq "clk_cfg" ? [list $child] : $children($child)}]
+        foreach top $tops {
+          pad_tree $top $target 0.0
+        }
+      }
+      estimate_parasitics -placement
+    }
+  }
+  puts "Tree: $::pad_count balancing buffers"
+
+  # Divider on the early tap
+  [$divider findITerm CLK] connect [[$root_buffer findITerm Y] getNet]
+
+  # Macro clock branches
+  # Each macro clock pin gets a buffer of its own, hung on the tree net whose
+  # arrival puts the pin 35 ps ahead of the mean register leaf of its domain at
+  # SS. The fast corner then sees about half that lead, where the macros' hold
+  # binds. Only ungated nets serve, since the macros' clocks run freely.
+  proc domain_leaf_mean {domain} {
+    global children sinks gated
+    array unset children
+    array unset sinks
+    array unset gated
+    walk_tree [domain_root_net $domain] children sinks gated
+    set total 0.0
+    set count 0
+    foreach net [array names sinks] {
+      foreach iterm $sinks($net) {
+        if {[is_macro_clock $iterm]} continue
+        set total [expr {$total + [rise_arrival $iterm]}]
+        incr count
+      }
+    }
+    return [expr {$total / $count}]
+  }
+
+  set macro_lead 35.0
+  set branch_master [$db findMaster BUFx8_ASAP7_75t_SL]
+  set branches {}
+  foreach entry $macro_clocks {
+    lassign $entry iterm domain
+    dict lappend branches $domain $iterm
+  }
+
+  # Taps are ungated nets that stay local (pins within 80 um), so that a tap's
+  # arrival holds near its driver.
+  proc ungated_taps {} {
+    global children gated dbu
+    set taps {}
+    foreach net [array names children] {
+      set driver [net_driver $net]
+      if {$gated($net) || $driver eq "" || [$net getBTerms] ne ""} continue
+      if {[string match clkmacro_* [[$driver getInst] getName]]} continue
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      if {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) > 80 * $dbu} continue
+      lappend taps [list $net [rise_arrival $driver] [[$driver getInst] getLocation]]
+    }
+    return $taps
+  }
+
+  # The tap whose arrival plus the branch's own delay comes nearest the
+  # target: within 40 um of the pin if one is within 8 ps, else within 80 um,
+  # else the nearest in time within 120 um
+  proc nearest_tap {taps location delay target} {
+    global dbu
+    foreach radius {40 80 120} {
+      set best ""
+      set best_error 1e9
+      foreach tap $taps {
+        lassign $tap net arrival tap_location
+        set distance [expr {(abs([lindex $tap_location 0] - [lindex $location 0]) + abs([lindex $tap_location 1] - [lindex $location 1])) / double($dbu)}]
+        if {$distance > $radius} continue
+        set error [expr {abs($arrival + $delay + 0.2 * $distance - $target)}]
+        if {$error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+      }
+      if {$best ne "" && $best_error < 8.0} {
+        return $best
+      }
+    }
+    return $best
+  }
+
+  set macro_buffers {}
+  dict for {domain iterms} $branches {
+    set target [expr {[domain_leaf_mean $domain] - $macro_lead}]
+    set taps [ungated_taps]
+    foreach iterm $iterms {
+      set pin_box [$iterm getBBox]
+      set location [list [$pin_box xMin] [$pin_box yMin]]
+      set name "clkmacro_[llength $macro_buffers]"
+      set buffer [odb::dbInst_create $block $branch_master $name]
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect [nearest_tap $taps $location 22.0 $target]
+      [$buffer findITerm Y] connect $output
+      $iterm connect $output
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      lappend macro_buffers [list $buffer $iterm $domain $target]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Three rounds of correction from the measured arrivals
+  for {set round 0} {$round < 3} {incr round} {
+    foreach domain [dict keys $branches] {
+      domain_leaf_mean $domain
+      set taps [ungated_taps]
+      foreach entry $macro_buffers {
+        lassign $entry buffer iterm entry_domain target
+        if {$entry_domain ne $domain} continue
+        set arrival [rise_arrival $iterm]
+        if {abs($arrival - $target) < 5.0} continue
+        set input [$buffer findITerm A]
+        set tap_driver [net_driver [$input getNet]]
+        lassign [[$tap_driver getInst] getLocation] tap_x tap_y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {(abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y)) / double($dbu)}]
+        set branch [expr {$arrival - [rise_arrival $tap_driver] - 0.2 * $distance}]
+        $input disconnect
+        $input connect [nearest_tap $taps [$buffer getLocation] $branch $target]
+      }
+    }
+    estimate_parasitics -placement
+  }
+  # Branches still late move to any tap within 120 um, and branches still
+  # early get buffers in front of the macro pin.
+  foreach domain [dict keys $branches] {
+    domain_leaf_mean $domain
+    set wide_taps {}
+    foreach net [array names children] {
+      set driver [net_driver $net]
+      if {$gated($net) || $driver eq "" || [$net getBTerms] ne ""} continue
+      if {[string match clkmacro_* [[$driver getInst] getName]]} continue
+      lappend wide_taps [list $net [rise_arrival $driver] [[$driver getInst] getLocation]]
+    }
+    foreach entry $macro_buffers {
+      lassign $entry buffer iterm entry_domain target
+      if {$entry_domain ne $domain || [rise_arrival $iterm] < $target + 10.0} continue
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [nearest_tap $wide_taps [$buffer getLocation] 22.0 $target]
+    }
+  }
+  estimate_parasitics -placement
+  foreach entry $macro_buffers {
+    lassign $entry buffer iterm domain target
+    set early [expr {$target - [rise_arrival $iterm]}]
+    if {$early >= 15.0} {
+      pad_net [[$buffer findITerm Y] getNet] [expr {int(round($early / $pad_step))}] $branch_master
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  foreach entry $macro_buffers {
+    lassign $entry buffer iterm domain target
+    puts [format "Macro branch %-55s %-8s tap %-45s arrival %6.1f target %6.1f" \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $domain \
+      [[[$buffer findITerm A] getNet] getName] [rise_arrival $iterm] $target]
+  }
+
+  # Repair at the slow corner
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_hold 10
+  detailed_placement
+  estimate_parasitics -placement
+  puts [slack_line max]
+  puts [slack_line min]
+  write_db $result_dir/6_1_tree.odb
+}
