@@ -1137,6 +1137,42 @@ module loess_h2s_tb;
     reg_expect(ADDR_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL + 2)});
     expect_equal("cfg_irq with 14-line frames", cfg_irq, 1);
     reg_expect(ADDR_DROP_COUNT, 0);
+    test_nominal_lines();
+  endtask
+
+  // Input lines of the nominal 8800 pixels with 7680 active, in frames of 30 lines with 26
+  // active, so every sub-image frame holds 13 x 640 = 8,320 words and the write and read counts
+  // pass 8,192. At the reset START_DELAY the first active read comes 4.69 us after the writer of
+  // links 1 and 2 and 0.99 us after that of links 3 and 4, and the frame's last read 11.1 us
+  // before the next frame-start word, so every link sends the frame without a miss.
+  localparam int NOMINAL_V_TOTAL = 30;
+  localparam int NOMINAL_V_ACTIVE = 26;
+
+  task automatic test_nominal_lines();
+    int video[4];
+    int restarts_before[4];
+    logic [31:0] status;
+    watchdog_us = 160;
+    program_raster(RESET_H_TOTAL, RESET_H_ACTIVE, NOMINAL_V_TOTAL, NOMINAL_V_ACTIVE,
+                   RESET_START_DELAY);
+    `ALL_LINKS(checking = 1)
+    for (int link = 0; link < 4; link++) begin
+      video[link] = link_video_lines(link);
+      restarts_before[link] = link_restarts(link);
+    end
+    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    u_source.start(1, 2);
+    wait_restart(restarts_before, 4'hF, 14000);
+    for (int link = 0; link < 4; link++)
+      wait_video_lines(link, video[link] + NOMINAL_V_ACTIVE / 2, 120000);
+    check_alignment(u_link0.restart_cycles[$] - 2);
+    for (int n = 0; n < 4; n++)
+      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+    reg_read(ADDR_STATUS, status);
+    expect_equal("STATUS.link_running with nominal lines", status[7:4], 4'hF);
+    reg_expect(ADDR_RASTER_LINE, {16'(RESET_H_ACTIVE / 4), 16'(RESET_H_TOTAL / 4)});
+    reg_expect(ADDR_DROP_COUNT, 0);
+    u_source.stop = 1;
   endtask
 
   // One domain reset at its minimum length in mid-traffic, stepped by half a receiving-clock
