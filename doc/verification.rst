@@ -1,0 +1,133 @@
+LOESS-H2S verification
+======================
+
+The block is verified at its ports by one self-checking testbench, written from the specification
+and the reference model and never from the RTL. The sign-off command runs it on the RTL with
+coverage and mutants, and our own scripts cover what it does not: the reference model's tests, a
+four-state reset simulation, a shift simulation of every scan chain, and the flow's checks of the
+floorplan and constraints. This page says what each of them checks, what was run, and what is known
+to be missing.
+
+Testbench
+---------
+
+The testbench (``tb/``) drives the HDMI input, the AXI4-Lite port from a master clocked by
+``cfg_clk``, the pass-through bus and the resets, and checks every SDI link word by word. Most runs
+use a short raster (480 x 12 input pixels and lines, 192 x 8 active), which the raster registers
+allow, so that a run takes well under a second. The link checker follows the specification's line
+structure, filler lines, black frames and restarts, and the ancillary checker matches packets by
+content and order rather than by line. Expected video comes from the reference model through the
+hex files in ``tb/expected/``, which ``python3 -m model.loess_model tests/cases/align.json
+tb/expected/align`` writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - Sustained input with all four links running. The input rate is taken from DROP_COUNT over two
+       bursts of different length and printed as ``FIGURE gpixels_per_s``. The run also gives the
+       activity for power.
+   * - ``align``
+     - Three frames on all four links enabled by one write, bit-exact against the model, the four
+       EAVs of every line within one clk_sdi cycle, and frames of 2,048 words per sub-image.
+   * - ``axi_reset``
+     - Reset values, strobes, SLVERR, write-first order, W before AW and AW before W, W beats offered
+       while a write waits, slow responses. The cfg and core resets released at 16 offsets across a
+       clk_core period with a write and a read in the first ``cfg_clk`` cycle. No ready or valid
+       output high during a cfg reset. Scan mode at the ports.
+   * - ``raster``
+     - 9000-pixel lines set the raster error, its interrupt bit and ``cfg_irq``. Sync pulses of varying
+       width are measured rise to rise.
+   * - ``reset_hdmi``, ``reset_core``, ``reset_sdi``
+     - Each reset alone at its minimum length in mid-traffic with the FIFOs near full, stepped across
+       the cycles of a pointer transfer. No stale word reaches a port, drops are counted, and the
+       links restart or realign as the specification says.
+   * - ``reset_all``
+     - All resets together at minimum length from random traffic, then a clean frame.
+   * - ``drops_underflow``
+     - Input drops and output underflow with the idle word. A link enabled later lines up with links
+       started fresh and with links realigned after a miss.
+   * - ``anc``
+     - Audio on ``sdi0`` only and InfoFrames on all links, parity and checksums, a full HANC, audio
+       beyond the blanking capacity delayed, and queue overflow counted in ANC_DROP_COUNT.
+   * - ``pass``
+     - ``pass_out`` equals ``pass_in`` exactly three clk_pass cycles later, from the first clock.
+   * - ``realign``
+     - A long input line makes links 3 and 4 miss, all four go black and realign on one start event.
+       START_DELAY stepped inside both ends of the window and past it, and an overwritten read.
+
+Results
+-------
+
+These figures come from ``signoff run signoff/loess_h2s.toml --only lock,design,bench,mutants,coverage``
+on the testbench of commit 32d2a9a. All twelve runs take about 9 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 18 of 18 items, all twelve runs pass, 2.2501 Gpixel/s
+   * - coverage
+     - 99.4% of lines, 99.2% of branches
+   * - mutants
+     - 29 of 30 over all modules, 19 of 20 in control logic
+
+Two mutants of the default draw survive, and neither can be seen at the ports. One holds the
+line-start mark of a link's output words at 0. The output FIFOs store the line-start and frame-start
+marks with each word, but the SDI side does not use them. The other holds the framer's HANC phase at
+1, and every use of that phase is gated by a term that is 0 outside HANC whenever B is at least 12,
+which the specification requires.
+
+A second draw (``--seed 2``) catches 25 of 30 over all modules, below the bar of 26, and 16 of 20 in
+control logic. Its survivors hold a framer's clock gate open (power only), need 256 or more miss or
+drop events in the upper bytes of a counter, write the input FIFO's memory while idle into an unused
+slot, release the sdi snapshot one edge early within its stated age, or need a restart to land on
+one particular cycle that the ports cannot place.
+
+Own scripts
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Script
+     - Checks
+     - Seen to fail on
+   * - ``make model-test``
+     - The reference model's 29 tests, including the link word order, CRC against a bit-serial
+       division, ANC parity and checksum, the 2SI mapping and the window arithmetic
+     - 32 single faults put into copies of the model
+   * - ``make xreset``
+     - Icarus from unknown registers through power-up, a cfg reset alone and a cfg reset inside a
+       core reset. No control output unknown, AXI outputs low in every cfg reset
+     - AXI output gating removed, ``cfg_bvalid`` reset removed, divider cleared by the core reset
+   * - ``make scan-shift``
+     - A pseudo-random sequence through each of the 20 chains of the placed netlist, seen at
+       ``scan_out`` after exactly the chain's length and polarity
+     - Two scan inputs swapped between chains
+   * - ``make ci-flow``
+     - Unconstrained endpoints, constraints that match nothing, macros inside the core, fixed and not
+       overlapping, legal placement, every supply pin connected, the power grid, and the floorplan
+       and scan rules (utilization, channels, pin sides, macro orientation, chains, layers)
+     - A misspelled port in the SDC, one bank rotated, one macro moved onto another, one supply pin
+       disconnected
+
+Not run or not covered
+----------------------
+
+* Gate-level simulation, equivalence, clock-domain crossings and every layout check of the sign-off
+  command have not been run, because the design is not routed yet.
+* The window ends are not tested to the cycle. The specification gives them in microseconds and
+  words, and the testbench steps START_DELAY 50 ns inside each end and past the upper one.
+* A cfg reset disables every link at once, but at the reset lengths used a link disabled only at
+  the release looks the same at the ports.
+* Full-size video runs only for the raster measurement of 9000-pixel lines. P = 4 is not simulated.
+* The reference model does not model misses, black frames, realignment or resets. The testbench
+  checks those from the specification.
+* The scan simulation checks shift only, not capture. The four-state simulation has no traffic.
