@@ -3,7 +3,6 @@ module loess_h2s_tb;
   timeunit 1ns;
   timeprecision 1ps;
   import loess_tb_pkg::*;
-  import loess_pkg::*;
 
   // Clock periods (ns); clk_core comes from +period_ns
   real core_period_ns = 0.888889;
@@ -323,10 +322,13 @@ module loess_h2s_tb;
         fail($sformatf("read data %0d with %0d read addresses taken", r_taken, ar_taken));
     end
 
-  logic [11:0] register_list[$] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_IRQ_STATUS,
-    ADDR_IRQ_ENABLE, ADDR_H_TOTAL, ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY,
-    ADDR_PAYLOAD_ID, ADDR_DROP_COUNT, ADDR_RASTER_LINE, ADDR_RASTER_FRAME, 12'h050, 12'h054,
-    12'h058, 12'h05C, 12'h060, 12'h064, 12'h068, 12'h06C, 12'h070, 12'h074, 12'h078, 12'h07C};
+  logic [11:0] register_list[$] = '{REG_ID, REG_CONTROL, REG_STATUS, REG_IRQ_STATUS,
+    REG_IRQ_ENABLE, REG_H_TOTAL, REG_H_ACTIVE, REG_V_TOTAL, REG_V_ACTIVE, REG_START_DELAY,
+    REG_PAYLOAD_ID, REG_DROP_COUNT, REG_RASTER_LINE, REG_RASTER_FRAME,
+    REG_WINDOW_MISS_COUNT, REG_WINDOW_MISS_COUNT + 12'h4, REG_WINDOW_MISS_COUNT + 12'h8,
+    REG_WINDOW_MISS_COUNT + 12'hC, REG_UNDERFLOW_COUNT, REG_UNDERFLOW_COUNT + 12'h4,
+    REG_UNDERFLOW_COUNT + 12'h8, REG_UNDERFLOW_COUNT + 12'hC, REG_ANC_DROP_COUNT,
+    REG_ANC_DROP_COUNT + 12'h4, REG_ANC_DROP_COUNT + 12'h8, REG_ANC_DROP_COUNT + 12'hC};
 
   // Registers, and a table of the mapped word addresses so that call sites stay small
   bit mapped_word[1024];
@@ -347,14 +349,14 @@ module loess_h2s_tb;
     logic [1:0] response;
     u_axi.write(address, data, strobe, response);
     expect_equal($sformatf("write response at %03h", address), response,
-                 mapped(address) ? RESP_OKAY : RESP_SLVERR);
+                 mapped(address) ? AXI_OKAY : AXI_SLVERR);
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     logic [1:0] response;
     u_axi.read(address, data, response);
     expect_equal($sformatf("read response at %03h", address), response,
-                 mapped(address) ? RESP_OKAY : RESP_SLVERR);
+                 mapped(address) ? AXI_OKAY : AXI_SLVERR);
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected,
@@ -367,22 +369,22 @@ module loess_h2s_tb;
   endtask
 
   function automatic logic [31:0] reset_value(logic [11:0] address);
-    if (address == ADDR_ID)
-      return ID_VALUE;
-    if (address >= ADDR_H_TOTAL && address <= ADDR_PAYLOAD_ID)
+    if (address == REG_ID)
+      return BLOCK_ID;
+    if (address >= REG_H_TOTAL && address <= REG_PAYLOAD_ID)
       return reset_values[address[4:2]];
     return 0;
   endfunction
 
-  logic [31:0] reset_values[8] = '{32'(RESET_H_TOTAL), 32'(RESET_H_ACTIVE), 32'(RESET_V_TOTAL),
-    32'(RESET_V_ACTIVE), 32'(RESET_START_DELAY), RESET_PAYLOAD_ID, 0, 0};
+  logic [31:0] reset_values[8] = '{32'(H_TOTAL_RESET), 32'(H_ACTIVE_RESET), 32'(V_TOTAL_RESET),
+    32'(V_ACTIVE_RESET), 32'(START_DELAY_RESET), PAYLOAD_ID_RESET, 0, 0};
 
   // With links_counting set, IRQ_STATUS and UNDERFLOW_COUNT are left to the caller
   task automatic expect_reset_values(input logic [11:0] skip = 12'hFFF,
                                      input bit links_counting = 0);
     foreach (register_list[i])
-      if (register_list[i] != skip && !(links_counting && (register_list[i] == ADDR_IRQ_STATUS
-          || register_list[i][11:4] == ADDR_UNDERFLOW_COUNT[11:4])))
+      if (register_list[i] != skip && !(links_counting && (register_list[i] == REG_IRQ_STATUS
+          || register_list[i][11:4] == REG_UNDERFLOW_COUNT[11:4])))
         reg_expect(register_list[i], reset_value(register_list[i]));
   endtask
 
@@ -415,11 +417,11 @@ module loess_h2s_tb;
 
   task automatic program_raster(int h_total, int h_active, int v_total, int v_active,
                                 int start_delay);
-    reg_write(ADDR_H_TOTAL, h_total);
-    reg_write(ADDR_H_ACTIVE, h_active);
-    reg_write(ADDR_V_TOTAL, v_total);
-    reg_write(ADDR_V_ACTIVE, v_active);
-    reg_write(ADDR_START_DELAY, start_delay);
+    reg_write(REG_H_TOTAL, h_total);
+    reg_write(REG_H_ACTIVE, h_active);
+    reg_write(REG_V_TOTAL, v_total);
+    reg_write(REG_V_ACTIVE, v_active);
+    reg_write(REG_START_DELAY, start_delay);
     u_source.h_total = h_total / 4;
     u_source.h_active = h_active / 4;
     u_source.v_total = v_total;
@@ -435,7 +437,7 @@ module loess_h2s_tb;
     reset_all();
     program_raster(h_total, SHORT_H_ACTIVE, SHORT_V_TOTAL, SHORT_V_ACTIVE, SHORT_START_DELAY);
     `ALL_LINKS(checking = 1)
-    reg_write(ADDR_CONTROL, {28'h0, enable});
+    reg_write(REG_CONTROL, {28'h0, enable});
   endtask
 
   // Link results by index
@@ -670,13 +672,13 @@ module loess_h2s_tb;
 
     `ALL_LINKS(allow_black = 1)
     `ALL_LINKS(allow_repeat = 1)
-    read_counter(ADDR_DROP_COUNT, drops_start);
+    read_counter(REG_DROP_COUNT, drops_start);
     u_source.burst(short_burst);
     u_source.idle(300);
-    read_counter(ADDR_DROP_COUNT, drops_first);
+    read_counter(REG_DROP_COUNT, drops_first);
     u_source.burst(long_burst);
     u_source.idle(300);
-    read_counter(ADDR_DROP_COUNT, drops_second);
+    read_counter(REG_DROP_COUNT, drops_second);
     taken_first = short_burst - (drops_first - drops_start);
     taken_second = long_burst - (drops_second - drops_first);
     $display("bursts of %0d and %0d beats: %0d and %0d dropped", short_burst, long_burst,
@@ -702,7 +704,7 @@ module loess_h2s_tb;
         wait_video_lines(link, video[link] + 4, 6000);
     end
     for (int n = 0; n < 4; n++)
-      reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
+      reg_expect(REG_UNDERFLOW_COUNT + 12'(4 * n), 0);
   endtask
 
   // Three frames, four links enabled by one write, compared word by word with the model
@@ -724,18 +726,18 @@ module loess_h2s_tb;
       expect_range($sformatf("sdi%0d video lines", link), link_video_lines(link), 12, 16);
     end
     for (int n = 0; n < 4; n++) begin
-      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
-      reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
+      reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+      reg_expect(REG_UNDERFLOW_COUNT + 12'(4 * n), 0);
     end
-    reg_expect(ADDR_DROP_COUNT, 0);
-    reg_read(ADDR_STATUS, status);
-    expect_equal("STATUS.raster_error", status[0], 0);
-    expect_equal("STATUS.frame_measured", status[1], 1);
-    expect_equal("STATUS.link_running", status[7:4], 4'hF);
-    expect_equal("STATUS.link_black", status[11:8], 0);
-    reg_expect(ADDR_IRQ_STATUS, 0);
-    reg_expect(ADDR_RASTER_LINE, {16'(SHORT_H_ACTIVE / 4), 16'(SHORT_H_TOTAL / 4)});
-    reg_expect(ADDR_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL)});
+    reg_expect(REG_DROP_COUNT, 0);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.raster_error", status[STATUS_RASTER_ERROR], 0);
+    expect_equal("STATUS.frame_measured", status[STATUS_FRAME_MEASURED], 1);
+    expect_equal("STATUS.link_running", status[STATUS_RUNNING_LSB +: 4], 4'hF);
+    expect_equal("STATUS.link_black", status[STATUS_BLACK_LSB +: 4], 0);
+    reg_expect(REG_IRQ_STATUS, 0);
+    reg_expect(REG_RASTER_LINE, {16'(SHORT_H_ACTIVE / 4), 16'(SHORT_H_TOTAL / 4)});
+    reg_expect(REG_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL)});
     test_large_frames();
   endtask
 
@@ -767,7 +769,7 @@ module loess_h2s_tb;
     u_source.stop = 1;
     wait (u_source.command == 0);
     u_source.stop = 0;
-    reg_write(ADDR_CONTROL, 0);
+    reg_write(REG_CONTROL, 0);
     program_raster(LARGE_H_TOTAL, LARGE_H_ACTIVE, LARGE_V_TOTAL, LARGE_V_ACTIVE,
                    LARGE_START_DELAY);
     `ALL_LINKS(checking = 1)
@@ -775,7 +777,7 @@ module loess_h2s_tb;
       video[link] = link_video_lines(link);
       restarts_before[link] = link_restarts(link);
     end
-    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    reg_write(REG_CONTROL, 32'h0000_000F);
     u_source.start(1, 3);
     wait_restart(restarts_before, 4'hF, 6000);
     started_cycle = u_link0.restart_cycles[$] - 2;
@@ -788,11 +790,11 @@ module loess_h2s_tb;
     u_link1.checking = 0;
     u_link2.checking = 0;
     u_link3.arm_cut(CUT_STOP);
-    reg_write(ADDR_CONTROL, 0);
-    reg_write(ADDR_START_DELAY, LATE_START_DELAY);
-    reg_write(ADDR_CONTROL, 32'h0000_0008);
+    reg_write(REG_CONTROL, 0);
+    reg_write(REG_START_DELAY, LATE_START_DELAY);
+    reg_write(REG_CONTROL, 32'h0000_0008);
     for (int n = 0; n < 4; n++)
-      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+      reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), 0);
     u_link3.allow_black = 1;
     restarts_before[3] = link_restarts(3);
     video[3] = link_video_lines(3);
@@ -805,9 +807,10 @@ module loess_h2s_tb;
     expect_range("video lines of sdi3 alone before its miss", link_video_lines(3) - video[3],
                  6, 8);
     for (int n = 0; n < 4; n++)
-      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), n == 3 ? 1 : 0);
-    reg_read(ADDR_STATUS, status);
-    expect_equal("STATUS.link_black with sdi3 alone after its miss", status[11:8], 4'h8);
+      reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), n == 3 ? 1 : 0);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.link_black with sdi3 alone after its miss",
+                 status[STATUS_BLACK_LSB +: 4], 4'h8);
     u_source.stop = 1;
   endtask
 
@@ -849,15 +852,15 @@ module loess_h2s_tb;
     rst_sdi_n = 1;
     expect_cfg_clock_is_core(8);
 
-    reg_write(ADDR_PAYLOAD_ID, value);
-    reg_expect(ADDR_PAYLOAD_ID, value);
-    reg_expect(ADDR_CONTROL, 0);
+    reg_write(REG_PAYLOAD_ID, value);
+    reg_expect(REG_PAYLOAD_ID, value);
+    reg_expect(REG_CONTROL, 0);
 
     // Beats that meet the core reset are dropped and counted
     presented_before = presented;
     u_source.burst(12);
     wait_ns(60.0);
-    read_counter(ADDR_DROP_COUNT, drops);
+    read_counter(REG_DROP_COUNT, drops);
     expect_equal("DROP_COUNT of beats sent in scan mode with the core in reset", drops,
                  presented - presented_before);
     if (presented == presented_before)
@@ -868,32 +871,32 @@ module loess_h2s_tb;
     rst_core_n = 1;
     u_source.burst(200);
     wait_ns(100.0);
-    read_counter(ADDR_DROP_COUNT, later);
+    read_counter(REG_DROP_COUNT, later);
     expect_equal("DROP_COUNT after a burst in scan mode with the core running", later, drops);
-    reg_write(ADDR_CONTROL, 32'h1);
+    reg_write(REG_CONTROL, 32'h1);
     for (int i = 0; i < 100 && !sent; i++) begin
       @(posedge clk_sdi);
-      sent = sdi0_data != IDLE_WORD;
+      sent = sdi0_data != IDLE_LINK_WORD;
     end
     if (!sent)
       fail("sdi0 sends nothing after its enable in scan mode");
-    reg_write(ADDR_CONTROL, 0);
+    reg_write(REG_CONTROL, 0);
     wait_ns(200.0);
-    read_counter(ADDR_UNDERFLOW_COUNT, later);
+    read_counter(REG_UNDERFLOW_COUNT, later);
     if (later == 0)
       fail("sdi0 counts no underflow after it is disabled in scan mode");
 
     // A cfg reset clears the registers while it lasts
-    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0FF0);
+    reg_write(REG_IRQ_ENABLE, WINDOW_MISS_IRQS | UNDERFLOW_IRQS);
     @(posedge clk_core);
     wait_ns(0.3);
     rst_cfg_n = 0;
     expect_cfg_clock_is_core(13);
     rst_cfg_n = 1;
     foreach (register_list[i])
-      if (register_list[i] inside {ADDR_ID, ADDR_CONTROL, ADDR_IRQ_ENABLE, ADDR_H_TOTAL,
-                                   ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY,
-                                   ADDR_PAYLOAD_ID})
+      if (register_list[i] inside {REG_ID, REG_CONTROL, REG_IRQ_ENABLE, REG_H_TOTAL,
+                                   REG_H_ACTIVE, REG_V_TOTAL, REG_V_ACTIVE, REG_START_DELAY,
+                                   REG_PAYLOAD_ID})
         reg_expect(register_list[i], reset_value(register_list[i]));
 
     rst_core_n = 0;
@@ -927,27 +930,27 @@ module loess_h2s_tb;
       logic [31:0] mask;
       reg_write(address, value);
       case (address)
-        ADDR_CONTROL: mask = 32'h0000_000F;
-        ADDR_IRQ_ENABLE: mask = IRQ_MASK;
-        ADDR_H_TOTAL, ADDR_H_ACTIVE, ADDR_V_TOTAL, ADDR_V_ACTIVE, ADDR_START_DELAY:
-          mask = 32'h0000_FFFF;
-        ADDR_PAYLOAD_ID: mask = 32'hFFFF_FFFF;
+        REG_CONTROL: mask = CONTROL_BITS;
+        REG_IRQ_ENABLE: mask = IRQ_BITS;
+        REG_H_TOTAL, REG_H_ACTIVE, REG_V_TOTAL, REG_V_ACTIVE, REG_START_DELAY:
+          mask = RASTER_BITS;
+        REG_PAYLOAD_ID: mask = 32'hFFFF_FFFF;
         default: mask = 0;
       endcase
-      if (address != ADDR_IRQ_STATUS && address != ADDR_STATUS)
+      if (address != REG_IRQ_STATUS && address != REG_STATUS)
         reg_expect(address, mask != 0 ? value & mask : reset_value(address));
-      if (address == ADDR_CONTROL) begin
-        reg_write(ADDR_CONTROL, 0);
+      if (address == REG_CONTROL) begin
+        reg_write(REG_CONTROL, 0);
         clear_underflow();
       end
     end
 
     // Byte strobes
-    reg_write(ADDR_PAYLOAD_ID, 32'h1122_3344);
-    reg_write(ADDR_PAYLOAD_ID, 32'hAABB_CCDD, 4'b0101);
-    reg_expect(ADDR_PAYLOAD_ID, 32'h11BB_33DD);
-    reg_write(ADDR_PAYLOAD_ID, 32'h5566_7788, 4'b1010);
-    reg_expect(ADDR_PAYLOAD_ID, 32'h55BB_77DD);
+    reg_write(REG_PAYLOAD_ID, 32'h1122_3344);
+    reg_write(REG_PAYLOAD_ID, 32'hAABB_CCDD, 4'b0101);
+    reg_expect(REG_PAYLOAD_ID, 32'h11BB_33DD);
+    reg_write(REG_PAYLOAD_ID, 32'h5566_7788, 4'b1010);
+    reg_expect(REG_PAYLOAD_ID, 32'h55BB_77DD);
 
     // Unmapped addresses and read-only registers
     reg_write(12'h014, 32'hFFFF_FFFF);
@@ -955,45 +958,45 @@ module loess_h2s_tb;
     reg_expect(12'h018, 0);
     reg_expect(12'h080, 0);
     reg_expect(12'hFFC, 0);
-    reg_write(ADDR_ID, 32'h0);
-    reg_expect(ADDR_ID, ID_VALUE);
-    reg_write(ADDR_DROP_COUNT, 32'h1234);
-    reg_expect(ADDR_DROP_COUNT, 0);
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, BLOCK_ID);
+    reg_write(REG_DROP_COUNT, 32'h1234);
+    reg_expect(REG_DROP_COUNT, 0);
 
     // W before AW, and AW before W
     begin
       logic [1:0] response;
-      u_axi.write(ADDR_START_DELAY, 32'h0000_0ABC, 4'hF, response, 4);
-      expect_equal("W-first write response", response, RESP_OKAY);
-      reg_expect(ADDR_START_DELAY, 32'h0ABC);
-      u_axi.write(ADDR_START_DELAY, 32'h0000_0DEF, 4'hF, response, 5);
-      expect_equal("AW-first write response", response, RESP_OKAY);
-      reg_expect(ADDR_START_DELAY, 32'h0DEF);
+      u_axi.write(REG_START_DELAY, 32'h0000_0ABC, 4'hF, response, 4);
+      expect_equal("W-first write response", response, AXI_OKAY);
+      reg_expect(REG_START_DELAY, 32'h0ABC);
+      u_axi.write(REG_START_DELAY, 32'h0000_0DEF, 4'hF, response, 5);
+      expect_equal("AW-first write response", response, AXI_OKAY);
+      reg_expect(REG_START_DELAY, 32'h0DEF);
     end
 
     // Writes in flight: each W beat is offered while the write before it waits for its address
     // or its slow response, and every register takes its own data
     for (int lag = 0; lag < 2; lag++) begin
-      logic [11:0] addresses[$] = '{ADDR_H_TOTAL, ADDR_H_ACTIVE, ADDR_V_ACTIVE, ADDR_PAYLOAD_ID};
+      logic [11:0] addresses[$] = '{REG_H_TOTAL, REG_H_ACTIVE, REG_V_ACTIVE, REG_PAYLOAD_ID};
       logic [31:0] values[$];
       logic [1:0] responses[$];
       foreach (addresses[i])
-        values.push_back(addresses[i] == ADDR_PAYLOAD_ID ? $urandom : $urandom & 32'hFFFF);
+        values.push_back(addresses[i] == REG_PAYLOAD_ID ? $urandom : $urandom & 32'hFFFF);
       u_axi.address_lag = lag == 0 ? 3 : 0;
       u_axi.response_lag = lag == 0 ? 5 : 2;
       u_axi.write_queued(addresses, values, responses);
       expect_equal("responses to the writes in flight", responses.size(), addresses.size());
       foreach (responses[i])
-        expect_equal($sformatf("response to write %0d in flight", i), responses[i], RESP_OKAY);
+        expect_equal($sformatf("response to write %0d in flight", i), responses[i], AXI_OKAY);
       foreach (addresses[i])
         reg_expect(addresses[i], values[i]);
     end
 
     // A write and a read of one register presented together: the write comes first
-    u_axi.write_and_read(ADDR_V_TOTAL, 32'h0000_0777, ADDR_V_TOTAL, write_response, data,
+    u_axi.write_and_read(REG_V_TOTAL, 32'h0000_0777, REG_V_TOTAL, write_response, data,
                          read_response);
     expect_equal("read presented with a write", data, 32'h777);
-    expect_equal("response of the read presented with a write", read_response, RESP_OKAY);
+    expect_equal("response of the read presented with a write", read_response, AXI_OKAY);
 
     // cfg and core resets released at 16 offsets across a clk_core period, with a write and a
     // read already waiting so that they are taken in the first cfg_clk cycles
@@ -1001,8 +1004,8 @@ module loess_h2s_tb;
       logic [31:0] value = $urandom;
       realtime released;
       realtime done;
-      reg_write(ADDR_IRQ_ENABLE, 32'h0000_FFF3);
-      reg_write(ADDR_H_TOTAL, 32'h0000_1234);
+      reg_write(REG_IRQ_ENABLE, IRQ_BITS);
+      reg_write(REG_H_TOTAL, 32'h0000_1234);
       @(posedge clk_core);
       wait_ns(0.3);
       rst_cfg_n = 0;
@@ -1011,7 +1014,7 @@ module loess_h2s_tb;
       wait_ns(11.0);
       u_axi.start_now = 1;
       fork
-        u_axi.write_and_read(ADDR_PAYLOAD_ID, value, ADDR_PAYLOAD_ID, write_response, data,
+        u_axi.write_and_read(REG_PAYLOAD_ID, value, REG_PAYLOAD_ID, write_response, data,
                              read_response);
         begin
           wait_ns(3.0);
@@ -1025,13 +1028,13 @@ module loess_h2s_tb;
       done = $realtime;
       u_axi.start_now = 0;
       expect_equal($sformatf("write response after release at offset %0d", offset),
-                   write_response, RESP_OKAY);
+                   write_response, AXI_OKAY);
       expect_equal($sformatf("read after release at offset %0d", offset), data, value);
       expect_equal($sformatf("read response after release at offset %0d", offset), read_response,
-                   RESP_OKAY);
+                   AXI_OKAY);
       if (done - released > 20 * 2 * core_period_ns * 1ns)
         fail($sformatf("transfer after release at offset %0d took %0t", offset, done - released));
-      expect_reset_values(ADDR_PAYLOAD_ID);
+      expect_reset_values(REG_PAYLOAD_ID);
     end
 
     // rst_cfg_n alone, then inside a core reset, each followed by a read in the first cycle.
@@ -1039,10 +1042,10 @@ module loess_h2s_tb;
     // disables them, so they drain and count underflow. Inside a core reset their FIFOs are
     // cleared first, and after it nothing is sent, so nothing is counted.
     for (int within_core = 0; within_core < 2; within_core++) begin
-      reg_write(ADDR_IRQ_ENABLE, 32'h0000_0003);
-      reg_write(ADDR_START_DELAY, 32'h0000_0100);
-      reg_write(ADDR_PAYLOAD_ID, 32'hDEAD_BEEF);
-      reg_write(ADDR_CONTROL, 32'h0000_0005);
+      reg_write(REG_IRQ_ENABLE, RASTER_IRQ | INPUT_DROP_IRQ);
+      reg_write(REG_START_DELAY, 32'h0000_0100);
+      reg_write(REG_PAYLOAD_ID, 32'hDEAD_BEEF);
+      reg_write(REG_CONTROL, 32'h0000_0005);
       wait_ns(50.0);
       if (within_core)
         rst_core_n = 0;
@@ -1052,7 +1055,7 @@ module loess_h2s_tb;
       if (!within_core) begin
         u_axi.start_now = 1;
         fork
-          u_axi.read(ADDR_CONTROL, data, read_response);
+          u_axi.read(REG_CONTROL, data, read_response);
           begin
             wait_ns(7.0);
             rst_cfg_n = 1;
@@ -1064,7 +1067,7 @@ module loess_h2s_tb;
         rst_cfg_n = 1;
         wait_ns(9.0);
         rst_core_n = 1;
-        u_axi.read(ADDR_CONTROL, data, read_response);
+        u_axi.read(REG_CONTROL, data, read_response);
       end
       expect_equal("CONTROL read in the first cycle after the cfg reset", data, 0);
       expect_reset_values(12'hFFF, !within_core);
@@ -1072,14 +1075,14 @@ module loess_h2s_tb;
         wait_ns(300.0);
         for (int n = 0; n < 4; n++) begin
           longint count;
-          read_counter(ADDR_UNDERFLOW_COUNT + 12'(4 * n), count);
+          read_counter(REG_UNDERFLOW_COUNT + 12'(4 * n), count);
           if (n % 2 == 1)
             expect_equal($sformatf("UNDERFLOW_COUNT of sdi%0d, never enabled", n), count, 0);
           else if (count == 0)
             fail($sformatf("sdi%0d, disabled by the cfg reset after sending words, counts no underflow",
                            n));
         end
-        reg_expect(ADDR_IRQ_STATUS, 32'h0000_0500);
+        reg_expect(REG_IRQ_STATUS, link_bits(UNDERFLOW_IRQS, 4'b0101));
         clear_underflow();
       end
     end
@@ -1096,22 +1099,22 @@ module loess_h2s_tb;
     reset_all();
     u_source.sync_widths = '{4, 11, 7, 1};
     u_source.vsync_widths = '{2, 1, 1};
-    reg_expect(ADDR_STATUS, 0);
+    reg_expect(REG_STATUS, 0);
     u_source.h_total = 9000 / 4;
     u_source.h_active = 7680 / 4;
     u_source.line(0, 0, 1);
     u_source.line(0, 1, 0);
     u_source.idle(100);
-    reg_read(ADDR_STATUS, status);
-    expect_equal("STATUS.raster_error with 9000-pixel lines", status[0], 1);
-    reg_expect(ADDR_RASTER_LINE, {16'd1920, 16'd2250});
-    reg_expect(ADDR_IRQ_STATUS, 32'h1, 32'h1);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.raster_error with 9000-pixel lines", status[STATUS_RASTER_ERROR], 1);
+    reg_expect(REG_RASTER_LINE, {16'd1920, 16'd2250});
+    reg_expect(REG_IRQ_STATUS, RASTER_IRQ, RASTER_IRQ);
     expect_equal("cfg_irq with the interrupt disabled", cfg_irq, 0);
-    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    reg_write(REG_IRQ_ENABLE, RASTER_IRQ);
     repeat (3) @(posedge cfg_clk);
     expect_equal("cfg_irq with the raster interrupt enabled", cfg_irq, 1);
-    reg_write(ADDR_IRQ_STATUS, 32'h1);
-    reg_expect(ADDR_IRQ_STATUS, 32'h1, 32'h1);
+    reg_write(REG_IRQ_STATUS, RASTER_IRQ);
+    reg_expect(REG_IRQ_STATUS, RASTER_IRQ, RASTER_IRQ);
 
     // A right raster clears the live flag, and then a frame of 14 lines sets it again
     program_raster(SHORT_H_TOTAL, SHORT_H_ACTIVE, SHORT_V_TOTAL, SHORT_V_ACTIVE,
@@ -1119,24 +1122,24 @@ module loess_h2s_tb;
     u_source.frames(2);
     u_source.line(99, -1, 1);
     u_source.idle(60);
-    reg_read(ADDR_STATUS, status);
-    expect_equal("STATUS.raster_error with the programmed raster", status[0], 0);
-    expect_equal("STATUS.frame_measured", status[1], 1);
-    reg_write(ADDR_IRQ_STATUS, 32'h1);
-    reg_expect(ADDR_IRQ_STATUS, 0, 32'h1);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.raster_error with the programmed raster", status[STATUS_RASTER_ERROR], 0);
+    expect_equal("STATUS.frame_measured", status[STATUS_FRAME_MEASURED], 1);
+    reg_write(REG_IRQ_STATUS, RASTER_IRQ);
+    reg_expect(REG_IRQ_STATUS, 0, RASTER_IRQ);
     repeat (3) @(posedge cfg_clk);
     expect_equal("cfg_irq after the raster bit is cleared", cfg_irq, 0);
-    reg_expect(ADDR_RASTER_LINE, {16'(SHORT_H_ACTIVE / 4), 16'(SHORT_H_TOTAL / 4)});
-    reg_expect(ADDR_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL)});
+    reg_expect(REG_RASTER_LINE, {16'(SHORT_H_ACTIVE / 4), 16'(SHORT_H_TOTAL / 4)});
+    reg_expect(REG_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL)});
     u_source.v_total = SHORT_V_TOTAL + 2;
     u_source.frames(2);
     u_source.line(99, -1, 1);
     u_source.idle(60);
-    reg_read(ADDR_STATUS, status);
-    expect_equal("STATUS.raster_error with 14-line frames", status[0], 1);
-    reg_expect(ADDR_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL + 2)});
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.raster_error with 14-line frames", status[STATUS_RASTER_ERROR], 1);
+    reg_expect(REG_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL + 2)});
     expect_equal("cfg_irq with 14-line frames", cfg_irq, 1);
-    reg_expect(ADDR_DROP_COUNT, 0);
+    reg_expect(REG_DROP_COUNT, 0);
     test_nominal_lines();
   endtask
 
@@ -1153,25 +1156,25 @@ module loess_h2s_tb;
     int restarts_before[4];
     logic [31:0] status;
     watchdog_us = 160;
-    program_raster(RESET_H_TOTAL, RESET_H_ACTIVE, NOMINAL_V_TOTAL, NOMINAL_V_ACTIVE,
-                   RESET_START_DELAY);
+    program_raster(H_TOTAL_RESET, H_ACTIVE_RESET, NOMINAL_V_TOTAL, NOMINAL_V_ACTIVE,
+                   START_DELAY_RESET);
     `ALL_LINKS(checking = 1)
     for (int link = 0; link < 4; link++) begin
       video[link] = link_video_lines(link);
       restarts_before[link] = link_restarts(link);
     end
-    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    reg_write(REG_CONTROL, 32'h0000_000F);
     u_source.start(1, 2);
     wait_restart(restarts_before, 4'hF, 14000);
     for (int link = 0; link < 4; link++)
       wait_video_lines(link, video[link] + NOMINAL_V_ACTIVE / 2, 120000);
     check_alignment(u_link0.restart_cycles[$] - 2);
     for (int n = 0; n < 4; n++)
-      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
-    reg_read(ADDR_STATUS, status);
-    expect_equal("STATUS.link_running with nominal lines", status[7:4], 4'hF);
-    reg_expect(ADDR_RASTER_LINE, {16'(RESET_H_ACTIVE / 4), 16'(RESET_H_TOTAL / 4)});
-    reg_expect(ADDR_DROP_COUNT, 0);
+      reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.link_running with nominal lines", status[STATUS_RUNNING_LSB +: 4], 4'hF);
+    reg_expect(REG_RASTER_LINE, {16'(H_ACTIVE_RESET / 4), 16'(H_TOTAL_RESET / 4)});
+    reg_expect(REG_DROP_COUNT, 0);
     u_source.stop = 1;
   endtask
 
@@ -1223,7 +1226,7 @@ module loess_h2s_tb;
           logic [31:0] status;
 
           // Reset point: mid-line of active line 3, or near the end of the burst
-          read_counter(ADDR_DROP_COUNT, drops_before);
+          read_counter(REG_DROP_COUNT, drops_before);
           if (near_full) begin
             while (u_source.cycles < burst_start + burst - 100)
               @(posedge clk_hdmi);
@@ -1269,13 +1272,13 @@ module loess_h2s_tb;
           $display("%s reset %0d at %0.1f ns, input frame %0d", which, iteration, $realtime,
                    frame_at_reset);
           if (which == "sdi") begin
-            reg_read(ADDR_STATUS, status);
+            reg_read(REG_STATUS, status);
             status_cycle = u_link0.cycle;
           end
 
           // Drops: the beats presented while the input could not accept
           wait_ns(200.0);
-          read_counter(ADDR_DROP_COUNT, drops_after);
+          read_counter(REG_DROP_COUNT, drops_after);
           case (which)
             "core": expect_range($sformatf("drops over core reset %0d", iteration),
                                  drops_after - drops_before, presented_rise - presented_fall - 1,
@@ -1295,9 +1298,9 @@ module loess_h2s_tb;
           if (which == "sdi" && u_link0.restart_cycles[restarts_before[0]] > status_cycle + 45)
           begin
             expect_equal($sformatf("STATUS.link_black after sdi reset %0d", iteration),
-                         status[11:8], 4'hF);
+                         status[STATUS_BLACK_LSB +: 4], 4'hF);
             expect_equal($sformatf("STATUS.link_running after sdi reset %0d", iteration),
-                         status[7:4], 0);
+                         status[STATUS_RUNNING_LSB +: 4], 0);
           end
           `ALL_LINKS(arm_cut(CUT_NONE))
           aligned_from = which == "sdi" ? u_link0.restart_cycles[$] - 2 : reset_cycle;
@@ -1322,13 +1325,13 @@ module loess_h2s_tb;
                                      iteration), link_frame_after(link, reset_cycle),
                            frame_at_reset + 1);
           for (int n = 0; n < 4; n++)
-            reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
+            reg_expect(REG_UNDERFLOW_COUNT + 12'(4 * n), 0);
           // The burst may itself send the links black and count misses
           if (which == "core" || (which == "sdi" && !near_full))
             for (int n = 0; n < 4; n++)
-              reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+              reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), 0);
           if (which != "hdmi" && !near_full)
-            reg_expect(ADDR_IRQ_STATUS, 0, 32'h0000_00F0);
+            reg_expect(REG_IRQ_STATUS, 0, WINDOW_MISS_IRQS);
         end
       join
     end
@@ -1350,9 +1353,9 @@ module loess_h2s_tb;
     reset_all();
 
     // Random state: random traffic, registers and packets
-    reg_write(ADDR_CONTROL, $urandom);
-    reg_write(ADDR_IRQ_ENABLE, $urandom);
-    reg_write(ADDR_START_DELAY, $urandom_range(0, 600));
+    reg_write(REG_CONTROL, $urandom);
+    reg_write(REG_IRQ_ENABLE, $urandom);
+    reg_write(REG_START_DELAY, $urandom_range(0, 600));
     fork
       repeat (1500) begin
         u_source.cycle($urandom_range(0, 3) != 0, $urandom_range(0, 40) == 0,
@@ -1362,7 +1365,7 @@ module loess_h2s_tb;
       end
       repeat (8) begin
         reg_write(12'($urandom_range(0, 13) * 4), $urandom);
-        reg_write(ADDR_CONTROL, 32'h0000_000F);
+        reg_write(REG_CONTROL, 32'h0000_000F);
       end
     join
     u_source.packet_queue.delete();
@@ -1397,25 +1400,25 @@ module loess_h2s_tb;
     // still in reset after the HDMI side was out are dropped and counted.
     `ALL_LINKS(checking = 1)
     wait_ns(150.0);
-    read_counter(ADDR_DROP_COUNT, drops);
+    read_counter(REG_DROP_COUNT, drops);
     expect_range("DROP_COUNT after all resets", drops, 0, presented_core_out - presented_hdmi_out);
-    reg_expect(ADDR_IRQ_STATUS, drops != 0 ? 32'h2 : 32'h0);
+    reg_expect(REG_IRQ_STATUS, drops != 0 ? INPUT_DROP_IRQ : 0);
     foreach (register_list[i])
-      if (register_list[i] != ADDR_DROP_COUNT && register_list[i] != ADDR_IRQ_STATUS)
+      if (register_list[i] != REG_DROP_COUNT && register_list[i] != REG_IRQ_STATUS)
         reg_expect(register_list[i], reset_value(register_list[i]));
     program_raster(SHORT_H_TOTAL, SHORT_H_ACTIVE, SHORT_V_TOTAL, SHORT_V_ACTIVE,
                    SHORT_START_DELAY);
-    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    reg_write(REG_CONTROL, 32'h0000_000F);
     u_source.start(1, 5);
     for (int link = 0; link < 4; link++)
       wait_video_lines(link, 8, 8000);
     check_alignment(0);
-    reg_read(ADDR_STATUS, status);
-    expect_equal("STATUS.link_running", status[7:4], 4'hF);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.link_running", status[STATUS_RUNNING_LSB +: 4], 4'hF);
     for (int n = 0; n < 4; n++) begin
-      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
-      reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
-      reg_expect(ADDR_ANC_DROP_COUNT + 12'(4 * n), 0);
+      reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+      reg_expect(REG_UNDERFLOW_COUNT + 12'(4 * n), 0);
+      reg_expect(REG_ANC_DROP_COUNT + 12'(4 * n), 0);
     end
   endtask
 
@@ -1436,12 +1439,12 @@ module loess_h2s_tb;
 
     // sdi2 enabled a frame after links 0, 1 and 3 started from reset
     start_links(4'b1011);
-    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0002);
+    reg_write(REG_IRQ_ENABLE, INPUT_DROP_IRQ);
     u_source.start(1, 4);
     wait_video_lines(0, 2, 4000);
     for (int link = 0; link < 4; link++)
       restarts_before[link] = link_restarts(link);
-    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    reg_write(REG_CONTROL, 32'h0000_000F);
     wait_restart(restarts_before, 4'b0100, 4000);
     joined_cycle = u_link2.restart_cycles[$] - 2;
     wait_video_lines(2, 2, 2000);
@@ -1454,23 +1457,23 @@ module loess_h2s_tb;
 
     // A link enabled for the first time counts none of the idle words before its first word
     for (int n = 0; n < 4; n++)
-      reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
-    reg_expect(ADDR_IRQ_STATUS, 0);
+      reg_expect(REG_UNDERFLOW_COUNT + 12'(4 * n), 0);
+    reg_expect(REG_IRQ_STATUS, 0);
 
     // Burst from an empty FIFO: 2,400 beats fill it, the rest drop at about 1 in 19
     `ALL_LINKS(allow_black = 1)
     `ALL_LINKS(allow_repeat = 1)
     u_source.burst(burst);
     u_source.idle(200);
-    read_counter(ADDR_DROP_COUNT, drops);
+    read_counter(REG_DROP_COUNT, drops);
     $display("burst of %0d beats: %0d dropped", burst, drops);
     expect_range("drops in the burst", drops,
                  longint'(burst * (1.0 - HDMI_PERIOD_NS / (2.0 * core_period_ns))) - 136,
                  longint'(burst * (1.0 - HDMI_PERIOD_NS / (2.0 * core_period_ns))) - 110);
-    reg_expect(ADDR_IRQ_STATUS, 32'h2, 32'h2);
+    reg_expect(REG_IRQ_STATUS, INPUT_DROP_IRQ, INPUT_DROP_IRQ);
     expect_equal("cfg_irq on an input drop", cfg_irq, 1);
-    reg_write(ADDR_IRQ_STATUS, 32'h2);
-    reg_expect(ADDR_IRQ_STATUS, 0, 32'h2);
+    reg_write(REG_IRQ_STATUS, INPUT_DROP_IRQ);
+    reg_expect(REG_IRQ_STATUS, 0, INPUT_DROP_IRQ);
     repeat (3) @(posedge cfg_clk);
     expect_equal("cfg_irq after the drop bit is cleared", cfg_irq, 0);
 
@@ -1484,11 +1487,11 @@ module loess_h2s_tb;
     begin
       longint misses_before;
       longint misses_after;
-      read_counter(ADDR_WINDOW_MISS_COUNT + 12'hC, misses_before);
+      read_counter(REG_WINDOW_MISS_COUNT + 12'hC, misses_before);
       for (int link = 0; link < 4; link++)
         restarts_before[link] = link_restarts(link);
       wait_restart(restarts_before, 4'hF, 6000);
-      read_counter(ADDR_WINDOW_MISS_COUNT + 12'hC, misses_after);
+      read_counter(REG_WINDOW_MISS_COUNT + 12'hC, misses_after);
       if (misses_after == misses_before)
         fail("no window miss on sdi3 in the stretched frame");
     end
@@ -1497,35 +1500,35 @@ module loess_h2s_tb;
     wait_video_lines(2, link_video_lines(2) + 2, 2000);
 
     // sdi2 disabled: its FIFO drains and every idle word after that counts
-    reg_write(ADDR_IRQ_STATUS, 32'hFFFF);
+    reg_write(REG_IRQ_STATUS, IRQ_BITS);
     u_link2.arm_cut(CUT_STOP);
     disabled_cycle = u_link2.cycle;
-    reg_write(ADDR_CONTROL, 32'h0000_000B);
+    reg_write(REG_CONTROL, 32'h0000_000B);
     wait_ns(1000.0);
-    read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, underflow);
+    read_counter(REG_UNDERFLOW_COUNT + 12'h8, underflow);
     expect_range("UNDERFLOW_COUNT of the disabled link", underflow,
                  u_link2.cycle - disabled_cycle - 80, u_link2.cycle - disabled_cycle);
-    reg_expect(ADDR_IRQ_STATUS, 32'h400, 32'hF00);
+    reg_expect(REG_IRQ_STATUS, link_bits(UNDERFLOW_IRQS, 4'b0100), UNDERFLOW_IRQS);
     for (int n = 0; n < 4; n++)
       if (n != 2)
-        reg_expect(ADDR_UNDERFLOW_COUNT + 12'(4 * n), 0);
+        reg_expect(REG_UNDERFLOW_COUNT + 12'(4 * n), 0);
     expect_equal("stops of the disabled sdi2", u_link2.stops, 1);
 
     // Enabled again, it counts only the idle words before its first word (about seven), sends
     // vertical-blanking lines and starts line 1 aligned with the links realigned after the miss
     for (int link = 0; link < 4; link++)
       restarts_before[link] = link_restarts(link);
-    reg_write(ADDR_CONTROL, 32'h0000_000F);
-    read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, underflow);
+    reg_write(REG_CONTROL, 32'h0000_000F);
+    read_counter(REG_UNDERFLOW_COUNT + 12'h8, underflow);
     wait_ns(300.0);
-    read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, later);
+    read_counter(REG_UNDERFLOW_COUNT + 12'h8, later);
     expect_range("idle words counted after sdi2 is enabled again", later - underflow, 0, 20);
     wait_restart(restarts_before, 4'b0100, 4000);
     joined_cycle = u_link2.restart_cycles[$] - 2;
-    read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, underflow);
+    read_counter(REG_UNDERFLOW_COUNT + 12'h8, underflow);
     expect_equal("UNDERFLOW_COUNT of sdi2 while it waits for line 1", underflow, later);
     wait_video_lines(2, link_video_lines(2) + 2, 2000);
-    read_counter(ADDR_UNDERFLOW_COUNT + 12'h8, later);
+    read_counter(REG_UNDERFLOW_COUNT + 12'h8, later);
     expect_equal("UNDERFLOW_COUNT after the link is running again", later, underflow);
     check_alignment(joined_cycle);
     for (int link = 0; link < 4; link++)
@@ -1553,9 +1556,9 @@ module loess_h2s_tb;
     expected[231:224] = header[2];
     for (int i = 0; i < 28; i++)
       expected[223 - 8 * i -: 8] = body[i];
-    if (type_code == 8'h02)
+    if (type_code == HB0_AUDIO)
       sent_packets[0].push_back(expected);
-    else if (type_code >= 8'h81 && type_code <= 8'h8F)
+    else if (type_code >= HB0_INFOFRAME_FIRST && type_code <= HB0_INFOFRAME_LAST)
       for (int link = 0; link < 4; link++)
         sent_packets[link].push_back(expected);
   endtask
@@ -1575,7 +1578,7 @@ module loess_h2s_tb;
         2: begin u_link2.packets.delete(); u_link2.packet_bytes.delete(); end
         default: begin u_link3.packets.delete(); u_link3.packet_bytes.delete(); end
       endcase
-      read_counter(ADDR_ANC_DROP_COUNT + 12'(4 * link), drops_before[link]);
+      read_counter(REG_ANC_DROP_COUNT + 12'(4 * link), drops_before[link]);
     end
   endtask
 
@@ -1596,7 +1599,7 @@ module loess_h2s_tb;
         2: begin received = u_link2.packets; bytes = u_link2.packet_bytes; end
         default: begin received = u_link3.packets; bytes = u_link3.packet_bytes; end
       endcase
-      read_counter(ADDR_ANC_DROP_COUNT + 12'(4 * link), drops);
+      read_counter(REG_ANC_DROP_COUNT + 12'(4 * link), drops);
       drops -= drops_before[link];
       foreach (received[i]) begin
         logic [247:0] known = bytes[i] >= 31 ? '1 : ~({248{1'b1}} >> (8 * bytes[i]));
@@ -1633,7 +1636,7 @@ module loess_h2s_tb;
     int index = 0;
     watchdog_us = 80;
     start_links(4'hF, ANC_H_TOTAL);
-    reg_write(ADDR_IRQ_ENABLE, 32'h0000_F000);
+    reg_write(REG_IRQ_ENABLE, ANC_DROP_IRQS);
     u_source.frames(1);
 
     // A mix, some during DE, with a discarded type, a short packet and, after a whole packet,
@@ -1660,7 +1663,7 @@ module loess_h2s_tb;
     u_source.frames(2);
     if (u_link0.max_packets_per_line != 3)
       fail($sformatf("at most %0d packets in a line, expected 3", u_link0.max_packets_per_line));
-    reg_expect(ADDR_IRQ_STATUS, 0, 32'hF000);
+    reg_expect(REG_IRQ_STATUS, 0, ANC_DROP_IRQS);
 
     // Forty audio packets and one InfoFrame at once: the queue of sdi0 holds 32
     u_source.packets_in_blanking = 0;
@@ -1671,17 +1674,17 @@ module loess_h2s_tb;
     u_source.start(1, 3);
     wait_ns(2500.0);
     check_packets();
-    reg_expect(ADDR_IRQ_STATUS, 32'h1000, 32'hF000);
+    reg_expect(REG_IRQ_STATUS, link_bits(ANC_DROP_IRQS, 4'b0001), ANC_DROP_IRQS);
     expect_equal("cfg_irq on an ancillary drop", cfg_irq, 1);
     begin
       longint drops;
-      read_counter(ADDR_ANC_DROP_COUNT, drops);
+      read_counter(REG_ANC_DROP_COUNT, drops);
       expect_range("ANC_DROP_COUNT of sdi0", drops, 1, 20);
     end
     for (int n = 1; n < 4; n++)
-      reg_expect(ADDR_ANC_DROP_COUNT + 12'(4 * n), 0);
+      reg_expect(REG_ANC_DROP_COUNT + 12'(4 * n), 0);
     for (int n = 0; n < 4; n++)
-      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+      reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), 0);
 
     // Twenty-eight InfoFrames at once, so every queue holds more than half its 32 packets and
     // queue 3 wraps past its 32nd packet. sdi0 is disabled while its queue still holds most of
@@ -1695,14 +1698,14 @@ module loess_h2s_tb;
     wait (u_source.packet_queue.size() == 0);
     wait_ns(40.0);
     u_link0.arm_cut(CUT_STOP);
-    reg_write(ADDR_CONTROL, 32'h0000_000E);
+    reg_write(REG_CONTROL, 32'h0000_000E);
     wait_ns(500.0);
     if (u_link0.packets.size() > 20)
       fail($sformatf("sdi0 sent %0d of the 28 InfoFrames before it was disabled",
                      u_link0.packets.size()));
     check_packets(4'b0001, 4'b0001);
     restart_packet_check(4'b0001);
-    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    reg_write(REG_CONTROL, 32'h0000_000F);
     wait_ns(100.0);
     for (int i = 0; i < 6; i++)
       send_packet(i % 2 == 0 ? 8'h02 : 8'h8A, index++);
@@ -1721,13 +1724,13 @@ module loess_h2s_tb;
     check_packets();
     for (int n = 0; n < 4; n++) begin
       longint drops;
-      read_counter(ADDR_ANC_DROP_COUNT + 12'(4 * n), drops);
+      read_counter(REG_ANC_DROP_COUNT + 12'(4 * n), drops);
       expect_range($sformatf("packets dropped for sdi%0d in the long stream", n),
-                   drops - drops_before[n], 256, 360 - 32);
+                   drops - drops_before[n], 256, 360 - ANC_QUEUE_PACKETS);
     end
-    reg_expect(ADDR_DROP_COUNT, 0);
+    reg_expect(REG_DROP_COUNT, 0);
     for (int n = 0; n < 4; n++)
-      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+      reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), 0);
   endtask
 
   // Pass-through: three clk_pass stages from the first clock, no reset
@@ -1765,7 +1768,7 @@ module loess_h2s_tb;
     int restarts_before[4];
     watchdog_us = 80;
     start_links(4'hF);
-    reg_write(ADDR_IRQ_ENABLE, 32'h0000_00F0);
+    reg_write(REG_IRQ_ENABLE, WINDOW_MISS_IRQS);
     u_source.stretch_frame = 1;
     u_source.stretch_line = 4;
     u_source.stretch_cycles = 400;
@@ -1778,9 +1781,9 @@ module loess_h2s_tb;
       begin
         while (u_link0.black_lines == 0)
           @(posedge clk_sdi);
-        reg_read(ADDR_STATUS, status);
-        expect_equal("STATUS.link_black after the miss", status[11:8], 4'hF);
-        expect_equal("STATUS.link_running after the miss", status[7:4], 0);
+        reg_read(REG_STATUS, status);
+        expect_equal("STATUS.link_black after the miss", status[STATUS_BLACK_LSB +: 4], 4'hF);
+        expect_equal("STATUS.link_running after the miss", status[STATUS_RUNNING_LSB +: 4], 0);
         realign_cycle = u_link0.cycle;
         wait_restart(restarts_before, 4'hF, 4000);
         `ALL_LINKS(allow_black = 0)
@@ -1793,16 +1796,17 @@ module loess_h2s_tb;
     check_alignment(realign_cycle);
     begin
       longint misses;
-      read_counter(ADDR_WINDOW_MISS_COUNT + 12'h8, misses);
+      read_counter(REG_WINDOW_MISS_COUNT + 12'h8, misses);
       expect_range("WINDOW_MISS_COUNT of sdi2", misses, 1, 4);
-      read_counter(ADDR_WINDOW_MISS_COUNT + 12'hC, misses);
+      read_counter(REG_WINDOW_MISS_COUNT + 12'hC, misses);
       expect_range("WINDOW_MISS_COUNT of sdi3", misses, 1, 4);
     end
-    reg_expect(ADDR_IRQ_STATUS, 32'hC0, 32'hC0);
+    reg_expect(REG_IRQ_STATUS, link_bits(WINDOW_MISS_IRQS, 4'b1100),
+                 link_bits(WINDOW_MISS_IRQS, 4'b1100));
     expect_equal("cfg_irq on a window miss", cfg_irq, 1);
-    reg_read(ADDR_STATUS, status);
-    expect_equal("STATUS.link_running after realignment", status[7:4], 4'hF);
-    expect_equal("STATUS.link_black after realignment", status[11:8], 0);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.link_running after realignment", status[STATUS_RUNNING_LSB +: 4], 4'hF);
+    expect_equal("STATUS.link_black after realignment", status[STATUS_BLACK_LSB +: 4], 0);
     wait_ns(1000.0);
 
     // Window ends: START_DELAY 50 ns inside each end of the range derived for the short raster
@@ -1813,8 +1817,8 @@ module loess_h2s_tb;
       longint misses;
       longint link_misses[4];
       `ALL_LINKS(checking = 0)
-      reg_write(ADDR_CONTROL, 0);
-      reg_write(ADDR_START_DELAY, delay);
+      reg_write(REG_CONTROL, 0);
+      reg_write(REG_START_DELAY, delay);
       rst_core_n = 0;
       wait_ns(20.0);
       rst_core_n = 1;
@@ -1823,11 +1827,11 @@ module loess_h2s_tb;
       `ALL_LINKS(allow_black = step == 2)
       for (int link = 0; link < 4; link++)
         video[link] = link_video_lines(link);
-      reg_write(ADDR_CONTROL, 32'h0000_000F);
+      reg_write(REG_CONTROL, 32'h0000_000F);
       wait_ns(3.0 * SHORT_V_TOTAL * SHORT_H_TOTAL / 4 * HDMI_PERIOD_NS);
       misses = 0;
       for (int n = 0; n < 4; n++) begin
-        read_counter(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), link_misses[n]);
+        read_counter(REG_WINDOW_MISS_COUNT + 12'(4 * n), link_misses[n]);
         misses += link_misses[n];
       end
       $display("START_DELAY %0d: %0d missed lines (%0d %0d %0d %0d), %0d video lines on sdi0",
@@ -1872,7 +1876,7 @@ module loess_h2s_tb;
     u_source.stop = 1;
     wait (u_source.command == 0);
     u_source.stop = 0;
-    reg_write(ADDR_CONTROL, 0);
+    reg_write(REG_CONTROL, 0);
     rst_core_n = 0;
     wait_ns(20.0);
     rst_core_n = 1;
@@ -1881,7 +1885,7 @@ module loess_h2s_tb;
                    OVERWRITE_START_DELAY);
     `ALL_LINKS(checking = 1)
     `ALL_LINKS(allow_black = 1)
-    reg_write(ADDR_CONTROL, 32'h0000_000F);
+    reg_write(REG_CONTROL, 32'h0000_000F);
     for (int link = 0; link < 4; link++) begin
       restarts_before[link] = link_restarts(link);
       video[link] = link_video_lines(link);
@@ -1891,10 +1895,12 @@ module loess_h2s_tb;
     wait_restart(restarts_before, 4'hF, 14000);
     wait_ns(1000.0);
     for (int n = 0; n < 4; n++)
-      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 1);
-    reg_read(ADDR_STATUS, status);
-    expect_equal("STATUS.link_black after the overwritten reads", status[11:8], 4'hF);
-    expect_equal("STATUS.link_running after the overwritten reads", status[7:4], 0);
+      reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), 1);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS.link_black after the overwritten reads",
+                 status[STATUS_BLACK_LSB +: 4], 4'hF);
+    expect_equal("STATUS.link_running after the overwritten reads",
+                 status[STATUS_RUNNING_LSB +: 4], 0);
     for (int link = 0; link < 4; link++) begin
       expect_equal($sformatf("sdi%0d video lines with every read overwritten", link),
                    link_video_lines(link) - video[link], 0);
@@ -1906,7 +1912,7 @@ module loess_h2s_tb;
     wait_ns(1000.0);
     check_alignment(realign_cycle);
     for (int n = 0; n < 4; n++)
-      reg_expect(ADDR_WINDOW_MISS_COUNT + 12'(4 * n), 2);
+      reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), 2);
     u_source.stop = 1;
   endtask
 

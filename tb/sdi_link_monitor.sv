@@ -14,7 +14,7 @@ module sdi_link_monitor
   int active_words = 48;
   int lines_per_frame = 6;
   int active_lines = 4;
-  logic [31:0] payload_id = 32'h0180_CBCE;
+  logic [31:0] payload_id = PAYLOAD_ID_RESET;
 
   // What the stream may do, set by the test
   bit checking = 0;
@@ -231,7 +231,7 @@ module sdi_link_monitor
     if (anc_state != 1)
       return;
     anc_state = 0;
-    if (anc_samples.size() >= 4 ? anc_samples[3][7:0] == 8'h41
+    if (anc_samples.size() >= 4 ? anc_samples[3][7:0] == ANC_PAYLOAD_DID
         : anc_start == 4 && line_number == active_lines + 1)
       return;
     packet = '0;
@@ -411,8 +411,9 @@ module sdi_link_monitor
   // add to the loss.
   task automatic check_lost_words();
     lost_words.push_back(pending_lost);
-    if (pending_lost < 1 || pending_lost > 32)
-      fail($sformatf("%0d words lost over an SDI reset, expected 1 to 32", pending_lost));
+    if (pending_lost < 1 || pending_lost > OUTPUT_FIFO_WORDS)
+      fail($sformatf("%0d words lost over an SDI reset, expected 1 to %0d", pending_lost,
+                     OUTPUT_FIFO_WORDS));
   endtask
 
   task automatic check_crc(logic [39:0] word);
@@ -460,30 +461,30 @@ module sdi_link_monitor
     did = anc_samples[3][7:0];
     sdid = anc_samples[4][7:0];
     count = anc_samples[5][7:0];
-    if (did == 8'h41) begin
+    if (did == ANC_PAYLOAD_DID) begin
       logic [31:0] expected;
       expected = {LINK[1:0], payload_id[29:0]};
       payload_packets++;
       payload_in_line = 1;
-      if (sdid != 8'h01 || count != 4)
+      if (sdid != ANC_PAYLOAD_SDID || count != ANC_PAYLOAD_COUNT)
         fail("payload ID header");
       else if ({anc_samples[9][7:0], anc_samples[8][7:0], anc_samples[7][7:0],
                 anc_samples[6][7:0]} != expected)
         fail($sformatf("payload ID bytes, expected %08h", expected));
       if (line_number != active_lines + 1 || packets_in_line != 0)
         fail("payload ID out of place");
-    end else if (did == 8'h50) begin
+    end else if (did == ANC_HDMI_DID) begin
       logic [247:0] packet;
-      if (count != 30)
+      if (count != ANC_HDMI_COUNT)
         fail("HDMI packet data count");
       if (line_number == active_lines + 1 && !payload_in_line)
         fail("HDMI packet ahead of the payload ID");
-      if (!(sdid == 8'h02 || (sdid >= 8'h81 && sdid <= 8'h8F)))
+      if (!(sdid == HB0_AUDIO || (sdid >= HB0_INFOFRAME_FIRST && sdid <= HB0_INFOFRAME_LAST)))
         fail($sformatf("HDMI packet type %02h should have been discarded", sdid));
-      if (sdid == 8'h02 && LINK != 0)
+      if (sdid == HB0_AUDIO && LINK != 0)
         fail("audio packet on a link other than sdi0");
       packet[247:240] = sdid;
-      for (int i = 0; i < 30; i++)
+      for (int i = 0; i < ANC_HDMI_COUNT; i++)
         packet[239 - 8 * i -: 8] = anc_samples[6 + i][7:0];
       packets.push_back(packet);
       packet_bytes.push_back(31);
@@ -496,12 +497,12 @@ module sdi_link_monitor
   endtask
 
   task automatic check_hanc(logic [39:0] word);
-    if (word[9:0] != BLANK_C || word[29:20] != BLANK_C)
+    if (word[9:0] != BLANKING_C || word[29:20] != BLANKING_C)
       fail("C sample in HANC");
 
     // No sample of a packet is 040h, except the one that pads its last word, so a blanking
     // word inside a packet is where the stream was cut
-    if (anc_state == 1 && word == IDLE_WORD) begin
+    if (anc_state == 1 && word == IDLE_LINK_WORD) begin
       fail("blanking word inside an ancillary packet");
       return;
     end
@@ -511,7 +512,7 @@ module sdi_link_monitor
         sample = s == 0 ? word[19:10] : word[39:30];
         if (anc_samples.size() < anc_length)
           anc_samples.push_back(sample);
-        else if (sample != BLANK_Y)
+        else if (sample != BLANKING_Y)
           fail("sample after the end of a packet");
         if (anc_samples.size() == 6)
           anc_length = 7 + anc_samples[5][7:0];
@@ -530,7 +531,7 @@ module sdi_link_monitor
       anc_samples.push_back(word[39:30]);
       anc_length = 6;
     end else begin
-      if (word != IDLE_WORD)
+      if (word != IDLE_LINK_WORD)
         fail("HANC word is neither packet nor blanking");
       if (position == 4 && line_number == active_lines + 1)
         fail("no payload ID at word 4 of the first blanking line");
@@ -546,7 +547,7 @@ module sdi_link_monitor
     active_words_checked++;
     if (maybe_restart && a == 0) begin
       maybe_restart = 0;
-      if (word == IDLE_WORD) begin
+      if (word == IDLE_LINK_WORD) begin
         check_lost_words();
       end else begin
         kind = RUNNING;
@@ -562,7 +563,7 @@ module sdi_link_monitor
       end
     end
     if (kind == BLACK) begin
-      if (word != IDLE_WORD)
+      if (word != IDLE_LINK_WORD)
         fail("video in a black frame");
       black_in_line = 1;
       last_active = a;
@@ -582,7 +583,7 @@ module sdi_link_monitor
                          frame, min_frame, eav_cycles[$], min_frame_cycle));
         if (last_frame >= 0 && frame != last_frame + 1 && !(allow_repeat && frame == last_frame))
           fail($sformatf("frame %0d follows frame %0d", frame, last_frame));
-      end else if (word == IDLE_WORD && allow_black) begin
+      end else if (word == IDLE_LINK_WORD && allow_black) begin
         kind = BLACK;
         black_in_line = 1;
         last_active = a;
@@ -597,7 +598,7 @@ module sdi_link_monitor
       return;
     expected = expected_active(a);
     if (word != expected) begin
-      if (word == IDLE_WORD && allow_black) begin
+      if (word == IDLE_LINK_WORD && allow_black) begin
         kind = BLACK;
         black_in_line = 1;
       end else begin
@@ -690,7 +691,7 @@ module sdi_link_monitor
     bit line_word;
     fits = 0;
     line_word = 0;
-    if (word == IDLE_WORD || (word[9:0] == BLANK_C && word[29:20] == BLANK_C)
+    if (word == IDLE_LINK_WORD || (word[9:0] == BLANKING_C && word[29:20] == BLANKING_C)
         || word == TRS_FIRST_WORD || valid_xyz_word(word)) begin
       fits = 1;
     end else if (hunt_video(word)) begin
@@ -708,7 +709,7 @@ module sdi_link_monitor
     if (!fits)
       fail("word after an SDI reset belongs to no part of a line");
     hunt_after_line_number = line_word;
-    if (word != IDLE_WORD)
+    if (word != IDLE_LINK_WORD)
       hunt_seen_word = 1;
   endtask
 
@@ -719,7 +720,7 @@ module sdi_link_monitor
     take_word(word, next);
     if (deviation) begin
       deviation = 0;
-      if (cut_expected == CUT_STOP && !stub && entry == ENTRY_WHOLE && word != IDLE_WORD
+      if (cut_expected == CUT_STOP && !stub && entry == ENTRY_WHOLE && word != IDLE_LINK_WORD
           && (position == 2 || position == 3)) begin
         stop_between_lines(word);
         return;
@@ -764,12 +765,12 @@ module sdi_link_monitor
       check_hunt(word);
       return;
     end else if (position == STOPPED) begin
-      if (word != IDLE_WORD)
+      if (word != IDLE_LINK_WORD)
         fail("word after the link stopped, before its next line");
       return;
     end else if (position == BETWEEN) begin
       if (!started) begin
-        if (word != IDLE_WORD)
+        if (word != IDLE_LINK_WORD)
           fail("word before the first line");
         return;
       end
@@ -827,7 +828,7 @@ module sdi_link_monitor
       crc_c_run = crc18(crc18(crc_c_run, word[9:0]), word[29:20]);
       crc_y_run = crc18(crc18(crc_y_run, word[19:10]), word[39:30]);
       if (vertical || line_number > active_lines) begin
-        if (word != IDLE_WORD)
+        if (word != IDLE_LINK_WORD)
           fail("active word of a blanking line");
       end else begin
         check_active(word);
