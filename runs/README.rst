@@ -39,5 +39,26 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - 7,273
 
-Pictures: ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light
+   * - :doc:`c1_clock_tree`
+     - 4430af4
+     - clock tree
+     - -22.2
+     - 0 or better
+     - -22.2
+     - +9.6 (FF), +14.3 (SS)
+     - not run
+     - not run
+     - 8,129
+   * - :doc:`g1_global_route`
+     - 4430af4
+     - global route
+     - -133.7
+     - not recorded
+     - -157.4
+     - -8.0 (FF)
+     - 0
+     - not run
+     - not recorded
+
+Pictures: ``g1_congestion.png`` is the global-route congestion map of run g1. ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light
 blue, taps yellow).
