@@ -42,8 +42,8 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
    * - :doc:`c1_clock_tree`
      - 4430af4
      - clock tree
-     - -22.2
-     - 0 or better
+     - -22.2 (worst of all clocks)
+     - not recorded
      - -22.2
      - +9.6 (FF), +14.3 (SS)
      - not run
@@ -52,7 +52,7 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
    * - :doc:`g1_global_route`
      - 4430af4
      - global route
-     - -133.7
+     - -133.7 (worst of all clocks)
      - not recorded
      - -157.4
      - -8.0 (FF)
