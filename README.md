@@ -11,22 +11,26 @@ SRAMs, five clocks and the modes `func` and `shift`.
 
 ![Placed design, run p3](runs/p3_place.png)
 
-The design is **not signed off**. It is placed, not yet routed. The table gives each target of the
-specification with the figure measured so far and the run that gave it.
+The design is **not signed off**. It is placed, its clock trees are built and it is globally routed
+without overflow, but the clk_core tree misses its insertion and skew limits and detailed routing has
+not finished. The table gives each target of the specification with the figure measured so far and
+the run that gave it (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 5% OCV, clk_core 888.889 ps | WNS >= 0 | +29.4 ps at placement, ideal clocks | p3, 1f2c0cd |
 | Setup at SS, other clocks | WNS >= 0 | +141.3 ps worst (clk_pass), placement | p3, 1f2c0cd |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | not yet measured (no clock tree) | |
+| Setup at SS after the clock tree, all clocks | WNS >= 0 | -22.2 ps (1 endpoint); -133.7 ps (2 endpoints) at global route | c1, g1, 4430af4 |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | +9.6 ps at FF and +14.3 ps at SS after the tree, func flow SDC; -8.0 ps at FF at global route; TT and shift not yet measured | c1, g1, 4430af4 |
 | Placed cells | about 48,000 | 45,763 | p3, 1f2c0cd |
 | SRAMs | 22 | 22 | p3, 1f2c0cd |
 | SLVT share | at most 35% of cells | 8.4% (synthesis) | p3, 1f2c0cd |
 | Utilization at start | 53% | 53.8% placed (cells and macros) | p3, 1f2c0cd |
 | Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s | bench `workload` |
-| Clock skew per domain | 80 ps | not yet measured | |
-| Insertion delay | 350 ps, clk_cfg 420 ps | not yet measured | |
-| Hold buffers | under 10% of cell area | not yet measured | |
+| Clock skew per domain, SS | 80 ps | clk_core 155.5 ps (miss); clk_cfg 13.1, clk_hdmi 33.9, clk_sdi 48.4, clk_pass 22.6 ps | c1, 4430af4 |
+| Insertion delay, SS | 350 ps, clk_cfg 420 ps | clk_core 530.3 ps mean (miss); clk_cfg 378.1 ps from the clk_core port; others 193 to 199 ps | c1, 4430af4 |
+| Hold buffers | under 10% of cell area | 8.52% (6,788 buffers, 692.8 of 8,128.5 um2) | c1, 4430af4 |
+| Routing overflow | 0 | 0 at global route | g1, 4430af4 |
 | Static IR drop | 3% per rail | not yet measured | |
 
 ## Building
