@@ -39,6 +39,16 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - 7,273
 
+   * - :doc:`p4_placement`
+     - 219d7a6
+     - placement
+     - +39.1
+     - +160.2 (clk_pass)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,246
    * - :doc:`c1_clock_tree`
      - 4430af4
      - clock tree

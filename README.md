@@ -18,11 +18,11 @@ the run that gave it (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, clk_core 888.889 ps | WNS >= 0 | +29.4 ps at placement, ideal clocks | p3, 1f2c0cd |
-| Setup at SS, other clocks | WNS >= 0 | +141.3 ps worst (clk_pass), placement | p3, 1f2c0cd |
+| Setup at SS, 5% OCV, clk_core 888.889 ps | WNS >= 0 | +39.1 ps at placement, ideal clocks | p4, 219d7a6 |
+| Setup at SS, other clocks | WNS >= 0 | +160.2 ps worst (clk_pass), placement | p4, 219d7a6 |
 | Setup at SS after the clock tree, all clocks | WNS >= 0 | -22.2 ps (1 endpoint); -133.7 ps (2 endpoints) at global route | c1, g1, 4430af4 |
 | Hold at SS, TT and FF, both modes | WNS >= 0 | +9.6 ps at FF and +14.3 ps at SS after the tree, func flow SDC; -8.0 ps at FF at global route; TT and shift not yet measured | c1, g1, 4430af4 |
-| Placed cells | about 48,000 | 45,763 | p3, 1f2c0cd |
+| Placed cells | about 48,000 | 45,635 at placement, 53,665 after the trees and repair | p4, g1 |
 | SRAMs | 22 | 22 | p3, 1f2c0cd |
 | SLVT share | at most 35% of cells | 8.4% (synthesis) | p3, 1f2c0cd |
 | Utilization at start | 53% | 53.8% placed (cells and macros) | p3, 1f2c0cd |
