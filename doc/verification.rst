@@ -63,7 +63,9 @@ Results
 -------
 
 These figures come from ``signoff run signoff/loess_h2s.toml --only lock,design,bench,mutants,coverage``
-on the testbench of commit 32d2a9a. All twelve runs take about 9 s together.
+on commit 017a8b8. All twelve runs take about 9 s together. The testbench keeps its own register
+map, reset values and link constants, typed from the interface document, so a wrong reset value in
+the RTL fails it (a START_DELAY reset value of 4160 failed ``axi_reset`` and ``reset_all``).
 
 .. list-table::
    :header-rows: 1
