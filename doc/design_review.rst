@@ -88,7 +88,8 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
    * - R9
      - A macro clock lead set at FF grows to about 60 ps at SS and breaks the 80 ps skew limit.
      - moderate
-     - The lead is 30 to 40 ps at SS, and one delay cell per macro input is budgeted.
+     - The macro clock pins arrive 30 to 40 ps early at SS, and one delay cell per macro input is
+       budgeted.
      - planned: per-corner report of macro clock pins against register leaves, and the hold report by
        macro.
    * - S1
