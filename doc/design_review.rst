@@ -83,15 +83,16 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
      - moderate
      - The divider is clocked from an early tap and left out of clk_core's skew count. The budget is
        written stage by stage.
-     - planned: clock tree report of divider arrival and clk_cfg leaves per corner, failing above
-       420 ps.
+     - ``make check-clocks`` reports the clk_cfg leaves from the clk_core port in each mode and
+       corner and fails above 420 ps. Run c1: 378 ps at SS, with the divider on the root buffer.
    * - R9
      - A macro clock lead set at FF grows to about 60 ps at SS and breaks the 80 ps skew limit.
      - moderate
      - The macro clock pins arrive 30 to 40 ps early at SS, and one delay cell per macro input is
        budgeted.
-     - planned: per-corner report of macro clock pins against register leaves, and the hold report by
-       macro.
+     - ``make check-clocks`` lists every macro clock pin against the register mean in each corner,
+       and ``make hold-report`` gives the hold buffers by macro. Run c1 shows clk_core's macro pins
+       -32 to +121 ps early at SS, outside the planned band, which the next tree must correct.
    * - S1
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.
