@@ -190,7 +190,56 @@ if {$step eq "tree"} {
     $buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
     $buffer setPlacementStatus PLACED
   }
-  puts "Tree: $removed delay buffers of the tree builder removed"
+  # Trunks from the ports
+  # The clock ports sit on the die's edges, up to 200 um from the roots of
+  # their trees, and that wire alone took about 200 ps at SS. It gets a
+  # BUFx16f every 50 um on an L-shaped path to the centre of its loads.
+  set trunk_count 0
+  foreach port {clk_core clk_hdmi clk_sdi clk_pass} {
+    set net [$block findNet ${port}_buffered]
+    lassign [[$block findInst ${port}_port_buffer] getLocation] x0 y0
+    set loads {}
+    set x1 0
+    set y1 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      incr x1 $x
+      incr y1 $y
+    }
+    set x1 [expr {$x1 / [llength $loads]}]
+    set y1 [expr {$y1 / [llength $loads]}]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {int($length / (50.0 * $dbu))}]
+    set input $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set along [expr {$length * $stage / ($stages + 1.0)}]
+      set dx [expr {abs($x1 - $x0)}]
+      if {$along <= $dx} {
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
+      }
+      set name "${port}_trunk_$stage"
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] $name]
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set input $output
+      incr trunk_count
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  puts "Tree: $removed delay buffers of the tree builder removed, $trunk_count trunk buffers"
   detailed_placement
 
   set ::clock_tree_built 1
@@ -202,9 +251,11 @@ if {$step eq "tree"} {
   # cross the macro row later than the rest. Working down from the root, each
   # net whose latest leaf is more than one buffer early gets buffers in front
   # of all its loads, so early subtrees are delayed as a whole. The target is
-  # the 98th percentile of the leaves, so that a few late leaves do not set the
+  # the 95th percentile of the leaves, so that a few late leaves do not set the
   # latency of the whole tree.
-  set pad_step 20.0
+  # A padding buffer adds 25 to 30 ps at SS; counting 28 leaves the first
+  # pass short rather than over, and the second pass makes up the rest.
+  set pad_step 28.0
   proc leaf_arrivals {} {
     global sinks
     set values {}
@@ -257,8 +308,43 @@ if {$step eq "tree"} {
     }
   }
 
+  # Move the given loads of a net behind a chain of buffers of their own
+  proc pad_loads {net loads count master} {
+    set block [ord::get_db_block]
+    lassign [[[net_driver $net] getInst] getLocation] x y
+    set input $net
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set name "clkpad_[incr ::pad_count]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set input $output
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+
   proc pad_tree {net target shift} {
-    global children latest pad_step db
+    global children sinks latest pad_step db
+    # Registers hung directly on a net that also drives buffers are padded
+    # on their own.
+    if {[llength $children($net)] && [llength $sinks($net)]} {
+      set direct 0.0
+      foreach iterm $sinks($net) {
+        set direct [expr {max($direct, [rise_arrival $iterm])}]
+      }
+      set early [expr {$target - $direct - $shift}]
+      if {$early >= $pad_step} {
+        pad_loads $net $sinks($net) [expr {min(8, int($early / $pad_step))}] [$db findMaster BUFx4_ASAP7_75t_SL]
+        set sinks($net) {}
+      }
+    }
     set early [expr {$target - $latest($net) - $shift}]
     if {$early >= $pad_step} {
       set count [expr {min(8, int($early / $pad_step))}]
@@ -307,7 +393,7 @@ if {$step eq "tree"} {
   estimate_parasitics -placement
 
   foreach domain $domains {
-    for {set pass 0} {$pass < 2} {incr pass} {
+    for {set pass 0} {$pass < 3} {incr pass} {
       array unset children
       array unset sinks
       array unset gated
@@ -316,7 +402,7 @@ if {$step eq "tree"} {
       walk_tree $root children sinks gated
       latest_below $root
       set arrivals [leaf_arrivals]
-      set target [lindex $arrivals [expr {int(0.98 * ([llength $arrivals] - 1))}]]
+      set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
       # The root net stays as it is: the divider tap sits on it.
       foreach child $children($root) {
         set tops [expr {$domain eq "clk_cfg" ? [list $child] : $children($child)}]
@@ -456,31 +542,31 @@ if {$step eq "tree"} {
     }
     estimate_parasitics -placement
   }
-  # Branches still late move to any tap within 120 um, and branches still
-  # early get buffers in front of the macro pin.
-  foreach domain [dict keys $branches] {
-    domain_leaf_mean $domain
-    set wide_taps {}
-    foreach net [array names children] {
-      set driver [net_driver $net]
-      if {$gated($net) || $driver eq "" || [$net getBTerms] ne ""} continue
-      if {[string match clkmacro_* [[$driver getInst] getName]]} continue
-      lappend wide_taps [list $net [rise_arrival $driver] [[$driver getInst] getLocation]]
-    }
+  # Branches still late climb the tree: each round moves a late branch to the
+  # net that drives its tap's buffer, one stage earlier. Branches still early
+  # then get buffers in front of the macro pin.
+  for {set round 0} {$round < 3} {incr round} {
+    set moved 0
     foreach entry $macro_buffers {
-      lassign $entry buffer iterm entry_domain target
-      if {$entry_domain ne $domain || [rise_arrival $iterm] < $target + 10.0} continue
+      lassign $entry buffer iterm domain target
+      if {[rise_arrival $iterm] < $target + 10.0} continue
       set input [$buffer findITerm A]
+      set tap_driver [[net_driver [$input getNet]] getInst]
+      if {![string match BUF* [[$tap_driver getMaster] getName]]} continue
+      set parent [[$tap_driver findITerm A] getNet]
+      if {[$parent getBTerms] ne ""} continue
       $input disconnect
-      $input connect [nearest_tap $wide_taps [$buffer getLocation] 22.0 $target]
+      $input connect $parent
+      incr moved
     }
+    estimate_parasitics -placement
+    if {!$moved} break
   }
-  estimate_parasitics -placement
   foreach entry $macro_buffers {
     lassign $entry buffer iterm domain target
     set early [expr {$target - [rise_arrival $iterm]}]
     if {$early >= 15.0} {
-      pad_net [[$buffer findITerm Y] getNet] [expr {int(round($early / $pad_step))}] $branch_master
+      pad_net [[$buffer findITerm Y] getNet] [expr {int(round($early / $pad_step))}] [$db findMaster BUFx8_ASAP7_75t_SL]
     }
   }
   detailed_placement
@@ -492,6 +578,24 @@ if {$step eq "tree"} {
       "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $domain \
       [[[$buffer findITerm A] getNet] getName] [rise_arrival $iterm] $target]
   }
+
+  # Tree cells fixed
+  # Legalizing around the hold buffers moved tree buffers by up to 40 um and
+  # made the leaves later. From here on the trees stay where they are.
+  foreach domain $domains {
+    array unset children
+    array unset sinks
+    array unset gated
+    walk_tree [domain_root_net $domain] children sinks gated
+    foreach net [array names children] {
+      set driver [net_driver $net]
+      if {$driver ne "" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+        [$driver getInst] setPlacementStatus FIRM
+      }
+    }
+  }
+  $divider setPlacementStatus FIRM
+  $cfg_mux setPlacementStatus FIRM
 
   # Repair at the slow corner
   estimate_parasitics -placement

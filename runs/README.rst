@@ -70,5 +70,16 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not recorded
 
+   * - :doc:`c2_clock_tree`
+     - this record's commit
+     - clock tree, global route
+     - -19.5 after the tree, -135.3 at global route (worst of all clocks)
+     - not recorded
+     - -19.5, -367.9
+     - +9.7 (FF), +10.9 (SS); +8.0 (FF) at global route
+     - 0
+     - not run
+     - 7,950
+
 Pictures: ``g1_congestion.png`` is the global-route congestion map of run g1. ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light
 blue, taps yellow).

@@ -20,18 +20,28 @@ the run that gave it (records in `runs/`).
 |---|---|---|---|
 | Setup at SS, 5% OCV, clk_core 888.889 ps | WNS >= 0 | +39.1 ps at placement, ideal clocks | p4, 219d7a6 |
 | Setup at SS, other clocks | WNS >= 0 | +160.2 ps worst (clk_pass), placement | p4, 219d7a6 |
-| Setup at SS after the clock tree, all clocks | WNS >= 0 | -22.2 ps (1 endpoint); -133.7 ps (2 endpoints) at global route | c1, g1, 4430af4 |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | +9.6 ps at FF and +14.3 ps at SS after the tree, func flow SDC; -8.0 ps at FF at global route; TT and shift not yet measured | c1, g1, 4430af4 |
+| Setup at SS after the clock tree, all clocks | WNS >= 0 | -19.5 ps (1 endpoint) after the tree; -135.3 ps (3 endpoints) at global route | c2, g2 |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | +9.7 ps at FF and +10.9 ps at SS after the tree, +8.0 ps at FF at global route, func flow SDC; TT and the shift mode not yet measured on a layout | c2, g2 |
 | Placed cells | about 48,000 | 45,635 at placement, 53,665 after the trees and repair | p4, g1 |
 | SRAMs | 22 | 22 | p3, 1f2c0cd |
 | SLVT share | at most 35% of cells | 8.4% (synthesis) | p3, 1f2c0cd |
 | Utilization at start | 53% | 53.8% placed (cells and macros) | p3, 1f2c0cd |
-| Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s | bench `workload` |
-| Clock skew per domain, SS | 80 ps | clk_core 155.5 ps (miss); clk_cfg 13.1, clk_hdmi 33.9, clk_sdi 48.4, clk_pass 22.6 ps | c1, 4430af4 |
-| Insertion delay, SS | 350 ps, clk_cfg 420 ps | clk_core 530.3 ps mean (miss); clk_cfg 378.1 ps from the clk_core port; others 193 to 199 ps | c1, 4430af4 |
-| Hold buffers | under 10% of cell area | 8.52% (6,788 buffers, 692.8 of 8,128.5 um2) | c1, 4430af4 |
-| Routing overflow | 0 | 0 at global route | g1, 4430af4 |
+| Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s | bench `workload`, 017a8b8 |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | 017a8b8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 017a8b8 |
+| Clock skew per domain, SS | 80 ps | clk_core 98.7 ps (miss); clk_cfg 13.1, clk_hdmi 57.0, clk_sdi 53.2, clk_pass 29.7 ps | c2 |
+| Insertion delay, SS | 350 ps, clk_cfg 420 ps | clk_core 442.8 ps mean (miss); clk_cfg 369.6 ps from the clk_core port; others 210 to 218 ps | c2 |
+| Hold buffers | under 10% of cell area | 6.63% (5,164 buffers, 527.0 of 7,949.5 um2) | c2 |
+| Routing overflow | 0 | 0 at global route | g2 |
 | Static IR drop | 3% per rail | not yet measured | |
+| Sign-off in both modes at every corner | SIGNOFF PASS | not run: only lock, design, bench, coverage, mutants and the early checks have run | |
+
+Closed so far: the specification and interface, the reference model, the full RTL, the testbench
+with every run passing, coverage and mutants above their bars, the constraints of both modes, and the
+flow through placement, which CI runs from a clean checkout. Open: the clk_core tree, which is over
+its insertion and skew limits; setup at global route on three endpoints; detailed routing, which has
+not converged yet; the GDS and the hand-off views; and every check of the sign-off command beyond
+those named above. The RTL is not frozen yet.
 
 ## Building
 
