@@ -71,7 +71,7 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not recorded
 
    * - :doc:`c2_clock_tree`
-     - this record's commit
+     - 4db982e
      - clock tree, global route
      - -19.5 after the tree, -135.3 at global route (worst of all clocks)
      - not recorded
