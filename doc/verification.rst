@@ -1,7 +1,7 @@
 LOESS-H2S verification
 ======================
 
-The block is verified at its ports by one self-checking testbench, written from the specification
+The block is checked at its ports by one self-checking testbench, written from the specification
 and the reference model and never from the RTL. The sign-off command runs it on the RTL with
 coverage and mutants, and our own scripts cover what it does not: the reference model's tests, a
 four-state reset simulation, a shift simulation of every scan chain, and the flow's checks of the
