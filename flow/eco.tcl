@@ -1,0 +1,111 @@
+# Post-route ECO: timing on the extracted parasitics at both corners, and a
+# repair round with incremental routing where either corner fails
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir route.tcl]
+source [file join $flow_dir clock_tree.tcl]
+
+read_db $result_dir/8_route.odb
+routing_setup
+foreach scene {slow fast} {
+  read_spef -corner $scene $result_dir/8_route.spef
+}
+timing_summary $result_dir/9_eco_timing_before.txt
+
+proc worst {scene kind} {
+  get_property [lindex [find_timing_paths -scenes $scene -path_delay $kind -sort_by_slack] 0] slack
+}
+set failing 0
+foreach scene {slow fast} {
+  foreach kind {max min} {
+    if {[worst $scene $kind] < 0} {
+      set failing 1
+    }
+  }
+}
+
+if {$failing} {
+  # Repair round
+  # Cells already placed are locked, so that only new and resized cells
+  # move. Every net whose pins changed loses its wires and is routed again.
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+
+  # Delay cells on paths that fail setup
+  # Hold repair at SS and at FF each put HB4 delay cells on the scan input
+  # paths, which then miss setup at SS by over 100 ps. A general setup
+  # repair on the routed design did not finish a single pass in 20 minutes.
+  # Instead, the delay cells in the buffer chain ahead of each failing
+  # endpoint become BUFx2, about 95 ps less each at SS, as many as the slack
+  # needs with 10 ps to spare.
+  foreach path [find_timing_paths -scenes slow -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set need [expr {10.0 - [get_property $path slack]}]
+    set net [[sta::sta_to_db_pin [get_property $path endpoint]] getNet]
+    set delay_cells {}
+    for {set depth 0} {$depth < 20} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        lappend delay_cells $inst
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    foreach inst $delay_cells {
+      if {$need <= 0} break
+      replace_cell [$inst getName] BUFx2_ASAP7_75t_R
+      set need [expr {$need - 95.0}]
+    }
+  }
+
+  unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -allow_setup_violations
+  set_flow_dont_use
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $result_dir/9_eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+  write_db $result_dir/9_eco.odb
+  extract_both $result_dir/9_eco.spef
+} else {
+  write_db $result_dir/9_eco.odb
+  file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef
+}
+timing_summary $result_dir/9_eco_timing.txt
