@@ -106,15 +106,17 @@ $(PD)/final.gds: $(STAMP)/final
 	  -rd out_file=$@ -rd tech_file=$(PD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/gds.log
 
 # Hand-off views: abstract, timing model per corner (one session each),
-# netlist, parasitics per corner and the constraints of each mode as read
+# netlist, parasitics per corner and the constraints of each mode as read.
+# func.sdc and shift.sdc source the files beside them, so the whole folder
+# goes with them.
 VIEWS := $(PD)/views
 views: $(PD)/final.gds
 	@mkdir -p $(VIEWS)
 	VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOG)/views_abstract.log
 	VIEW=slow $(OPENROAD) flow/views.tcl > $(LOG)/views_slow.log
 	VIEW=fast $(OPENROAD) flow/views.tcl > $(LOG)/views_fast.log
-	cp constraints/func.sdc $(VIEWS)/loess_h2s_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/loess_h2s_shift.sdc
+	@mkdir -p $(VIEWS)/constraints
+	cp constraints/*.sdc constraints/*.tcl $(VIEWS)/constraints/
 
 # Insertion delay and skew of every tree, per mode and corner
 CLOCK_DB ?= $(PD)/6_cts.odb
