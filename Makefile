@@ -79,6 +79,7 @@ $(PD)/5_place.odb: $(STAMP)/place
 $(PD)/6_cts.odb: $(STAMP)/cts
 	CTS_STEP=tree $(TIME) $(OPENROAD) flow/cts.tcl > $(LOG)/6_1_tree.log
 	CTS_STEP=hold $(TIME) $(OPENROAD) flow/cts.tcl > $(LOG)/6_2_hold.log
+	CTS_STEP=shift $(TIME) $(OPENROAD) flow/cts.tcl > $(LOG)/6_3_shift.log
 	CTS_STEP=final $(TIME) $(OPENROAD) flow/cts.tcl > $(LOG)/6_cts.log
 
 $(PD)/7_grt.odb: $(STAMP)/grt

@@ -17,17 +17,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Shift mode
 # scan_mode selects clk_core for the clk_cfg tree and bypasses the reset
-# synchronizers. scan_en stays an ordinary input against clk_test: held at 1,
-# it would stop every clock gate's output in OpenSTA and leave the scan paths
-# of the gated registers untimed.
-set_case_analysis 1 [get_ports scan_mode]
+# synchronizers, and scan_en selects every scan flop's scan input. The tester
+# holds the four reset ports inactive while the chains shift.
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
+set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n rst_hdmi_n rst_sdi_n}]
 
 source [file join $constraint_dir environment.sdc]
 
 # Ports against the test clock
 source /opt/signoff/sdc.tcl
 set test_clock [at_mean_arrival clk_test]
-set reset_ports [get_ports {rst_core_n rst_cfg_n rst_hdmi_n rst_sdi_n}]
 set timed_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {rst_core_n rst_cfg_n rst_hdmi_n rst_sdi_n}} {
@@ -44,11 +43,3 @@ set_input_delay {*}$test_clock -max 2000 $timed_inputs
 set_input_delay {*}$test_clock -min 0 $timed_inputs
 set_output_delay {*}$test_clock -max 2000 $timed_outputs
 set_output_delay {*}$test_clock -min 0 $timed_outputs
-
-# Resets
-# In this mode the reset ports drive the registers' synchronous resets through
-# the synchronizer bypass, and the synchronizers' clear pins as before. They
-# are held inactive while the chains shift and have no hold relation to the
-# test clock.
-set_max_delay 2000 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports

@@ -12,14 +12,14 @@ set result_dir $::env(RESULT_DIR)
 set step $::env(CTS_STEP)
 set_thread_count 8
 
-set input [dict get {tree 5_place hold 6_1_tree final 6_2_hold} $step]
+set input [dict get {tree 5_place hold 6_1_tree shift 6_2_hold final 6_3_shift} $step]
 read_db $result_dir/$input.odb
-set corner [expr {$step eq "hold" ? "fast" : "slow"}]
+set corner [expr {$step in {hold shift} ? "fast" : "slow"}]
 read_corner_views [list $corner]
 if {$step ne "tree"} {
   set ::clock_tree_built 1
 }
-read_constraints constraints/flow.sdc
+read_constraints [expr {$step eq "shift" ? "constraints/shift.sdc" : "constraints/flow.sdc"}]
 set_flow_dont_use
 source $platform/setRC.tcl
 # Clock wires are estimated on M5, where the trees are routed.
@@ -62,6 +62,24 @@ if {$step eq "hold"} {
   write_db $result_dir/6_2_hold.odb
 }
 
+# Hold in scan shift at the fast corner
+# One test clock drives all five trees, whose latencies differ by up to
+# 230 ps at SS, so the flops of the early trees feed the synchronizers and
+# the scan outputs of the late ones too soon. The sign-off constraints of the
+# shift mode are read as they are.
+if {$step eq "shift"} {
+  estimate_parasitics -placement
+  set report [open $result_dir/6_3_shift_timing.txt w]
+  puts $report "shift before: [slack_line min]"
+  repair_hold 15
+  detailed_placement
+  estimate_parasitics -placement
+  puts $report "shift after:  [slack_line min]"
+  close $report
+  puts [read [open $result_dir/6_3_shift_timing.txt]]
+  write_db $result_dir/6_3_shift.odb
+}
+
 # Last repair and reports at the slow corner
 if {$step eq "final"} {
   estimate_parasitics -placement
@@ -76,6 +94,7 @@ if {$step eq "final"} {
   puts $report [slack_line max]
   puts $report [slack_line min]
   puts $report [read [open $result_dir/6_2_hold_timing.txt]]
+  puts $report [read [open $result_dir/6_3_shift_timing.txt]]
   set hold_count 0
   set hold_area 0.0
   set cell_area 0.0
@@ -155,6 +174,89 @@ if {$step eq "tree"} {
     odb::dbNet_destroy $output
     incr removed
   }
+
+  # Branch buffers over their loads
+  # The tree builder keeps its buffers off the macro row, and those of the
+  # south band's branches were left on the row's north edge: their leaf wires
+  # crossed the row, with up to 390 ps of slew at the leaf buffers. Working
+  # up from the leaves, each buffer that drives two or more tree buffers
+  # moves to the median of its loads, and off the macro row to the side that
+  # holds most of them. A clock gate stays beside the root buffer of its tree.
+  proc median {values} {
+    set values [lsort -real $values]
+    set middle [expr {[llength $values] / 2}]
+    if {[llength $values] % 2} {
+      return [lindex $values $middle]
+    }
+    expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2.0}
+  }
+  set row_box {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set box [$inst getBBox]
+    if {$row_box eq ""} {
+      set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $row_box x0 y0 x1 y1
+    set row_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  lassign $row_box row_x0 row_y0 row_x1 row_y1
+  set branch_buffers {}
+  set clock_gates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend clock_gates $inst
+      continue
+    }
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set buffer_loads 0
+    set leaf 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        incr buffer_loads
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf && $buffer_loads > 1} {
+      lappend branch_buffers $inst
+    }
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $clock_gates {
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          $inst setLocation {*}[[$iterm getInst] getLocation]
+        }
+      }
+    }
+    foreach inst $branch_buffers {
+      set xs {}
+      set ys {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [median $xs]
+      set y [median $ys]
+      if {$x > $row_x0 && $x < $row_x1 && $y > $row_y0 && $y < $row_y1} {
+        set above 0
+        foreach value $ys {
+          if {2 * $value > $row_y0 + $row_y1} {
+            incr above
+          }
+        }
+        set y [expr {2 * $above >= [llength $ys] ? $row_y1 + $dbu : $row_y0 - 2 * $dbu}]
+      }
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    }
+  }
+  puts "Tree: [llength $branch_buffers] branch buffers moved over their loads"
 
   # Clock gates beside their trees' root buffers
   # ICGx1 is weak: driving the wire to the root buffer of its tree it took
@@ -392,6 +494,77 @@ if {$step eq "tree"} {
   detailed_placement
   estimate_parasitics -placement
 
+  # Clock gates up the tree
+  # The tree builder hangs the framers' clock gates on a small tree of their
+  # own below the root, and each gated tree is as deep as the register tree,
+  # so the gated registers came about 70 ps after the others and balancing
+  # delayed every other leaf to match. Each gate moves up its ancestors to the
+  # latest net from which its own tree still ends by the median ungated
+  # register. Buffers left without loads are removed.
+  proc net_arrival {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0.0
+    }
+    rise_arrival $driver
+  }
+  array unset children
+  array unset sinks
+  array unset gated
+  walk_tree [domain_root_net clk_core] children sinks gated
+  set ungated {}
+  foreach net [array names sinks] {
+    if {$gated($net)} continue
+    foreach iterm $sinks($net) {
+      if {![is_macro_clock $iterm]} {
+        lappend ungated [rise_arrival $iterm]
+      }
+    }
+  }
+  set target [median $ungated]
+  foreach gate $clock_gates {
+    set clock_pin [$gate findITerm CLK]
+    if {![info exists children([$clock_pin getNet])]} continue
+    array unset gate_children
+    array unset gate_sinks
+    array unset gate_gated
+    walk_tree [[$gate findITerm GCLK] getNet] gate_children gate_sinks gate_gated
+    set values {}
+    foreach net [array names gate_sinks] {
+      foreach iterm $gate_sinks($net) {
+        lappend values [rise_arrival $iterm]
+      }
+    }
+    set depth [expr {[median $values] - [rise_arrival $clock_pin]}]
+    set tap [$clock_pin getNet]
+    set net $tap
+    while {[net_arrival $tap] + $depth > $target} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {[net_driver $net] eq ""} break
+      set tap $net
+    }
+    puts [format "Tree: %s from %s (%.1f ps) to %s (%.1f ps), its tree %.1f ps, target %.1f ps" [$gate getName] \
+      [[$clock_pin getNet] getName] [rise_arrival $clock_pin] [$tap getName] [net_arrival $tap] $depth $target]
+    $clock_pin disconnect
+    $clock_pin connect $tap
+  }
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
   foreach domain $domains {
     for {set pass 0} {$pass < 3} {incr pass} {
       array unset children
@@ -599,7 +772,7 @@ if {$step eq "tree"} {
 
   # Repair at the slow corner
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_passes 10
   repair_hold 10
   detailed_placement

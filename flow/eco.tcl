@@ -22,6 +22,9 @@ foreach scene {slow fast} {
     }
   }
 }
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  set failing 1
+}
 
 if {$failing} {
   # Repair round
@@ -62,8 +65,13 @@ if {$failing} {
     }
   }
 
+  # Slew and hold on the extracted wires
+  # The margin of 12 ps covers the difference between this session, with both
+  # corners loaded, and sign-off, which reads one corner at a time: 5 ps left
+  # four SDI outputs and one register 3 ps short at FF.
+  repair_design -slew_margin 5 -cap_margin 5
   unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -allow_setup_violations
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 5 -allow_setup_violations
   set_flow_dont_use
 
   set changed {}

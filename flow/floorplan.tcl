@@ -14,12 +14,17 @@ proc snap {value pitch {rounding round}} {
   expr {[tcl::mathfunc::$rounding [expr {$value / $pitch + 1e-9}]] * $pitch}
 }
 
-# Outline
-# The core is 1.6 wide to 1 high at 53% utilization of cells and macros.
-# Flops count at the size of their scan twin, which replaces them after this
-# stage.
+# Outline, fixed at RTL freeze
+# The netlist at freeze has 6,920.3 um2 of cells, its flops counted at the
+# size of the scan twin that replaces them after this stage, and 19,228.6 um2
+# of macros. At 53% utilization and 1.6 wide to 1 high, that is a core of
+# 280.962 x 175.5 um (a whole number of sites and rows) inside a die of
+# 283.122 x 177.66 um. The utilization is measured again here, so that a
+# netlist that drifts from the frozen one is seen.
 set site_width 0.054
 set row_height 0.27
+set core_width 280.962
+set core_height 175.5
 set scan_flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
 set cell_area 0.0
 set macro_area 0.0
@@ -36,7 +41,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_width [expr {sqrt(($cell_area + $macro_area) / 0.53 * 1.6)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]
+if {abs($utilization - 53.0) > 1.0} {
+  utl::warn FLW 2 [format "the netlist fills %.1f%% of the frozen core, not 53%%" $utilization]
+}
 
 # The line-buffer row is six facing pairs, a 10 um channel inside a pair and
 # 1 um between pairs, with 2 um of halo at each end.
@@ -46,12 +54,6 @@ set channel 10.0
 set pair_width [expr {2 * $bank_width + $channel}]
 set pair_step [expr {$pair_width + 1.0}]
 set row_width [expr {6 * $pair_width + 5 * 1.0}]
-if {$core_width < $row_width + 4.0} {
-  utl::warn FLW 1 [format "cells give a core %.1f um wide, less than the line-buffer row needs; using %.1f um" $core_width [expr {$row_width + 4.0}]]
-  set core_width [expr {$row_width + 4.0}]
-}
-set core_width [snap $core_width $site_width]
-set core_height [snap [expr {$core_width / 1.6}] $row_height]
 set margin [expr {4 * $row_height}]
 set core_x0 [snap $margin $site_width]
 set core_y0 $margin
@@ -61,8 +63,8 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
-puts [format "Outline: core %.3f x %.3f um, cells %.1f um2 (scan flops counted), macros %.1f um2, utilization %.1f%%" \
-  $core_width $core_height $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um, cells %.1f um2 (scan flops counted), macros %.1f um2, utilization %.1f%%" \
+  $core_width $core_height [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}] $cell_area $macro_area $utilization]
 
 # Macros by master, in name order
 proc macros_of {master_name} {
@@ -157,6 +159,10 @@ set_io_pin_constraint -pin_names [port_names {sdi* clk_sdi rst_sdi_n}] -region r
 set_io_pin_constraint -pin_names [port_names {cfg_* clk_core rst_core_n rst_cfg_n clk_pass scan_*}] -region bottom:*
 set_io_pin_constraint -pin_names [port_names pass_in*] -region bottom:$corridor -group -order
 set_io_pin_constraint -pin_names [port_names pass_out*] -region top:$corridor -group -order
+# clk_core enters just west of the corridor, under the middle of its tree, so
+# that its trunk is short. From the west end of the south edge, the trunk took
+# about 130 ps at SS.
+place_pin -pin_name clk_core -layer M5 -location [list [snap [expr {$corridor_x0 - 2.0}] 0.048] 0.042] -pin_size {0.024 0.084}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
 
 write_db $result_dir/2_floorplan.odb

@@ -179,9 +179,27 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 1 -mi
 global_placement -timing_driven -routability_driven -density 0.60
 write_db $result_dir/5_1_global_place.odb
 
+# Tie cells
+# Synthesis leaves one tie cell of each value for the whole design, and the
+# low one drove 129 pins across the die with a slew of 9 ns. Every load gets a
+# tie cell of its own beside it.
+set tie_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master -> value]} {
+    dict set tie_masters $master [dict get {HI H LO L} $value]
+  }
+}
+dict for {master port} $tie_masters {
+  set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+  repair_tie_fanout -separation 1 $library/$master/$port
+}
+
 # Electrical repair
+# Sign-off holds every slew to the kit's 320 ps. 15% of that is kept for the
+# clock tree and routing.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 global_connect
 
 # Detailed placement

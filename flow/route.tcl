@@ -65,7 +65,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Repair on the global routes
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_passes 10
   unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -allow_setup_violations
