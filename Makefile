@@ -179,3 +179,69 @@ early: $(PD)/5_place.odb
 ci: model-test xreset
 	$(MAKE) -j 2 bench ci-flow
 	$(MAKE) early scan-shift
+
+# Own checks on the final database: SLVT share, utilization and shift-mode
+# hold by scan chain. Each writes its report under build/pd and fails on a
+# miss or on an input it can't read.
+.PHONY: check-vt check-utilization shift-hold scan-shift-final signoff
+
+FINAL_DB := $(PD)/final.odb
+FINAL_SPEF := $(PD)/9_eco.spef
+
+VT_DB ?= $(FINAL_DB)
+check-vt:
+	@mkdir -p $(LOG)
+	VT_DB=$(VT_DB) $(OPENROAD) flow/check_vt.tcl > $(LOG)/check_vt.log 2>&1; \
+	  status=$$?; cat $(PD)/vt_share.txt; exit $$status
+
+UTILIZATION_DB ?= $(FINAL_DB)
+check-utilization:
+	@mkdir -p $(LOG)
+	UTILIZATION_DB=$(UTILIZATION_DB) $(OPENROAD) flow/check_utilization.tcl > $(LOG)/check_utilization.log 2>&1; \
+	  status=$$?; cat $(PD)/utilization.txt; exit $$status
+
+SHIFT_DB ?= $(FINAL_DB)
+SHIFT_SPEF ?= $(FINAL_SPEF)
+SHIFT_CHAINS ?= $(PD)/5_place_chains.txt
+shift-hold:
+	@mkdir -p $(LOG)
+	SHIFT_DB=$(SHIFT_DB) SHIFT_SPEF=$(SHIFT_SPEF) SHIFT_CHAINS=$(SHIFT_CHAINS) $(OPENROAD) flow/report_shift_hold.tcl \
+	  > $(LOG)/shift_hold.log 2>&1; status=$$?; cat $(PD)/shift_hold.txt; exit $$status
+
+scan-shift-final:
+	SCAN_DATABASE=$(FINAL_DB) SCAN_WORK=build/scan/final python3 tests/scan/run.py
+
+# Sign-off: the build to GDS and views, the sign-off command, then our own
+# checks on the final database. Every part runs even when an earlier one
+# fails, except that nothing is judged without a fresh GDS, because the
+# database left in build/pd would then be an old one. Each part gives one
+# line of build/signoff/summary.txt, and any FAIL there fails the target.
+SIGNOFF_DIR := build/signoff
+SUMMARY := $(SIGNOFF_DIR)/summary.txt
+
+# Part name, report and command. The command's output goes to the part's log,
+# whose last line is the sign-off command's verdict.
+define signoff_part
+	@if grep -q '^FAIL gds ' $(SUMMARY); then verdict=FAIL; note=" (not run, no fresh GDS)"; \
+	elif ( $(3) ) > $(SIGNOFF_DIR)/$(1).log 2>&1; then verdict=PASS; note=""; \
+	else verdict=FAIL; note=""; fi; \
+	printf '%-4s %-12s %s%s\n' $$verdict $(1) '$(2)' "$$note" | tee -a $(SUMMARY)
+endef
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SUMMARY)
+	@touch $(SUMMARY)
+	$(call signoff_part,gds,$(SIGNOFF_DIR)/gds.log,$(MAKE) final)
+	$(call signoff_part,views,$(SIGNOFF_DIR)/views.log,$(MAKE) views)
+	$(call signoff_part,signoff,$(SIGNOFF_DIR)/loess_h2s/report.json,signoff run signoff/loess_h2s.toml -j 8 \
+	  --out $(SIGNOFF_DIR)/loess_h2s; tail -n 1 $(SIGNOFF_DIR)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)')
+	$(call signoff_part,vt,$(PD)/vt_share.txt,$(MAKE) check-vt VT_DB=$(FINAL_DB))
+	$(call signoff_part,utilization,$(PD)/utilization.txt,$(MAKE) check-utilization UTILIZATION_DB=$(FINAL_DB))
+	$(call signoff_part,shift-hold,$(PD)/shift_hold.txt,$(MAKE) shift-hold SHIFT_DB=$(FINAL_DB) SHIFT_SPEF=$(FINAL_SPEF))
+	$(call signoff_part,clocks,$(PD)/check_clocks_*.txt,CHECK_SPEF=$(FINAL_SPEF) $(MAKE) check-clocks CLOCK_DB=$(FINAL_DB))
+	$(call signoff_part,hold-buffers,$(PD)/hold_buffers.txt,$(MAKE) hold-report HOLD_DB=$(FINAL_DB))
+	$(call signoff_part,floorplan,$(LOG)/check_floorplan.log,$(MAKE) check-floorplan)
+	$(call signoff_part,xreset,build/xreset/xreset.log,$(MAKE) xreset)
+	$(call signoff_part,scan-shift,build/scan/final/scan.log,$(MAKE) scan-shift-final)
+	@! grep -q '^FAIL' $(SUMMARY)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the placed netlist. SCAN_NETLIST points it at another netlist."""
+"""Scan shift simulation through every chain. SCAN_DATABASE (default the placed database), SCAN_WORK and
+SCAN_NETLIST point it elsewhere."""
 import os
 import re
 import shutil
@@ -17,9 +18,9 @@ def fail(message):
 
 root = Path(__file__).resolve().parents[2]
 os.chdir(root)
-work = Path("build/scan")
+work = Path(os.environ.get("SCAN_WORK", "build/scan"))
 work.mkdir(parents=True, exist_ok=True)
-database = Path("build/pd/5_place.odb")
+database = Path(os.environ.get("SCAN_DATABASE", "build/pd/5_place.odb"))
 report = Path("build/pd/5_place_chains.txt")
 kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog"
 
