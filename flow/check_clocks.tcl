@@ -17,6 +17,12 @@ read_db $::env(CHECK_DB)
 read_corner_views [list $corner]
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
+# The shift SDC holds scan_en at 1, and OpenSTA passes no edge through a
+# clock gate whose test enable is constant. Released, it leaves every gate
+# open to the clock, as it is in shift.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 # Tree delays are judged at the corner's nominal delay, without the OCV
 # derate of the timing checks.
 unset_timing_derate

@@ -179,9 +179,11 @@ if {$step eq "tree"} {
   # The tree builder keeps its buffers off the macro row, and those of the
   # south band's branches were left on the row's north edge: their leaf wires
   # crossed the row, with up to 390 ps of slew at the leaf buffers. Working
-  # up from the leaves, each buffer that drives two or more tree buffers
-  # moves to the median of its loads, and off the macro row to the side that
-  # holds most of them. A clock gate stays beside the root buffer of its tree.
+  # up from the leaves, each buffer that drives two or more tree buffers, and
+  # each root buffer, moves to the median of its loads, and off the macro row
+  # to the side that holds most of them, the south on a tie, where the clk_core
+  # and clk_pass pins are. A clock gate stays beside the root buffer of its
+  # tree.
   proc median {values} {
     set values [lsort -real $values]
     set middle [expr {[llength $values] / 2}]
@@ -211,6 +213,11 @@ if {$step eq "tree"} {
       continue
     }
     if {![string match clkbuf_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL" && [llength [$input getBTerms]]} {
+      lappend branch_buffers $inst
+      continue
+    }
     set buffer_loads 0
     set leaf 0
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -251,7 +258,7 @@ if {$step eq "tree"} {
             incr above
           }
         }
-        set y [expr {2 * $above >= [llength $ys] ? $row_y1 + $dbu : $row_y0 - 2 * $dbu}]
+        set y [expr {2 * $above > [llength $ys] ? $row_y1 + $dbu : $row_y0 - 2 * $dbu}]
       }
       $inst setLocation [expr {int($x)}] [expr {int($y)}]
     }
@@ -355,8 +362,9 @@ if {$step eq "tree"} {
   # of all its loads, so early subtrees are delayed as a whole. The target is
   # the 95th percentile of the leaves, so that a few late leaves do not set the
   # latency of the whole tree.
-  # A padding buffer adds 25 to 30 ps at SS; counting 28 leaves the first
-  # pass short rather than over, and the second pass makes up the rest.
+  # A padding buffer adds 25 to 30 ps at SS. A net gets the nearest whole
+  # number of them, so that no subtree is left more than half a buffer early,
+  # and the later passes correct what the first one misjudged.
   set pad_step 28.0
   proc leaf_arrivals {} {
     global sinks
@@ -442,14 +450,14 @@ if {$step eq "tree"} {
         set direct [expr {max($direct, [rise_arrival $iterm])}]
       }
       set early [expr {$target - $direct - $shift}]
-      if {$early >= $pad_step} {
-        pad_loads $net $sinks($net) [expr {min(8, int($early / $pad_step))}] [$db findMaster BUFx4_ASAP7_75t_SL]
+      if {$early >= $pad_step / 2} {
+        pad_loads $net $sinks($net) [expr {min(8, int(round($early / $pad_step)))}] [$db findMaster BUFx4_ASAP7_75t_SL]
         set sinks($net) {}
       }
     }
     set early [expr {$target - $latest($net) - $shift}]
-    if {$early >= $pad_step} {
-      set count [expr {min(8, int($early / $pad_step))}]
+    if {$early >= $pad_step / 2} {
+      set count [expr {min(8, int(round($early / $pad_step)))}]
       set master [[[net_driver $net] getInst] getMaster]
       if {![string match BUF* [$master getName]]} {
         set master [$db findMaster BUFx16f_ASAP7_75t_SL]
