@@ -218,6 +218,8 @@ scan-shift-final:
 # line of build/signoff/summary.txt, and any FAIL there fails the target.
 SIGNOFF_DIR := build/signoff
 SUMMARY := $(SIGNOFF_DIR)/summary.txt
+# --record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 
 # Part name, report and command. The command's output goes to the part's log,
 # whose last line is the sign-off command's verdict.
@@ -234,7 +236,7 @@ signoff:
 	@touch $(SUMMARY)
 	$(call signoff_part,gds,$(SIGNOFF_DIR)/gds.log,$(MAKE) final)
 	$(call signoff_part,views,$(SIGNOFF_DIR)/views.log,$(MAKE) views)
-	$(call signoff_part,signoff,$(SIGNOFF_DIR)/loess_h2s/report.json,signoff run signoff/loess_h2s.toml -j 8 \
+	$(call signoff_part,signoff,$(SIGNOFF_DIR)/loess_h2s/report.json,signoff run signoff/loess_h2s.toml -j 8 $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_DIR)/loess_h2s; tail -n 1 $(SIGNOFF_DIR)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)')
 	$(call signoff_part,vt,$(PD)/vt_share.txt,$(MAKE) check-vt VT_DB=$(FINAL_DB))
 	$(call signoff_part,utilization,$(PD)/utilization.txt,$(MAKE) check-utilization UTILIZATION_DB=$(FINAL_DB))

@@ -97,11 +97,13 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.
      - moderate
-     - The shift-mode sign-off SDC holds only ``scan_mode`` at 1 and times ``scan_en`` as an input, so
-       every gated register is clocked in both modes.
-     - The early sign-off run on the placed database (commit c12e53e) passes ``constrained`` with
-       ``scan_en`` free in shift mode. planned: shift-mode hold at FF by chain on the routed
-       layout.
+     - The flow SDC leaves ``scan_en`` free, so the flow's hold repair sees every gated register. The
+       shift-mode sign-off SDC holds ``scan_en`` and ``scan_mode`` at 1 as the plan has it. Sign-off
+       clocks the registers behind the clock gates itself in that mode.
+     - Sign-off run t1 (previous layout, shift SDC with ``scan_en`` held) passes ``constrained``, which
+       fails on any unclocked register, in shift mode, and its shift-mode port reference is a framer
+       register behind a clock gate. ``make shift-hold`` reports hold at FF by chain with the gated
+       registers counted.
    * - S2
      - The AXI port accepted a transfer on the first clk_cfg edge after a cfg reset, because its
        ready registers could not be cleared while clk_cfg was stopped.

@@ -520,9 +520,12 @@ flops with an asynchronous clear. They are not scan flops, stay out of the chain
 
 ``scan_en`` reaches only the test enable of the clock-gate wrappers and the scan flops. OpenSTA passes
 no clock edge through an ICG whose test enable is held at 1, so a held ``scan_en`` would hide the
-gated registers. The SDC that the flow builds and repairs with leaves ``scan_en`` free. So does the
-``shift`` sign-off SDC, which holds only ``scan_mode`` at 1 and times ``scan_en`` as an input. The
-``func`` sign-off SDC holds both at 0.
+gated registers from the flow's own timing. The SDC that the flow builds and repairs with therefore
+leaves ``scan_en`` free. The ``shift`` sign-off SDC holds ``scan_mode`` and ``scan_en`` at 1, as the
+tester does while the chains shift, and also holds the four reset ports inactive. Sign-off clocks
+the registers behind the clock gates itself in that mode. The flow's shift-mode hold repair at FF
+reads the sign-off SDC as it is, and our own clock and hold reports release ``scan_en`` so that the
+gated registers are counted. The ``func`` sign-off SDC holds both controls at 0.
 
 Resets
 ------
@@ -659,16 +662,20 @@ crosses the short side.
 Outline
 ~~~~~~~
 
-The outline is set at RTL freeze by 53% utilization of cells and macros:
+The outline was set at RTL freeze by 53% utilization of cells and macros at 1.6:1, from the frozen
+netlist's synthesis:
 
-* macros: 12 x 1,404.5 + 2 x 280.9 + 4 x 351.1 + 4 x 102.1 = 19,229 um2,
-* standard cells: about 6,500 um2 (estimate before the first synthesis),
-* core area: (19,229 + 6,500) / 0.53 = 48,545 um2,
-* core: width sqrt(48,545 x 1.6) = 278.7 um, height 278.7 / 1.6 = 174.2 um.
+* macros: 12 x 1,404.5 + 2 x 280.9 + 4 x 351.1 + 4 x 102.1 = 19,228.6 um2,
+* standard cells: 6,920.3 um2, each flop counted at the size of its scan twin,
+* core area: (19,228.6 + 6,920.3) / 0.53 = 49,337 um2,
+* core: width sqrt(49,337 x 1.6) = 280.96 um, snapped to 280.962 um (5,203 sites), height
+  280.962 / 1.6 = 175.60 um, snapped to 175.5 um (650 rows),
+* die: the core plus a 1.08 um margin on each side, 283.122 x 177.66 um.
 
-The line-buffer row needs 265.6 um plus about 2 um of halo at each end, so the core must be at least
-270 um wide. At 1.6:1 and 53% that needs 270 x 168.75 x 0.53 - 19,229 = 4,920 um2 of cells, which the
-first synthesis checks.
+The die area, 50,299 um2, is a goal of this specification (``die_area_um2`` at most 50,300). The line
+buffer row needs 265.6 um plus about 2 um of halo at each end, so the core must be at least 270 um
+wide, which the outline meets. The flow uses these figures as they stand and warns when a netlist
+fills the core by more than one point above or below 53%.
 
 Macros
 ~~~~~~
