@@ -1,4 +1,4 @@
-# Power grid: M1/M2 rails, M5/M6 straps, M8/M9 mesh, macro grids on M5
+# Power grid: M1/M2 rails, M5 straps, M8/M9 mesh, macro grids on M5
 source [file join [file dirname [info script]] platform.tcl]
 set result_dir $::env(RESULT_DIR)
 set_thread_count 8
@@ -13,20 +13,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M7 carries signals, so the mesh reaches down through via stacks alone. M6
-# and M8 both run east-west, so the stacks land on the M5 straps. VDD and VSS
-# straps alternate at half the pitch, and each M8 or M9 strap is centred on
-# an M6 or M5 strap of its own net, so that no landing pad of a stack meets
-# a strap of the other net. The M6 straps join the M5 straps through the
-# stacks' pads under the M8 straps and in the macro grids: pdngen leaves out
-# a stack wherever a plain M5-M6 via already stands. The via arrays above M6
-# need explicit cut pitches to meet the spacing rules.
+# M7 carries signals, so the mesh reaches down through via stacks alone, and
+# they land on the M5 straps. There are no M6 straps: pdngen leaves out every
+# stack that would pass through an M6 strap of its own net, and then drops the
+# M6 straps as floating, which left the logic bands with a quarter of their
+# stacks. M8 runs at half the pitch of M9 to double the stacks. The via arrays
+# above M6 need explicit cut pitches to meet the spacing rules.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 10.8 -offset 5.257
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5.257
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 21.6 -offset 4.96
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -34,14 +31,19 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
-# The macros' supply pins run on M4. Each macro gets M5 straps of its own,
-# which reach the M8 mesh through via stacks. The M8 pitch of 10.8 um puts
-# straps of both nets over the smallest macro, 16.8 um high.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo {2 2 2 2}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+# The macros' supply pins run on M4, and each macro gets M5 straps of its own
+# that reach the M8 mesh through via stacks. The line buffers keep the core
+# pitch, which leaves the pass-through tracks. The smaller macros draw up to
+# 5.8 mW on a narrow outline, so their straps are 1.08 um apart.
+define_pdn_grid -name line_buffers -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2 2 2 2}
+add_pdn_stripe -grid line_buffers -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid line_buffers -layers {M4 M5}
+add_pdn_connect -grid line_buffers -layers {M5 M8} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -name small_macros -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46} -halo {2 2 2 2}
+add_pdn_stripe -grid small_macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid small_macros -layers {M4 M5}
+add_pdn_connect -grid small_macros -layers {M5 M8} -cut_pitch {0.34 0.08}
 
 pdngen
 
