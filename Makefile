@@ -244,6 +244,7 @@ signoff:
 	$(call signoff_part,clocks,$(PD)/check_clocks_*.txt,CHECK_SPEF=$(FINAL_SPEF) $(MAKE) check-clocks CLOCK_DB=$(FINAL_DB))
 	$(call signoff_part,hold-buffers,$(PD)/hold_buffers.txt,$(MAKE) hold-report HOLD_DB=$(FINAL_DB))
 	$(call signoff_part,floorplan,$(LOG)/check_floorplan.log,$(MAKE) check-floorplan)
+	$(call signoff_part,constraints,$(SIGNOFF_DIR)/constraints.log,CHECK_FLOW_DB=$(FINAL_DB) $(OPENROAD) flow/check_flow.tcl)
 	$(call signoff_part,xreset,build/xreset/xreset.log,$(MAKE) xreset)
 	$(call signoff_part,scan-shift,build/scan/final/scan.log,$(MAKE) scan-shift-final)
 	@! grep -q '^FAIL' $(SUMMARY)

@@ -782,9 +782,13 @@ Pins
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails, M5 and M6 straps and
-the main mesh on M8 and M9. M7 holds only via stacks, and each macro has its own M5 grid. The strap
-pitch over the corridor leaves its tracks free. Static IR drop is at most 3% per rail, with 2.5 mW per
+Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails, M5 straps (0.12 um
+wide, each net every 5.4 um) and the main mesh on M8 (1.6 um wide, each net every 5.4 um) and M9 (1.6
+um wide, each net every 21.6 um). M6 and M7 hold only the pads of the M5 to M8 via stacks, one at each
+crossing of an M5 and an M8 strap of the same net. The line-buffer macros have their own M5 grid at
+the core pitch, which leaves the corridor's tracks free, and the smaller macros one with each net
+every 2.16 um. M6 straps were planned, but with them the grid generator left out three of every four
+stacks in the logic bands, so they were dropped. Static IR drop is at most 3% per rail, with 2.5 mW per
 ``fakeram_256x128`` and 1 mW per other macro, 40 mW in all (an estimate, since the kit's SRAM views
 give no power).
 

@@ -1,9 +1,14 @@
-# CI checks on the placed design: constraints, macros and supplies
+# Constraints, macros and supplies of the placed design, or of CHECK_FLOW_DB
 source [file join [file dirname [info script]] platform.tcl]
 set result_dir $::env(RESULT_DIR)
 set_thread_count 8
 
-read_db $result_dir/5_place.odb
+if {[info exists ::env(CHECK_FLOW_DB)]} {
+  read_db $::env(CHECK_FLOW_DB)
+  set ::clock_tree_built 1
+} else {
+  read_db $result_dir/5_place.odb
+}
 read_timing_views
 read_constraints constraints/flow.sdc
 set block [ord::get_db_block]
