@@ -18,7 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stack that would pass through an M6 strap of its own net, and then drops the
 # M6 straps as floating, which left the logic bands with a quarter of their
 # stacks. M8 runs at half the pitch of M9 to double the stacks. The via arrays
-# above M6 need explicit cut pitches to meet the spacing rules.
+# above M6 need explicit cut pitches to meet the spacing rules, and a stack
+# has at most eight rows of cuts: across a whole 1.6 um M8 strap its M6 pad
+# was 1.57 um high, where M6 may be at most 0.64 um (M6.W.2).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -27,7 +29,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 21.6 -offset 4.96
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids
@@ -38,12 +40,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name line_buffers -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2 2 2 2}
 add_pdn_stripe -grid line_buffers -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid line_buffers -layers {M4 M5}
-add_pdn_connect -grid line_buffers -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid line_buffers -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 
 define_pdn_grid -name small_macros -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46} -halo {2 2 2 2}
 add_pdn_stripe -grid small_macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid small_macros -layers {M4 M5}
-add_pdn_connect -grid small_macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid small_macros -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 
 pdngen
 
