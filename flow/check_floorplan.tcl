@@ -165,11 +165,13 @@ foreach bterm [$block getBTerms] {
 
 # Routing layers: signals on M1 to M7, supply meshes on M8 and M9, and on M7
 # only the vias of the stacks
+# A strap is a supply wire longer than 1 um. The grid generator also leaves
+# a few landing patches of a via, 70 nm long, on M7.
 foreach net_name {VDD VSS} {
   set layers {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia]} {
+      if {![$wire isVia] && max([$wire getDX], [$wire getDY]) > $dbu} {
         dict incr layers [[$wire getTechLayer] getName]
       }
     }
