@@ -52,6 +52,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
   read_db $result_dir/6_cts.odb
   routing_setup
 
+  # The tree builder's double-spacing rule stays on each clock port's net
+  # after the port buffer has taken its loads. Between the M2 rails at the
+  # core's edge, the clk_core pin then found no path to its buffer in
+  # detailed routing (DRT-0255). These nets are a few microns long.
+  foreach port {clk_core clk_hdmi clk_sdi clk_pass} {
+    [[[ord::get_db_block] findBTerm $port] getNet] setNonDefaultRule NULL
+  }
+
   # Global route
   # M2 and M3 carry the pin access of the dense bands, so they keep more
   # of their tracks in reserve than the upper layers.
