@@ -236,15 +236,25 @@ signoff:
 	@touch $(SUMMARY)
 	$(call signoff_part,gds,$(SIGNOFF_DIR)/gds.log,$(MAKE) final)
 	$(call signoff_part,views,$(SIGNOFF_DIR)/views.log,$(MAKE) views)
+	-$(MAKE) -j 3 signoff-command signoff-hold signoff-checks
+	@! grep -q '^FAIL' $(SUMMARY)
+
+# The sign-off command and the own checks read the final database side by
+# side; the hold-buffer report alone takes about 20 minutes.
+.PHONY: signoff-command signoff-hold signoff-checks
+signoff-command:
 	$(call signoff_part,signoff,$(SIGNOFF_DIR)/loess_h2s/report.json,signoff run signoff/loess_h2s.toml -j 8 $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_DIR)/loess_h2s; tail -n 1 $(SIGNOFF_DIR)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)')
+
+signoff-hold:
+	$(call signoff_part,hold-buffers,$(PD)/hold_buffers.txt,$(MAKE) hold-report HOLD_DB=$(FINAL_DB))
+
+signoff-checks:
 	$(call signoff_part,vt,$(PD)/vt_share.txt,$(MAKE) check-vt VT_DB=$(FINAL_DB))
 	$(call signoff_part,utilization,$(PD)/utilization.txt,$(MAKE) check-utilization UTILIZATION_DB=$(FINAL_DB))
 	$(call signoff_part,shift-hold,$(PD)/shift_hold.txt,$(MAKE) shift-hold SHIFT_DB=$(FINAL_DB) SHIFT_SPEF=$(FINAL_SPEF))
 	$(call signoff_part,clocks,$(PD)/check_clocks_*.txt,CHECK_SPEF=$(FINAL_SPEF) $(MAKE) check-clocks CLOCK_DB=$(FINAL_DB))
-	$(call signoff_part,hold-buffers,$(PD)/hold_buffers.txt,$(MAKE) hold-report HOLD_DB=$(FINAL_DB))
 	$(call signoff_part,floorplan,$(LOG)/check_floorplan.log,$(MAKE) check-floorplan)
 	$(call signoff_part,constraints,$(SIGNOFF_DIR)/constraints.log,CHECK_FLOW_DB=$(FINAL_DB) $(OPENROAD) flow/check_flow.tcl)
 	$(call signoff_part,xreset,build/xreset/xreset.log,$(MAKE) xreset)
 	$(call signoff_part,scan-shift,build/scan/final/scan.log,$(MAKE) scan-shift-final)
-	@! grep -q '^FAIL' $(SUMMARY)
