@@ -118,13 +118,34 @@ Own scripts
        overlapping, legal placement, every supply pin connected, the power grid, and the floorplan
        and scan rules (utilization, channels, pin sides, macro orientation, chains, layers)
      - A misspelled port in the SDC, one bank rotated, one macro moved onto another, one supply pin
-       disconnected
+       disconnected, a 150 um VDD strap added on M7
+   * - ``make check-clocks``
+     - Insertion delay and skew of each tree in both modes at SS and FF, registers and macro clock
+       pins together, clk_cfg from the clk_core port, the divider pin left out of clk_core
+     - The clk_core trees of runs c1, c2 and f1, which are over their limits
+   * - ``make hold-report``
+     - Hold buffers against 10% of the standard-cell area, by domain pair, macro and scan chain
+     - A budget of 5% set below the measured share (``HOLD_BUDGET_PCT=5``)
+   * - ``make check-vt``, ``make check-utilization``
+     - SLVT share of the cells, utilization, die and core area of the final database
+     - Limits set below the measured figures, and a missing database
+   * - ``make shift-hold``
+     - Hold at FF in shift mode by scan chain, on the SI pins and the ``scan_out`` port of each chain,
+       with the extracted parasitics
+     - A missing SPEF and a chain list without chain 7, and the database of run s1, whose
+       ``scan_out`` ports of chains 14 to 19 miss hold
+   * - ``make scan-shift-final``
+     - The scan shift simulation on the final netlist
+     - A missing database
+   * - ``flow/check_flow.tcl`` on the final database
+     - No unclocked register or unconstrained endpoint, placement and supplies after routing
+     - The same script as ``make ci-flow``, seen to fail there on the faults above
 
 Not run or not covered
 ----------------------
 
-* Gate-level simulation, equivalence, clock-domain crossings and every layout check of the sign-off
-  command have not been run, because the design is not routed yet.
+* The failure demonstrations of the checks added for the final database are listed with their
+  commands in ``tests/faults/README.rst``.
 * The window ends are not tested to the cycle. The specification gives them in microseconds and
   words, and the testbench steps START_DELAY 50 ns inside each end and past the upper one.
 * A cfg reset disables every link at once, but at the reset lengths used a link disabled only at
