@@ -80,6 +80,27 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0
      - not run
      - 7,950
+   * - :doc:`s1_signoff`
+     - 8623f7c
+     - sign-off of the c2 layout after detailed route and ECO
+     - -102.7 (func), -551.5 (shift)
+     - not recorded
+     - not recorded
+     - -3.3 (FF, func), -256.8 (SS, shift)
+     - 0
+     - 0 routing, 46 DRC (M6.W.2)
+     - 8,049
+   * - :doc:`f1_full_run`
+     - 449ab3f
+     - full run from a clean checkout to GDS and sign-off
+     - +13.7 (worst of all clocks, both modes)
+     - not recorded
+     - 0 (setup)
+     - -15.7 (FF, func), -41.6 (SS, shift)
+     - 0
+     - 0 routing, DRC passes
+     - 8,026
 
-Pictures: ``g1_congestion.png`` is the global-route congestion map of run g1. ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light
+Pictures: ``f1_route.png`` is the routed design of run f1 and ``f1_congestion.png`` its global-route
+congestion map. ``g1_congestion.png`` is the global-route congestion map of run g1. ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light
 blue, taps yellow).
