@@ -72,8 +72,11 @@ global routes:
 
 The first detailed route of this database stopped after six minutes with DRT-0255: the clk_core
 pin, now beside the corridor, found no path to its port buffer between the M2 rails at the core
-edge, because the net still carried the tree builder's double-spacing rule. Global routing now
-takes that rule off the four clock port nets.
+edge. Global routing now takes the tree builder's double-spacing rule off the four clock port
+nets, but the second detailed route stopped the same way: the pin, placed by location in the
+floorplan, was 12 nm off the M5 track grid. Global routing now also moves every signal pin onto its
+track, and the third detailed route finished. The snap belongs in the floorplan stage, where the pin
+is placed, and moves there with the next full run.
 
 Detailed route
 --------------
