@@ -115,6 +115,7 @@ views: $(PD)/final.gds
 	@mkdir -p $(VIEWS)
 	VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOG)/views_abstract.log
 	VIEW=slow $(OPENROAD) flow/views.tcl > $(LOG)/views_slow.log
+	VIEW=typical $(OPENROAD) flow/views.tcl > $(LOG)/views_typical.log
 	VIEW=fast $(OPENROAD) flow/views.tcl > $(LOG)/views_fast.log
 	@mkdir -p $(VIEWS)/constraints
 	cp constraints/*.sdc constraints/*.tcl $(VIEWS)/constraints/
@@ -235,6 +236,7 @@ signoff:
 	@rm -f $(SUMMARY)
 	@touch $(SUMMARY)
 	$(call signoff_part,gds,$(SIGNOFF_DIR)/gds.log,$(MAKE) final)
+	$(call signoff_part,eco,$(PD)/9_eco_status.txt,cat $(PD)/9_eco_status.txt && grep -Eq '^(applied|not needed)' $(PD)/9_eco_status.txt)
 	$(call signoff_part,views,$(SIGNOFF_DIR)/views.log,$(MAKE) views)
 	-$(MAKE) -j 3 signoff-command signoff-hold signoff-checks
 	@! grep -q '^FAIL' $(SUMMARY)

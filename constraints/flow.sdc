@@ -19,3 +19,18 @@ source [file join $constraint_dir crossings.sdc]
 # out the hold relation, which would otherwise tie it to every clock.
 set_max_delay 2000 -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# Scan inputs against the shift mode's reference
+# In shift, every scan input counts from the mean arrival of the test clock
+# over all five trees, which at SS lies about 35 ps ahead of clk_core's own
+# mean (run f1: scan_in[7] to its first flop held by -6.6 ps in func and
+# -41.6 ps in shift). The flow's hold repair reads the scan inputs 50 ps
+# earlier than func does, so that one repair serves both modes. It is a
+# margin of the flow, not an exception: sign-off reads the func and shift
+# constraints as they are.
+foreach {clock first last period} $scan_chain_clocks {
+  set chain_clock [at_mean_arrival $clock]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set_input_delay {*}$chain_clock -min -50 [get_ports "scan_in\[$chain\]"]
+  }
+}

@@ -1,10 +1,10 @@
-# Two timing corners for the tree, repair and route stages: slow (SS, 0.63 V,
-# 100 C) and fast (FF, 0.77 V, 25 C). The macros have one typical view, which
-# serves both.
+# Timing corners: slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 25 C) for
+# the tree, repair and route stages, and typical (TT) too for the hand-off
+# views. The macros have one typical view, which serves every corner.
 proc read_corner_views {{corners {slow fast}}} {
   global platform macros
   define_corners {*}$corners
-  set process {slow SS fast FF}
+  set process {slow SS typical TT fast FF}
   foreach corner $corners {
     set tag [dict get $process $corner]
     foreach vt {LVT RVT SLVT} {

@@ -760,6 +760,60 @@ if {$step eq "tree"} {
       [[[$buffer findITerm A] getNet] getName] [rise_arrival $iterm] $target]
   }
 
+  # Far sinks
+  # A register placed far from the rest of its leaf net keeps a long wire of
+  # its own: in run f1 a framer register 115 um from its buffer had 218 ps of
+  # clock slew at TT (limit 60). Such a wire gets a BUFx16f every 40 um, each
+  # about 25 ps at SS against about as much wire delay saved.
+  set far_limit 50.0
+  set far_count 0
+  foreach domain $domains {
+    array unset children
+    array unset sinks
+    array unset gated
+    walk_tree [domain_root_net $domain] children sinks gated
+    foreach net [array names sinks] {
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      lassign [[$driver getInst] getLocation] x0 y0
+      foreach iterm $sinks($net) {
+        if {[is_macro_clock $iterm]} continue
+        lassign [[$iterm getInst] getLocation] x1 y1
+        set dx [expr {abs($x1 - $x0)}]
+        set length [expr {$dx + abs($y1 - $y0)}]
+        if {$length / double($dbu) <= $far_limit} continue
+        set stages [expr {int($length / double($dbu) / 40.0)}]
+        set input $net
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+          set along [expr {$length * $stage / ($stages + 1.0)}]
+          if {$along <= $dx} {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+            set y $y0
+          } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
+          }
+          set name "clkfar_[incr far_count]"
+          set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] $name]
+          set output [odb::dbNet_create $block "${name}_clk"]
+          $output setSigType CLOCK
+          [$buffer findITerm A] connect $input
+          [$buffer findITerm Y] connect $output
+          $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+          $buffer setPlacementStatus PLACED
+          set input $output
+        }
+        puts [format "Far sink: %s %.1f um from %s, %d buffers" [[$iterm getInst] getName] \
+          [expr {$length / double($dbu)}] [[$driver getInst] getName] $stages]
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+  }
+  puts "Far sinks: $far_count buffers"
+  detailed_placement
+  estimate_parasitics -placement
+
   # Tree cells fixed
   # Legalizing around the hold buffers moved tree buffers by up to 40 um and
   # made the leaves later. From here on the trees stay where they are.

@@ -4,6 +4,7 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir route.tcl]
 source [file join $flow_dir clock_tree.tcl]
 
+file delete -force $result_dir/9_eco_status.txt
 read_db $result_dir/8_route.odb
 routing_setup
 foreach scene {slow fast} {
@@ -31,6 +32,7 @@ if {$failing} {
   # Cells already placed are locked, so that only new and resized cells
   # move. Every net whose pins changed loses its wires and is routed again.
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -91,8 +93,39 @@ if {$failing} {
       $inst setPlacementStatus PLACED
     }
   }
+  # Nets routed again: those of every new or resized cell, and those of the
+  # cells that abut it in its own and the adjacent rows, whose pin access the
+  # new cells can change. An untouched scan-enable pin beside new hold
+  # buffers lost its access point in the second optimisation pass of run
+  # f1's ECO (DRT-1231). A reach of 3 um both ways took in 32,516 cells there.
   set nets {}
+  set reach_x [expr {int(0.5 * $dbu)}]
+  set reach_y [expr {int(0.3 * $dbu)}]
+  set bucket_size [expr {5 * $dbu}]
+  set buckets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend buckets [expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}] $inst
+  }
+  set touched {}
   foreach inst $changed {
+    set box [$inst getBBox]
+    for {set bx [expr {([$box xMin] - $reach_x) / $bucket_size - 1}]} {$bx <= ([$box xMax] + $reach_x) / $bucket_size} {incr bx} {
+      for {set by [expr {([$box yMin] - $reach_y) / $bucket_size - 1}]} {$by <= ([$box yMax] + $reach_y) / $bucket_size} {incr by} {
+        if {![dict exists $buckets $bx,$by]} continue
+        foreach other [dict get $buckets $bx,$by] {
+          set obox [$other getBBox]
+          if {[$obox xMax] >= [$box xMin] - $reach_x && [$obox xMin] <= [$box xMax] + $reach_x &&
+              [$obox yMax] >= [$box yMin] - $reach_y && [$obox yMin] <= [$box yMax] + $reach_y} {
+            dict set touched [$other getName] $other
+          }
+        }
+      }
+    }
+    dict set touched [$inst getName] $inst
+  }
+  foreach inst [dict values $touched] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -105,15 +138,67 @@ if {$failing} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+  puts "ECO: [llength $changed] new or resized cells, [dict size $touched] cells with their neighbours, [dict size $nets] nets routed again"
   global_route -end_incremental
   global_connect
-  detailed_route -output_drc $result_dir/9_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-  write_db $result_dir/9_eco.odb
-  extract_both $result_dir/9_eco.spef
+
+  # Detailed route. Where it stops on a pin without an access point
+  # (DRT-1231), the nets of that pin's cell lose their wires too and it runs
+  # again, once. If it stops again, the routed database goes on unchanged and
+  # the status file says that the ECO was not applied, so that sign-off
+  # judges the layout that exists and the summary shows the miss.
+  set status ""
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $result_dir/9_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      set status "applied: [llength $changed] new or resized cells, detailed route attempt $attempt"
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+      set status "not applied: detailed route stopped with $message"
+      break
+    }
+    set status "not applied: detailed route stopped with DRT-1231 in attempt $attempt"
+    foreach {line pin} $pins {
+      # The router prints the name as the database holds it, with its
+      # brackets escaped.
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 31 "ECO: DRT-1231 names $pin, which is not in the database"
+      }
+      puts "ECO: $pin has no access point; the nets of [$inst getName] are routed again"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  set file [open $result_dir/9_eco_status.txt w]
+  puts $file $status
+  close $file
+  puts "ECO: $status"
+  if {[string match applied* $status]} {
+    write_db $result_dir/9_eco.odb
+    extract_both $result_dir/9_eco.spef
+  } else {
+    file copy -force $result_dir/8_route.odb $result_dir/9_eco.odb
+    file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef
+    exit 0
+  }
 } else {
   write_db $result_dir/9_eco.odb
   file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef
+  set file [open $result_dir/9_eco_status.txt w]
+  puts $file "not needed: no violation on the routed database"
+  close $file
 }
 timing_summary $result_dir/9_eco_timing.txt

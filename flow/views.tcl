@@ -1,5 +1,5 @@
 # Hand-off views of the final block. VIEW=abstract writes the LEF and the
-# netlist; VIEW=slow or fast writes that corner's Liberty timing model and
+# netlist; VIEW=slow, typical or fast writes that corner's Liberty timing model and
 # parasitics, with only that corner loaded, so that neither view takes the
 # other's clock-to-output.
 set flow_dir [file dirname [info script]]
@@ -26,6 +26,10 @@ if {$view eq "abstract"} {
   read_corner_views [list $view]
   set ::clock_tree_built 1
   read_constraints constraints/func.sdc
+  # The model's arcs start at the ports: with the SDC's driving cell, every
+  # arc would carry that cell's delay, and a parent block would count it
+  # again in front of its own driver.
+  set_drive 0 [all_inputs]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/loess_h2s_$view.spef
