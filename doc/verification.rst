@@ -137,6 +137,10 @@ Own scripts
    * - ``make scan-shift-final``
      - The scan shift simulation on the final netlist
      - A missing database
+   * - The ``eco`` line of ``make signoff``
+     - The ECO stage's status file says that its repair was applied, or that the routed database
+       needed none; the stage writes ``not applied`` when its detailed route stops twice
+     - A status file that says ``not applied``, and a missing one
    * - ``flow/check_flow.tcl`` on the final database
      - No unclocked register or unconstrained endpoint, placement and supplies after routing
      - The same script as ``make ci-flow``, seen to fail there on the faults above

@@ -108,10 +108,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_passes 10
   unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
-  # The margin of 20 ps covers the change from global-route estimates to
-  # extracted wires: with 10 ps, run f1 missed hold at FF by up to 15.7 ps
-  # after detailed routing.
-  repair_timing -hold -hold_margin 20 -max_buffer_percent 15 -allow_setup_violations
+  # With a margin of 10 ps, run f1 missed hold at FF by up to 15.7 ps on 34
+  # endpoints after detailed routing, which the ECO stage repairs. A margin
+  # of 20 ps put 5,894 endpoints into this repair in the first global route
+  # of run f2, against 655 at 10 ps in run f1: thousands of hold buffers more
+  # for misses of a few picoseconds.
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -allow_setup_violations
   set_flow_dont_use
   detailed_placement
   global_route -end_incremental -congestion_report_file $result_dir/7_grt_congestion_repair.rpt
