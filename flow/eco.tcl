@@ -3,6 +3,9 @@
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir route.tcl]
 source [file join $flow_dir clock_tree.tcl]
+# The ECO runs alone at the end of the flow, and its detailed route takes
+# about as long as the first one: it gets 14 threads.
+set_thread_count 14
 
 file delete -force $result_dir/9_eco_status.txt
 read_db $result_dir/8_route.odb
@@ -71,9 +74,17 @@ if {$failing} {
   # The margin of 12 ps covers the difference between this session, with both
   # corners loaded, and sign-off, which reads one corner at a time: 5 ps left
   # four SDI outputs and one register 3 ps short at FF.
+  # Hold repair keeps 10 ps of setup slack. The scan inputs have the
+  # narrowest window: half a clk_core period for setup in func, and 50 ps
+  # more than func asks for hold in the flow's constraints, for the shift
+  # mode's earlier reference. A delay cell is three times slower at SS than
+  # at FF, so hold repair at FF with setup violations allowed put the setup
+  # miss back at SS (run f2's global route: scan_in[0] -35.0 ps after its
+  # hold repair). A hold miss that this leaves on a scan input shows in
+  # sign-off's shift mode.
   repair_design -slew_margin 5 -cap_margin 5
   unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
-  repair_timing -hold -hold_margin 12 -max_buffer_percent 5 -allow_setup_violations
+  repair_timing -hold -hold_margin 12 -setup_margin 10 -max_buffer_percent 5
   set_flow_dont_use
 
   set changed {}
@@ -87,45 +98,23 @@ if {$failing} {
       lappend changed $inst
     }
   }
+  # New and resized cells keep one site from their neighbours. In run f1's
+  # ECO, and again in run e1, an untouched scan-enable pin among new hold
+  # buffers lost its access point in the router's second optimisation pass
+  # (DRT-1231). Routing the nets of every abutting cell again as well (9,418
+  # nets in run e1, against 946) did not prevent it.
+  if {[llength $changed]} {
+    set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 1 -right 1
+  }
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
       $inst setPlacementStatus PLACED
     }
   }
-  # Nets routed again: those of every new or resized cell, and those of the
-  # cells that abut it in its own and the adjacent rows, whose pin access the
-  # new cells can change. An untouched scan-enable pin beside new hold
-  # buffers lost its access point in the second optimisation pass of run
-  # f1's ECO (DRT-1231). A reach of 3 um both ways took in 32,516 cells there.
+  # The nets of every new or resized cell are routed again.
   set nets {}
-  set reach_x [expr {int(0.5 * $dbu)}]
-  set reach_y [expr {int(0.3 * $dbu)}]
-  set bucket_size [expr {5 * $dbu}]
-  set buckets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend buckets [expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}] $inst
-  }
-  set touched {}
   foreach inst $changed {
-    set box [$inst getBBox]
-    for {set bx [expr {([$box xMin] - $reach_x) / $bucket_size - 1}]} {$bx <= ([$box xMax] + $reach_x) / $bucket_size} {incr bx} {
-      for {set by [expr {([$box yMin] - $reach_y) / $bucket_size - 1}]} {$by <= ([$box yMax] + $reach_y) / $bucket_size} {incr by} {
-        if {![dict exists $buckets $bx,$by]} continue
-        foreach other [dict get $buckets $bx,$by] {
-          set obox [$other getBBox]
-          if {[$obox xMax] >= [$box xMin] - $reach_x && [$obox xMin] <= [$box xMax] + $reach_x &&
-              [$obox yMax] >= [$box yMin] - $reach_y && [$obox yMin] <= [$box yMax] + $reach_y} {
-            dict set touched [$other getName] $other
-          }
-        }
-      }
-    }
-    dict set touched [$inst getName] $inst
-  }
-  foreach inst [dict values $touched] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -138,48 +127,26 @@ if {$failing} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO: [llength $changed] new or resized cells, [dict size $touched] cells with their neighbours, [dict size $nets] nets routed again"
+  puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
   global_route -end_incremental
   global_connect
 
-  # Detailed route. Where it stops on a pin without an access point
-  # (DRT-1231), the nets of that pin's cell lose their wires too and it runs
-  # again, once. If it stops again, the routed database goes on unchanged and
-  # the status file says that the ECO was not applied, so that sign-off
-  # judges the layout that exists and the summary shows the miss.
-  set status ""
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $result_dir/9_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      set status "applied: [llength $changed] new or resized cells, detailed route attempt $attempt"
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {![llength $pins]} {
-      set status "not applied: detailed route stopped with $message"
-      break
-    }
-    set status "not applied: detailed route stopped with DRT-1231 in attempt $attempt"
-    foreach {line pin} $pins {
-      # The router prints the name as the database holds it, with its
-      # brackets escaped.
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        utl::error FLW 31 "ECO: DRT-1231 names $pin, which is not in the database"
-      }
-      puts "ECO: $pin has no access point; the nets of [$inst getName] are routed again"
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
+  # Detailed route, one attempt. If it stops, the routed database goes on
+  # unchanged and the status file says that the ECO was not applied and why,
+  # so that sign-off judges the layout that exists and the summary shows the
+  # miss. A second attempt after destroying the wires of the cell named by
+  # DRT-1231 starts the router over: in run e1 its first pass ended with
+  # 14,092 violations, and it would have taken as long as a full detailed
+  # route.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $result_dir/9_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    set status "applied: [llength $changed] new or resized cells"
+  } else {
+    set status "not applied: detailed route stopped with $message"
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      append status ", no access point on $pin"
     }
   }
   set file [open $result_dir/9_eco_status.txt w]
