@@ -503,7 +503,9 @@ arrives 30 to 40 ps before the register leaves at SS. Buffer delay about halves 
 lead is 15 to 21 ps at FF, where hold binds. The macros' hold requirement of 50 ps (58 ps with
 uncertainty, an estimate from the typical-only Liberty) is then a few picoseconds short at most
 inputs. We budget one delay cell on each of the about 2,200 macro inputs (about 160 um2, 2.5% of the
-cell area). Lead and spread together stay within the 80 ps skew limit.
+cell area). Lead and spread together stay within the 80 ps skew limit. A register placed more than
+50 um from the buffer of its leaf net gets a buffer every 40 um on its own branch, so that no clock
+pin sees the slew of a long unbuffered wire.
 
 Scan
 ~~~~
@@ -526,6 +528,13 @@ tester does while the chains shift, and also holds the four reset ports inactive
 the registers behind the clock gates itself in that mode. The flow's shift-mode hold repair at FF
 reads the sign-off SDC as it is, and our own clock and hold reports release ``scan_en`` so that the
 gated registers are counted. The ``func`` sign-off SDC holds both controls at 0.
+
+In ``shift`` every scan input counts from the mean arrival of the test clock over all five trees,
+which at SS lies about 35 ps ahead of clk_core's own mean. The flow SDC therefore reads the scan
+inputs 50 ps earlier than ``func`` does for hold, so that one hold repair serves both modes. Their
+setup window is half a clk_core period in ``func``, and a delay cell is about three times slower at
+SS than at FF, so the flow's last hold repair keeps 10 ps of setup slack rather than add delay that
+breaks setup at SS.
 
 Resets
 ------

@@ -81,7 +81,7 @@ inputs changes.
 | `make place` | Scan chains and the scan_en tree, timing-driven global placement, detailed placement |
 | `make cts` | Clock trees, post-tree repair at SS, hold repair at FF in both modes |
 | `make route`, `make eco`, `make final` | Global and detailed route, the post-route ECO, fill, DEF and GDS |
-| `make views` | LEF, Liberty at SS and at FF (one session each), netlist, SPEF and the SDCs of both modes |
+| `make views` | LEF, Liberty at SS, TT and FF (one session each, without the SDC's driving cell), netlist, SPEF per corner and the SDCs of both modes |
 | `make signoff` | All of the above from a clean checkout, then the sign-off command and our own checks on the final database, one line each in `build/signoff/summary.txt` |
 | `make ci-flow` | The flow through placement with its checks (unconstrained endpoints, constraints that match nothing, macros, supplies, floorplan rules) |
 | `make xreset` | Four-state reset simulation of the RTL in Icarus |
