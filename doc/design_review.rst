@@ -75,8 +75,9 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
      - moderate
      - The flow SDC leaves ``scan_en`` free.
      - The flow SDC leaves ``scan_en`` free, and the early sign-off run on the placed database
-       passes ``constrained`` (no unclocked register) in both modes. planned: sign-off shift-mode
-       hold at FF by chain on the routed layout.
+       passes ``constrained`` (no unclocked register) in both modes. ``make shift-hold`` reports
+       shift-mode hold at FF by chain on the final layout: in run f2 every chain passes (worst
+       +6.7 ps), and sign-off's shift mode meets hold at SS, TT and FF (worst +0.3 ps at FF).
    * - R8
      - With the divider as an ordinary clk_core leaf, clk_cfg arrives 600 to 700 ps after the clk_core
        port against 420 ps.
@@ -92,7 +93,10 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
        budgeted.
      - ``make check-clocks`` lists every macro clock pin against the register mean in each corner,
        and ``make hold-report`` gives the hold buffers by macro. Run c1 shows clk_core's macro pins
-       -32 to +121 ps early at SS, outside the planned band, which the next tree must correct.
+       -32 to +121 ps early at SS, outside the planned band, which the next tree must correct. Run
+       f2 (routed, extracted): -0.8 to 75.7 ps early at SS, still outside the band, and clk_core's
+       skew 107.1 ps, over the limit (open). Its macros took 284 hold buffers in all, most on two
+       line-buffer banks of link 2 (74 and 129), and sign-off meets hold at every macro pin.
    * - S1
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.

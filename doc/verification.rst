@@ -122,7 +122,7 @@ Own scripts
    * - ``make check-clocks``
      - Insertion delay and skew of each tree in both modes at SS and FF, registers and macro clock
        pins together, clk_cfg from the clk_core port, the divider pin left out of clk_core
-     - The clk_core trees of runs c1, c2 and f1, which are over their limits
+     - The clk_core trees of runs c1, c2, f1 and f2, which are over their limits
    * - ``make hold-report``
      - Hold buffers against 10% of the standard-cell area, by domain pair, macro and scan chain
      - A budget of 5% set below the measured share (``HOLD_BUDGET_PCT=5``)

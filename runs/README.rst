@@ -101,6 +101,37 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0 routing, DRC passes
      - 8,026
 
-Pictures: ``f1_route.png`` is the routed design of run f1 and ``f1_congestion.png`` its global-route
+   * - :doc:`e1_eco_trial`
+     - 8e7669b
+     - ECO stage on run f1's routed database; stopped with DRT-1231, then by the kernel
+     - not recorded
+     - not recorded
+     - not recorded
+     - -57.1 (FF) before repair
+     - not run
+     - 13,254 then 825 router violations
+     - not recorded
+   * - :doc:`f2_full_run`
+     - 8e7669b, 428ef76, 7707013
+     - ``make signoff`` from a clean checkout to its summary: GDS, views, sign-off, own checks
+     - +4.2 (worst of all clocks, both modes, at sign-off)
+     - not recorded
+     - 0 (setup)
+     - +0.3 (FF, shift), +9.2 (FF, func), +14.0 (SS, func)
+     - 0
+     - 0 routing, 0 DRC
+     - 8,068
+   * - :doc:`s2_signoff`
+     - 5e67a05 (layout of f2)
+     - sign-off of run f2's build in the project's folder, SIGNOFF PASS
+     - +4.2 (worst of all clocks, both modes)
+     - not recorded
+     - 0 (setup)
+     - +0.3 (FF, shift)
+     - 0
+     - 0 routing, 0 DRC
+     - 8,068
+
+Pictures: ``f2_route.png`` is the routed design of run f2. ``f1_route.png`` is the routed design of run f1 and ``f1_congestion.png`` its global-route
 congestion map. ``g1_congestion.png`` is the global-route congestion map of run g1. ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light
 blue, taps yellow).

@@ -9,55 +9,58 @@ packets for the HDMI audio and InfoFrames. A 288-bit bus of the frame synchroniz
 exactly three register stages on its own clock. The block is one flat level, `loess_h2s`, with 22
 SRAMs, five clocks and the modes `func` and `shift`.
 
-![Routed design, run f1](runs/f1_route.png)
+![Routed design, run f2](runs/f2_route.png)
 
-The design is **not signed off**. It is routed to GDS from a clean checkout by `make signoff`
-(run f1), and the sign-off command and our own checks have run on it in both modes at every corner.
-What they still find is listed in `signoff/pending` with its figure and below. The table gives each
-target of the specification with the figure measured and the run that gave it (records in `runs/`).
+`make signoff` builds the design from a clean checkout to GDS and hand-off views and judges it
+(run f2, records in `runs/`). Its sign-off failed only on rows of `signoff/pending` that no longer
+failed; with those rows gone, the sign-off command judged the same layout in the project's folder
+SIGNOFF PASS (run s2). Our own clock-tree check still fails on clk_core, and that is the one row
+left in `signoff/pending`. The table gives each target of the specification with the figure
+measured and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0 | +13.7 ps worst (both modes, SS, TT and FF) | f1 |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | func: -7.5 ps at SS (6 endpoints), -5.6 ps at TT (7), -15.7 ps at FF (34); shift: -41.6 ps at SS (6), -32.9 ps at TT (8), -34.3 ps at FF (38), on the routed layout without the ECO's hold repair (miss) | f1 |
-| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack (hold), clocks (slew), electrical (2 pins) and record fail, every miss listed in `signoff/pending`; lock was not applicable in the clone's folder (it passed in run s1) | f1 |
-| Placed cells | about 48,000 | 52,632 standard cells besides taps and fill (8,026.1 um2) | f1 |
-| SRAMs | 22 | 22 | f1 |
-| Die area (goal at RTL freeze) | at most 50,300 um2 | 50,299 um2 (283.122 x 177.66 um) | f1 |
-| Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.5% routed (cells, taps and macros) | f1 |
-| SLVT share | at most 35% of cells | 4.67% of cells (5.24% of area) | f1 |
-| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 381.5 ps latest leaf, 344.3 ps mean (miss); clk_cfg 311.9 ps from the clk_core port; others 213 to 246 ps | f1 |
-| Clock skew per domain at SS | 80 ps | clk_core 106.6 ps (miss); clk_cfg 18.1, clk_hdmi 44.6, clk_sdi 33.6, clk_pass 52.3 ps | f1 |
-| Hold buffers | under 10% of cell area | 7.14% (5,619 buffers, 573.5 of 8,026.1 um2) | f1 |
-| Routing | no overflow, no violation | 0 overflow at global route (19.35%), 0 violations after detailed route; DRC passes on the 105 windows sampled (48,401 markers in 15 rules that stock blocks also break, not judged) | f1 |
-| Static IR drop | 3% per rail | VDD 2.03%, VSS 2.14% | f1 |
-| Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s | f1 |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | f1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | f1 |
-| Scan shift through every chain of the final netlist | all 20 flush | all 20 flush (651 cycles) | f1 |
+| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults, record) | s2 (f2 layout) |
+| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0 | +4.2 ps worst (func, SS); TT +143.5 ps, FF +184.9 ps; shift +2,340.9 ps | f2 |
+| Hold at SS, TT and FF, both modes | WNS >= 0 | func +14.0 ps SS, +15.0 ps TT, +9.2 ps FF; shift +12.2 ps SS, +5.6 ps TT, +0.3 ps FF | f2 |
+| Placed cells | about 48,000 | 53,026 standard cells besides taps and fill (8,067.6 um2) | f2 |
+| SRAMs | 22 | 22 | f2 |
+| Die area (goal at RTL freeze) | at most 50,300 um2 | 50,299 um2 (283.122 x 177.66 um) | f2 |
+| Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.54% routed (cells, taps and macros) | f2 |
+| SLVT share | at most 35% of cells | 4.65% of cells (5.24% of area) | f2 |
+| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 372.1 ps latest leaf, 340.6 ps mean (miss); clk_cfg 310.0 ps latest from the clk_core port; others 232.6 to 247.6 ps | f2 |
+| Clock skew per domain at SS | 80 ps | clk_core 107.1 ps (miss); clk_cfg 16.9, clk_hdmi 64.3, clk_sdi 32.4, clk_pass 51.7 ps | f2 |
+| Clock slew | 60 ps (sign-off) | met on every clock pin | f2 |
+| Hold buffers | under 10% of cell area | 7.60% (6,004 buffers, 612.7 of 8,067.6 um2) | f2 |
+| Shift-mode hold at FF by scan chain | no negative slack | every chain passes, worst +6.7 ps | f2 |
+| Routing | no overflow, no violation | 0 overflow at global route (19.37%), 0 violations after detailed route and after the ECO; DRC 0 violations (48,684 markers in rules that stock blocks also break, not judged) | f2 |
+| Static IR drop | 3% per rail | 2.14% (15.0 mV), worst rail | f2 |
+| Power on the workload | reported | 145.7 mW | f2 |
+| Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s | f2 |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | f2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | f2 |
+| Scan shift through every chain of the final netlist | all 20 flush | all 20 flush (651 cycles) | f2 |
 
 Closed: the specification and interface, the reference model, the full RTL (frozen), the
 testbench with every run passing, coverage and mutants above their bars and in CI, the constraints
 of both modes, scan insertion with 20 chains that flush on the final netlist, clock trees, global
-and detailed routing without violations, the power grid within its drop limit, the GDS, and `make
-signoff` with the own checks. In run f1 the sign-off command passes placement, size, structure,
-grid, design, equivalence, RTL match, gate-level simulation, bench, coverage, mutants, crossings,
-DRC, LVS, routing, macros, power (145.6 mW on the workload), IR drop, corners, parasitics,
-constraints, exceptions, goals and the SDC checks. Setup is met in both modes at every corner.
+and detailed routing without violations, the post-route ECO, the power grid within its drop limit,
+the GDS, the hand-off views at SS, TT and FF, and `make signoff` from a clean checkout with the own
+checks. Setup and hold are met in both modes at every corner.
 
-Open, each with its figure in `signoff/pending`:
+Open, in `signoff/pending`:
 
-* The ECO stage stops in its detailed route with DRT-1231 (a pin that the router gives no access
-  point). `make signoff` from a clean checkout therefore stops there, and run f1 was judged on its
-  routed database, finished by hand, without the ECO's hold repair. Hold misses of up to 15.7 ps in
-  `func` and 41.6 ps in `shift` remain, and the shift-mode hold by chain fails on six chains.
-* The clk_core tree is over its limits (381.5 ps latest leaf, 106.6 ps skew at SS), and three
-  framer registers see a clock slew of 217.9 ps at TT against 60 ps.
-* Two output buffers see 323 ps of slew against 320 ps at SS.
-* The hand-off views of run f1 were not written; the view scripts ran last on the previous layout
-  (commit 8623f7c), at SS and FF only, not TT.
-* `runs/signoff.csv` is not recorded yet, because the only full run of this layout was not built
-  by make alone.
+* The clk_core tree is over our own limits: 372.1 ps latest leaf against 350 ps, 107.1 ps skew
+  against 80 ps at SS (89.7 ps at FF). Its macro clock pins arrive -0.8 to 75.7 ps before the
+  register mean, against the planned 30 to 40 ps, and its registers spread over 61.7 ps against
+  40 ps (run f2).
+
+Known weaknesses of the flow, from runs f2 and e1: the ECO stage makes one detailed-route attempt
+and, if the router stops (DRT-1231 stopped runs f1 and e1), leaves the routed database as it was and
+says so in the summary's `eco` line. The margins are thin: setup +4.2 ps at SS, and in shift mode
+hold +0.3 ps at FF on an SDI read-pointer bit into its clk_core synchronizer, which shifts on the one
+test clock there, and +5.6 ps at TT on `scan_in[9]`, whose hold repair is held back by its setup
+window (run f2).
 
 ## RTL freeze
 
@@ -106,8 +109,10 @@ simulation.
 | Floorplan and scan rules | `make check-floorplan` | none broken |
 | Four-state reset simulation | `make xreset` | no control output unknown |
 | Scan shift through every chain of the final netlist | `make scan-shift-final` | every chain flushes |
+| ECO stage applied or not needed | the `eco` line of `make signoff`, from `build/pd/9_eco_status.txt` | no `not applied` |
 
-The SDCs set no clock-path slew limit, so no clock slew script is needed. Each own check was seen to
+The SDCs set no clock-path slew limit; the sign-off command's clocks check measures the slew at every
+clock pin against its own 60 ps, so no own script repeats it. Each own check was seen to
 fail once on a bad input (`tests/faults/README.rst` and the verification page).
 
 Tools: `signoff` (the sign-off command, which judges the design in `signoff/loess_h2s.toml`), Yosys
