@@ -141,6 +141,9 @@ Own checks (``build/pd`` of the clone):
 
 Views: LEF, netlist, and Liberty and SPEF at SS, TT and FF, each corner in a session of its own.
 
+The clk_core pin is still moved onto its M5 track in the global-route stage, not where it is placed
+in the floorplan, as run f1's record proposed.
+
 What it decided
 ---------------
 
