@@ -7,6 +7,14 @@ source [file join $flow_dir clock_tree.tcl]
 # about as long as the first one: it gets 14 threads.
 set_thread_count 14
 
+# The stage's outcome, one line, read by make signoff
+proc write_status {text} {
+  global result_dir
+  set file [open $result_dir/9_eco_status.txt w]
+  puts $file $text
+  close $file
+  puts "ECO: $text"
+}
 file delete -force $result_dir/9_eco_status.txt
 read_db $result_dir/8_route.odb
 routing_setup
@@ -35,7 +43,6 @@ if {$failing} {
   # Cells already placed are locked, so that only new and resized cells
   # move. Every net whose pins changed loses its wires and is routed again.
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -149,10 +156,7 @@ if {$failing} {
       append status ", no access point on $pin"
     }
   }
-  set file [open $result_dir/9_eco_status.txt w]
-  puts $file $status
-  close $file
-  puts "ECO: $status"
+  write_status $status
   if {[string match applied* $status]} {
     write_db $result_dir/9_eco.odb
     extract_both $result_dir/9_eco.spef
@@ -164,8 +168,6 @@ if {$failing} {
 } else {
   write_db $result_dir/9_eco.odb
   file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef
-  set file [open $result_dir/9_eco_status.txt w]
-  puts $file "not needed: no violation on the routed database"
-  close $file
+  write_status "not needed: no violation on the routed database"
 }
 timing_summary $result_dir/9_eco_timing.txt

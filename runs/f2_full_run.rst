@@ -7,7 +7,9 @@ clock sinks, the ECO stage's status file and the TT timing view. The clone was p
 twice, each time before the stage whose inputs changed ran: to commit 428ef76 after the first
 global route (hold margin back to 10 ps, below), which restarted the run from global routing, and
 to commit 7707013 during the first detailed route (ECO stage only). All stages ran by make, and
-``make signoff`` ran through to its summary without a hand step. Figures are at SS with 5% OCV
+``make signoff`` ran through to its summary without a hand step. After the run, the ECO stage's
+status lines went into one procedure and an unused variable left it; make runs that stage again
+from then on, with the same steps, and that rerun has not been made. Figures are at SS with 5% OCV
 unless a corner is named.
 
 Placement and clock trees
