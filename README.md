@@ -16,7 +16,9 @@ SRAMs, five clocks and the modes `func` and `shift`.
 failed; with those rows gone, the sign-off command judged the same layout in the project's folder
 SIGNOFF PASS (run s2). Our own clock-tree check still fails on clk_core, and that is the one row
 left in `signoff/pending`. The table gives each target of the specification with the figure
-measured and the run that gave it.
+measured and the run that gave it. Run f2 was built at commit 8e7669b, from global routing at
+428ef76 and its ECO stage at 7707013; run s2 judged that build at 5e67a05. Commit 13396ec later
+restructured the ECO script's status writing without changing its steps, and was not run to GDS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
