@@ -101,3 +101,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_gpixels_per_s"
 min = 2.249
+
+# Outline fixed at RTL freeze: the frozen netlist's 6,920.3 um2 of cells and
+# 19,228.6 um2 of macros at 53% utilization and 1.6:1 give a core of
+# 280.962 x 175.5 um and a die of 283.122 x 177.66 um (specification,
+# Floorplan, Outline)
+[[goal]]
+figure = "die_area_um2"
+max = 50300

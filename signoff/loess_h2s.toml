@@ -44,13 +44,6 @@ workload = "test=workload"
 from_ns = "activity_start_ns"
 to_ns = "activity_end_ns"
 
-# Outline fixed at RTL freeze: cells and macros of the frozen netlist at 53%
-# utilization and 1.6:1 give a die of 283.122 x 177.66 um (LOESS-H2S
-# specification, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 50300
-
 # Netlist structure
 [[allow]]
 what = "constant_output"
