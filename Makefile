@@ -129,6 +129,16 @@ check-clocks: $(CLOCK_DB)
 	  cat $(PD)/check_clocks_$${mode}_$${corner}.txt 2>/dev/null || status=1; \
 	done; done; exit $$status
 
+# clk_core path from the port to the latest register, the earliest macro
+# clock pin and the median register, stage by stage, at SS and FF
+.PHONY: clock-path
+clock-path: $(CLOCK_DB)
+	@for corner in slow fast; do \
+	  CHECK_DB=$(CLOCK_DB) CHECK_MODE=func CHECK_CORNER=$$corner $(OPENROAD) flow/clock_path.tcl \
+	    > $(LOG)/clock_path_$${corner}.log 2>&1 || exit 1; \
+	  cat $(PD)/clock_path_func_$${corner}.txt; \
+	done
+
 # Hold buffers against their share of the standard-cell area
 HOLD_DB ?= $(PD)/6_cts.odb
 hold-report: $(HOLD_DB)

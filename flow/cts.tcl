@@ -147,14 +147,69 @@ if {$step eq "tree"} {
   [$divider findITerm CLK] disconnect
   puts "Tree: [llength $macro_clocks] macro clock pins and [$divider getName] taken off the trees"
 
+  # Framer clock gates, one for each placed cluster
+  # Each framer gate clocks about 1,000 registers spread over both bands. With
+  # one gate each, the tree below a gate came out about 55 ps deeper than the
+  # ungated tree (run c3, run f2's tree at SS before balancing: gated
+  # registers 283 to 405 ps, ungated 238 to 314 ps), and balancing delayed
+  # every other register to match. The registers of each gate are split by placement, halving the
+  # longer side each time, into clusters of at most 20 within 30 um. Each
+  # cluster gets a copy of the gate at its median, and the tree builder then
+  # takes the copies as sinks of the register tree.
+  proc split_sinks {items} {
+    set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+    set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+    set extent [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {[llength $items] == 1 || ([llength $items] <= 20 && $extent <= 30.0)} {
+      return [list $items]
+    }
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set items [lsort -integer -index $index $items]
+    set half [expr {[llength $items] / 2}]
+    concat [split_sinks [lrange $items 0 [expr {$half - 1}]]] [split_sinks [lrange $items $half end]]
+  }
+  set gate_count 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set items {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend items [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    foreach cluster [split_sinks $items] {
+      set copy [odb::dbInst_create $block [$db findMaster ICGx5_ASAP7_75t_SL] "clkgate_[incr gate_count]"]
+      foreach pin {ENA SE CLK} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "clkgate_${gate_count}_clk"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach item $cluster {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $net
+      }
+      set xs [lsort -integer [lmap item $cluster {lindex $item 1}]]
+      set ys [lsort -integer [lmap item $cluster {lindex $item 2}]]
+      $copy setLocation [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
+      $copy setPlacementStatus PLACED
+    }
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $output
+  }
+  puts "Tree: framer clock gates split into $gate_count copies"
+  detailed_placement
+
   # Register trees
   # SLVT buffers: with LVT the trees came out about 45 ps slower at SS. Leaf
   # clusters are kept to 30 um and long wires get a buffer every 40 um, which
-  # keeps leaf wires short across the bands.
+  # keeps leaf wires short across the bands. The copies' own nets are left
+  # out of the list, so that each copy drives its cluster without a buffer.
   set clock_buffers [lmap size {4 8 12f 16f} {set size BUFx${size}_ASAP7_75t_SL}]
   clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_max_diameter 30 -distance_between_buffers 40 \
-    -dont_use_dummy_load
+    -dont_use_dummy_load -clk_nets [list clk_core clk_hdmi clk_sdi clk_pass [[cfg_clock_root_net] getName]]
 
   # Tree builder's own delay buffers out
   # They balance the register tree against the clock-gated trees at the tree
@@ -182,8 +237,7 @@ if {$step eq "tree"} {
   # up from the leaves, each buffer that drives two or more tree buffers, and
   # each root buffer, moves to the median of its loads, and off the macro row
   # to the side that holds most of them, the south on a tie, where the clk_core
-  # and clk_pass pins are. A clock gate stays beside the root buffer of its
-  # tree.
+  # and clk_pass pins are.
   proc median {values} {
     set values [lsort -real $values]
     set middle [expr {[llength $values] / 2}]
@@ -205,13 +259,7 @@ if {$step eq "tree"} {
   }
   lassign $row_box row_x0 row_y0 row_x1 row_y1
   set branch_buffers {}
-  set clock_gates {}
   foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      lappend clock_gates $inst
-      continue
-    }
     if {![string match clkbuf_* [$inst getName]]} continue
     set input [[$inst findITerm A] getNet]
     if {$input ne "NULL" && [llength [$input getBTerms]]} {
@@ -233,13 +281,6 @@ if {$step eq "tree"} {
     }
   }
   for {set pass 0} {$pass < 8} {incr pass} {
-    foreach inst $clock_gates {
-      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          $inst setLocation {*}[[$iterm getInst] getLocation]
-        }
-      }
-    }
     foreach inst $branch_buffers {
       set xs {}
       set ys {}
@@ -264,19 +305,6 @@ if {$step eq "tree"} {
     }
   }
   puts "Tree: [llength $branch_buffers] branch buffers moved over their loads"
-
-  # Clock gates beside their trees' root buffers
-  # ICGx1 is weak: driving the wire to the root buffer of its tree it took
-  # about 90 ps at SS. Beside the root buffer it drives a short stub.
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set loads [[$inst findITerm GCLK] getNet]
-    foreach iterm [$loads getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        $inst setLocation {*}[[$iterm getInst] getLocation]
-      }
-    }
-  }
 
   # Port buffers
   # Each clock port drives its root buffers over long wires, which took the
@@ -356,16 +384,18 @@ if {$step eq "tree"} {
   estimate_parasitics -placement
 
   # Balance each tree
-  # The tree builder leaves the clock-gated framer trees and branches that
-  # cross the macro row later than the rest. Working down from the root, each
-  # net whose latest leaf is more than one buffer early gets buffers in front
-  # of all its loads, so early subtrees are delayed as a whole. The target is
-  # the 95th percentile of the leaves, so that a few late leaves do not set the
-  # latency of the whole tree.
-  # A padding buffer adds 25 to 30 ps at SS. A net gets the nearest whole
-  # number of them, so that no subtree is left more than half a buffer early,
-  # and the later passes correct what the first one misjudged.
-  set pad_step 28.0
+  # The tree builder leaves branches that cross the macro row later than the
+  # rest. Working down from the root, each net whose latest leaf is more than
+  # half a buffer early gets buffers in front of all its loads, so early
+  # subtrees are delayed as a whole. The target is the 95th percentile of the
+  # leaves, so that a few late leaves do not set the latency of the whole
+  # tree. It is taken once: measured again in each pass, it crept 10 ps
+  # later as the pads of the first passes overshot (run c8).
+  # A padding buffer adds 16 to 22 ps at SS, with the derate (run c6). A net
+  # gets the nearest whole number of them, so that no subtree is left more
+  # than half a buffer early, and the later passes correct what the first one
+  # misjudged.
+  set pad_step 20.0
   proc leaf_arrivals {} {
     global sinks
     set values {}
@@ -502,77 +532,6 @@ if {$step eq "tree"} {
   detailed_placement
   estimate_parasitics -placement
 
-  # Clock gates up the tree
-  # The tree builder hangs the framers' clock gates on a small tree of their
-  # own below the root, and each gated tree is as deep as the register tree,
-  # so the gated registers came about 70 ps after the others and balancing
-  # delayed every other leaf to match. Each gate moves up its ancestors to the
-  # latest net from which its own tree still ends by the median ungated
-  # register. Buffers left without loads are removed.
-  proc net_arrival {net} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return 0.0
-    }
-    rise_arrival $driver
-  }
-  array unset children
-  array unset sinks
-  array unset gated
-  walk_tree [domain_root_net clk_core] children sinks gated
-  set ungated {}
-  foreach net [array names sinks] {
-    if {$gated($net)} continue
-    foreach iterm $sinks($net) {
-      if {![is_macro_clock $iterm]} {
-        lappend ungated [rise_arrival $iterm]
-      }
-    }
-  }
-  set target [median $ungated]
-  foreach gate $clock_gates {
-    set clock_pin [$gate findITerm CLK]
-    if {![info exists children([$clock_pin getNet])]} continue
-    array unset gate_children
-    array unset gate_sinks
-    array unset gate_gated
-    walk_tree [[$gate findITerm GCLK] getNet] gate_children gate_sinks gate_gated
-    set values {}
-    foreach net [array names gate_sinks] {
-      foreach iterm $gate_sinks($net) {
-        lappend values [rise_arrival $iterm]
-      }
-    }
-    set depth [expr {[median $values] - [rise_arrival $clock_pin]}]
-    set tap [$clock_pin getNet]
-    set net $tap
-    while {[net_arrival $tap] + $depth > $target} {
-      set driver [net_driver $net]
-      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-      set net [[[$driver getInst] findITerm A] getNet]
-      if {[net_driver $net] eq ""} break
-      set tap $net
-    }
-    puts [format "Tree: %s from %s (%.1f ps) to %s (%.1f ps), its tree %.1f ps, target %.1f ps" [$gate getName] \
-      [[$clock_pin getNet] getName] [rise_arrival $clock_pin] [$tap getName] [net_arrival $tap] $depth $target]
-    $clock_pin disconnect
-    $clock_pin connect $tap
-  }
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr removed
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-
   foreach domain $domains {
     for {set pass 0} {$pass < 3} {incr pass} {
       array unset children
@@ -582,8 +541,10 @@ if {$step eq "tree"} {
       set root [domain_root_net $domain]
       walk_tree $root children sinks gated
       latest_below $root
-      set arrivals [leaf_arrivals]
-      set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+      if {$pass == 0} {
+        set arrivals [leaf_arrivals]
+        set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+      }
       # The root net stays as it is: the divider tap sits on it.
       foreach child $children($root) {
         set tops [expr {$domain eq "clk_cfg" ? [list $child] : $children($child)}]
@@ -622,7 +583,11 @@ if {$step eq "tree"} {
     return [expr {$total / $count}]
   }
 
-  set macro_lead 35.0
+  # The lead is set in this stage's derated time, and the registers still
+  # move later by about 8 ps in legalization and repair: 30 ps here gave
+  # leads of 19 to 44 ps, 16 of the 22 between 29 and 40 ps, at the nominal
+  # delays of the clock check (run c9).
+  set macro_lead 30.0
   set branch_master [$db findMaster BUFx8_ASAP7_75t_SL]
   set branches {}
   foreach entry $macro_clocks {
@@ -632,23 +597,26 @@ if {$step eq "tree"} {
 
   # Taps are ungated nets that stay local (pins within 80 um), so that a tap's
   # arrival holds near its driver.
+  proc is_local {net} {
+    global dbu
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= 80 * $dbu}
+  }
   proc ungated_taps {} {
-    global children gated dbu
+    global children gated
     set taps {}
     foreach net [array names children] {
       set driver [net_driver $net]
       if {$gated($net) || $driver eq "" || [$net getBTerms] ne ""} continue
-      if {[string match clkmacro_* [[$driver getInst] getName]]} continue
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-      set xs [lsort -integer $xs]
-      set ys [lsort -integer $ys]
-      if {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) > 80 * $dbu} continue
+      if {[string match clkmacro_* [[$driver getInst] getName]] || ![is_local $net]} continue
       lappend taps [list $net [rise_arrival $driver] [[$driver getInst] getLocation]]
     }
     return $taps
@@ -724,8 +692,11 @@ if {$step eq "tree"} {
     estimate_parasitics -placement
   }
   # Branches still late climb the tree: each round moves a late branch to the
-  # net that drives its tap's buffer, one stage earlier. Branches still early
-  # then get buffers in front of the macro pin.
+  # net that drives its tap's buffer, one stage earlier, if that net is local
+  # too. A branch hung on a net that spans the die adds its wire to every
+  # register below it (run c7: registers 35 ps later at the 95th
+  # percentile). Branches still early then get buffers in front of the macro
+  # pin.
   for {set round 0} {$round < 3} {incr round} {
     set moved 0
     foreach entry $macro_buffers {
@@ -735,7 +706,7 @@ if {$step eq "tree"} {
       set tap_driver [[net_driver [$input getNet]] getInst]
       if {![string match BUF* [[$tap_driver getMaster] getName]]} continue
       set parent [[$tap_driver findITerm A] getNet]
-      if {[$parent getBTerms] ne ""} continue
+      if {[$parent getBTerms] ne "" || ![is_local $parent]} continue
       $input disconnect
       $input connect $parent
       incr moved
@@ -746,8 +717,8 @@ if {$step eq "tree"} {
   foreach entry $macro_buffers {
     lassign $entry buffer iterm domain target
     set early [expr {$target - [rise_arrival $iterm]}]
-    if {$early >= 15.0} {
-      pad_net [[$buffer findITerm Y] getNet] [expr {int(round($early / $pad_step))}] [$db findMaster BUFx8_ASAP7_75t_SL]
+    if {$early >= 8.0} {
+      pad_net [[$buffer findITerm Y] getNet] [expr {max(1, int(round($early / 16.0)))}] [$db findMaster BUFx4_ASAP7_75t_SL]
     }
   }
   detailed_placement

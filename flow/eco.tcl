@@ -53,11 +53,12 @@ if {$failing} {
   # Hold repair at SS and at FF each put HB4 delay cells on the scan input
   # paths, which then miss setup at SS by over 100 ps. A general setup
   # repair on the routed design did not finish a single pass in 20 minutes.
-  # Instead, the delay cells in the buffer chain ahead of each failing
-  # endpoint become BUFx2, about 95 ps less each at SS, as many as the slack
-  # needs with 10 ps to spare.
-  foreach path [find_timing_paths -scenes slow -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    set need [expr {10.0 - [get_property $path slack]}]
+  # Instead, the delay cells in the buffer chain ahead of each endpoint under
+  # 15 ps become BUFx2, about 95 ps less each at SS, as many as the slack
+  # needs to reach 20 ps. With 10 ps, run f2 ended at +2.1 ps here and +4.2
+  # ps at sign-off, on a scan input.
+  foreach path [find_timing_paths -scenes slow -path_delay max -slack_max 15 -group_path_count 1000 -endpoint_path_count 1] {
+    set need [expr {20.0 - [get_property $path slack]}]
     set net [[sta::sta_to_db_pin [get_property $path endpoint]] getNet]
     set delay_cells {}
     for {set depth 0} {$depth < 20} {incr depth} {

@@ -161,8 +161,13 @@ set_io_pin_constraint -pin_names [port_names pass_in*] -region bottom:$corridor 
 set_io_pin_constraint -pin_names [port_names pass_out*] -region top:$corridor -group -order
 # clk_core enters just west of the corridor, under the middle of its tree, so
 # that its trunk is short. From the west end of the south edge, the trunk took
-# about 130 ps at SS.
-place_pin -pin_name clk_core -layer M5 -location [list [snap [expr {$corridor_x0 - 2.0}] 0.048] 0.042] -pin_size {0.024 0.084}
+# about 130 ps at SS. The pin's centre goes onto an M5 track, counted from the
+# track grid's own origin: a pin off the tracks has no access point in
+# detailed routing (DRT-0255, 12 nm off in an earlier layout).
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set clk_core_x [expr {$m5_origin + round((($corridor_x0 - 2.0) * $dbu - $m5_origin) / double($m5_step)) * $m5_step}]
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$clk_core_x / double($dbu)}] 0.042] -pin_size {0.024 0.084}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
 
 write_db $result_dir/2_floorplan.odb

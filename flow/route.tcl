@@ -60,38 +60,6 @@ if {$::env(ROUTE_STEP) eq "global"} {
     [[[ord::get_db_block] findBTerm $port] getNet] setNonDefaultRule NULL
   }
 
-  # Pins on their tracks
-  # A pin placed by location can sit off its layer's track grid, where
-  # detailed routing finds no access to it: the clk_core pin beside the
-  # corridor was 12 nm off the M5 tracks (DRT-0255). Each such signal pin
-  # moves to the nearest track.
-  set block [ord::get_db_block]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      set box [lindex [$bpin getBoxes] 0]
-      set layer [$box getTechLayer]
-      set grid [$block findTrackGrid $layer]
-      if {$grid eq "NULL"} continue
-      set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-      lassign [expr {$vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
-      set low [expr {$vertical ? [$box xMin] : [$box yMin]}]
-      set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
-      set shift [expr {$origin + round(double(($low + $high) / 2 - $origin) / $step) * $step - ($low + $high) / 2}]
-      if {$shift == 0} continue
-      set x0 [expr {[$box xMin] + ($vertical ? $shift : 0)}]
-      set y0 [expr {[$box yMin] + ($vertical ? 0 : $shift)}]
-      set x1 [expr {[$box xMax] + ($vertical ? $shift : 0)}]
-      set y1 [expr {[$box yMax] + ($vertical ? 0 : $shift)}]
-      set status [$bpin getPlacementStatus]
-      odb::dbBPin_destroy $bpin
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
-      $pin setPlacementStatus $status
-      puts "Pin [$bterm getName] moved by $shift database units onto a [$layer getName] track"
-    }
-  }
-
   # Global route
   # M2 and M3 carry the pin access of the dense bands, so they keep more
   # of their tracks in reserve than the upper layers.
