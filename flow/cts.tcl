@@ -306,6 +306,56 @@ if {$step eq "tree"} {
   }
   puts "Tree: [llength $branch_buffers] branch buffers moved over their loads"
 
+  # Leaf buffers on the side of their parent
+  # The tree builder hangs some leaf buffers of one band on a branch of the
+  # other, and each of them then drives its registers after a wire across the
+  # macro row (run f3's tree stage: the latest register, 317.4 ps, behind
+  # 32 ps of such wire). Such a leaf buffer moves to the nearest branch net on
+  # its own side that drives leaf buffers of the same tree from the same
+  # level (clkbuf_LEVEL_..._TREE).
+  set middle [expr {($row_y0 + $row_y1) / 2}]
+  set branch_nets {}
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set leaf 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    set parent [[$inst findITerm A] getNet]
+    set driver [net_driver $parent]
+    if {!$leaf || $driver eq ""} continue
+    if {![regexp {^clkbuf_(\d+)_\d+_(?:\d+|_f)_(.+)$} [[$driver getInst] getName] -> level tree]} continue
+    lappend leaves [list $inst "$level $tree"]
+    dict set branch_nets [$parent getName] [list $parent "$level $tree" {*}[[$driver getInst] getLocation]]
+  }
+  set moved 0
+  foreach entry $leaves {
+    lassign $entry inst key
+    lassign [$inst getLocation] x y
+    set parent [[$inst findITerm A] getNet]
+    set parent_y [lindex [[[net_driver $parent] getInst] getLocation] 1]
+    if {($y > $middle) == ($parent_y > $middle)} continue
+    set best ""
+    set nearest 1e12
+    dict for {name branch} $branch_nets {
+      lassign $branch net net_key net_x net_y
+      if {$net_key ne $key || ($net_y > $middle) != ($y > $middle)} continue
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $net
+      }
+    }
+    if {$best eq ""} continue
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $best
+    incr moved
+  }
+  puts "Tree: $moved leaf buffers moved to a branch on their own side of the macro row"
+
   # Port buffers
   # Each clock port drives its root buffers over long wires, which took the
   # outside driver 60 to 100 ps at SS. A buffer at the pin takes that load.
