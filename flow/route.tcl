@@ -81,7 +81,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # of 20 ps put 5,894 endpoints into this repair in the first global route
   # of run f2, against 655 at 10 ps in run f1: thousands of hold buffers more
   # for misses of a few picoseconds.
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 15 -allow_setup_violations
+  # Hold repair keeps 10 ps of setup slack. With both corners loaded, OpenSTA
+  # gives clk_cfg at FF the slow corner's latency up to the divider, so paths
+  # into clk_cfg show hold misses of up to 80 ps that a session at FF alone
+  # does not (run f4's tree database: -57.8 ps against +34.4 ps on one path). Allowed to
+  # break setup, the repair put a delay cell on the core reset's stem for
+  # them and took 20 framer clock-gate enables to -30.3 ps.
+  repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 15
   set_flow_dont_use
   detailed_placement
   global_route -end_incremental -congestion_report_file $result_dir/7_grt_congestion_repair.rpt
@@ -92,6 +98,8 @@ if {$::env(ROUTE_STEP) eq "global"} {
   write_guides $result_dir/7_grt.guide
   write_db $result_dir/7_grt.odb
 } else {
+  # Detailed routing runs alone at this point of the flow.
+  set_thread_count 14
   read_db $result_dir/7_grt.odb
   routing_setup
   read_guides $result_dir/7_grt.guide
