@@ -106,24 +106,102 @@ $(PD)/final.gds: $(STAMP)/final
 	  -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(PD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/gds.log
 
-# Hand-off views: abstract, timing model per corner (one session each),
-# netlist, parasitics per corner and the constraints of each mode as read.
-# func.sdc and shift.sdc source the files beside them, so the whole folder
-# goes with them.
-VIEWS := $(PD)/views
-views: $(PD)/final.gds
-	@mkdir -p $(VIEWS)
-	VIEW=abstract $(OPENROAD) flow/views.tcl > $(LOG)/views_abstract.log
-	VIEW=slow $(OPENROAD) flow/views.tcl > $(LOG)/views_slow.log
-	VIEW=typical $(OPENROAD) flow/views.tcl > $(LOG)/views_typical.log
-	VIEW=fast $(OPENROAD) flow/views.tcl > $(LOG)/views_fast.log
-	@mkdir -p $(VIEWS)/constraints
-	cp constraints/*.sdc constraints/*.tcl $(VIEWS)/constraints/
+# Hand-off views for chip integration, in $(PD)/handoff with a manifest: GDS,
+# abstract read back with the kit's technology LEF, late and early timing
+# models of each mode and corner (one session each), each checked against the
+# block, netlist, parasitics per corner, a stand-alone SDC per mode read back
+# against the sign-off constraints, and the hold report. handoff and views
+# bring the GDS up to date first; handoff-views builds from the final
+# database as it stands and fails when one of its files is missing.
+HANDOFF := $(PD)/handoff
+RUN_NAME ?= local
+HANDOFF_ENV := RESULT_DIR=$(PD) HANDOFF_DIR=$(HANDOFF)
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),func_$(corner)) shift_slow shift_fast
+HANDOFF_MODEL_CHECKS := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/checks/loess_h2s_$(model)_model_check.txt)
+# The hold-buffer report takes about 23 minutes, so it comes first and runs
+# beside the other sessions.
+HANDOFF_FILES := $(HANDOFF)/checks/hold_buffers.txt $(HANDOFF)/loess_h2s.gds $(HANDOFF)/loess_h2s.lef \
+  $(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/loess_h2s_$(model).lib) \
+  $(HANDOFF)/loess_h2s_func.sdc $(HANDOFF)/loess_h2s_shift.sdc $(HANDOFF)/loess_h2s_hold.txt $(HANDOFF_MODEL_CHECKS)
+
+.PHONY: handoff handoff-views
+views handoff: $(PD)/final.gds
+	$(MAKE) -j 2 handoff-views
+
+handoff-views: $(HANDOFF)/MANIFEST.txt
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES)
+	python3 flow/handoff_report.py manifest $(HANDOFF) $(RUN_NAME) $@
+
+$(HANDOFF)/loess_h2s.gds: $(PD)/final.odb
+	@mkdir -p $(HANDOFF)/checks $(LOG)
+	cp $(PD)/final.gds $@
+
+# The netlist comes from the same session as the abstract.
+$(HANDOFF)/loess_h2s.lef: $(PD)/final.odb
+	@mkdir -p $(HANDOFF)/checks $(LOG)
+	HANDOFF_STEP=abstract $(HANDOFF_ENV) $(TIME) $(OPENROAD) flow/handoff.tcl > $(LOG)/handoff_abstract.log
+	HANDOFF_LEF=$@ HANDOFF_LEF_REPORT=$(HANDOFF)/checks/loess_h2s_lef_readback.txt $(OPENROAD) flow/handoff_lef.tcl \
+	  > $(LOG)/handoff_lef.log || { rm -f $@; exit 1; }
+
+# The func sessions extract the parasitics of their corner, which the shift
+# sessions and the constraint checks read. The Liberty writer times the
+# constraints' driving cells into the model's pins in OpenSTA, with the
+# netlist's ports.
+HANDOFF_LIBERTY = python3 flow/handoff_liberty.py $(HANDOFF)/checks/loess_h2s_$(1)_nominal.lib \
+  $(HANDOFF)/checks/loess_h2s_$(1)_arcs.txt $(HANDOFF)/checks/loess_h2s_$(1)_environment.sdc $(HANDOFF)/loess_h2s.v \
+  $(firstword $(subst _, ,$(1))) $(HANDOFF)/loess_h2s_$(1).lib $(HANDOFF)/loess_h2s_$(1)_early.lib
+$(HANDOFF)/loess_h2s_func_%.lib: $(PD)/final.odb $(HANDOFF)/loess_h2s.lef
+	@mkdir -p $(HANDOFF)/checks $(LOG)
+	HANDOFF_STEP=model HANDOFF_MODE=func HANDOFF_CORNER=$* $(HANDOFF_ENV) $(TIME) $(OPENROAD) flow/handoff.tcl \
+	  > $(LOG)/handoff_func_$*.log
+	$(call HANDOFF_LIBERTY,func_$*)
+
+$(HANDOFF)/loess_h2s_shift_%.lib: $(HANDOFF)/loess_h2s_func_%.lib
+	HANDOFF_STEP=model HANDOFF_MODE=shift HANDOFF_CORNER=$* $(HANDOFF_ENV) $(TIME) $(OPENROAD) flow/handoff.tcl \
+	  > $(LOG)/handoff_shift_$*.log
+	$(call HANDOFF_LIBERTY,shift_$*)
+
+# Each SDC is written in one session and read back alone in another, which
+# fails when the slack of a clock pair differs.
+$(HANDOFF)/loess_h2s_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/loess_h2s_func_$(corner).lib)
+	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(HANDOFF_ENV) $(TIME) $(OPENROAD) flow/handoff.tcl > $(LOG)/handoff_constraints_$*.log
+	HANDOFF_MODE=$* $(HANDOFF_ENV) $(TIME) $(OPENROAD) flow/handoff_constraints.tcl > $(LOG)/handoff_readback_$*.log \
+	  || { rm -f $@; exit 1; }
+
+# The hold-buffer report of the final database is the one that hold-report
+# writes to $(PD)/hold_buffers.txt. It is made once here, and sign-off's hold
+# part asks for this copy, which the views have already made, instead of
+# running the 23-minute report a second time. A failed report leaves no copy.
+$(HANDOFF)/checks/hold_buffers.txt: $(PD)/final.odb
+	@mkdir -p $(HANDOFF)/checks $(LOG)
+	$(MAKE) hold-report HOLD_DB=$(PD)/final.odb
+	cp $(PD)/hold_buffers.txt $@
+
+# Timing with the hand-off SDC, one mode and corner per session (the hold
+# table, and the block's side of the model check)
+HANDOFF_TIMING := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/checks/loess_h2s_$(mode)_$(corner)_timing.txt))
+$(HANDOFF)/checks/loess_h2s_%_timing.txt: $(HANDOFF)/loess_h2s_func.sdc $(HANDOFF)/loess_h2s_shift.sdc
+	HANDOFF_STEP=timing HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_ENV) \
+	  $(TIME) $(OPENROAD) flow/handoff.tcl > $(LOG)/handoff_timing_$*.log
+
+$(HANDOFF)/loess_h2s_hold.txt: $(HANDOFF_TIMING) $(HANDOFF)/checks/hold_buffers.txt
+	python3 flow/handoff_report.py hold $(HANDOFF) $@
+
+# Liberty model against the block: worst port slack of each interface in
+# OpenSTA, with the model in a wrapper, against the block's with the
+# hand-off SDC. A difference outside the tolerance of flow/handoff_model.py
+# fails and leaves no report.
+$(HANDOFF)/checks/loess_h2s_%_model_check.txt: $(HANDOFF)/loess_h2s_%.lib $(HANDOFF)/checks/loess_h2s_%_timing.txt
+	python3 flow/handoff_model.py $(HANDOFF) $(word 1,$(subst _, ,$*)) $(word 2,$(subst _, ,$*)) \
+	  > $(LOG)/handoff_model_check_$*.log || { cat $(LOG)/handoff_model_check_$*.log; rm -f $@; exit 1; }
 
 # Insertion delay and skew of every tree, per mode and corner
 CLOCK_DB ?= $(PD)/6_cts.odb
+CLOCK_CORNERS ?= slow fast
 check-clocks: $(CLOCK_DB)
-	@status=0; for mode in func shift; do for corner in slow fast; do \
+	@status=0; for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
 	  CHECK_DB=$(CLOCK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OPENROAD) flow/check_clocks.tcl \
 	    > $(LOG)/check_clocks_$${mode}_$${corner}.log 2>&1 || status=1; \
 	  cat $(PD)/check_clocks_$${mode}_$${corner}.txt 2>/dev/null || status=1; \
@@ -222,6 +300,27 @@ shift-hold:
 scan-shift-final:
 	SCAN_DATABASE=$(FINAL_DB) SCAN_WORK=build/scan/final python3 tests/scan/run.py
 
+# Pictures of the final layout: cells by unit with the macros named, and
+# the clk_core tree
+.PHONY: image-units image-tree
+$(PD)/final_layout.txt: $(PD)/final.odb flow/dump_layout.tcl flow/clock_tree.tcl
+	@mkdir -p $(LOG)
+	LAYOUT_DB=$(PD)/final.odb LAYOUT_FILE=$@ $(OPENROAD) flow/dump_layout.tcl > $(LOG)/dump_layout.log
+
+image-units: $(PD)/final_layout.txt
+	klayout -zz -rd layout_file=$< -rd png_file=$(PD)/final_units.png -r flow/image_units.py
+
+image-tree: $(PD)/final_layout.txt
+	klayout -zz -rd layout_file=$< -rd png_file=$(PD)/final_clock_tree.png -r flow/image_tree.py
+
+# Pin map by port group for the integration notes
+.PHONY: report-pins
+PINS_DB ?= $(FINAL_DB)
+report-pins:
+	@mkdir -p $(LOG)
+	PINS_DB=$(PINS_DB) $(OPENROAD) flow/report_pins.tcl > $(LOG)/report_pins.log 2>&1; \
+	  status=$$?; cat $(PD)/pins.txt; exit $$status
+
 # Sign-off: the build to GDS and views, the sign-off command, then our own
 # checks on the final database. Every part runs even when an earlier one
 # fails, except that nothing is judged without a fresh GDS, because the
@@ -259,7 +358,7 @@ signoff-command:
 	  --out $(SIGNOFF_DIR)/loess_h2s; tail -n 1 $(SIGNOFF_DIR)/signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)')
 
 signoff-hold:
-	$(call signoff_part,hold-buffers,$(PD)/hold_buffers.txt,$(MAKE) hold-report HOLD_DB=$(FINAL_DB))
+	$(call signoff_part,hold-buffers,$(PD)/hold_buffers.txt,$(MAKE) $(HANDOFF)/checks/hold_buffers.txt)
 
 signoff-checks:
 	$(call signoff_part,vt,$(PD)/vt_share.txt,$(MAKE) check-vt VT_DB=$(FINAL_DB))
