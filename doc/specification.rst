@@ -507,6 +507,26 @@ cell area). Lead and spread together stay within the 80 ps skew limit. A registe
 50 um from the buffer of its leaf net gets a buffer every 40 um on its own branch, so that no clock
 pin sees the slew of a long unbuffered wire.
 
+Half of clk_core's registers sit behind the four framer clock gates, and each framer's registers
+spread over both bands. One gate with a tree of its own below it made those registers about 55 ps
+later than the rest. Before the tree is built, each gate is therefore copied once for every placed
+cluster of at most 20 of its registers within 30 um (about 300 copies of ICGx5 in all), and the
+copies hang on the register tree in place of leaf buffers. The clk_core budget at SS is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay (ps)
+   * - Port buffer and trunk to the tree's root
+     - about 50
+   * - Seven levels of tree buffers or gate copies, with their wires
+     - 200 to 250
+   * - Balancing buffers
+     - up to about 40
+   * - Latest register
+     - about 300, against the limit of 350
+
 Scan
 ~~~~
 

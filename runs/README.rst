@@ -131,6 +131,26 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0
      - 0 routing, 0 DRC
      - 8,068
+   * - :doc:`c3_clock_tree_redesign` (c3 to c10)
+     - 7707013 (f2's placement), 545c5f6 and 34c5ac0
+     - tree stage on run f2's placed database (c3 to c9) and on run f3's (c10)
+     - +15.8 after the stage (c9), clk_core skew 69.2 (c9) and 63.0 (c10) at SS
+     - not recorded
+     - 0 (setup, c9)
+     - +10.1 (SS), +7.3 (FF, func), +14.9 (FF, shift) (c9)
+     - not run
+     - not run
+     - 7,993 (c9)
+   * - f3 (:doc:`c3_clock_tree_redesign`)
+     - 545c5f6
+     - ``make signoff`` from a clean clone, stopped in detailed route for the c10 tree change
+     - +20.2 (placement), +5.6 (tree), -27.4 on 3 endpoints (global route)
+     - +138.8 (clk_pass, placement)
+     - -64.3 (global route)
+     - +25.1 (SS), +9.6 (FF) at global route
+     - 0 (19.44%)
+     - not run
+     - 8,005 (tree)
 
 Pictures: ``f2_route.png`` is the routed design of run f2. ``f1_route.png`` is the routed design of run f1 and ``f1_congestion.png`` its global-route
 congestion map. ``g1_congestion.png`` is the global-route congestion map of run g1. ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light
