@@ -151,6 +151,17 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0 (19.44%)
      - not run
      - 8,005 (tree)
+   * - f4 (:doc:`c3_clock_tree_redesign`)
+     - 34c5ac0
+     - ``make signoff`` from a clean clone, stopped in detailed route after global route broke the
+       framer gate enables
+     - +20.2 (placement), +11.1 (tree), -30.3 on 20 endpoints (global route)
+     - +138.8 (clk_pass, placement)
+     - -284.6 (global route)
+     - +12.7 (SS), +9.6 (FF) at global route
+     - 0 (19.43%)
+     - not run
+     - 7,990 (tree)
 
 Pictures: ``f2_route.png`` is the routed design of run f2. ``f1_route.png`` is the routed design of run f1 and ``f1_congestion.png`` its global-route
 congestion map. ``g1_congestion.png`` is the global-route congestion map of run g1. ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light

@@ -195,7 +195,10 @@ across the macro row.
 
 In c10 such a leaf buffer moves to the nearest branch of the same tree and level on its own side
 (two of them on f3's placement). Run f3 was stopped in detailed routing, and run f4 started from
-commit 34c5ac0 with the change.
+commit 34c5ac0 with the change. Run f4's tree came out exactly as c10. Its global route took 20
+framer gate enables to -30.3 ps at SS, through a hold repair that answered false hold misses into
+clk_cfg (see the global-route stage), so f4 was stopped too, and run f5 started from commit 57f5014
+with the same placement and tree.
 
 Result
 ------
@@ -238,12 +241,12 @@ On run f2's placement (c9), at the end of the tree stage:
      - 6.13%
      - 10%
 
-On run f3's placement, which run f4 repeats, c10 gives the latest sink at 296.8 ps, the skew at
+On run f3's placement, which runs f4 and f5 repeat, c10 gives the latest sink at 296.8 ps, the skew at
 63.0 ps at SS and 54.0 ps at FF, and a register spread of 35.2 and 34.0 ps.
 
 The copies are ICGx5 SLVT cells. The sign-off command's ``equiv`` check passed on a copy of run
 f2's final database in which one framer gate had been split in two, before the change went in. The
-figures on the routed layout come from run f4.
+figures on the routed layout come from run f5.
 
 Open and unchecked
 ------------------
