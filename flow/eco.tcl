@@ -162,8 +162,12 @@ if {$failing} {
     write_db $result_dir/9_eco.odb
     extract_both $result_dir/9_eco.spef
   } else {
-    file copy -force $result_dir/8_route.odb $result_dir/9_eco.odb
-    file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef
+    # The copies take the time of this run, or make would take them for
+    # outdated and run the stage again (run f5).
+    foreach kind {odb spef} {
+      file copy -force $result_dir/8_route.$kind $result_dir/9_eco.$kind
+      file mtime $result_dir/9_eco.$kind [clock seconds]
+    }
     exit 0
   }
 } else {
