@@ -4,7 +4,7 @@ LOESS-H2S design review
 The plan of LOESS-H2S was reviewed before design work by reviewers who had only the requirements and
 the plan. They worked concrete cases through it and reported only faults shown with a failing case
 (R1 to R9). Later changes got the same review (S1 to S3). The table keeps each case, its fix and the
-test or run that covers it. Entries marked "planned:" name a test or run that does not exist yet.
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,10 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
      - Testbench run ``axi_reset`` (the master on ``cfg_clk``, the cfg and core resets released at 16
        offsets across a clk_core period, a write and a read in the first ``cfg_clk`` cycle after
        each). The early sign-off run times ``cfg_clk`` as a generated clock on the port in both
-       modes. planned: sign-off timing on the routed layout.
+       modes. Run f2: sign-off timing on the routed layout with extracted parasitics meets setup and
+       hold in both modes at SS, TT and FF, the AXI ports against clk_cfg included. Run s2 judged the
+       same layout SIGNOFF PASS, with the AXI ports' worst output setup +145.8 ps at SS and worst
+       input hold +12.7 ps at FF.
    * - R3
      - The CTA-861 8K60 raster (9000 x 4400) makes each link line read 168 ns ahead of the writer, and
        every link misses its window within a few lines.
@@ -95,8 +98,10 @@ test or run that covers it. Entries marked "planned:" name a test or run that do
        and ``make hold-report`` gives the hold buffers by macro. Run c1 shows clk_core's macro pins
        -32 to +121 ps early at SS, outside the planned band, which the next tree must correct. Run
        f2 (routed, extracted): -0.8 to 75.7 ps early at SS, still outside the band, and clk_core's
-       skew 107.1 ps, over the limit (open). Its macros took 284 hold buffers in all, most on two
-       line-buffer banks of link 2 (74 and 129), and sign-off meets hold at every macro pin.
+       skew 107.1 ps, over the limit. Its macros took 284 hold buffers in all, most on two
+       line-buffer banks of link 2 (74 and 129), and sign-off meets hold at every macro pin. Run f5,
+       with the framer gates copied by cluster: 6.5 to 40.6 ps early at SS, seven pins under 25 ps
+       (open), and clk_core's skew 70.9 ps, within the limit, with no hold miss at a macro pin.
    * - S1
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.

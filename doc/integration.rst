@@ -35,7 +35,97 @@ their start, so any lasting frequency offset moves the read phase. At 10 ppm it 
 frame, and the links would miss their window after about four frames.
 
 clk_core (1.125 GHz) comes from the chip PLL, and clk_pass (1.0 GHz) from the frame synchronizer's
-clock. ``pass_out`` repeats ``pass_in`` exactly three clk_pass cycles later and has no reset.
+clock. The first table gives each tree's insertion delay from its clock port to every register and
+macro clock pin, as our clock check measures it on the final layout of run f5 with extracted
+parasitics, at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C). clk_cfg counts from the clk_core port.
+The TT figures come from the same check run once at the typical corner.
+
+.. list-table:: Clocks and insertion delay (ps), run f5
+   :header-rows: 1
+   :widths: 13 10 25 19 19 19
+
+   * - Clock
+     - Period
+     - Source
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - 888.889
+     - port ``clk_core``, chip PLL
+     - 227.8 to 298.7, mean 268.4
+     - 178.7 to 244.5, mean 213.9
+     - 154.0 to 217.5, mean 186.6
+   * - clk_cfg
+     - 1777.778
+     - clk_core divided by 2 in the block, forwarded on ``cfg_clk``
+     - 292.6 to 309.8, mean 299.2
+     - 212.0 to 226.8, mean 218.6
+     - 167.3 to 181.0, mean 173.9
+   * - clk_hdmi
+     - 1683.502
+     - port ``clk_hdmi``, HDMI receiver
+     - 224.2 to 264.2, mean 234.2
+     - 181.1 to 216.3, mean 189.6
+     - 156.0 to 192.7, mean 167.3
+   * - clk_sdi
+     - 3367.003
+     - port ``clk_sdi``, SDI transmit PLL
+     - 218.1 to 259.1, mean 227.6
+     - 172.8 to 213.7, mean 183.8
+     - 149.8 to 191.1, mean 161.8
+   * - clk_pass
+     - 1000
+     - port ``clk_pass``, frame synchronizer
+     - 200.6 to 229.8, mean 211.0
+     - 157.7 to 191.6, mean 167.4
+     - 136.0 to 172.8, mean 145.6
+   * - clk_test (shift)
+     - 5000
+     - tester, on ports ``clk_core``, ``clk_hdmi``, ``clk_sdi`` and ``clk_pass``
+     - as above, but clk_cfg 189.2 to 206.4, mean 195.8
+     - not measured
+     - as above, but clk_cfg 118.0 to 131.7, mean 124.6
+
+In shift mode clk_cfg comes from the clk_core port through the scan bypass mux instead of the
+divider, which is why its insertion is shorter there.
+
+Every port budget of LOESS-H2S interface counts from the mean arrival of its clock at the block's
+registers, so that mean is what the chip balances its own tree to. The sign-off command computes it
+on its own extraction, midway between early and late arrival with the 5% derate, and the second
+table gives its figures.
+
+.. list-table:: Mean register arrival that the port budgets count from (ps), run f5
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - 261.9
+     - 209.0
+     - 182.6
+   * - clk_cfg (from the clk_core port)
+     - 290.8
+     - 212.6
+     - 169.4
+   * - clk_hdmi
+     - 229.1
+     - 185.8
+     - 164.2
+   * - clk_sdi
+     - 222.2
+     - 179.7
+     - 158.4
+   * - clk_pass
+     - 206.1
+     - 163.7
+     - 142.6
+   * - clk_test (shift, all five trees)
+     - 248.8
+     - 198.3
+     - 173.0
 
 cfg_clk and the AXI master
 --------------------------
@@ -79,23 +169,45 @@ format above. The payload ID bytes are programmable (PAYLOAD_ID) to describe it.
 Reset sequencing
 ----------------
 
-Every reset is asynchronous at its port and each can be applied alone at any time. Each must last at
-least its minimum length with the clocks running, because the crossing synchronizers are cleared by
-clocking:
+Every reset is asynchronous and active low at its port, and each can be applied alone at any time.
+Inside the block each one clears ``reset_sync`` wrappers, two flops that clear at once and release on
+the second edge of their own clock, and every crossing takes the resets of both its sides. The path
+from a reset port to those flops is bounded at 2.0 ns, and there is no hold relation to any clock of
+the chip. A reset must last at least its minimum length with the clocks running, because the
+crossing synchronizers have no reset of their own and are cleared only by three edges of the slowest
+clock that the reset reaches:
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 50 18 18
 
    * - Reset
+     - Synchronized into
+     - Slowest clock reached
      - Minimum length
    * - ``rst_hdmi_n``
+     - clk_hdmi, clk_core (input FIFO), clk_cfg (hdmi snapshot)
+     - clk_cfg, 1.778 ns
      - 6 ns
    * - ``rst_core_n``
+     - clk_core, clk_hdmi (input FIFO), clk_sdi (output FIFOs)
+     - clk_sdi, 3.367 ns
      - 11 ns
    * - ``rst_sdi_n``
+     - clk_sdi, clk_core (output FIFOs), clk_cfg (sdi snapshot)
+     - clk_sdi, 3.367 ns
      - 11 ns
    * - ``rst_cfg_n``
+     - clk_core (divider), clk_cfg, clk_hdmi and clk_sdi (snapshots)
+     - clk_sdi, 3.367 ns
      - 11 ns
+
+After a release each domain leaves reset on the second edge of its own clock, and the clk_core units
+with large reset trees one edge later. When ``rst_cfg_n`` rises, the divider starts two clk_core edges
+later, and the cfg registers leave reset on the second clk_cfg edge. The AXI ready and valid outputs
+and ``cfg_irq`` stay low until then, so the master needs no count of its own and simply waits for a
+ready. No port takes a transfer while the logic behind it is in reset. The HDMI input drops and
+counts beats, and the SDI ports send the idle word.
 
 At power-up we suggest this order:
 
@@ -110,12 +222,269 @@ they send vertical-blanking lines, from about 25 ns after the CONTROL write. A l
 after it has sent words counts an underflow in every clk_sdi cycle, so its underflow interrupt should
 be masked while it is disabled.
 
+Pass-through bus
+----------------
+
+``pass_out`` repeats ``pass_in`` exactly three clk_pass cycles later. The bus goes through three
+register stages (``pass_through``) with no reset and no other logic, so the frame synchronizer and its
+downstream neighbour can count cycles from the first clock. ``pass_out`` is unknown for the first three
+clk_pass cycles after power-up. Stage 1 sits by the south pins, stage 2 at the top of the south band
+and stage 3 by the north pins. The bus crosses the line-buffer row over the back-to-back macros at
+the die's centre, and both ends take about 13.8 um of edge at x 134.7 to 148.5 um, bit 0 westmost
+(see Pins below).
+
+The budgets count from the mean clk_pass arrival at the block's registers (see Clocks). Inputs are
+assumed to be driven by ``BUFx4_ASAP7_75t_R``, and outputs to see 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Max
+     - Min
+   * - ``pass_in``
+     - input delay 500 ps
+     - input delay 30 ps
+   * - ``pass_out``
+     - output delay 500 ps
+     - output delay -30 ps (30 ps hold at the downstream register)
+
+In shift mode the 864 pass-through registers form scan chains 18 and 19, and the bus ports take the
+shift budget of every timed port (see Scan below).
+
 Scan
 ----
 
 In test, ``scan_mode`` is held at 1. It switches clk_cfg to clk_core and bypasses the reset
-synchronizers, so the reset ports act directly and must be held high during shift. One test clock at up
-to 200 MHz drives ``clk_core``, ``clk_hdmi``, ``clk_sdi`` and ``clk_pass`` together, and ``cfg_clk``
-then follows ``clk_core``. ``scan_en`` selects shift. There are 20 chains, on ``scan_in[19:0]`` and
-``scan_out[19:0]``, each within one clock tree, and the scan insertion records which tree each chain
-belongs to. In functional use ``scan_mode`` and ``scan_en`` must be tied to 0.
+synchronizers, so the reset ports act directly. ``scan_en`` selects shift. There are 20 chains, on
+``scan_in[19:0]`` and ``scan_out[19:0]``, each within one clock tree, so no chain needs a lockup latch.
+In functional use ``scan_mode`` and ``scan_en`` must be tied to 0, ``scan_in`` can be tied to 0 and
+``scan_out`` left open.
+
+While the chains shift, the tester or the chip's test controller must hold:
+
+* ``scan_mode`` and ``scan_en`` at 1,
+* ``rst_core_n``, ``rst_cfg_n``, ``rst_hdmi_n`` and ``rst_sdi_n`` at 1,
+* one test clock of at most 200 MHz (5 ns period) on ``clk_core``, ``clk_hdmi``, ``clk_sdi`` and
+  ``clk_pass`` together. ``cfg_clk`` then follows ``clk_core``.
+
+The shift constraints put the test clock on the four clock ports with no skew between them. In
+run f5, whose ECO was not applied, shift-mode hold misses by up to 8.0 ps at FF (``hdmi_pkt_data[25]``
+into the input FIFO), so the block has no margin for skew between the four ports and the chip must
+balance them. Every other input can take any value, since each scan flop takes its scan input while
+``scan_en`` is 1. The scan ports are timed at 2.0 ns in and out, 0 ps minimum, against the mean
+test-clock arrival at the block's registers.
+
+.. list-table:: Scan chains, run f5
+   :header-rows: 1
+
+   * - Chains
+     - Clock tree
+     - Flops per chain
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 13
+     - clk_core
+     - 587
+     - inverted
+   * - 14
+     - clk_cfg
+     - 375
+     - inverted
+   * - 15
+     - clk_cfg
+     - 374
+     - not inverted
+   * - 16
+     - clk_hdmi
+     - 547
+     - inverted
+   * - 17
+     - clk_sdi
+     - 555
+     - inverted
+   * - 18, 19
+     - clk_pass
+     - 432
+     - not inverted
+
+Lengths and polarity are those that the shift simulation of run f5's final netlist saw. A full load
+takes 587 shift cycles, 2.94 us at 200 MHz. Only shift has been simulated. Capture has not.
+
+Pins
+----
+
+The pins follow the data flow. HDMI with its clock and reset is on the west edge, and SDI with its
+clock and reset on the east. The AXI port, the other clocks and resets and the scan ports are on the
+south edge, and the pass-through bus crosses the die's centre from south to north. The table gives pin
+centres in um from the die's lower-left corner, as ``make report-pins`` reads them from the final
+database of run f5 (the same as in run f2). The die is 283.122 x 177.66 um. West and east pins are on M4 and south and north
+pins on M5, each 0.084 um long and 0.024 um wide, and the pin placer packed each bus onto neighbouring
+tracks 0.048 um apart near the logic it serves. The hand-off LEF carries the same pins.
+
+.. list-table:: Pin map, run f5
+   :header-rows: 1
+   :widths: 16 38 8 8 30
+
+   * - Group
+     - Ports
+     - Side
+     - Layer
+     - Position (um)
+   * - HDMI
+     - ``hdmi_pixel``, ``hdmi_de``, ``hdmi_hsync``, ``hdmi_vsync``, ``hdmi_pkt_data``,
+       ``hdmi_pkt_valid``, ``hdmi_pkt_first`` (117 pins)
+     - west
+     - M4
+     - y 83.676 to 89.340
+   * - SDI
+     - ``sdi0_data`` to ``sdi3_data`` (160 pins, the four links interleaved)
+     - east
+     - M4
+     - y 88.572 to 96.204
+   * - AXI
+     - the other ``cfg_*`` ports, ``cfg_clk`` included (102 pins)
+     - south
+     - M5
+     - x 148.620 to 154.812, ``cfg_clk`` at 153.900
+   * - AXI, unread
+     - ``cfg_awaddr[1:0]``, ``cfg_araddr[1:0]``, ``cfg_awprot``, ``cfg_arprot`` (10 pins)
+     - south
+     - M5
+     - x 2.028 to 2.460
+   * - AXI, constant
+     - ``cfg_rresp[0]``, ``cfg_bresp[0]``
+     - south
+     - M5
+     - x 66.684 and 66.780
+   * - Pass-through in
+     - ``pass_in`` (288 pins, bit 0 westmost, in bit order)
+     - south
+     - M5
+     - x 134.652 to 148.428
+   * - Pass-through out
+     - ``pass_out`` (288 pins, bit 0 westmost, in bit order)
+     - north
+     - M5
+     - x 134.700 to 148.476
+   * - Clocks
+     - ``clk_core``
+     - south
+     - M5
+     - x 122.364
+   * -
+     - ``clk_pass``
+     - south
+     - M5
+     - x 5.820
+   * -
+     - ``clk_hdmi``
+     - west
+     - M4
+     - y 162.252
+   * -
+     - ``clk_sdi``
+     - east
+     - M4
+     - y 137.052
+   * - Resets
+     - ``rst_core_n``, ``rst_cfg_n``
+     - south
+     - M5
+     - x 149.196 and 151.020
+   * -
+     - ``rst_hdmi_n``
+     - west
+     - M4
+     - y 86.508
+   * -
+     - ``rst_sdi_n``
+     - east
+     - M4
+     - y 96.252
+   * - Scan
+     - ``scan_in`` (20 pins)
+     - south
+     - M5
+     - x 2.556 to 3.468
+   * -
+     - ``scan_out`` (20 pins)
+     - south
+     - M5
+     - x 148.668 to 154.668
+   * -
+     - ``scan_en``, ``scan_mode``
+     - south
+     - M5
+     - x 153.180 and 134.604
+
+The ten unread AXI inputs reach no cell, because the registers are 32-bit words and the protection
+type is ignored, so the placer put them at the west end of the south edge. The chip can tie them
+rather than route its master's bits there. The two constant outputs are always 0 and sit at
+x 66.7 um, away from the rest of the bus, so the master can tie those inputs low itself instead.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with its pins on M9. Signals use M1 to M7, and M8 and M9
+carry the block's grid. Each net has 13 vertical M9 straps, 1.6 um wide, every 21.6 um. The chip's
+grid must land on them at these positions:
+
+* VSS straps centred at x = 6.040 + 21.6 k um, for k = 0 to 12, from y = 1.071 to 176.589 um,
+* VDD straps centred at x = 8.740 + 21.6 k um, for k = 0 to 12, from y = 1.071 to 177.237 um.
+
+The grid script sets the M9 straps 1.6 um wide with 1.1 um spacing, at a pitch of 21.6 um and an
+offset of 4.96 um from the core's west edge, which lies 1.08 um inside the die. Below M9 the block
+has its own mesh on M8 (each net every 5.4 um), straps on M5 and rails on M1 and M2.
+
+The static IR drop below is measured from ideal supplies at the block's own M9 pins. The chip's drop
+up to those pins adds to it, since the drops of the two levels add. We take the 3% per rail of LOESS-H2S
+requirements as the budget from the chip's supply to any cell of the block, which is 21 mV at 0.70 V.
+The block uses 15.0 mV of that on VSS (15.0 / 21 = 71%) and 14.2 mV on VDD (68%). That leaves the chip
+21 - 15.0 = 6.0 mV (0.86%) on VSS and 21 - 14.2 = 6.8 mV (0.97%) on VDD at the block's pins, while
+the block draws about 206 mA (144.4 mW at 0.70 V).
+
+.. list-table:: Power and IR drop, run f5
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Power on the workload, func mode, TT
+     - 144.4 mW
+   * - Of which in the 22 macros (estimate)
+     - 115.9 mW
+   * - Static IR drop, VDD
+     - 2.03% (14.2 mV)
+   * - Static IR drop, VSS
+     - 2.14% (15.0 mV)
+   * - Share of the 3% budget
+     - 68% on VDD, 71% on VSS
+   * - Left for the chip's grid at the block's pins
+     - 6.8 mV on VDD, 6.0 mV on VSS
+
+The workload is the testbench's sustained run, with activity taken over one steady input frame of
+its short raster (2.42 us) while all four links run. Both figures rest on the abstract SRAM models,
+so they are estimates (see SRAM models below).
+
+SRAM models
+-----------
+
+The 22 memories are the kit's abstract macros: twelve ``fakeram_256x128`` line buffers, four
+``fakeram7_256x32`` ancillary queues, two ``fakeregfile_128x64`` for the input FIFO and four
+``fakeregfile_32x46`` output FIFOs. Their views give an outline, pins and blockages, and a Liberty
+view at one typical corner only. Their power is only what that Liberty states and the 2.5 mW per
+``fakeram_256x128`` and 1 mW per other macro that the specification assumes. The two register files
+are simulated with models of our own, since the kit's model has one clock. Every figure that rests on
+the macros is therefore an estimate, in particular:
+
+* timing of paths to and from a macro, derated by 10% rather than 5% for the typical-only view,
+* the macros' setup and hold, and the one-cycle line-buffer read,
+* the insertion delay at the macro clock pins,
+* power on the workload and the static IR drop.
+
+Open items
+----------
+
+The block is not signed off. In run f5 the post-route ECO stopped in its detailed route, so the
+layout keeps hold misses of up to 4.8 ps at FF in func mode and 8.0 ps at FF in shift mode, and 114
+pins over the 320 ps slew limit. The clk_core tree meets its insertion and skew limits (298.7 ps and
+70.9 ps at SS), but its registers spread over 53.5 ps against the specification's 40 ps.

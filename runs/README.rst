@@ -162,7 +162,30 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0 (19.43%)
      - not run
      - 7,990 (tree)
+   * - :doc:`f5_full_run`
+     - 57f5014
+     - ``make signoff`` from a clean clone to its summary; ECO stopped with DRT-1231, SIGNOFF FAIL
+       (slack, electrical)
+     - +21.7 (worst of all clocks, both modes, at sign-off)
+     - +102.2 (func TT)
+     - 0 (setup)
+     - -4.8 (FF, func), -8.0 (FF, shift), -1.9 (TT, shift)
+     - 0 (19.43%)
+     - 0 routing, 0 DRC
+     - 8,099
+   * - :doc:`v1_handoff_views`
+     - 57f5014 (scripts not yet committed), layout of f2
+     - hand-off views built and checked on run f2's database
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not run
+     - not run
+     - not applicable
 
-Pictures: ``f2_route.png`` is the routed design of run f2. ``f1_route.png`` is the routed design of run f1 and ``f1_congestion.png`` its global-route
+Pictures: ``f5_units.png`` is run f5's final layout with the standard cells coloured by unit and
+the SRAMs named, and ``f5_clock_tree.png`` its clk_core tree over the floorplan. ``f2_route.png`` is
+the routed design of run f2. ``f1_route.png`` is the routed design of run f1 and ``f1_congestion.png`` its global-route
 congestion map. ``g1_congestion.png`` is the global-route congestion map of run g1. ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light
 blue, taps yellow).

@@ -9,60 +9,82 @@ packets for the HDMI audio and InfoFrames. A 288-bit bus of the frame synchroniz
 exactly three register stages on its own clock. The block is one flat level, `loess_h2s`, with 22
 SRAMs, five clocks and the modes `func` and `shift`.
 
-![Routed design, run f2](runs/f2_route.png)
+![Final layout of run f5: standard cells by unit, SRAMs outlined and named](runs/f5_units.png)
 
-`make signoff` builds the design from a clean checkout to GDS and hand-off views and judges it
-(run f2, records in `runs/`). Its sign-off failed only on rows of `signoff/pending` that no longer
-failed; with those rows gone, the sign-off command judged the same layout in the project's folder
-SIGNOFF PASS (run s2). Our own clock-tree check still fails on clk_core, and that is the one row
-left in `signoff/pending`. The table gives each target of the specification with the figure
-measured and the run that gave it. Run f2 was built at commit 8e7669b, from global routing at
-428ef76 and its ECO stage at 7707013; run s2 judged that build at 5e67a05. Commit 13396ec later
-restructured the ECO script's status writing without changing its steps, and was not run to GDS.
+## Status
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (not applicable: frozen, antenna, rebuilt, levels, faults, record) | s2 (f2 layout) |
-| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0 | +4.2 ps worst (func, SS); TT +143.5 ps, FF +184.9 ps; shift +2,340.9 ps | f2 |
-| Hold at SS, TT and FF, both modes | WNS >= 0 | func +14.0 ps SS, +15.0 ps TT, +9.2 ps FF; shift +12.2 ps SS, +5.6 ps TT, +0.3 ps FF | f2 |
-| Placed cells | about 48,000 | 53,026 standard cells besides taps and fill (8,067.6 um2) | f2 |
-| SRAMs | 22 | 22 | f2 |
-| Die area (goal at RTL freeze) | at most 50,300 um2 | 50,299 um2 (283.122 x 177.66 um) | f2 |
-| Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.54% routed (cells, taps and macros) | f2 |
-| SLVT share | at most 35% of cells | 4.65% of cells (5.24% of area) | f2 |
-| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 372.1 ps latest leaf, 340.6 ps mean (miss); clk_cfg 310.0 ps latest from the clk_core port; others 232.6 to 247.6 ps | f2 |
-| Clock skew per domain at SS | 80 ps | clk_core 107.1 ps (miss); clk_cfg 16.9, clk_hdmi 64.3, clk_sdi 32.4, clk_pass 51.7 ps | f2 |
-| Clock slew | 60 ps (sign-off) | met on every clock pin | f2 |
-| Hold buffers | under 10% of cell area | 7.60% (6,004 buffers, 612.7 of 8,067.6 um2) | f2 |
-| Shift-mode hold at FF by scan chain | no negative slack | every chain passes, worst +6.7 ps | f2 |
-| Routing | no overflow, no violation | 0 overflow at global route (19.37%), 0 violations after detailed route and after the ECO; DRC 0 violations (48,684 markers in rules that stock blocks also break, not judged) | f2 |
-| Static IR drop | 3% per rail | 2.14% (15.0 mV), worst rail | f2 |
-| Power on the workload | reported | 145.7 mW | f2 |
-| Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s | f2 |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | f2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | f2 |
-| Scan shift through every chain of the final netlist | all 20 flush | all 20 flush (651 cycles) | f2 |
+The design is not signed off. Run f5 built it with `make signoff` from a clean clone of commit
+57f5014, from an empty build folder, to GDS and judged it. Its post-route ECO stopped in detailed
+routing (DRT-1231 on one flop's D pin), so the layout kept the small hold misses and slew misses of
+detailed routing, and the sign-off command gave SIGNOFF FAIL on `slack` and `electrical` with 26
+checks passed. Every miss stands in `signoff/pending`. The table gives each target of the
+specification with the figure of run f5 (record `runs/f5_full_run.rst`).
+
+| Target | Limit | Measured in run f5 |
+|---|---|---|
+| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: `slack` (hold) and `electrical` (slew); 26 checks passed, not applicable: frozen, antenna, rebuilt, levels, faults, record |
+| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +21.7 ps worst (func, SS); TT +102.2 ps, FF +146.5 ps; shift +2,408.2 ps |
+| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +17.5 ps SS, +4.3 ps TT, -4.8 ps FF (19 endpoints); shift +10.6 ps SS, -1.9 ps TT (2), -8.0 ps FF (37) (miss, ECO not applied) |
+| Placed cells | about 48,000 | 52,987 standard cells besides taps and fill (8,099.0 um2) |
+| SRAMs | 22 | 22 |
+| Die area (locked goal) | at most 50,300 um2 | 50,299 um2 (283.122 x 177.66 um) |
+| Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.61% routed (cells, taps and macros) |
+| SLVT share | at most 35% of cells | 4.89% of cells (5.73% of area) |
+| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 298.7 ps latest, 268.4 ps mean; clk_cfg 309.8 ps; others 229.8 to 264.2 ps |
+| Clock skew per domain at SS | 80 ps | clk_core 70.9 ps (63.5 at FF); clk_cfg 17.2, clk_hdmi 39.9, clk_sdi 41.0, clk_pass 29.2 ps |
+| Register spread and macro lead of a domain at SS | 40 ps, 30 to 40 ps | clk_core registers 53.5 ps, macro leads 6.5 to 40.6 ps (miss) |
+| Clock slew | 60 ps (sign-off) | met on every clock pin |
+| Hold buffers | under 10% of cell area | 7.25% (5,753 buffers, 587.1 of 8,099.0 um2) |
+| Shift-mode hold at FF by scan chain | no negative slack | chain 7 at -3.4 ps, the other 19 pass (miss, ECO not applied) |
+| Routing | no overflow, no violation | 0 overflow at global route (19.43%), 0 violations after detailed route; DRC 0 violations |
+| Slew and capacitance | Liberty limits | 114 pins over 320 ps at SS, worst 371.9 ps (miss, ECO not applied) |
+| Static IR drop | 3% per rail | 2.14% (15.0 mV), worst rail |
+| Power on the workload | reported | 144.4 mW |
+| Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
+| Scan shift through every chain of the final netlist | all 20 flush | all 20 flush (651 cycles) |
 
 Closed: the specification and interface, the reference model, the full RTL (frozen), the
 testbench with every run passing, coverage and mutants above their bars and in CI, the constraints
-of both modes, scan insertion with 20 chains that flush on the final netlist, clock trees, global
-and detailed routing without violations, the post-route ECO, the power grid within its drop limit,
-the GDS, the hand-off views at SS, TT and FF, and `make signoff` from a clean checkout with the own
-checks. Setup and hold are met in both modes at every corner.
+of both modes, scan insertion with 20 chains that flush on the final netlist, the clk_core tree
+within its insertion and skew limits (records `runs/c3_clock_tree_redesign.rst` and
+`runs/f5_full_run.rst`), setup at every corner with more than 20 ps at SS, global and detailed
+routing without violations, the power grid within its drop limit, the GDS, and the hand-off views
+with their checks (`runs/v1_handoff_views.rst`).
 
 Open, in `signoff/pending`:
 
-* The clk_core tree is over our own limits: 372.1 ps latest leaf against 350 ps, 107.1 ps skew
-  against 80 ps at SS (89.7 ps at FF). Its macro clock pins arrive -0.8 to 75.7 ps before the
-  register mean, against the planned 30 to 40 ps, and its registers spread over 61.7 ps against
-  40 ps (run f2).
+* The ECO stage's detailed route stopped with DRT-1231 on `pass_out[63]` D in run f5, as in runs
+  f1 and e1. The cause is not established, and the ECO stage has no fix for it.
+* Without the ECO, hold misses at FF (4.8 ps in func, 8.0 ps in shift, and 1.9 ps at TT in shift),
+  chain 7 at -3.4 ps in our own shift-hold check, and 114 pins over the slew limit remain.
+* The clk_core registers spread over 53.5 ps at SS against the specification's 40 ps, and seven
+  macro clock pins lead by less than 25 ps.
+* Run f5's views part failed: make started the ECO stage a second time (the fallback's copies kept
+  an old time, fixed in 6effeb2) and that stage was stopped by hand. The hand-off folder was then built
+  from run f5's final database with `make handoff-views` at a later commit.
 
-Known weaknesses of the flow, from runs f2 and e1: the ECO stage makes one detailed-route attempt
-and, if the router stops (DRT-1231 stopped runs f1 and e1), leaves the routed database as it was and
-says so in the summary's `eco` line. The margins are thin: setup +4.2 ps at SS, and in shift mode
-hold +0.3 ps at FF on an SDI read-pointer bit into its clk_core synchronizer, which shifts on the one
-test clock there, and +5.6 ps at TT on `scan_in[9]`, whose hold repair is held back by its setup
-window (run f2).
+Release 1.0 is not made. The sign-off of run f5 failed, so `signoff run --release` was not run on its
+build, and no release run at a release commit has been made. Later commits than 57f5014 add the
+hand-off views to `make views`, fix the ECO stage's fallback and change documents and pictures.
+
+## Hand-off
+
+`make handoff` (the same as `make views`) writes `build/pd/handoff/`, whose `MANIFEST.txt` lists every
+file with the run and commit that made it:
+
+| File | Holds |
+|---|---|
+| `loess_h2s.gds` | The block's GDS |
+| `loess_h2s.lef` | Abstract: signal pins on M4 (west, east) and M5 (south, north), VDD and VSS on the M9 straps, one obstruction over M1 to M8; read back alone with the kit's technology LEF |
+| `loess_h2s.v` | Netlist without taps, fill and decap |
+| `loess_h2s_{slow,typical,fast}.spef` | Parasitics at SS, TT and FF |
+| `loess_h2s_func_{slow,typical,fast}.lib`, `loess_h2s_shift_{slow,fast}.lib` and their `_early` twins | Timing models, one session each, late and early arcs, checked against the block per interface |
+| `loess_h2s_func.sdc`, `loess_h2s_shift.sdc` | Stand-alone constraints written from the timer, with each exception's reason |
+| `loess_h2s_hold.txt` | Hold slack by mode, corner and clock pair, and hold buffers by domain pair, macro and scan chain |
+
+The chip team's notes are in `doc/integration.rst` (LOESS-H2S integration notes).
 
 ## RTL freeze
 
@@ -71,7 +93,7 @@ that netlist in commit efeead2. A later change to `rtl/` needs a reason from a r
 failing test, named in its commit. The outline is derived in the specification (Floorplan, Outline)
 from the frozen netlist: 6,920.3 um2 of cells and 19,228.6 um2 of macros at 53% utilization and
 1.6:1 give a core of 280.962 x 175.5 um and a die of 283.122 x 177.66 um, 50,299 um2. The die area
-is a goal of the sign-off configuration (`die_area_um2` at most 50,300).
+is a locked goal of the sign-off configuration (`die_area_um2` at most 50,300).
 
 ## Building
 
@@ -86,17 +108,32 @@ inputs changes.
 | `make place` | Scan chains and the scan_en tree, timing-driven global placement, detailed placement |
 | `make cts` | Clock trees, post-tree repair at SS, hold repair at FF in both modes |
 | `make route`, `make eco`, `make final` | Global and detailed route, the post-route ECO, fill, DEF and GDS |
-| `make views` | LEF, Liberty at SS, TT and FF (one session each, without the SDC's driving cell), netlist, SPEF per corner and the SDCs of both modes |
+| `make handoff` or `make views` | The hand-off folder `build/pd/handoff/` (see Hand-off) |
+| `make check-clocks`, `make clock-path` | Insertion delay and skew of every tree; clk_core's path to its latest register, earliest macro pin and median register, stage by stage |
+| `make image-units`, `make image-tree`, `make report-pins` | Pictures of the final layout by unit and of the clk_core tree, and the pin map |
 | `make signoff` | All of the above from a clean checkout, then the sign-off command and our own checks on the final database, one line each in `build/signoff/summary.txt` |
 | `make ci-flow` | The flow through placement with its checks (unconstrained endpoints, constraints that match nothing, macros, supplies, floorplan rules) |
 | `make xreset` | Four-state reset simulation of the RTL in Icarus |
 | `make scan-shift` | Shift simulation of every scan chain of the placed netlist |
 | `make ci` | All of the CI checks below |
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's tests, the
-four-state reset simulation, `signoff run signoff/loess_h2s.toml --only lock,design,bench`, the flow
-through placement with its checks, `signoff run --early` on the placed database, and the scan shift
-simulation.
+The test command is `make ci`, which `.ci/run` calls once it has found the tools. It runs the
+reference model's tests and the four-state reset simulation, then
+`signoff run signoff/loess_h2s.toml --only lock,design,bench,mutants,coverage` side by side with the
+flow through placement and its checks, and last `signoff run --early` on the placed database and the
+scan shift simulation. The sign-off command runs the testbench's twelve runs on the RTL and judges
+mutants and coverage with its own bars, since `signoff/loess_h2s.toml` sets no mutant or coverage
+option, excludes nothing and adds no bench:
+
+* Mutants come from the command's default draw (no `--seed`): 30 over all modules and 20 more in
+  control logic (state machines, counters, enables, resets and one-bit outputs). Each inverts or
+  sticks one bit of an operator, condition, constant or register, or drops a reset, and one that a
+  proof shows to change no output is replaced by another. At least 26 of the 30 and 14 of the 20
+  must make a run fail or hang.
+* Coverage counts the RTL's lines and branches over all twelve runs, and each must reach 90%.
+
+The results are the coverage and mutant rows of the table above. The two survivors of the default
+draw are explained in LOESS-H2S verification, section Results.
 
 `make signoff` runs these own checks after the sign-off command, for what it does not measure:
 
