@@ -257,6 +257,20 @@ Misses by class
      - ECO slew repair, not applied in this run
      - open
 
+Hand-off from run f5
+--------------------
+
+Since the views part failed, ``make handoff-views PD=... RUN_NAME=f5`` at commit 4fd5488 built the
+hand-off folder from run f5's final database, GDS and parasitics afterwards (27 minutes, most of it
+the hold-buffer report). None of the stage scripts that built run f5 changed between 57f5014 and
+4fd5488 except the ECO's fallback. The abstract read back with the kit's technology LEF without a
+warning (1,017 signal pins on M4 and M5, VDD and VSS on 13 M9 straps each, obstructions over M1 to
+M8), both stand-alone SDCs read back with the same slack per clock pair, and all five model checks
+passed: every interface within 0.01 ps of the block, except the AXI inputs, which the model reads
+without the block's common-path credit (12.8 ps at FF to 25.6 ps at SS pessimistic). The hold
+table of the folder repeats sign-off's misses: func at FF, ``sdi_outputs`` at -1.2 ps against the
+hand-off SDC, and shift at FF, ``hdmi_inputs`` at -10.3 ps.
+
 Open and unchecked
 ------------------
 
