@@ -633,7 +633,7 @@ if {$step eq "tree"} {
     return [expr {$total / $count}]
   }
 
-  # The lead is set in this stage's derated time, and the registers still
+  # The macro lead is set in this stage's derated time, and the registers still
   # move later by about 8 ps in legalization and repair: 30 ps here gave
   # leads of 19 to 44 ps, 16 of the 22 between 29 and 40 ps, at the nominal
   # delays of the clock check (run c9).

@@ -1,4 +1,4 @@
-# Drawing helpers for the unit and clock-tree pictures (KLayout Python)
+# Drawing routines for the unit and clock-tree pictures (KLayout Python)
 import re
 
 import pya
