@@ -50,7 +50,7 @@ $(STAMP)/place: flow/place.tcl flow/platform.tcl $(CONSTRAINTS) $(PD)/4_pdn.odb
 $(STAMP)/cts: flow/cts.tcl flow/clock_tree.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/5_place.odb
 $(STAMP)/grt: flow/route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/6_cts.odb
 $(STAMP)/route: flow/route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/7_grt.odb
-$(STAMP)/eco: flow/eco.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/8_route.odb
+$(STAMP)/eco: flow/eco.tcl flow/eco_route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/8_route.odb
 $(STAMP)/final: flow/finish.tcl $(TIMING_SCRIPTS) $(PD)/9_eco.odb
 
 # ABC reads one Liberty file: the slow corner's combinational cells, three Vt
@@ -88,8 +88,19 @@ $(PD)/7_grt.odb: $(STAMP)/grt
 $(PD)/8_route.odb: $(STAMP)/route
 	ROUTE_STEP=detailed $(TIME) $(OPENROAD) flow/route.tcl > $(LOG)/8_route.log
 
+# The repair step, then the route step, which exits with 3 when the router
+# stopped on pins without access points and is to start again.
+ECO_ATTEMPTS := 3
 $(PD)/9_eco.odb: $(STAMP)/eco
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco.log
+	if grep -q '^placed' $(PD)/9_eco_status.txt; then \
+	  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	    status=0; \
+	    ECO_STEP=route ECO_ATTEMPT=$$attempt ECO_ATTEMPTS=$(ECO_ATTEMPTS) $(TIME) $(OPENROAD) flow/eco.tcl \
+	      > $(LOG)/9_eco_route_$$attempt.log || status=$$?; \
+	    [ $$status -eq 3 ] || exit $$status; \
+	  done; \
+	fi
 
 # Filler, final database, DEF and GDS
 # KLayout reads relative LEF paths from the DEF's folder, so its technology

@@ -34,3 +34,12 @@ foreach {clock first last period} $scan_chain_clocks {
     set_input_delay {*}$chain_clock -min -50 [get_ports "scan_in\[$chain\]"]
   }
 }
+
+# Fanout
+# Neither the kit's Liberty nor the sign-off constraints limit fanout. On run
+# f5's extracted wires, two enables of 104 and 117 loads, each driven by one
+# buffer within about 15 by 10 um, reached 370 ps of slew at their far loads,
+# where the placement estimate gave 161 and 176 ps and the global-route
+# estimate 238 and 253 ps. The flow's repair splits every net of more than
+# 40 loads.
+set_max_fanout 40 [current_design]

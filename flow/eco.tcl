@@ -1,5 +1,8 @@
 # Post-route ECO: timing on the extracted parasitics at both corners, and a
-# repair round with incremental routing where either corner fails
+# repair round with incremental routing where either corner fails. Two steps
+# (ECO_STEP): "repair" places the repair and leaves the database for the
+# router, "route" routes it. make runs the route step again, up to
+# ECO_ATTEMPTS times, while the router stops on pins without an access point.
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir route.tcl]
 source [file join $flow_dir clock_tree.tcl]
@@ -15,7 +18,81 @@ proc write_status {text} {
   close $file
   puts "ECO: $text"
 }
-file delete -force $result_dir/9_eco_status.txt
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+if {$step eq "route"} {
+  source [file join $flow_dir eco_route.tcl]
+  return
+}
+
+# Nets whose slew on the extracted wires exceeds the limit less the margin get
+# buffers. Loads are split by placement into groups of at most 16 within
+# 20 um. A group within 30 um of the driver gets a buffer at its centre; a
+# group further away gets one halfway along, so that neither the driver nor
+# the buffer drives the whole wire. A net with one group near its driver is
+# buffered at the driver, which then sees one buffer input.
+proc split_loads {items} {
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  if {[llength $items] == 1 || ([llength $items] <= 16 && [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= 20.0)} {
+    return [list $items]
+  }
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set items [lsort -real -index $index $items]
+  set half [expr {[llength $items] / 2}]
+  concat [split_loads [lrange $items 0 [expr {$half - 1}]]] [split_loads [lrange $items $half end]]
+}
+proc fix_slew {limit} {
+  global result_dir
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $result_dir/9_eco_slew.txt
+  set nets {}
+  set file [open $result_dir/9_eco_slew.txt]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 40 "ECO: the slew report names $name, which the timer does not find"
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {![$db_net isSpecial] && [$db_net getSigType] eq "SIGNAL"} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  close $file
+  set count 0
+  foreach net [dict values $nets] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    set dx [expr {$dx / $dbu}]
+    set dy [expr {$dy / $dbu}]
+    set items {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      lappend items [list $load [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+    set groups [split_loads $items]
+    foreach group $groups {
+      set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$distance > 30.0} {
+        set location [list [expr {($cx + $dx) / 2}] [expr {($cy + $dy) / 2}]]
+      } elseif {[llength $groups] == 1} {
+        set location [list $dx $dy]
+      } else {
+        set location [list $cx $cy]
+      }
+      insert_buffer -net $net -load_pins [lmap item $group {lindex $item 0}] \
+        -buffer_cell BUFx4_ASAP7_75t_R -location $location -buffer_name eco_slew_[incr count]
+    }
+  }
+  puts "ECO: [dict size $nets] nets over $limit ps of slew, $count buffers"
+}
+
+file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb $result_dir/9_eco_access.txt
 read_db $result_dir/8_route.odb
 routing_setup
 foreach scene {slow fast} {
@@ -78,7 +155,14 @@ if {$failing} {
     }
   }
 
-  # Slew and hold on the extracted wires
+  # Slew on the extracted wires
+  # repair_design reads no parasitics from a SPEF (EST-0027: it falls back to
+  # wire-load models), and found 7 of the 114 pins that sign-off put over
+  # 320 ps in run f5. The nets are buffered here from the extracted slews.
+  fix_slew 288.0
+  set_max_transition 320 [current_design]
+
+  # Hold on the extracted wires
   # The margin of 12 ps covers the difference between this session, with both
   # corners loaded, and sign-off, which reads one corner at a time: 5 ps left
   # four SDI outputs and one register 3 ps short at FF.
@@ -90,7 +174,6 @@ if {$failing} {
   # miss back at SS (run f2's global route: scan_in[0] -35.0 ps after its
   # hold repair). A hold miss that this leaves on a scan input shows in
   # sign-off's shift mode.
-  repair_design -slew_margin 5 -cap_margin 5
   unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
   repair_timing -hold -hold_margin 12 -setup_margin 10 -max_buffer_percent 5
   set_flow_dont_use
@@ -139,40 +222,12 @@ if {$failing} {
   global_route -end_incremental
   global_connect
 
-  # Detailed route, one attempt. If it stops, the routed database goes on
-  # unchanged and the status file says that the ECO was not applied and why,
-  # so that sign-off judges the layout that exists and the summary shows the
-  # miss. A second attempt after destroying the wires of the cell named by
-  # DRT-1231 starts the router over: in run e1 its first pass ended with
-  # 14,092 violations, and it would have taken as long as a full detailed
-  # route.
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $result_dir/9_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    set status "applied: [llength $changed] new or resized cells"
-  } else {
-    set status "not applied: detailed route stopped with $message"
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-      append status ", no access point on $pin"
-    }
-  }
-  write_status $status
-  if {[string match applied* $status]} {
-    write_db $result_dir/9_eco.odb
-    extract_both $result_dir/9_eco.spef
-  } else {
-    # The copies take the time of this run, or make would take them for
-    # outdated and run the stage again (run f5).
-    foreach kind {odb spef} {
-      file copy -force $result_dir/8_route.$kind $result_dir/9_eco.$kind
-      file mtime $result_dir/9_eco.$kind [clock seconds]
-    }
-    exit 0
-  }
+  # The route step reads this database.
+  write_db $result_dir/9_eco_placed.odb
+  write_status "placed: [llength $changed] new or resized cells"
 } else {
   write_db $result_dir/9_eco.odb
   file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef
   write_status "not needed: no violation on the routed database"
+  timing_summary $result_dir/9_eco_timing.txt
 }
-timing_summary $result_dir/9_eco_timing.txt

@@ -73,7 +73,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Repair on the global routes
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  # The global-route estimate read 20% or more below the extracted slew on
+  # the long nets of run f5 (a scan hop of 94 um: 297 against 355 ps; a test
+  # enable across the macro row: 280 against 346 ps), so the repair keeps
+  # 20% of the limit in reserve.
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_passes 10
   unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
   # With a margin of 10 ps, run f1 missed hold at FF by up to 15.7 ps on 34
