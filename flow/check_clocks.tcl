@@ -96,6 +96,7 @@ foreach domain {clk_core clk_cfg clk_hdmi clk_sdi clk_pass} {
   out [format "%-9s %6d %6d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f  %s" $domain [llength $registers] [llength $macros] \
     $low $high $mean $skew $limit $skew_limit $verdict]
   lassign [stats $registers] register_low register_high register_mean
+  set means($domain) $register_mean
   out [format "          registers: min %.1f max %.1f mean %.1f spread %.1f" $register_low $register_high $register_mean [expr {$register_high - $register_low}]]
   foreach macro [lsort -index 0 $macros] {
     lassign $macro name arrival
@@ -105,6 +106,18 @@ foreach domain {clk_core clk_cfg clk_hdmi clk_sdi clk_pass} {
 if {$divider ne ""} {
   set divider_pin [get_pins "$divider/CLK"]
   out [format "Divider clock pin: %.1f ps" [get_property $divider_pin arrival_max_rise]]
+}
+# cfg_clk port: the AXI master's clock. Its latency is read at the output
+# pin that drives the port and set against the mean clk_cfg register
+# arrival, to which the AXI budgets count. It is reported, not judged.
+set cfg_port [[ord::get_db_block] findBTerm cfg_clk]
+if {$cfg_port eq "NULL" || [set cfg_driver [net_driver [$cfg_port getNet]]] eq ""} {
+  out "FAIL cfg_clk: no driver found on the port's net"
+  incr failures
+} elseif {[info exists means(clk_cfg)]} {
+  set cfg_arrival [rise_arrival $cfg_driver]
+  out [format "cfg_clk port: %.1f ps at %s/%s, %+.1f ps against the clk_cfg register mean" $cfg_arrival \
+    [[$cfg_driver getInst] getName] [[$cfg_driver getMTerm] getName] [expr {$cfg_arrival - $means(clk_cfg)}]]
 }
 close $report
 if {$failures} {

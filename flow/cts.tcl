@@ -457,9 +457,13 @@ if {$step eq "tree"} {
     lsort -real $values
   }
 
+  # A subtree without sinks reads -1 and is not padded. Run f5's tree read
+  # the branch to the cfg_clk port buffer, which has only the port below it,
+  # as 0 ps, and the three passes put 21 padding buffers (341 ps at SS)
+  # in front of the port.
   proc latest_below {net} {
     global children sinks latest
-    set value 0.0
+    set value -1.0
     foreach iterm $sinks($net) {
       set value [expr {max($value, [rise_arrival $iterm])}]
     }
@@ -534,6 +538,9 @@ if {$step eq "tree"} {
         pad_loads $net $sinks($net) [expr {min(8, int(round($early / $pad_step)))}] [$db findMaster BUFx4_ASAP7_75t_SL]
         set sinks($net) {}
       }
+    }
+    if {$latest($net) < 0} {
+      return
     }
     set early [expr {$target - $latest($net) - $shift}]
     if {$early >= $pad_step / 2} {
