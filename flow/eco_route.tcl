@@ -1,15 +1,18 @@
 # Route step of the post-route ECO, sourced by eco.tcl with ECO_STEP=route
 #
-# Detailed route of the database that the repair step placed. The router can
-# stop with DRT-1231 on a pin that lost its access points, on a net that the
-# repair did not touch (run f5: pass_out[63]$_DFF_P_/D). Each stop adds the
-# named pins to 9_eco_access.txt and ends this session with code 3; make then
-# starts the step again, and the nets on those pins lose their wires before
-# the router runs, so that it routes them from their guides. After
-# ECO_ATTEMPTS stops, or a stop with no pin named, the routed database goes
-# on unchanged and the status file says that the ECO was not applied and why,
-# so that sign-off judges the layout that exists and the summary shows the
-# miss.
+# Detailed route of the database that the repair step placed, from the
+# global-route guides with every wire removed. Routed incrementally, around
+# the repair's nets only, the router stopped in its second pass, after about
+# 35 minutes, with DRT-1231 on a pin that the repair had not touched and whose
+# neighbourhood it had not changed: pass_out[63]$_DFF_P_/D in run f5's ECO
+# and again in run e6 (a repair of 565 cells on run f5's routed database).
+# Full detailed routes have ended without violations in every run.
+# A stop with DRT-1231 adds the named pins to 9_eco_access.txt and ends this
+# session with code 3; make then starts the step again, and the nets on
+# those pins are reported as routed again. After ECO_ATTEMPTS stops, or a
+# stop with no pin named, the routed database goes on unchanged and the
+# status file says that the ECO was not applied and why, so that sign-off
+# judges the layout that exists and the summary shows the miss.
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 set attempts [expr {[info exists ::env(ECO_ATTEMPTS)] ? $::env(ECO_ATTEMPTS) : 1}]
 set status_file [open $result_dir/9_eco_status.txt]
@@ -39,12 +42,21 @@ foreach pin $access_pins {
   puts "ECO: wires of [$net getName] removed for $pin"
 }
 
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "ECO: wires of $removed nets removed"
+
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $result_dir/9_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
 set log [utl::teeStringEnd]
-set note "attempt $attempt"
+set note "full detailed route, attempt $attempt"
 if {[llength $access_pins]} {
-  append note ", nets of [llength $access_pins] pins routed again for DRT-1231: [join $access_pins {, }]"
+  append note ", after DRT-1231 on [join $access_pins {, }]"
 }
 if {!$failed} {
   write_db $result_dir/9_eco.odb
