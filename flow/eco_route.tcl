@@ -2,8 +2,8 @@
 #
 # Detailed route of the database that the repair step placed, from the
 # global-route guides with every wire removed. Routed incrementally, around
-# the repair's nets only, the router stopped in its second pass, after about
-# 35 minutes, with DRT-1231 on a pin that the repair had not touched and whose
+# the repair's nets only, the router stopped in its third pass, after about
+# 27 minutes, with DRT-1231 on a pin that the repair had not touched and whose
 # neighbourhood it had not changed: pass_out[63]$_DFF_P_/D in run f5's ECO
 # and again in run e6 (a repair of 565 cells on run f5's routed database).
 # Full detailed routes have ended without violations in every run.

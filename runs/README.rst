@@ -173,6 +173,36 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0 (19.43%)
      - 0 routing, 0 DRC
      - 8,099
+   * - :doc:`e6_eco_rework`
+     - fc4729b, layout of f5
+     - ECO repair step on run f5's routed database, incremental route stopped with DRT-1231
+     - +21.7 before the repair (routed f5)
+     - not applicable
+     - 0 (setup)
+     - -25.7 (FF) before the repair; 490 delay cells placed, not routed
+     - not applicable
+     - not run
+     - not recorded
+   * - f6 (:doc:`e6_eco_rework`)
+     - fc4729b
+     - ``make signoff`` from a clean clone, stopped in placement: balancing padded the cfg_clk port
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - f7 (:doc:`e6_eco_rework`)
+     - 76b8523
+     - ``make signoff`` from a clean clone, stopped in the tree stage for the ECO route change
+     - +38.8 (placement)
+     - +164.4 (clk_pass, placement)
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
    * - :doc:`v1_handoff_views`
      - 57f5014 (scripts not yet committed), layout of f2
      - hand-off views built and checked on run f2's database
