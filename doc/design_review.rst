@@ -100,8 +100,14 @@ test or run that covers it.
        f2 (routed, extracted): -0.8 to 75.7 ps early at SS, still outside the band, and clk_core's
        skew 107.1 ps, over the limit. Its macros took 284 hold buffers in all, most on two
        line-buffer banks of link 2 (74 and 129), and sign-off meets hold at every macro pin. Run f5,
-       with the framer gates copied by cluster: 6.5 to 40.6 ps early at SS, seven pins under 25 ps
-       (open), and clk_core's skew 70.9 ps, within the limit, with no hold miss at a macro pin.
+       with the framer gates copied by cluster: clk_core's macro pins 6.5 to 40.6 ps early at SS,
+       seven under 25 ps, and clk_core's skew 70.9 ps, within the limit; the other domains' macro
+       pins, not counted in that range at the time, -31.6 to 5.9 ps. Run f8 (release 1.0):
+       clk_core's macro pins -3.9 to 38.8 ps early at SS, six under 30 ps (three ancillary queues
+       and three line-buffer or output-FIFO write clocks); the input FIFO's two write clocks 7.5 and
+       9.5 ps early on clk_hdmi; the four output FIFOs' read clocks 9.5 to 29.9 ps late on clk_sdi
+       (open). clk_core's skew is 74.5 ps, within the limit, and sign-off meets hold at every macro
+       pin in both modes.
    * - S1
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.

@@ -203,6 +203,17 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not run
      - not recorded
+   * - :doc:`f8_release_run`
+     - 927e7cf (release 1.0)
+     - ``make signoff`` from a clean clone to its summary, ECO applied with a full detailed route;
+       SIGNOFF FAIL (slack: hold, shift, FF); release run on the same build, SIGNOFF FAIL
+     - +15.6 (worst of all clocks, both modes, at sign-off)
+     - +146.8 (func TT)
+     - 0 (setup)
+     - -0.4 (FF, shift, 1 endpoint); func +9.7 at FF
+     - 0 (19.50%)
+     - 0 routing, 0 DRC
+     - 8,140
    * - :doc:`v1_handoff_views`
      - 57f5014 (scripts not yet committed), layout of f2
      - hand-off views built and checked on run f2's database
@@ -214,7 +225,9 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not applicable
 
-Pictures: ``f5_units.png`` is run f5's final layout with the standard cells coloured by unit and
+Pictures: ``f8_units.png`` is run f8's (release 1.0) final layout with the standard cells coloured
+by unit and the SRAMs named, and ``f8_clock_tree.png`` its clk_core tree over the floorplan.
+``f5_units.png`` is run f5's final layout with the standard cells coloured by unit and
 the SRAMs named, and ``f5_clock_tree.png`` its clk_core tree over the floorplan. ``f2_route.png`` is
 the routed design of run f2. ``f1_route.png`` is the routed design of run f1 and ``f1_congestion.png`` its global-route
 congestion map. ``g1_congestion.png`` is the global-route congestion map of run g1. ``p3_place.png`` is the placed design of run p3 (macros dark blue, standard cells light

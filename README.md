@@ -9,37 +9,44 @@ packets for the HDMI audio and InfoFrames. A 288-bit bus of the frame synchroniz
 exactly three register stages on its own clock. The block is one flat level, `loess_h2s`, with 22
 SRAMs, five clocks and the modes `func` and `shift`.
 
-![Final layout of run f5: standard cells by unit, SRAMs outlined and named](runs/f5_units.png)
+![Final layout of run f8 (release 1.0): standard cells by unit, SRAMs outlined and named](runs/f8_units.png)
+
+## Release 1.0
+
+Release 1.0 is commit 927e7cf. At that commit, run f8 built the design with `make signoff` from a
+clean clone, from an empty build folder, to GDS and the hand-off views, and the release run
+`signoff run signoff/loess_h2s.toml --release` judged the same build (record
+`runs/f8_release_run.rst`). **The design is not signed off:** both gave SIGNOFF FAIL, because one
+endpoint misses hold in scan-shift mode at FF by 0.4 ps (`slack`, hold/shift/FF). The sign-off
+command's `electrical` check also failed, only because the release commit still carried a pending
+row for slew that nothing failed under any more; that row is removed. Every other check of the
+sign-off command passed (27), and every own check of `make signoff` passed. Later commits than
+927e7cf change documents, the pending list and pictures only.
 
 ## Status
 
-The design is not signed off. Run f5 built it with `make signoff` from a clean clone of commit
-57f5014, from an empty build folder, to GDS and judged it. Its post-route ECO stopped in detailed
-routing (DRT-1231 on one flop's D pin), so the layout kept the small hold misses and slew misses of
-detailed routing, and the sign-off command gave SIGNOFF FAIL on `slack` and `electrical` with 26
-checks passed. Every miss stands in `signoff/pending`. The table gives each target of the
-specification with the figure of run f5 (record `runs/f5_full_run.rst`).
+The table gives each target of the specification with the figure of run f8.
 
-| Target | Limit | Measured in run f5 |
+| Target | Limit | Measured in run f8 |
 |---|---|---|
-| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: `slack` (hold) and `electrical` (slew); 26 checks passed, not applicable: frozen, antenna, rebuilt, levels, faults, record |
-| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +21.7 ps worst (func, SS); TT +102.2 ps, FF +146.5 ps; shift +2,408.2 ps |
-| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +17.5 ps SS, +4.3 ps TT, -4.8 ps FF (19 endpoints); shift +10.6 ps SS, -1.9 ps TT (2), -8.0 ps FF (37) (miss, ECO not applied) |
-| Placed cells | about 48,000 | 52,987 standard cells besides taps and fill (8,099.0 um2) |
+| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: `slack` (hold, shift, FF: -0.4 ps on 1 endpoint) and `electrical` (a stale pending row only); 27 checks passed, not applicable: frozen, antenna, rebuilt, levels, faults |
+| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +15.6 ps worst (func, SS); TT +146.8 ps, FF +191.7 ps; shift +2,392.5 ps |
+| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +20.5 ps SS, +16.9 ps TT, +9.7 ps FF; shift +29.1 ps SS, +17.1 ps TT, -0.4 ps FF (1 endpoint, miss) |
+| Placed cells | about 48,000 | 53,757 standard cells besides taps and fill (8,139.9 um2) |
 | SRAMs | 22 | 22 |
 | Die area (locked goal) | at most 50,300 um2 | 50,299 um2 (283.122 x 177.66 um) |
-| Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.61% routed (cells, taps and macros) |
-| SLVT share | at most 35% of cells | 4.89% of cells (5.73% of area) |
-| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 298.7 ps latest, 268.4 ps mean; clk_cfg 309.8 ps; others 229.8 to 264.2 ps |
-| Clock skew per domain at SS | 80 ps | clk_core 70.9 ps (63.5 at FF); clk_cfg 17.2, clk_hdmi 39.9, clk_sdi 41.0, clk_pass 29.2 ps |
-| Register spread and macro lead of a domain at SS | 40 ps, 30 to 40 ps | clk_core registers 53.5 ps, macro leads 6.5 to 40.6 ps (miss) |
+| Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.69% routed (cells, taps and macros) |
+| SLVT share | at most 35% of cells | 4.60% of cells (5.26% of area) |
+| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 296.2 ps latest, 260.4 ps mean; clk_cfg 308.2 ps; others 206.4 to 247.6 ps |
+| Clock skew per domain at SS | 80 ps | clk_core 74.5 ps (67.6 at FF); clk_cfg 14.1, clk_hdmi 46.4, clk_sdi 38.6, clk_pass 17.5 ps |
+| Register spread and macro lead of a domain at SS | 40 ps, 30 to 40 ps | clk_core registers 61.9 ps; macro leads -29.9 to 38.8 ps, 12 of 28 pins under 30 ps (miss) |
 | Clock slew | 60 ps (sign-off) | met on every clock pin |
-| Hold buffers | under 10% of cell area | 7.25% (5,753 buffers, 587.1 of 8,099.0 um2) |
-| Shift-mode hold at FF by scan chain | no negative slack | chain 7 at -3.4 ps, the other 19 pass (miss, ECO not applied) |
-| Routing | no overflow, no violation | 0 overflow at global route (19.43%), 0 violations after detailed route; DRC 0 violations |
-| Slew and capacitance | Liberty limits | 114 pins over 320 ps at SS, worst 371.9 ps (miss, ECO not applied) |
+| Hold buffers | under 10% of cell area | 7.98% (6,367 buffers, 649.8 of 8,139.9 um2) |
+| Shift-mode hold at FF by scan chain | no negative slack | all 20 chains pass, worst +9.7 ps |
+| Routing | no overflow, no violation | 0 overflow at global route (19.50%), 0 violations after detailed route and after the ECO's route; DRC 0 violations |
+| Slew and capacitance | Liberty limits | met at every corner in both modes |
 | Static IR drop | 3% per rail | 2.14% (15.0 mV), worst rail |
-| Power on the workload | reported | 144.4 mW |
+| Power on the workload | reported | 143.6 mW |
 | Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
@@ -48,26 +55,27 @@ specification with the figure of run f5 (record `runs/f5_full_run.rst`).
 Closed: the specification and interface, the reference model, the full RTL (frozen), the
 testbench with every run passing, coverage and mutants above their bars and in CI, the constraints
 of both modes, scan insertion with 20 chains that flush on the final netlist, the clk_core tree
-within its insertion and skew limits (records `runs/c3_clock_tree_redesign.rst` and
-`runs/f5_full_run.rst`), setup at every corner with more than 20 ps at SS, global and detailed
-routing without violations, the power grid within its drop limit, the GDS, and the hand-off views
-with their checks (`runs/v1_handoff_views.rst`).
+within its insertion and skew limits, setup at every corner, hold in func mode at every corner,
+slew and capacitance at every corner (records `runs/e6_eco_rework.rst` and
+`runs/f8_release_run.rst`), global and detailed routing without violations, the post-route ECO
+(applied in run f8, with a full detailed route), the power grid within its drop limit, the GDS, the
+cfg_clk port 25.3 ps ahead of the clk_cfg register mean at SS, and the hand-off views with their
+checks.
 
 Open, in `signoff/pending`:
 
-* The ECO stage's detailed route stopped with DRT-1231 on `pass_out[63]` D in run f5, as in runs
-  f1 and e1. The cause is not established, and the ECO stage has no fix for it.
-* Without the ECO, hold misses at FF (4.8 ps in func, 8.0 ps in shift, and 1.9 ps at TT in shift),
-  chain 7 at -3.4 ps in our own shift-hold check, and 114 pins over the slew limit remain.
-* The clk_core registers spread over 53.5 ps at SS against the specification's 40 ps, and seven
-  macro clock pins lead by less than 25 ps.
-* Run f5's views part failed: make started the ECO stage a second time (the fallback's copies kept
-  an old time, fixed in 6effeb2) and that stage was stopped by hand. The hand-off folder was then built
-  from run f5's final database with `make handoff-views` at a later commit.
+* Hold in shift mode at FF: -0.4 ps on `u_input_fifo.u_write_pointer_sync.first_stage[3]` D, a
+  clk_hdmi to clk_core synchronizer input that shift mode times within one test clock. The
+  post-route ECO repairs hold under the func constraints only; a shift-mode repair session at FF
+  belongs in it.
+* The clk_core registers spread over 61.9 ps at SS against the specification's 40 ps (33.8 ps at
+  the tree stage, on placement estimates).
+* Twelve macro clock pins lead their domain's register mean by less than the specification's 30
+  ps at SS; the four SDI output FIFOs' read clocks and one anc_formatter queue lag it (-29.9 to
+  -3.9 ps).
 
-Release 1.0 is not made. The sign-off of run f5 failed, so `signoff run --release` was not run on its
-build, and no release run at a release commit has been made. Later commits than 57f5014 add the
-hand-off views to `make views`, fix the ECO stage's fallback and change documents and pictures.
+Not established: why the ECO's incremental router stopped with DRT-1231 in runs f1, e1, f5 and e6. The
+ECO now routes the whole design again instead (47 minutes in run f8).
 
 ## Hand-off
 
