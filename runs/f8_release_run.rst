@@ -87,8 +87,17 @@ command on this build):
            fail hold/shift/FF: -0.000394 ns (at least 0), u_input_fifo.u_write_pointer_sync.data_in[3]$_SDFF_PP0_/QN to u_input_fifo.u_write_pointer_sync.first_stage[3]$_DFF_P_/D; 1 of 24298 endpoints miss, by 0.000394 ns in all
    SIGNOFF FAIL loess_h2s (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every slew and capacitance item passed at every corner in both modes: the electrical check failed
-only because the commit still carried run f5's pending row for slew, which is now removed. Every
+``make signoff``'s own run of the sign-off command, without ``--release``, judged the same build
+with the same items and ended, in ``build/signoff/signoff.log``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL loess_h2s (not signed off): 26 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+There the hold miss counted as open under the commit's pending row for slack, and ``record`` wrote
+16 figures to ``runs/signoff.csv`` instead of comparing them. Every slew and capacitance item passed
+at every corner in both modes: the electrical check failed in both runs only because the commit
+still carried run f5's pending row for slew, which is now removed. Every
 other check passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
 crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks,
 constrained, exceptions, sdc, goals and record.

@@ -16,12 +16,13 @@ SRAMs, five clocks and the modes `func` and `shift`.
 Release 1.0 is commit 927e7cf. At that commit, run f8 built the design with `make signoff` from a
 clean clone, from an empty build folder, to GDS and the hand-off views, and the release run
 `signoff run signoff/loess_h2s.toml --release` judged the same build (record
-`runs/f8_release_run.rst`). **The design is not signed off:** both gave SIGNOFF FAIL, because one
-endpoint misses hold in scan-shift mode at FF by 0.4 ps (`slack`, hold/shift/FF). The sign-off
+`runs/f8_release_run.rst`). **The design is not signed off:** both gave SIGNOFF FAIL. One endpoint
+misses hold in scan-shift mode at FF by 0.4 ps (`slack`, hold/shift/FF), which the release run
+fails and `make signoff`'s run lists as open under its pending row. The sign-off
 command's `electrical` check also failed, only because the release commit still carried a pending
 row for slew that nothing failed under any more; that row is removed. Every other check of the
 sign-off command passed (27), and every own check of `make signoff` passed. Later commits than
-927e7cf change documents, the pending list and pictures only.
+927e7cf change documents, one comment, the pending list and pictures only.
 
 ## Status
 
