@@ -73,7 +73,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Repair on the global routes
   global_route -start_incremental
-  # The global-route estimate read 20% or more below the extracted slew on
+  # The global-route estimate read 16 to 19% below the extracted slew on
   # the long nets of run f5 (a scan hop of 94 um: 297 against 355 ps; a test
   # enable across the macro row: 280 against 346 ps), so the repair keeps
   # 20% of the limit in reserve.

@@ -48,8 +48,8 @@ FF views) is set against the extracted slew that the sign-off command read at SS
      - 345.9
      - 16
 
-The two enables of over 100 loads lose 200 ps or more of slew in their routed wires, which neither
-estimate sees; the long nets read 20 to 25% under the extracted figure at global route, where the
+On the enable of 117 loads the slew grew from 144 ps at its driver to 371 ps at its farthest load
+in the routed wire, which neither estimate sees; the long nets read 19 to 20% under the extracted figure (worst pins) at global route, where the
 repair kept 10% of the limit in reserve. The ECO stage's ``repair_design`` found only 7 violations
 because it reads no SPEF: it warns EST-0027 and falls back to wire-load models. Extracting in the
 same session (``extract_parasitics``) did not change that: the timer then saw no slew violation at
