@@ -88,18 +88,11 @@ $(PD)/7_grt.odb: $(STAMP)/grt
 $(PD)/8_route.odb: $(STAMP)/route
 	ROUTE_STEP=detailed $(TIME) $(OPENROAD) flow/route.tcl > $(LOG)/8_route.log
 
-# The repair step, then the route step, which exits with 3 when the router
-# stopped on pins without access points and is to start again.
-ECO_ATTEMPTS := 3
+# The repair step, then the route step when the repair placed cells
 $(PD)/9_eco.odb: $(STAMP)/eco
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco.log
 	if grep -q '^placed' $(PD)/9_eco_status.txt; then \
-	  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-	    status=0; \
-	    ECO_STEP=route ECO_ATTEMPT=$$attempt ECO_ATTEMPTS=$(ECO_ATTEMPTS) $(TIME) $(OPENROAD) flow/eco.tcl \
-	      > $(LOG)/9_eco_route_$$attempt.log || status=$$?; \
-	    [ $$status -eq 3 ] || exit $$status; \
-	  done; \
+	  ECO_STEP=route $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_route.log; \
 	fi
 
 # Filler, final database, DEF and GDS

@@ -1,8 +1,7 @@
 # Post-route ECO: timing on the extracted parasitics at both corners, and a
-# repair round with incremental routing where either corner fails. Two steps
-# (ECO_STEP): "repair" places the repair and leaves the database for the
-# router, "route" routes it. make runs the route step again, up to
-# ECO_ATTEMPTS times, while the router stops on pins without an access point.
+# repair round where either corner fails, placed incrementally and routed
+# in full. Two steps (ECO_STEP): "repair" places the repair and leaves the
+# database for the router, "route" (eco_route.tcl) routes it.
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir route.tcl]
 source [file join $flow_dir clock_tree.tcl]
@@ -92,7 +91,7 @@ proc fix_slew {limit} {
   puts "ECO: [dict size $nets] nets over $limit ps of slew, $count buffers"
 }
 
-file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb $result_dir/9_eco_access.txt
+file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb
 read_db $result_dir/8_route.odb
 routing_setup
 foreach scene {slow fast} {
@@ -203,22 +202,7 @@ if {$failing} {
       $inst setPlacementStatus PLACED
     }
   }
-  # The nets of every new or resized cell are routed again.
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+  puts "ECO: [llength $changed] new or resized cells"
   global_route -end_incremental
   global_connect
 

@@ -93,8 +93,9 @@ established.
 Full detailed routes have ended with no violations in every run of the flow (f1, f2, f5). The
 route step (927e7cf) therefore removes every wire and routes the whole design again from the
 global-route guides, at about the cost of the first detailed route (56 minutes at 14 threads in
-run f5). A stop with DRT-1231 still starts the step again, up to three times, with the pins named in
-the status.
+run f5). At 927e7cf a stop with DRT-1231 started the step again, up to three times; since a full
+route of the same database repeats itself at a fixed thread count, that retry was taken out after
+release 1.0 (a stop now leaves the ECO not applied, with the pins named in the status).
 
 Not run here: the full route of the ECO on this database, and the sign-off command on an ECO
 result. Both come with the next clean run.

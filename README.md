@@ -22,7 +22,7 @@ fails and `make signoff`'s run lists as open under its pending row. The sign-off
 command's `electrical` check also failed, only because the release commit still carried a pending
 row for slew that nothing failed under any more; that row is removed. Every other check of the
 sign-off command passed (27), and every own check of `make signoff` passed. Later commits than
-927e7cf change documents, comments, the pending list and pictures only.
+927e7cf change documents, comments, the pending list and pictures, and take the ECO route step's retry out (it would repeat the same full route); run f8 routed its ECO in one attempt.
 
 ## Status
 
