@@ -1,7 +1,9 @@
 # Post-route ECO: timing on the extracted parasitics at both corners, and a
 # repair round where either corner fails, placed incrementally and routed
-# in full. Two steps (ECO_STEP): "repair" places the repair and leaves the
-# database for the router, "route" (eco_route.tcl) routes it.
+# in full. Three steps (ECO_STEP): "repair" places the repair under the
+# func constraints and leaves the database for the router, "shift"
+# (eco_shift.tcl) adds hold repair at the fast corner under the shift
+# constraints, and "route" (eco_route.tcl) routes the result.
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir route.tcl]
 source [file join $flow_dir clock_tree.tcl]
@@ -16,11 +18,6 @@ proc write_status {text} {
   puts $file $text
   close $file
   puts "ECO: $text"
-}
-set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
-if {$step eq "route"} {
-  source [file join $flow_dir eco_route.tcl]
-  return
 }
 
 # Nets whose slew on the extracted wires exceeds the limit less the margin get
@@ -91,6 +88,58 @@ proc fix_slew {limit} {
   puts "ECO: [dict size $nets] nets over $limit ps of slew, $count buffers"
 }
 
+
+# Each instance's master, by name, before a repair
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalises the cells that a repair added or resized, and returns them.
+# Cells already placed are locked, so that only new and resized cells move.
+# New and resized cells keep one site from their neighbours. In run f1's
+# ECO, and again in run e1, an untouched scan-enable pin among new hold
+# buffers lost its access point in the router's second optimisation pass
+# (DRT-1231). Routing the nets of every abutting cell again as well (9,418
+# nets in run e1, against 946) did not prevent it.
+proc place_changes {before} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  if {[llength $changed]} {
+    set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $changed
+}
+
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+if {$step eq "route"} {
+  source [file join $flow_dir eco_route.tcl]
+  return
+}
+if {$step eq "shift"} {
+  source [file join $flow_dir eco_shift.tcl]
+  exit 0
+}
+
 file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb
 read_db $result_dir/8_route.odb
 routing_setup
@@ -116,13 +165,10 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
 
 if {$failing} {
   # Repair round
-  # Cells already placed are locked, so that only new and resized cells
-  # move. Every net whose pins changed loses its wires and is routed again.
+  # place_changes legalises the new and resized cells only, and the route
+  # step routes every net again.
   set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+  set before [cell_masters]
   global_route -start_incremental
 
   # Delay cells on paths that fail setup
@@ -177,31 +223,7 @@ if {$failing} {
   repair_timing -hold -hold_margin 12 -setup_margin 10 -max_buffer_percent 5
   set_flow_dont_use
 
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-      }
-    } else {
-      lappend changed $inst
-    }
-  }
-  # New and resized cells keep one site from their neighbours. In run f1's
-  # ECO, and again in run e1, an untouched scan-enable pin among new hold
-  # buffers lost its access point in the router's second optimisation pass
-  # (DRT-1231). Routing the nets of every abutting cell again as well (9,418
-  # nets in run e1, against 946) did not prevent it.
-  if {[llength $changed]} {
-    set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 1 -right 1
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  set changed [place_changes $before]
   puts "ECO: [llength $changed] new or resized cells"
   global_route -end_incremental
   global_connect
