@@ -107,7 +107,11 @@ test or run that covers it.
        and three line-buffer or output-FIFO write clocks); the input FIFO's two write clocks 7.5 and
        9.5 ps early on clk_hdmi; the four output FIFOs' read clocks 9.5 to 29.9 ps late on clk_sdi
        (open). clk_core's skew is 74.5 ps, within the limit, and sign-off meets hold at every macro
-       pin in both modes.
+       pin in both modes. Run f10 (release 1.1, the same tree): -29.5 to 39.7 ps at SS, the same
+       twelve pins under 30 ps, skew 76.1 ps. Tree runs c12 to c14 fed the late branches from
+       earlier nets and padded the early ones by measurement, which put every macro pin at 25.2 to
+       39.9 ps early at the tree stage, but on the global-route estimate clk_core's skew rose to
+       89.5 ps, so the change is not on main (record ``c11_macro_feeders``).
    * - S1
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.

@@ -36,11 +36,11 @@ frame, and the links would miss their window after about four frames.
 
 clk_core (1.125 GHz) comes from the chip PLL, and clk_pass (1.0 GHz) from the frame synchronizer's
 clock. The first table gives each tree's insertion delay from its clock port to every register and
-macro clock pin, as our clock check measures it on the final layout of run f8 (release 1.0) with extracted
+macro clock pin, as our clock check measures it on the final layout of run f10 (release 1.1) with extracted
 parasitics, at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C). clk_cfg counts from the clk_core port.
 The TT figures come from the same check run once at the typical corner.
 
-.. list-table:: Clocks and insertion delay (ps), run f8
+.. list-table:: Clocks and insertion delay (ps), run f10
    :header-rows: 1
    :widths: 13 10 25 19 19 19
 
@@ -53,39 +53,39 @@ The TT figures come from the same check run once at the typical corner.
    * - clk_core
      - 888.889
      - port ``clk_core``, chip PLL
-     - 221.7 to 296.2, mean 260.4
-     - 173.4 to 242.7, mean 207.7
-     - 148.8 to 216.4, mean 181.5
+     - 221.4 to 297.5, mean 261.0
+     - 173.6 to 244.0, mean 208.3
+     - 149.0 to 217.7, mean 182.1
    * - clk_cfg
      - 1777.778
      - clk_core divided by 2 in the block, forwarded on ``cfg_clk``
-     - 294.0 to 308.2, mean 300.5
-     - 212.3 to 226.1, mean 218.7
-     - 167.0 to 181.1, mean 173.5
+     - 293.8 to 308.6, mean 300.9
+     - 212.1 to 226.5, mean 219.0
+     - 167.0 to 181.5, mean 173.9
    * - clk_hdmi
      - 1683.502
      - port ``clk_hdmi``, HDMI receiver
-     - 188.6 to 235.0, mean 198.1
-     - 147.5 to 190.3, mean 158.4
-     - 125.8 to 168.3, mean 138.5
+     - 188.9 to 236.1, mean 198.4
+     - 147.7 to 191.0, mean 158.7
+     - 126.0 to 168.9, mean 138.8
    * - clk_sdi
      - 3367.003
      - port ``clk_sdi``, SDI transmit PLL
-     - 209.0 to 247.6, mean 217.9
-     - 164.7 to 203.4, mean 175.3
-     - 142.4 to 181.1, mean 153.9
+     - 208.6 to 246.7, mean 217.4
+     - 164.5 to 202.6, mean 174.9
+     - 142.3 to 180.4, mean 153.6
    * - clk_pass
      - 1000
      - port ``clk_pass``, frame synchronizer
-     - 188.9 to 206.4, mean 198.7
-     - 148.3 to 167.6, mean 157.9
-     - 127.9 to 150.7, mean 137.8
+     - 189.9 to 206.1, mean 199.2
+     - 149.3 to 168.1, mean 158.4
+     - 128.8 to 151.2, mean 138.2
    * - clk_test (shift)
      - 5000
      - tester, on ports ``clk_core``, ``clk_hdmi``, ``clk_sdi`` and ``clk_pass``
-     - as above, but clk_cfg 186.3 to 200.4, mean 192.8
-     - as above, but clk_cfg 140.0 to 153.8, mean 146.4
-     - as above, but clk_cfg 115.9 to 130.0, mean 122.4
+     - as above, but clk_cfg 186.1 to 200.9, mean 193.1
+     - as above, but clk_cfg 139.8 to 154.2, mean 146.7
+     - as above, but clk_cfg 115.9 to 130.4, mean 122.8
 
 In shift mode clk_cfg comes from the clk_core port through the scan bypass mux instead of the
 divider, which is why its insertion is shorter there.
@@ -95,7 +95,7 @@ registers, so that mean is what the chip balances its own tree to. The sign-off 
 on its own extraction, midway between early and late arrival with the 5% derate, and the second
 table gives its figures.
 
-.. list-table:: Mean register arrival that the port budgets count from (ps), run f8
+.. list-table:: Mean register arrival that the port budgets count from (ps), run f10
    :header-rows: 1
 
    * - Clock
@@ -103,29 +103,29 @@ table gives its figures.
      - TT
      - FF
    * - clk_core
-     - 253.9
-     - 202.7
-     - 177.3
+     - 254.4
+     - 203.3
+     - 177.9
    * - clk_cfg (from the clk_core port)
-     - 292.2
-     - 213.0
-     - 169.2
+     - 292.6
+     - 213.3
+     - 169.6
    * - clk_hdmi
-     - 193.2
-     - 154.7
-     - 135.4
+     - 193.5
+     - 155.0
+     - 135.7
    * - clk_sdi
-     - 212.8
-     - 171.5
-     - 150.8
+     - 212.3
+     - 171.1
+     - 150.5
    * - clk_pass
-     - 193.4
-     - 154.0
-     - 134.5
+     - 193.9
+     - 154.4
+     - 134.9
    * - clk_test (shift, all five trees)
-     - 239.3
-     - 190.6
-     - 166.4
+     - 239.7
+     - 191.1
+     - 166.9
 
 cfg_clk and the AXI master
 --------------------------
@@ -146,13 +146,13 @@ port's latency below.
    * - ``cfg_clk`` latency at the port buffer's output, from the clk_core port
      - 275.2
      - 193.8
-     - 148.1
+     - 148.2
    * - The same against the mean clk_cfg arrival at the block's registers
-     - -25.3
-     - -24.9
-     - -25.4
+     - -25.7
+     - -25.2
+     - -25.7
 
-These figures come from run f8's final layout and extraction, read by ``make check-clocks`` at the
+These figures come from run f10's final layout and extraction, read by ``make check-clocks`` at the
 output pin of the buffer that drives ``cfg_clk`` (the wire from there to the pin is not included),
 against the register mean of the same check, at nominal delay without the OCV derate. The port
 leads the register mean by about 25 ps at every corner, so the master's own tree may add that much
@@ -277,14 +277,14 @@ While the chains shift, the tester or the chip's test controller must hold:
   ``clk_pass`` together. ``cfg_clk`` then follows ``clk_core``.
 
 The shift constraints put the test clock on the four clock ports with no skew between them. In
-run f8, shift-mode hold misses by 0.4 ps at FF on one endpoint (the HDMI write pointer's
-synchronizer, launched on the clk_hdmi tree and captured on the clk_core tree), and the scan
-flops' SI pins hold by 9.7 ps at FF at worst, so the block has no margin for skew between the four ports and the
-chip must balance them. Every other input can take any value, since each scan flop takes its scan input while
+run f10, shift-mode hold holds by 8.6 ps at FF at worst (an SDI read pointer's synchronizer,
+launched on the clk_sdi tree and captured on the clk_core tree), and the scan flops' SI pins hold by
+9.3 ps at FF at worst, so the block has little margin for skew between the four ports and the chip
+must balance them. Every other input can take any value, since each scan flop takes its scan input while
 ``scan_en`` is 1. The scan ports are timed at 2.0 ns in and out, 0 ps minimum, against the mean
 test-clock arrival at the block's registers.
 
-.. list-table:: Scan chains, run f8
+.. list-table:: Scan chains, run f10
    :header-rows: 1
 
    * - Chains
@@ -316,7 +316,7 @@ test-clock arrival at the block's registers.
      - 432
      - not inverted
 
-Lengths and polarity are those that the shift simulation of run f8's final netlist saw. A full load
+Lengths and polarity are those that the shift simulation of run f10's final netlist saw. A full load
 takes 587 shift cycles, 2.94 us at 200 MHz. Only shift has been simulated. Capture has not.
 
 Pins
@@ -326,11 +326,11 @@ The pins follow the data flow. HDMI with its clock and reset is on the west edge
 clock and reset on the east. The AXI port, the other clocks and resets and the scan ports are on the
 south edge, and the pass-through bus crosses the die's centre from south to north. The table gives pin
 centres in um from the die's lower-left corner, as ``make report-pins`` reads them from the final
-database of run f8 (the same as in runs f2 and f5). The die is 283.122 x 177.66 um. West and east pins are on M4 and south and north
+database of run f10 (the same as in runs f2, f5 and f8). The die is 283.122 x 177.66 um. West and east pins are on M4 and south and north
 pins on M5, each 0.084 um long and 0.024 um wide, and the pin placer packed each bus onto neighbouring
 tracks 0.048 um apart near the logic it serves. The hand-off LEF carries the same pins.
 
-.. list-table:: Pin map, run f8
+.. list-table:: Pin map, run f10
    :header-rows: 1
    :widths: 16 38 8 8 30
 
@@ -452,7 +452,7 @@ The block uses 15.0 mV of that on VSS (15.0 / 21 = 71%) and 14.2 mV on VDD (68%)
 21 - 15.0 = 6.0 mV (0.86%) on VSS and 21 - 14.2 = 6.8 mV (0.97%) on VDD at the block's pins, while
 the block draws about 205 mA (143.6 mW at 0.70 V).
 
-.. list-table:: Power and IR drop, run f8
+.. list-table:: Power and IR drop, run f10
    :header-rows: 1
 
    * - Quantity
@@ -493,10 +493,11 @@ the macros is therefore an estimate, in particular:
 Open items
 ----------
 
-The block is not signed off. Release 1.0 (run f8) misses hold in scan-shift mode at FF by 0.4 ps on
-one endpoint, ``u_input_fifo.u_write_pointer_sync.first_stage[3]`` D; func mode meets setup and hold
-at every corner, and every slew and capacitance limit is met. The clk_core tree meets its insertion
-and skew limits (296.2 ps and 74.5 ps at SS), but its registers spread over 61.9 ps against the
-specification's 40 ps, and 12 of the 28 macro clock pins lead their domain's register mean by less
-than the specification's 30 ps at SS (the four SDI output FIFOs' read clocks and one ancillary
-queue lag it by up to 29.9 ps). Hold into and out of the macros is signed off with these arrivals.
+Release 1.1 (run f10) is signed off in both modes at every corner. Two targets of the
+specification are not met, and the sign-off command does not measure them. The clk_core tree meets
+its insertion and skew limits (297.5 ps and 76.1 ps at SS), but its registers spread over 61.4 ps
+and the clk_hdmi registers over 43.5 ps against the specification's 40 ps. Twelve of the 28 macro
+clock pins lead their domain's register mean by less than the specification's 30 ps at SS, and the
+four SDI output FIFOs' read clocks and one ancillary queue lag it by up to 29.5 ps. Hold into and out
+of the macros is signed off with these arrivals. Setup at SS has 9.5 ps of slack, on the core reset
+into a framer clock gate's enable.

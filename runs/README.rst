@@ -214,6 +214,38 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0 (19.50%)
      - 0 routing, 0 DRC
      - 8,140
+   * - :doc:`f10_release_run`
+     - bd57463 (release 1.1)
+     - ``make signoff`` from a clean clone to its summary, ECO applied with its shift step and a
+       full detailed route; SIGNOFF PASS; release run on the same build, SIGNOFF PASS
+     - +9.5 (worst of all clocks, both modes, at sign-off)
+     - +147.7 (func TT)
+     - 0 (setup)
+     - +9.3 (FF, func), +8.6 (FF, shift)
+     - 0 (19.50%)
+     - 0 routing, 0 DRC
+     - 8,140
+   * - :doc:`c11_macro_feeders` (c11 to c17)
+     - 28a7d41 and e6a6e2a (branch ``tree-feeders``), placement of f8
+     - tree stage (c11 to c17) and global route (c14 to c17) on run f8's placed database
+     - +0.5 after the tree stage and +7.1 after global route (c14); +3.6 and +11.9 (c16)
+     - not recorded
+     - 0 (global route)
+     - -11.1 (c14, FF, both corners loaded, 2 endpoints, global route)
+     - 0
+     - not run
+     - 8,038 (c14, tree)
+   * - f9
+     - e5e9109
+     - ``make signoff`` from a clean clone, stopped in detailed route: the commit still listed the
+       shift-mode hold row that its ECO step repairs, and a row with nothing under it fails sign-off
+     - +4.7 (tree), the same as f8 through the tree stage
+     - not recorded
+     - 0
+     - +9.4 (FF, tree)
+     - 0 (19.50%)
+     - not run
+     - 8,028 (tree)
    * - :doc:`v1_handoff_views`
      - 57f5014 (scripts not yet committed), layout of f2
      - hand-off views built and checked on run f2's database
@@ -225,7 +257,9 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not applicable
 
-Pictures: ``f8_units.png`` is run f8's (release 1.0) final layout with the standard cells coloured
+Pictures: ``f10_units.png`` is run f10's (release 1.1) final layout with the standard cells
+coloured by unit and the SRAMs named, and ``f10_clock_tree.png`` its clk_core tree over the
+floorplan. ``f8_units.png`` is run f8's (release 1.0) final layout with the standard cells coloured
 by unit and the SRAMs named, and ``f8_clock_tree.png`` its clk_core tree over the floorplan.
 ``f5_units.png`` is run f5's final layout with the standard cells coloured by unit and
 the SRAMs named, and ``f5_clock_tree.png`` its clk_core tree over the floorplan. ``f2_route.png`` is

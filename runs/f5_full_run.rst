@@ -1,8 +1,7 @@
 f5: make signoff from a clean clone, with the new clk_core tree
 ==============================================================
 
-Run f5 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 57f5014, placed beside
-a copy of the project's shared documents as CI has it, so that the lock check runs. It started from
+Run f5 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 57f5014, laid out as CI lays out a checkout, so that the lock check runs. It started from
 an empty build folder, and nothing was pulled into the clone during the run. Runs f3 (commit 545c5f6)
 and f4 (commit 34c5ac0) had started the same way and were stopped, f3 after its tree stage missed
 the skew limit and f4 after its global route broke the framer gate enables (records

@@ -1,8 +1,7 @@
 f8: make signoff at the release commit, and the release run
 ============================================================
 
-Run f8 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 927e7cf, placed beside a
-copy of the project's shared documents as CI has it, so that the lock check runs. It started from an
+Run f8 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 927e7cf, laid out as CI lays out a checkout, so that the lock check runs. It started from an
 empty build folder at 12:38 and nothing was pulled into the clone during the run. Runs f6 (fc4729b)
 and f7 (76b8523) had started the same way and were stopped, f6 in placement when the cfg_clk port's
 padding was found and f7 in its tree stage when the ECO's route step changed (record

@@ -9,41 +9,39 @@ packets for the HDMI audio and InfoFrames. A 288-bit bus of the frame synchroniz
 exactly three register stages on its own clock. The block is one flat level, `loess_h2s`, with 22
 SRAMs, five clocks and the modes `func` and `shift`.
 
-![Final layout of run f8 (release 1.0): standard cells by unit, SRAMs outlined and named](runs/f8_units.png)
+![Final layout of run f10 (release 1.1): standard cells by unit, SRAMs outlined and named](runs/f10_units.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 927e7cf. At that commit, run f8 built the design with `make signoff` from a
-clean clone, from an empty build folder, to GDS and the hand-off views, and the release run
-`signoff run signoff/loess_h2s.toml --release` judged the same build (record
-`runs/f8_release_run.rst`). **The design is not signed off:** both gave SIGNOFF FAIL. One endpoint
-misses hold in scan-shift mode at FF by 0.4 ps (`slack`, hold/shift/FF), which the release run
-fails and `make signoff`'s run lists as open under its pending row. The sign-off
-command's `electrical` check also failed, only because the release commit still carried a pending
-row for slew that nothing failed under any more; that row is removed. Every other check of the
-sign-off command passed (27), and every own check of `make signoff` passed. Later commits than
-927e7cf change documents, comments, the pending list and pictures, and take the ECO route step's retry out (it would repeat the same full route); run f8 routed its ECO in one attempt.
+Release 1.1 is commit bd57463, and it is signed off. At that commit, run f10 built the design with
+`make signoff` from a clean clone, from an empty build folder, to GDS and the hand-off views, and
+the release run `signoff run signoff/loess_h2s.toml --release` judged the same build (record
+`runs/f10_release_run.rst`). Both gave **SIGNOFF PASS**: 29 checks passed in the release run, and
+frozen, antenna, rebuilt, levels and faults do not apply. Every own check of `make signoff` passed.
+Release 1.0 (commit 927e7cf, run f8) had missed hold in scan-shift mode at FF by 0.4 ps on one
+endpoint. The post-route ECO now has a shift-mode hold step at FF for such paths. Later commits than
+bd57463 change documents, records, pictures and the reasons given in `signoff/pending` only.
 
 ## Status
 
-The table gives each target of the specification with the figure of run f8.
+The table gives each target of the specification with the figure of run f10.
 
-| Target | Limit | Measured in run f8 |
+| Target | Limit | Measured in run f10 |
 |---|---|---|
-| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL: `slack` (hold, shift, FF: -0.4 ps on 1 endpoint) and `electrical` (a stale pending row only); 27 checks passed, not applicable: frozen, antenna, rebuilt, levels, faults |
-| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +15.6 ps worst (func, SS); TT +146.8 ps, FF +191.7 ps; shift +2,392.5 ps |
-| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +20.5 ps SS, +16.9 ps TT, +9.7 ps FF; shift +29.1 ps SS, +17.1 ps TT, -0.4 ps FF (1 endpoint, miss) |
-| Placed cells | about 48,000 | 53,757 standard cells besides taps and fill (8,139.9 um2) |
+| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +9.5 ps worst (func, SS), 0.5 ps short of the aim, on the core reset synchronizer to the framer clock-gate enables (`clkgate_94` ENA); TT +147.7 ps, FF +191.9 ps; shift +2,392.6 ps |
+| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +19.7 ps SS, +17.2 ps TT, +9.3 ps FF; shift +29.4 ps SS, +19.3 ps TT, +8.6 ps FF |
+| Placed cells | about 48,000 | 53,762 standard cells besides taps and fill (8,140.4 um2) |
 | SRAMs | 22 | 22 |
 | Die area (locked goal) | at most 50,300 um2 | 50,299 um2 (283.122 x 177.66 um) |
 | Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.69% routed (cells, taps and macros) |
 | SLVT share | at most 35% of cells | 4.60% of cells (5.26% of area) |
-| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 296.2 ps latest, 260.4 ps mean; clk_cfg 308.2 ps; others 206.4 to 247.6 ps |
-| Clock skew per domain at SS | 80 ps | clk_core 74.5 ps (67.6 at FF); clk_cfg 14.1, clk_hdmi 46.4, clk_sdi 38.6, clk_pass 17.5 ps |
-| Register spread and macro lead of a domain at SS | 40 ps, 30 to 40 ps | clk_core registers 61.9 ps; macro leads -29.9 to 38.8 ps, 12 of 28 pins under 30 ps (miss) |
-| Clock slew | 60 ps (sign-off) | met on every clock pin |
-| Hold buffers | under 10% of cell area | 7.98% (6,367 buffers, 649.8 of 8,139.9 um2) |
-| Shift-mode hold at FF by scan chain | no negative slack | all 20 chains pass, worst +9.7 ps |
+| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 297.5 ps latest, 261.0 ps mean; clk_cfg 308.6 ps; others 206.1 to 246.7 ps |
+| Clock skew per domain at SS | 80 ps | clk_core 76.1 ps (68.6 at FF); clk_cfg 14.8, clk_hdmi 47.2, clk_sdi 38.1, clk_pass 16.2 ps |
+| Register spread and macro lead of a domain at SS | 40 ps, 30 to 40 ps | clk_core registers 61.4 ps, clk_hdmi 43.5 ps (miss); macro leads -29.5 to 39.7 ps, 12 of 28 pins under 30 ps (miss) |
+| Clock slew | 60 ps (sign-off) | met on every clock pin, worst 59.6 ps |
+| Hold buffers | under 10% of cell area | 7.99% (6,372 buffers, 650.3 of 8,140.4 um2) |
+| Shift-mode hold at FF by scan chain | no negative slack | all 20 chains pass, worst +9.3 ps |
 | Routing | no overflow, no violation | 0 overflow at global route (19.50%), 0 violations after detailed route and after the ECO's route; DRC 0 violations |
 | Slew and capacitance | Liberty limits | met at every corner in both modes |
 | Static IR drop | 3% per rail | 2.14% (15.0 mV), worst rail |
@@ -56,27 +54,29 @@ The table gives each target of the specification with the figure of run f8.
 Closed: the specification and interface, the reference model, the full RTL (frozen), the
 testbench with every run passing, coverage and mutants above their bars and in CI, the constraints
 of both modes, scan insertion with 20 chains that flush on the final netlist, the clk_core tree
-within its insertion and skew limits, setup at every corner, hold in func mode at every corner,
-slew and capacitance at every corner (records `runs/e6_eco_rework.rst` and
-`runs/f8_release_run.rst`), global and detailed routing without violations, the post-route ECO
-(applied in run f8, with a full detailed route), the power grid within its drop limit, the GDS, the
-cfg_clk port 25.3 ps ahead of the clk_cfg register mean at SS, and the hand-off views with their
-checks.
+within its insertion and skew limits, setup at every corner, hold in both modes at every corner
+(the shift-mode miss of release 1.0 repaired by the ECO's shift step), slew and capacitance at every
+corner, global and detailed routing without violations, the post-route ECO (applied in run f10 with
+a full detailed route), the power grid within its drop limit, the GDS, the cfg_clk port 25.7 ps
+ahead of the clk_cfg register mean at SS, and the hand-off views with their checks.
 
-Open, in `signoff/pending`:
+Open, in `signoff/pending` (the sign-off command does not measure them, and our clock check reports
+them without failing):
 
-* Hold in shift mode at FF: -0.4 ps on `u_input_fifo.u_write_pointer_sync.first_stage[3]` D, a
-  clk_hdmi to clk_core synchronizer input that shift mode times within one test clock. The
-  post-route ECO repairs hold under the func constraints only; a shift-mode repair session at FF
-  belongs in it.
-* The clk_core registers spread over 61.9 ps at SS against the specification's 40 ps (33.8 ps at
-  the tree stage, on placement estimates).
+* The clk_core registers spread over 61.4 ps at SS and the clk_hdmi registers over 43.5 ps,
+  against the specification's 40 ps. On the tree database clk_core spreads over 33.8 ps; the growth
+  comes from the extracted parasitics of long upper-tree clock nets (record
+  `runs/c11_macro_feeders.rst`).
 * Twelve macro clock pins lead their domain's register mean by less than the specification's 30
-  ps at SS; the four SDI output FIFOs' read clocks and one anc_formatter queue lag it (-29.9 to
-  -3.9 ps).
+  ps at SS; the four SDI output FIFOs' read clocks and one anc_formatter queue lag it (-29.5 to
+  -3.6 ps).
+
+Tree changes for both (macro branch feeders, far registers moved to a nearer leaf, long upper-tree
+nets split) are on branch `tree-feeders`, judged on the global-route estimate only (runs c11 to
+c17). Setup at SS is 0.5 ps short of the 10 ps aimed for.
 
 Not established: why the ECO's incremental router stopped with DRT-1231 in runs f1, e1, f5 and e6. The
-ECO now routes the whole design again instead (47 minutes in run f8).
+ECO routes the whole design again instead (52 minutes in run f10).
 
 ## Hand-off
 
@@ -116,7 +116,7 @@ inputs changes.
 | `make floorplan`, `make scan`, `make pdn` | Outline, macros, pins and taps; scan flops swapped in; power grid |
 | `make place` | Scan chains and the scan_en tree, timing-driven global placement, detailed placement |
 | `make cts` | Clock trees, post-tree repair at SS, hold repair at FF in both modes |
-| `make route`, `make eco`, `make final` | Global and detailed route, the post-route ECO, fill, DEF and GDS |
+| `make route`, `make eco`, `make final` | Global and detailed route, the post-route ECO (repair under the func constraints at SS and FF, shift-mode hold repair at FF, full detailed route), fill, DEF and GDS |
 | `make handoff` or `make views` | The hand-off folder `build/pd/handoff/` (see Hand-off) |
 | `make check-clocks`, `make clock-path` | Insertion delay and skew of every tree; clk_core's path to its latest register, earliest macro pin and median register, stage by stage |
 | `make image-units`, `make image-tree`, `make report-pins` | Pictures of the final layout by unit and of the clk_core tree, and the pin map |
