@@ -69,7 +69,7 @@ Stages
      - full detailed route from the guides, 0 violations; status ``applied: 417 new or resized
        cells; shift-mode hold at FF 5 cells (full detailed route)``
    * - Fill, GDS and views
-     - 2 min, then about 22 min of view sessions
+     - 2 min, then 29 min in view sessions, two at a time
      - 2.4 GB
      - hand-off folder complete, every model check passes
    * - Release run of the sign-off command

@@ -73,7 +73,10 @@ them without failing):
 
 Tree changes for both (macro branch feeders, far registers moved to a nearer leaf, long upper-tree
 nets split) are on branch `tree-feeders`, judged on the global-route estimate only (runs c11 to
-c17). Setup at SS is 0.5 ps short of the 10 ps aimed for.
+c17).
+
+Short of an aim, though within its limit: setup at SS has 9.5 ps of slack against the 10 ps aimed
+for (see the Status table).
 
 Not established: why the ECO's incremental router stopped with DRT-1231 in runs f1, e1, f5 and e6. The
 ECO routes the whole design again instead (52 minutes in run f10).
