@@ -111,7 +111,11 @@ test or run that covers it.
        twelve pins under 30 ps, skew 76.1 ps. Tree runs c12 to c14 fed the late branches from
        earlier nets and padded the early ones by measurement, which put every macro pin at 25.2 to
        39.9 ps early at the tree stage, but on the global-route estimate clk_core's skew rose to
-       89.5 ps, so the change is not on main (record ``c11_macro_feeders``).
+       89.5 ps, so the change is not on main (record ``c11_macro_feeders``). Run f11 (branch
+       ``tree-feeders``, record ``f11_tree_run``): macro leads 23.3 to 36.5 ps at the tree stage and
+       14.7 to 42.3 ps routed, with clk_core's skew at 79.6 ps; the ECO's macro lead step on the
+       routed parasitics left four of 28 pins at 21.9 to 28.4 ps. That run reached no sign-off, so
+       hold at the macro pins was not judged on it.
    * - S1
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.

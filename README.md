@@ -71,9 +71,22 @@ them without failing):
   ps at SS; the four SDI output FIFOs' read clocks and one anc_formatter queue lag it (-29.5 to
   -3.6 ps).
 
-Tree changes for both (macro branch feeders, far registers moved to a nearer leaf, long upper-tree
-nets split) are on branch `tree-feeders`, judged on the global-route estimate only (runs c11 to
-c17).
+Work on both is on branch `tree-feeders`, not on main, because no run of it has reached sign-off:
+
+* Tree stage (runs c11 to c18): macro branch feeders, far registers moved to a nearer leaf, long
+  upper-tree nets split, a late leaf padding and the macro branches set again after it. At the tree
+  stage clk_core spreads over 32.1 ps and the macro pins lead by 23.3 to 36.5 ps, but the same tree
+  gave 33.8, 38.2 and 49.9 ps of spread on three global routes (runs c16, c18, f11) and 57.0 ps
+  routed (run f11), with clk_core's skew at 79.6 ps against 80.
+* Post-route ECO steps on the routed parasitics, which resize clock cells only: a register leaf step
+  (on run f11's routed database, clk_core's spread from 57.0 to 40.9 ps, not routed) and a macro lead
+  step (four of 28 pins left at 21.9 to 28.4 ps in run f11, since a resize moves a pin by about
+  10 ps).
+* Run f11 (record `runs/f11_tree_run.rst`) built that branch from a clean clone through detailed
+  route. Its ECO stopped twice, on a port in the slew report and then, after a second start from the
+  ECO stage at a later commit, in the ECO's route, on resized tree cells that the legalisation had
+  left over their neighbours. Both causes are mended on the branch (commit 3ceff12); the mended ECO
+  has not been routed, and no GDS or sign-off came from run f11.
 
 Short of an aim, though within its limit: setup at SS has 9.5 ps of slack against the 10 ps aimed
 for (see the Status table).
