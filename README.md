@@ -85,7 +85,7 @@ Work on both is on branch `tree-feeders`, not on main, because no run of it has 
 * Run f11 (record `runs/f11_tree_run.rst`) built that branch from a clean clone through detailed
   route. Its ECO stopped twice, on a port in the slew report and then, after a second start from the
   ECO stage at a later commit, in the ECO's route, on resized tree cells that the legalisation had
-  left over their neighbours. Both causes are mended on the branch (commit 3ceff12); the mended ECO
+  left over their neighbours. Both causes are mended on the branch (46955ae and 3ceff12); the mended ECO
   has not been routed, and no GDS or sign-off came from run f11.
 
 Short of an aim, though within its limit: setup at SS has 9.5 ps of slack against the 10 ps aimed
