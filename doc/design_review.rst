@@ -115,7 +115,12 @@ test or run that covers it.
        ``tree-feeders``, record ``f11_tree_run``): macro leads 23.3 to 36.5 ps at the tree stage and
        14.7 to 42.3 ps routed, with clk_core's skew at 79.6 ps; the ECO's macro lead step on the
        routed parasitics left four of 28 pins at 21.9 to 28.4 ps. That run reached no sign-off, so
-       hold at the macro pins was not judged on it.
+       hold at the macro pins was not judged on it. Run f13 (same branch, record
+       ``f13_release_run``), with the macro step able to take stacked pads out of a late branch:
+       31.4 to 43.1 ps at SS on the final database, every clk_hdmi and clk_sdi pin within the band
+       and one clk_core pin (the link 0 output FIFO's write clock) over it; hold at every macro pin
+       met at every corner in its release run, which failed on another cause (structure and equiv,
+       an ECO port buffer).
    * - S1
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.

@@ -258,6 +258,53 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0 (19.57%)
      - 0 routing violations after the first detailed route; ECO route stopped at 6
      - not recorded
+   * - :doc:`t12_eco_trial`
+     - b24f1db (branch ``tree-feeders``), routed database of f11
+     - the ECO's leaf, macro, repair and shift steps on a copy of run f11's routed database, not
+       routed: clk_core spread 36.5 ps nominal, all 28 macro leads 31.0 to 37.4 ps, six pads taken
+       out
+     - +54.0 (routed parasitics, after the leaf and macro steps)
+     - +190.3 (FF)
+     - 0 (setup)
+     - -10.3 (FF, both corners loaded, 27 endpoints, before the repair)
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`f13_release_run`
+     - b24f1db (branch ``tree-feeders``)
+     - ``make signoff`` from a clean clone to GDS and views, ECO applied with a full detailed route;
+       release run on the same build SIGNOFF FAIL (structure, equiv and rtl on an ECO port buffer;
+       record against run f10's figures), and the own scan-shift check failed on chain 9 for the same
+       buffer; clk_core spread 41.7 ps, skew 62.2 ps, macro leads 31.4 to 43.1 ps
+     - +41.6 (worst of all clocks, both modes, at sign-off)
+     - +126.4 (func TT)
+     - 0 (setup)
+     - +4.4 (FF, func and shift)
+     - 0 (19.54%)
+     - 0 routing, 0 DRC
+     - 8,220
+   * - t13 (:doc:`f13_release_run`)
+     - 954b7b6 (branch ``tree-feeders``), routed database of f13
+     - the ECO's repair step with the port buffer fix on a copy of run f13's routed database, then
+       ``signoff run --only structure,equiv`` on its database: both pass; not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - f12
+     - f8dc1d1 (branch ``tree-feeders``)
+     - ``make signoff`` from a clean clone, stopped in global route once trial t12 had shown the
+       ECO's new steps; placed database identical to runs f8, f10 and f11 (7a5dfdae)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
    * - f9
      - e5e9109
      - ``make signoff`` from a clean clone, stopped in detailed route: the commit still listed the

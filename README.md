@@ -75,18 +75,22 @@ Work on both is on branch `tree-feeders`, not on main, because no run of it has 
 
 * Tree stage (runs c11 to c18): macro branch feeders, far registers moved to a nearer leaf, long
   upper-tree nets split, a late leaf padding and the macro branches set again after it. At the tree
-  stage clk_core spreads over 32.1 ps and the macro pins lead by 23.3 to 36.5 ps, but the same tree
-  gave 33.8, 38.2 and 49.9 ps of spread on three global routes (runs c16, c18, f11) and 57.0 ps
-  routed (run f11), with clk_core's skew at 79.6 ps against 80.
-* Post-route ECO steps on the routed parasitics, which resize clock cells only: a register leaf step
-  (on run f11's routed database, clk_core's spread from 57.0 to 40.9 ps, not routed) and a macro lead
-  step (four of 28 pins left at 21.9 to 28.4 ps in run f11, since a resize moves a pin by about
-  10 ps).
-* Run f11 (record `runs/f11_tree_run.rst`) built that branch from a clean clone through detailed
-  route. Its ECO stopped twice, on a port in the slew report and then, after a second start from the
-  ECO stage at a later commit, in the ECO's route, on resized tree cells that the legalisation had
-  left over their neighbours. Both causes are mended on the branch (46955ae and 3ceff12); the mended ECO
-  has not been routed, and no GDS or sign-off came from run f11.
+  stage clk_core spreads over 32.1 ps and the macro pins lead by 23.3 to 36.5 ps; routing widens the
+  spread again (57.0 ps routed in run f11, 54.6 ps in run f13).
+* Post-route ECO steps on the routed parasitics: a register leaf step that resizes tree cells up to
+  three levels above a leaf, and a macro lead step that resizes a branch's buffers and may take up
+  to two stacked pads out of it (record `runs/t12_eco_trial.rst`).
+* Run f13 (record `runs/f13_release_run.rst`) is `make signoff` from a clean clone of the branch at
+  b24f1db. Its clock trees are the best of any routed run: clk_core skew 62.2 ps (release 1.1:
+  76.1), clk_hdmi and clk_sdi within every clock limit, clk_core's register spread 41.7 ps and its
+  macro leads 31.4 to 43.1 ps (one pin over 40), all at SS on the final database. The ECO's route,
+  which lays out every net again, moved the spread from the leaf step's 38.2 ps and that one pin
+  from 34.2 ps. Setup at SS was +41.6 ps and hold at FF +4.4 ps. It failed sign-off on structure,
+  equiv and rtl, and our scan-shift check on chain 9: the ECO's slew buffer for the output port
+  `scan_out[9]` left a net with the port's name on the buffer's input, which the netlist reads as a
+  loop through the buffer. The fix is on the
+  branch (954b7b6; the repair step and sign-off's structure and equiv checks on a copy of run f13's
+  routed database pass), not yet run in full.
 
 Short of an aim, though within its limit: setup at SS has 9.5 ps of slack against the 10 ps aimed
 for (see the Status table).
