@@ -286,7 +286,8 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
    * - t13 (:doc:`f13_release_run`)
      - 954b7b6 (branch ``tree-feeders``), routed database of f13
      - the ECO's repair step with the port buffer fix on a copy of run f13's routed database, then
-       ``signoff run --only structure,equiv`` on its database: both pass; not routed
+       ``signoff run --only structure,equiv`` on its database: both pass; our scan-shift check on it:
+       all 20 chains flush; not routed
      - not recorded
      - not recorded
      - not recorded

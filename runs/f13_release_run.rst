@@ -173,8 +173,9 @@ sign-off with it before this one.
 The fix (branch commit 954b7b6): the port keeps its net, and the driver and any other loads move to
 a new net into the buffer. Trial t13 ran the repair step with the fix on a copy of this run's routed
 database (with this run's leaf and macro outputs) and then ``signoff run --only structure,equiv`` on
-its database: ``PASS structure 7 of 7``, ``PASS equiv 6 of 6``. That database was not routed, and no
-full run of commit 954b7b6 has been made.
+its database: ``PASS structure 7 of 7``, ``PASS equiv 6 of 6``. Our scan-shift check on the same
+database: ``scan: PASS, 20 chains flushed in 651 cycles``, chain 9 among them. That database was not
+routed, and no full run of commit 954b7b6 has been made.
 
 Own checks of ``make signoff``: gds, eco, views, hold-buffers (7.77%, 6,257 buffers), vt (SLVT
 5.13% of cells), utilization (55.85%), shift-hold (worst chain +6.4 ps), clocks (insertion and skew
