@@ -119,8 +119,8 @@ test or run that covers it.
        ``f13_release_run``), with the macro step able to take stacked pads out of a late branch:
        31.4 to 43.1 ps at SS on the final database, every clk_hdmi and clk_sdi pin within the band
        and one clk_core pin (the link 0 output FIFO's write clock) over it; hold at every macro pin
-       met at every corner in its release run, which failed on another cause (structure and equiv,
-       an ECO port buffer).
+       met at every corner in its release run, which failed on another cause (structure, equiv
+       and rtl, on an ECO port buffer).
    * - S1
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.

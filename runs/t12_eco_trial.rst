@@ -35,8 +35,8 @@ The changes (branch commit b24f1db)
   rather than two).
 * The macro step, for a pin still under 31.5 ps after its resizes, takes out at most two pads of its
   branch. A pad qualifies where it is a ``clkpad`` buffer whose input net feeds it alone and whose
-  input and output nets span at most 3 um. The pad whose stage delay brings the lead nearest 35 ps,
-  without passing 45 ps, goes, and two more rounds of resizes follow. Where the pin then ends no
+  input and output nets span at most 3 um. The pad whose stage delay brings the pin's lead nearest
+  35 ps, without passing 45 ps, goes, and two more rounds of resizes follow. Where the pin then ends no
   nearer the aim, the pad and the branch's sizes are put back. The step measures with the pad taken
   out of the timer's netlist and writes the database with the pad still in, with the list of pads
   in ``9_eco_macro_bypass.txt``.

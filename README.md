@@ -88,9 +88,9 @@ Work on both is on branch `tree-feeders`, not on main, because no run of it has 
   from 34.2 ps. Setup at SS was +41.6 ps and hold at FF +4.4 ps. It failed sign-off on structure,
   equiv and rtl, and our scan-shift check on chain 9: the ECO's slew buffer for the output port
   `scan_out[9]` left a net with the port's name on the buffer's input, which the netlist reads as a
-  loop through the buffer. The fix is on the
-  branch (954b7b6; on a copy of run f13's routed database, the repair step with it, and then
-  sign-off's structure and equiv checks and our scan-shift check, pass), not yet run in full.
+  loop through the buffer. The fix is on the branch (954b7b6; on a copy of run f13's routed
+  database, the repair step with it, and then sign-off's structure and equiv checks and our
+  scan-shift check, pass), not yet run in full.
 
 Short of an aim, though within its limit: setup at SS has 9.5 ps of slack against the 10 ps aimed
 for (see the Status table).
