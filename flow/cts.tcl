@@ -771,11 +771,156 @@ if {$step eq "tree"} {
     estimate_parasitics -placement
     if {!$moved} break
   }
+  # Feeders for branches still late
+  # Where every local tap arrives too late, the branch is fed from an earlier
+  # net of its tree through a chain of its own. At run f8's tree stage, three
+  # anc_formatter queues were 42 to 53 ps behind their target, the four output
+  # FIFO read clocks 42 to 61 ps and the input FIFO write clocks 22 ps; after
+  # routing they led their registers by -3.9 to 4.9, -29.9 to -9.5 and 7.5 to
+  # 9.5 ps. Their taps were leaf nets or nets whose wire reached the macro
+  # unbuffered, and the nets above them span the die, so climbing stopped.
+  # A feeder's first buffer stands beside the driver of the net that it
+  # starts from, which then carries one more pin and no long wire, and a
+  # buffer follows every 40 um towards the macro pin, along x first and then
+  # along y. Nets are tried from the tap upwards, through buffers only, until
+  # the pin arrives no more than 10 ps after its target; the padding below
+  # then brings an early pin back to it.
+  set feed_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set ::feed_count 0
+  proc build_feeder {net buffer master} {
+    global dbu
+    set block [ord::get_db_block]
+    lassign [[[net_driver $net] getInst] getLocation] x0 y0
+    lassign [$buffer getLocation] x1 y1
+    set dx [expr {abs($x1 - $x0)}]
+    set length [expr {$dx + abs($y1 - $y0)}]
+    set created {}
+    set input $net
+    # A driver within 40 um feeds the branch buffer directly.
+    set first [expr {$length <= 40 * $dbu ? $length : 0}]
+    for {set along $first} {$along < $length - 20 * $dbu} {incr along [expr {40 * $dbu}]} {
+      if {$along <= $dx} {
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
+      }
+      set name "clkmacro_feed_[incr ::feed_count]"
+      set feed [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      [$feed findITerm A] connect $input
+      [$feed findITerm Y] connect $output
+      $feed setLocation [expr {int($x)}] [expr {int($y)}]
+      $feed setPlacementStatus PLACED
+      lappend created $feed
+      set input $output
+    }
+    set pin [$buffer findITerm A]
+    $pin disconnect
+    $pin connect $input
+    return $created
+  }
+  proc remove_feeder {created buffer tap} {
+    set pin [$buffer findITerm A]
+    $pin disconnect
+    foreach feed $created {
+      set output [[$feed findITerm Y] getNet]
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $output
+    }
+    $pin connect $tap
+  }
+  set fed 0
+  set feeders 0
   foreach entry $macro_buffers {
     lassign $entry buffer iterm domain target
-    set early [expr {$target - [rise_arrival $iterm]}]
-    if {$early >= 8.0} {
-      pad_net [[$buffer findITerm Y] getNet] [expr {max(1, int(round($early / 16.0)))}] [$db findMaster BUFx4_ASAP7_75t_SL]
+    # Each trial changes nets that other branches hang on.
+    estimate_parasitics -placement
+    set arrival [rise_arrival $iterm]
+    if {$arrival < $target + 10.0} continue
+    set tap [[$buffer findITerm A] getNet]
+    set candidates {}
+    set net $tap
+    while {1} {
+      lappend candidates $net
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL" || [$net getBTerms] ne ""} break
+    }
+    set best ""
+    set best_arrival $arrival
+    foreach net $candidates {
+      set created [build_feeder $net $buffer $feed_master]
+      estimate_parasitics -placement
+      set fed_arrival [rise_arrival $iterm]
+      remove_feeder $created $buffer $tap
+      if {$fed_arrival < $best_arrival} {
+        set best $net
+        set best_arrival $fed_arrival
+      }
+      if {$fed_arrival < $target + 10.0} break
+    }
+    if {$best ne ""} {
+      incr feeders [llength [build_feeder $best $buffer $feed_master]]
+      incr fed
+      puts [format "Macro feeder %-55s from %-45s arrival %6.1f (tap %6.1f) target %6.1f" \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$best getName] $best_arrival $arrival $target]
+    }
+  }
+  estimate_parasitics -placement
+  puts "Tree: $fed macro branches fed from earlier nets, $feeders feeder buffers"
+
+  # Last buffer that pad_net put on a net, which is the net's one load, out
+  proc unpad_net {net} {
+    set pad ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pad [$iterm getInst]
+      }
+    }
+    set output [[$pad findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+  }
+  # Early branches get one buffer a round, measured each round, towards 2 ps
+  # after the target (after routing, run f8's branches led their registers
+  # by about 7 ps more than at this stage). A buffer that overshoots by more
+  # than it gained comes out again. Driving a macro clock pin, a BUFx4 took
+  # 20 to 48 ps at SS: a count from a fixed step of 16 ps put run c11's fed
+  # read clocks 36 ps late, and one BUFx4 would have turned the input FIFO
+  # write clocks from 35 ps early to 13 ps late (run c12). A BUFx12f takes
+  # about half as long.
+  set pending $macro_buffers
+  for {set round 0} {$round < 6 && [llength $pending]} {incr round} {
+    estimate_parasitics -placement
+    set padded {}
+    foreach entry $pending {
+      lassign $entry buffer iterm domain target
+      set before [rise_arrival $iterm]
+      if {$before >= $target + 2.0} continue
+      pad_net [[$buffer findITerm Y] getNet] 1 [$db findMaster BUFx12f_ASAP7_75t_SL]
+      lappend padded [list $entry $before]
+    }
+    estimate_parasitics -placement
+    set pending {}
+    foreach item $padded {
+      lassign $item entry before
+      lassign $entry buffer iterm domain target
+      set after [rise_arrival $iterm]
+      if {abs($after - $target - 2.0) > abs($before - $target - 2.0)} {
+        unpad_net [[$buffer findITerm Y] getNet]
+      } else {
+        lappend pending $entry
+      }
     }
   }
   detailed_placement
@@ -791,15 +936,32 @@ if {$step eq "tree"} {
   # Far sinks
   # A register placed far from the rest of its leaf net keeps a long wire of
   # its own: in run f1 a framer register 115 um from its buffer had 218 ps of
-  # clock slew at TT (limit 60). Such a wire gets a BUFx16f every 40 um, each
-  # about 25 ps at SS against about as much wire delay saved.
+  # clock slew at TT (limit 60). An ungated register moves to the ungated
+  # leaf net of its domain whose buffer is nearest, if that is within 50 um.
+  # Otherwise its wire gets a BUFx16f every 40 um. Such a buffer made five
+  # clk_hdmi registers 33 ps later than the rest of their tree at run f8's
+  # tree stage, and the domain's registers spread over 46.7 ps.
   set far_limit 50.0
   set far_count 0
+  set far_moved 0
   foreach domain $domains {
     array unset children
     array unset sinks
     array unset gated
     walk_tree [domain_root_net $domain] children sinks gated
+    set leaves {}
+    foreach net [array names sinks] {
+      set driver [net_driver $net]
+      if {$gated($net) || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set registers 0
+      foreach iterm $sinks($net) {
+        if {![is_macro_clock $iterm]} {
+          incr registers
+        }
+      }
+      if {$registers == 0} continue
+      lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+    }
     foreach net [array names sinks] {
       set driver [net_driver $net]
       if {$driver eq ""} continue
@@ -810,6 +972,26 @@ if {$step eq "tree"} {
         set dx [expr {abs($x1 - $x0)}]
         set length [expr {$dx + abs($y1 - $y0)}]
         if {$length / double($dbu) <= $far_limit} continue
+        set nearest ""
+        set nearest_length $length
+        if {!$gated($net)} {
+          foreach leaf $leaves {
+            lassign $leaf leaf_net lx ly
+            set leaf_length [expr {abs($x1 - $lx) + abs($y1 - $ly)}]
+            if {$leaf_length < $nearest_length} {
+              set nearest $leaf_net
+              set nearest_length $leaf_length
+            }
+          }
+        }
+        if {$nearest ne "" && $nearest_length / double($dbu) <= $far_limit} {
+          puts [format "Far sink: %s %.1f um from %s, moved to %s at %.1f um" [[$iterm getInst] getName] \
+            [expr {$length / double($dbu)}] [[$driver getInst] getName] [$nearest getName] [expr {$nearest_length / double($dbu)}]]
+          $iterm disconnect
+          $iterm connect $nearest
+          incr far_moved
+          continue
+        }
         set stages [expr {int($length / double($dbu) / 40.0)}]
         set input $net
         for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -838,7 +1020,7 @@ if {$step eq "tree"} {
       }
     }
   }
-  puts "Far sinks: $far_count buffers"
+  puts "Far sinks: $far_moved moved to a nearer leaf, $far_count buffers"
   detailed_placement
   estimate_parasitics -placement
 
