@@ -156,17 +156,18 @@ if {$step eq "tree"} {
   # longer side each time, into clusters of at most 20 within 30 um. Each
   # cluster gets a copy of the gate at its median, and the tree builder then
   # takes the copies as sinks of the register tree.
-  proc split_sinks {items} {
+  proc split_sinks {items count diameter} {
     set xs [lsort -integer [lmap item $items {lindex $item 1}]]
     set ys [lsort -integer [lmap item $items {lindex $item 2}]]
     set extent [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    if {[llength $items] == 1 || ([llength $items] <= 20 && $extent <= 30.0)} {
+    if {[llength $items] == 1 || ([llength $items] <= $count && $extent <= $diameter)} {
       return [list $items]
     }
     set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
     set items [lsort -integer -index $index $items]
     set half [expr {[llength $items] / 2}]
-    concat [split_sinks [lrange $items 0 [expr {$half - 1}]]] [split_sinks [lrange $items $half end]]
+    concat [split_sinks [lrange $items 0 [expr {$half - 1}]] $count $diameter] \
+      [split_sinks [lrange $items $half end] $count $diameter]
   }
   set gate_count 0
   foreach gate [$block getInsts] {
@@ -178,7 +179,7 @@ if {$step eq "tree"} {
         lappend items [list $iterm {*}[[$iterm getInst] getLocation]]
       }
     }
-    foreach cluster [split_sinks $items] {
+    foreach cluster [split_sinks $items 20 30.0] {
       set copy [odb::dbInst_create $block [$db findMaster ICGx5_ASAP7_75t_SL] "clkgate_[incr gate_count]"]
       foreach pin {ENA SE CLK} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -427,6 +428,77 @@ if {$step eq "tree"} {
     }
   }
   puts "Tree: $removed delay buffers of the tree builder removed, $trunk_count trunk buffers"
+
+  # Wide branch nets of clk_core split
+  # A wide clock net with many loads is routed far from its Steiner
+  # estimate. In run f8 the non-leaf clk_core nets over 80 um made most of
+  # the growth of the register spread from 34 ps at this stage to 62 ps after
+  # routing, with errors of up to 11 ps per load on those of many loads. The
+  # loads of each such net of three or more are split by placement into
+  # groups within 40 um, and every group gets a buffer at its median, so the
+  # whole subtree gains one stage. A group of one load gets its buffer
+  # halfway along the wire instead, off the macro row on the load's side.
+  # Nets of one or two loads are left as they are, because a buffer every
+  # 40 um on those as well made the clk_core registers about 90 ps later.
+  # The other trees meet their spread with their long nets.
+  set split_limit [expr {80 * $dbu}]
+  array unset children
+  array unset sinks
+  array unset gated
+  walk_tree [domain_root_net clk_core] children sinks gated
+  set wide_nets {}
+  foreach net [array names children] {
+    set driver [net_driver $net]
+    if {[llength $children($net)] < 3 || $driver eq "" || [$net getBTerms] ne ""} continue
+    if {[regexp {_(port_buffer|trunk_\d+)$} [[$driver getInst] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $split_limit} {
+      lappend wide_nets $net
+    }
+  }
+  set split_count 0
+  foreach net $wide_nets {
+    lassign [[[net_driver $net] getInst] getLocation] x0 y0
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|ICG|DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend items [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    foreach group [split_sinks $items 1000 40.0] {
+      set x [median [lmap item $group {lindex $item 1}]]
+      set y [median [lmap item $group {lindex $item 2}]]
+      set side [expr {$y > $middle}]
+      if {[llength $group] == 1} {
+        set x [expr {($x0 + $x) / 2.0}]
+        set y [expr {($y0 + $y) / 2.0}]
+      }
+      if {$y > $row_y0 && $y < $row_y1} {
+        set y [expr {$side ? $row_y1 + $dbu : $row_y0 - 2 * $dbu}]
+      }
+      set name "clksplit_[incr split_count]"
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] $name]
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $output
+      }
+    }
+  }
+  puts "Tree: [llength $wide_nets] wide clk_core branch nets split with $split_count buffers"
   detailed_placement
 
   set ::clock_tree_built 1
@@ -1021,6 +1093,51 @@ if {$step eq "tree"} {
     }
   }
   puts "Far sinks: $far_moved moved to a nearer leaf, $far_count buffers"
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Early register leaves padded
+  # The balancing passed over some leaves: at run f8's tree stage six leaves
+  # of the north ungated clk_core tree were 16 to 23 ps under the target and
+  # had no padding. Each leaf net whose latest register is more than half a
+  # buffer under the 95th percentile, measured now that the macro branches
+  # hang on the trees, gets buffers in front of its registers. Macro branches
+  # on the net stay in front of the pads.
+  set trimmed 0
+  foreach domain $domains {
+    array unset children
+    array unset sinks
+    array unset gated
+    walk_tree [domain_root_net $domain] children sinks gated [list [$divider getName]]
+    set arrivals {}
+    foreach net [array names sinks] {
+      foreach iterm $sinks($net) {
+        if {![is_macro_clock $iterm]} {
+          lappend arrivals [rise_arrival $iterm]
+        }
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+    foreach net [array names sinks] {
+      set registers {}
+      set last 0.0
+      foreach iterm $sinks($net) {
+        if {[is_macro_clock $iterm]} continue
+        lappend registers $iterm
+        set last [expr {max($last, [rise_arrival $iterm])}]
+      }
+      set early [expr {$target - $last}]
+      if {![llength $registers] || $early < $pad_step / 2} continue
+      set master [[[net_driver $net] getInst] getMaster]
+      if {![string match BUF* [$master getName]]} {
+        set master [$db findMaster BUFx16f_ASAP7_75t_SL]
+      }
+      pad_loads $net $registers [expr {min(8, int(round($early / $pad_step)))}] $master
+      incr trimmed
+    }
+  }
+  puts "Tree: $trimmed early register leaves padded"
   detailed_placement
   estimate_parasitics -placement
 
