@@ -1141,6 +1141,84 @@ if {$step eq "tree"} {
   detailed_placement
   estimate_parasitics -placement
 
+  # Macro branches set again
+  # The late padding above moves the register leaves later after the macro
+  # targets were taken: in run c16 the clk_core registers' mean came 13 ps
+  # later on the global-route estimate than at the targets, and the macro
+  # pins led it by up to 52.6 ps. The targets are taken again from the
+  # registers' mean now, and each pin gets one BUFx12f a round, or loses one
+  # of its pads if it is late, measured each round, and a change that leaves
+  # the pin further from its target comes out again. The lead here is 27 ps
+  # of this stage's derated time: in run c16 the lead grew by about 4 ps
+  # from the tree stage's check (nominal delays) to the global-route
+  # estimate, and the registers move later by a few ps more in the tree
+  # stage's repair, so 27 ps derated gives about 30 at the check and 35 on
+  # the estimate.
+  set final_lead 27.0
+  set retarget {}
+  foreach domain [dict keys $branches] {
+    set target [expr {[domain_leaf_mean $domain] - $final_lead}]
+    foreach entry $macro_buffers {
+      lassign $entry buffer iterm entry_domain
+      if {$entry_domain eq $domain} {
+        lappend retarget [list $buffer $iterm $domain $target]
+      }
+    }
+  }
+  set macro_buffers $retarget
+  proc first_pad {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clkpad_* [[$iterm getInst] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set pending $macro_buffers
+  set macro_changes 0
+  for {set round 0} {$round < 6 && [llength $pending]} {incr round} {
+    estimate_parasitics -placement
+    set changed {}
+    foreach entry $pending {
+      lassign $entry buffer iterm domain target
+      set net [[$buffer findITerm Y] getNet]
+      set before [rise_arrival $iterm]
+      if {$before < $target - 4.0} {
+        pad_net $net 1 [$db findMaster BUFx12f_ASAP7_75t_SL]
+        lappend changed [list $entry $before pad]
+      } elseif {$before > $target + 4.0 && [first_pad $net]} {
+        unpad_net $net
+        lappend changed [list $entry $before unpad]
+      }
+    }
+    estimate_parasitics -placement
+    set pending {}
+    foreach item $changed {
+      lassign $item entry before change
+      lassign $entry buffer iterm domain target
+      set net [[$buffer findITerm Y] getNet]
+      set after [rise_arrival $iterm]
+      if {abs($after - $target) > abs($before - $target)} {
+        if {$change eq "pad"} {
+          unpad_net $net
+        } else {
+          pad_net $net 1 [$db findMaster BUFx12f_ASAP7_75t_SL]
+        }
+      } else {
+        incr macro_changes
+        lappend pending $entry
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Tree: macro branches set again against the registers' mean, $macro_changes pads added or taken out"
+  foreach entry $macro_buffers {
+    lassign $entry buffer iterm domain target
+    puts [format "Macro branch again %-55s %-8s arrival %6.1f target %6.1f" \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $domain [rise_arrival $iterm] $target]
+  }
+
   # Tree cells fixed
   # Legalizing around the hold buffers moved tree buffers by up to 40 um and
   # made the leaves later. From here on the trees stay where they are.
