@@ -1,9 +1,11 @@
 # Post-route ECO: timing on the extracted parasitics at both corners, and a
 # repair round where either corner fails, placed incrementally and routed
-# in full. Three steps (ECO_STEP): "repair" places the repair under the
-# func constraints and leaves the database for the router, "shift"
-# (eco_shift.tcl) adds hold repair at the fast corner under the shift
-# constraints, and "route" (eco_route.tcl) routes the result.
+# in full. Four steps (ECO_STEP): "macro" (eco_macro.tcl) resizes macro
+# clock branch buffers whose lead at SS is off its aim, "repair" legalises
+# those and places the repair under the func constraints, and leaves the
+# database for the router, "shift" (eco_shift.tcl) adds hold repair at the
+# fast corner under the shift constraints, and "route" (eco_route.tcl)
+# routes the result.
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir route.tcl]
 source [file join $flow_dir clock_tree.tcl]
@@ -139,9 +141,19 @@ if {$step eq "shift"} {
   source [file join $flow_dir eco_shift.tcl]
   exit 0
 }
+if {$step eq "macro"} {
+  source [file join $flow_dir eco_macro.tcl]
+  exit 0
+}
 
 file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb
-read_db $result_dir/8_route.odb
+# The macro step's database: the routed one, with macro branch buffers
+# resized where their lead needed it. Connections are unchanged, so the
+# routed SPEF serves.
+read_db $result_dir/9_eco_macro.odb
+set file [open $result_dir/9_eco_macro_changed.txt]
+set macro_changed [split [string trim [read $file]] \n]
+close $file
 routing_setup
 foreach scene {slow fast} {
   read_spef -corner $scene $result_dir/8_route.spef
@@ -163,12 +175,16 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
   set failing 1
 }
 
-if {$failing} {
+if {$failing || [llength $macro_changed]} {
   # Repair round
-  # place_changes legalises the new and resized cells only, and the route
-  # step routes every net again.
+  # place_changes legalises the new and resized cells only, the macro
+  # step's resized buffers among them, and the route step routes every net
+  # again.
   set block [ord::get_db_block]
   set before [cell_masters]
+  foreach name $macro_changed {
+    dict unset before $name
+  }
   global_route -start_incremental
 
   # Delay cells on paths that fail setup
@@ -230,7 +246,7 @@ if {$failing} {
 
   # The route step reads this database.
   write_db $result_dir/9_eco_placed.odb
-  write_status "placed: [llength $changed] new or resized cells"
+  write_status "placed: [llength $changed] new or resized cells, [llength $macro_changed] of them macro branch buffers"
 } else {
   write_db $result_dir/9_eco.odb
   file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef
