@@ -1148,13 +1148,15 @@ if {$step eq "tree"} {
   # pins led it by up to 52.6 ps. The targets are taken again from the
   # registers' mean now, and each pin gets one BUFx12f a round, or loses one
   # of its pads if it is late, measured each round, and a change that leaves
-  # the pin further from its target comes out again. The lead here is 27 ps
-  # of this stage's derated time: in run c16 the lead grew by about 4 ps
-  # from the tree stage's check (nominal delays) to the global-route
-  # estimate, and the registers move later by a few ps more in the tree
-  # stage's repair, so 27 ps derated gives about 30 at the check and 35 on
-  # the estimate.
-  set final_lead 27.0
+  # the pin further from its target comes out again. The lead is set in
+  # this stage's time, whose late derate of 1.05 lies on every clock cell
+  # and wire: in run c18, 27 ps here gave the registers' mean of this stage
+  # divided by 1.05 at the clock check, to 0.1 ps, and leads of 19.4 to 32.5
+  # ps there. In run c16 the leads grew by about 4.5 ps from that check to
+  # the global-route estimate, so 32 ps here aims at about 30.5 at the check
+  # and 35 after routing. The ECO's macro step corrects each pin on the
+  # routed parasitics.
+  set final_lead 32.0
   set retarget {}
   foreach domain [dict keys $branches] {
     set target [expr {[domain_leaf_mean $domain] - $final_lead}]
