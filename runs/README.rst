@@ -235,6 +235,17 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0
      - not run
      - 8,038 (c14, tree)
+   * - :doc:`c18_macro_retarget`
+     - f515c05 (branch ``tree-feeders``), placement of f8
+     - tree stage and global route on run f8's placed database; macro branches set again after the
+       late leaf padding; the ECO's macro lead step tried on run f10's routed database, not routed
+     - +3.8 after the tree stage, +23.8 after global route
+     - not recorded
+     - 0 (global route)
+     - -3.9 (FF, both corners loaded, 1 endpoint, global route)
+     - 0
+     - not run
+     - 8,137 (tree)
    * - f9
      - e5e9109
      - ``make signoff`` from a clean clone, stopped in detailed route: the commit still listed the
