@@ -1,7 +1,9 @@
 # Post-route ECO: timing on the extracted parasitics at both corners, and a
 # repair round where either corner fails, placed incrementally and routed
-# in full. Four steps (ECO_STEP): "macro" (eco_macro.tcl) resizes macro
-# clock branch buffers whose lead at SS is off its aim, "repair" legalises
+# in full. Five steps (ECO_STEP): "leaves" (eco_leaves.tcl) resizes the
+# drivers of register leaves outside the spread window at SS, "macro"
+# (eco_macro.tcl) resizes macro clock branch buffers whose lead at SS is off
+# its aim, "repair" legalises
 # those and places the repair under the func constraints, and leaves the
 # database for the router, "shift" (eco_shift.tcl) adds hold repair at the
 # fast corner under the shift constraints, and "route" (eco_route.tcl)
@@ -45,9 +47,19 @@ proc fix_slew {limit} {
   set_max_transition $limit [current_design]
   report_check_types -max_slew -violators > $result_dir/9_eco_slew.txt
   set nets {}
+  set ports {}
+  set block [ord::get_db_block]
   set file [open $result_dir/9_eco_slew.txt]
   foreach line [split [read $file] \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    # A port is not a pin of any net in the timer's Tcl interface, and in run
+    # f11 an output port (scan_out[9], 331.8 ps) stopped the stage here.
+    # It is buffered from the database below.
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      lappend ports $bterm
+      continue
+    }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       utl::error FLW 40 "ECO: the slew report names $name, which the timer does not find"
@@ -87,7 +99,34 @@ proc fix_slew {limit} {
         -buffer_cell BUFx4_ASAP7_75t_R -location $location -buffer_name eco_slew_[incr count]
     }
   }
-  puts "ECO: [dict size $nets] nets over $limit ps of slew, $count buffers"
+  # An output port over the limit gets a buffer of its own, by the same rule
+  # of distance from the net's driver, and the buffer drives the port alone.
+  foreach bterm $ports {
+    set net [$bterm getNet]
+    set driver [net_driver $net]
+    if {[$bterm getIoType] ne "OUTPUT" || $driver eq ""} {
+      utl::error FLW 48 "ECO: the slew report names port [$bterm getName], which is not an output driven from inside"
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set px [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+    set py [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+    if {(abs($px - $dx) + abs($py - $dy)) / $dbu > 30.0} {
+      set location [list [expr {int(($px + $dx) / 2)}] [expr {int(($py + $dy) / 2)}]]
+    } else {
+      set location [list $px $py]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco_slew_[incr count]]
+    set output [odb::dbNet_create $block "eco_slew_${count}_port"]
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+  puts "ECO: [dict size $nets] nets and [llength $ports] ports over $limit ps of slew, $count buffers"
 }
 
 
@@ -141,15 +180,19 @@ if {$step eq "shift"} {
   source [file join $flow_dir eco_shift.tcl]
   exit 0
 }
+if {$step eq "leaves"} {
+  source [file join $flow_dir eco_leaves.tcl]
+  exit 0
+}
 if {$step eq "macro"} {
   source [file join $flow_dir eco_macro.tcl]
   exit 0
 }
 
 file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb
-# The macro step's database: the routed one, with macro branch buffers
-# resized where their lead needed it. Connections are unchanged, so the
-# routed SPEF serves.
+# The macro step's database: the routed one, with register leaf drivers and
+# macro branch buffers resized where the spread or a lead needed it.
+# Connections are unchanged, so the routed SPEF serves.
 read_db $result_dir/9_eco_macro.odb
 set file [open $result_dir/9_eco_macro_changed.txt]
 set macro_changed [split [string trim [read $file]] \n]
@@ -246,7 +289,7 @@ if {$failing || [llength $macro_changed]} {
 
   # The route step reads this database.
   write_db $result_dir/9_eco_placed.odb
-  write_status "placed: [llength $changed] new or resized cells, [llength $macro_changed] of them macro branch buffers"
+  write_status "placed: [llength $changed] new or resized cells, [llength $macro_changed] of them clock tree cells of the leaf and macro steps"
 } else {
   write_db $result_dir/9_eco.odb
   file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef

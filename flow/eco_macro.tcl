@@ -19,15 +19,15 @@
 # higher. Only masters change, never connections, so the routed SPEF stays
 # valid for every net, with the new pin capacitances from the Liberty.
 #
-# Writes 9_eco_macro.odb (unchanged where no lead needed it),
-# 9_eco_macro.txt (each pin's lead before and after, and the changes) and
-# 9_eco_macro_changed.txt (the resized instances, for the repair step to
-# legalise).
+# Reads the leaf step's database (the routed one with its resizes) and
+# writes 9_eco_macro.odb, 9_eco_macro.txt (each pin's lead before and after,
+# and the changes) and 9_eco_macro_changed.txt (the instances that this step
+# and the leaf step resized, for the repair step to legalise).
 set macro_aim 35.0
 set macro_window 3.5
 set slew_limit 50.0
 
-read_db $result_dir/8_route.odb
+read_db $result_dir/9_eco_leaves.odb
 read_corner_views slow
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -208,6 +208,14 @@ puts $report "resized: [dict size $changed] buffers"
 close $report
 puts [read [open $result_dir/9_eco_macro.txt]]
 
+# The leaf step's resized cells are passed on with these.
+set file [open $result_dir/9_eco_leaves_changed.txt]
+foreach name [split [string trim [read $file]] \n] {
+  if {$name ne ""} {
+    dict set changed $name 1
+  }
+}
+close $file
 set file [open $result_dir/9_eco_macro_changed.txt w]
 foreach name [dict keys $changed] {
   puts $file $name
