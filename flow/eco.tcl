@@ -162,12 +162,28 @@ proc place_changes {before} {
   if {[llength $changed]} {
     set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 1 -right 1
   }
+  # The tree stage leaves its cells FIRM, which the placer does not move: in
+  # run f11 the leaf and macro steps' upsized clock cells stayed where they
+  # were, over their neighbours, and the ECO's route ended its optimisation
+  # with 3 shorts on M1 and 3 on M2. Resized tree cells are placed for this
+  # legalisation and fixed again after it, and an overlap stops the stage.
+  set firm {}
+  foreach inst $changed {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+  }
   detailed_placement
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
       $inst setPlacementStatus PLACED
     }
   }
+  check_placement -verbose
   return $changed
 }
 
