@@ -246,6 +246,18 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0
      - not run
      - 8,137 (tree)
+   * - :doc:`f11_tree_run`
+     - 48b8795, then 46955ae from the ECO stage (branch ``tree-feeders``)
+     - ``make signoff`` from a clean clone; stopped in the ECO's repair step (a port in the slew
+       report); started again at 46955ae in the same clone and stopped in the ECO's detailed route
+       (6 shorts kept through 32 passes: resized FIRM tree cells left over their neighbours); no GDS
+     - +52.7 (routed, before the ECO), +54.0 after the ECO's leaf and macro steps
+     - +184.1 (FF, routed)
+     - 0 (setup)
+     - -16.1 (FF, both corners loaded, 41 endpoints, routed, before the ECO)
+     - 0 (19.57%)
+     - 0 routing violations after the first detailed route; ECO route stopped at 6
+     - not recorded
    * - f9
      - e5e9109
      - ``make signoff`` from a clean clone, stopped in detailed route: the commit still listed the

@@ -124,4 +124,5 @@ means moved): no size of its one stage came 0.5 ps nearer within the slew limit.
 
 Not run or not checked: c18 was not routed in detail; FF and shift were read at the tree stage only.
 The macro step's trial on run f10 was not routed, and its leads rest on the routed SPEF with the
-resized cells' new pin capacitances. Run f11 (commit 48b8795) is the first full run with both steps.
+resized cells' new pin capacitances. Run f11 (commit 48b8795, record :doc:`f11_tree_run`) is the first full
+run with both steps.
