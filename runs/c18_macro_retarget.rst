@@ -91,7 +91,7 @@ stage's time (commit 48b8795), which aims at about 30.5 ps at the check and 35 p
 ECO: the macro lead step
 ------------------------
 
-``flow/eco_macro.tcl`` runs first in the post-route ECO. It reads the routed database and its SPEF
+``flow/eco_macro.tcl`` (branch ``tree-feeders``, commit 79a8a39) runs first in the post-route ECO. It reads the routed database and its SPEF
 with SS alone and the func constraints, without derate, as the clock check does, and for each macro
 pin whose lead lies outside 31.5 to 38.5 ps it tries every size from BUFx2 to BUFx16f on each buffer
 that serves that branch alone (the branch buffer, its pads and a feeder chain, up to the first
