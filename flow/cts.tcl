@@ -1148,7 +1148,7 @@ if {$step eq "tree"} {
   # pins led it by up to 52.6 ps. The targets are taken again from the
   # registers' mean now, and each pin gets one BUFx12f a round, or loses one
   # of its pads if it is late, measured each round, and a change that leaves
-  # the pin further from its target comes out again. The lead is set in
+  # the pin further from its target comes out again. The macro lead is set in
   # this stage's time, whose late derate of 1.05 lies on every clock cell
   # and wire: in run c18, 27 ps here gave the registers' mean of this stage
   # divided by 1.05 at the clock check, to 0.1 ps, and leads of 19.4 to 32.5

@@ -13,7 +13,7 @@
 # A branch's stages are the buffers from the macro pin back up the tree
 # while each drives one load, and the first buffer whose input net has other
 # loads: the macro branch buffer, its pads, and a feeder chain. Each stage
-# tries each size; the one change that brings the lead nearest 35 ps is
+# tries each size; the one change that brings the pin's lead nearest 35 ps is
 # kept, and a second round may add one more. A stage keeps the slew at its
 # load under 50 ps, or under its own slew before the change where that was
 # higher. Only masters change, never connections, so the routed SPEF stays

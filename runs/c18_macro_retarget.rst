@@ -85,7 +85,7 @@ check; on the global-route estimate c18's clk_core spread is 4.4 ps wider, which
 own variation between two routings of nearly the same placement, not a change of the tree. From the
 check to the estimate, most leads grew by 2.6 to 6 ps, as in c16, but the output FIFO write clocks
 of links 0 and 2 fell by 12.4 and 10.0 ps (link 2's is fed by a chain from
-``clknet_2_3_0_clk_core``, link 0's hangs on its tap); the cause was not traced. The lead is now 32 ps of the
+``clknet_2_3_0_clk_core``, link 0's hangs on its tap); the cause was not traced. The macro lead is now 32 ps of the
 stage's time (commit 48b8795), which aims at about 30.5 ps at the check and 35 ps after routing.
 
 ECO: the macro lead step
@@ -95,7 +95,7 @@ ECO: the macro lead step
 with SS alone and the func constraints, without derate, as the clock check does, and for each macro
 pin whose lead lies outside 31.5 to 38.5 ps it tries every size from BUFx2 to BUFx16f on each buffer
 that serves that branch alone (the branch buffer, its pads and a feeder chain, up to the first
-buffer whose input net has other loads). The one resize that brings the lead nearest 35 ps is kept,
+buffer whose input net has other loads). The one resize that brings the pin's lead nearest 35 ps is kept,
 up to two per pin, and a second pass measures the register means again, since larger inputs load
 the taps. A stage keeps the slew at its loads under 50 ps, or under its slew before the change where
 that was higher. Only masters change, so every net keeps its extracted parasitics; the repair step
