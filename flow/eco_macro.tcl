@@ -177,23 +177,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # Register means again after the changes, which load the taps differently
+lassign [register_means] means pins
 foreach domain {clk_core clk_hdmi clk_sdi} {
-  array unset children
-  array unset sinks
-  array unset gated
-  walk_tree [domain_root_net $domain] children sinks gated [list $divider]
-  set total 0.0
-  set count 0
+  set mean [dict get $means $domain]
   set leads {}
-  foreach net [array names sinks] {
-    foreach iterm $sinks($net) {
-      if {![is_macro_clock $iterm]} {
-        set total [expr {$total + [rise_arrival $iterm]}]
-        incr count
-      }
-    }
-  }
-  set mean [expr {$total / $count}]
   foreach entry $pins {
     lassign $entry iterm entry_domain
     if {$entry_domain eq $domain} {
