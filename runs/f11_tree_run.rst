@@ -180,5 +180,10 @@ What this run settles
 * clk_core's skew came within 0.4 ps of its 80 ps limit on the routed database before the ECO; the
   leaf and macro steps bring the latest register in and the earliest macro pin later.
 
+Weakness found: two sessions of the macro step on the same copy of run f11's routed database took
+the pins in different orders, and one pin (line-buffer bank 2 of link 0, at 31.5 ps) got a resize in
+one of them only (17 resizes against 16, with the same summary of leads), so the step does not yet
+repeat exactly. The cause was not traced.
+
 Not run: the ECO's route with commit 3ceff12, and everything after it (GDS, views, sign-off, own
 checks). Release 1.1 (run f10) stays the signed-off build.
