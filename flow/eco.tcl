@@ -208,10 +208,14 @@ if {$step eq "macro"} {
 file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb
 # The macro step's database: the routed one, with register leaf drivers and
 # macro branch buffers resized where the spread or a lead needed it.
-# Connections are unchanged, so the routed SPEF serves.
+# Connections are unchanged until the pads that the macro step chose are
+# taken out below, so the routed SPEF serves.
 read_db $result_dir/9_eco_macro.odb
 set file [open $result_dir/9_eco_macro_changed.txt]
 set macro_changed [split [string trim [read $file]] \n]
+close $file
+set file [open $result_dir/9_eco_macro_bypass.txt]
+set bypasses [split [string trim [read $file]] \n]
 close $file
 routing_setup
 foreach scene {slow fast} {
@@ -234,7 +238,7 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
   set failing 1
 }
 
-if {$failing || [llength $macro_changed]} {
+if {$failing || [llength $macro_changed] || [llength $bypasses]} {
   # Repair round
   # place_changes legalises the new and resized cells only, the macro
   # step's resized buffers among them, and the route step routes every net
@@ -245,6 +249,28 @@ if {$failing || [llength $macro_changed]} {
     dict unset before $name
   }
   global_route -start_incremental
+
+  # The pads that the macro step took out of late branches leave the
+  # netlist here, inside the incremental global route, which routes the
+  # joined nets again: each pad's load moves to the pad's input net, and the
+  # pad and its output net are deleted.
+  foreach name $bypasses {
+    set pad [$block findInst $name]
+    if {$pad eq "NULL"} {
+      utl::error FLW 49 "ECO: the macro step's pad $name is not in the database"
+    }
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+  }
+  puts "ECO: [llength $bypasses] pads taken out of macro clock branches"
 
   # Delay cells on paths that fail setup
   # Hold repair at SS and at FF each put HB4 delay cells on the scan input
@@ -305,7 +331,7 @@ if {$failing || [llength $macro_changed]} {
 
   # The route step reads this database.
   write_db $result_dir/9_eco_placed.odb
-  write_status "placed: [llength $changed] new or resized cells, [llength $macro_changed] of them clock tree cells of the leaf and macro steps"
+  write_status "placed: [llength $changed] new or resized cells, [llength $macro_changed] of them clock tree cells of the leaf and macro steps, and [llength $bypasses] pads taken out"
 } else {
   write_db $result_dir/9_eco.odb
   file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef

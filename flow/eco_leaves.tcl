@@ -17,7 +17,7 @@
 # estimate, where a window of 36 ps left 38.5 ps at the clock check), and
 # for the ECO's own route.
 # The candidates are the driving buffer or clock gate of each leaf net with
-# a register outside the window, and the two tree cells above it. Deepest
+# a register outside the window, and the three tree cells above it. Deepest
 # first, each candidate tries each size and keeps the one that leaves the
 # domain's registers least outside the window, summed over all of them. A
 # change must keep the slew at the registers below it under 45 ps, or under
@@ -105,6 +105,10 @@ proc worst_setup {iterms} {
   return $worst
 }
 
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
 proc outside {values low high} {
   set total 0.0
   foreach value $values {
@@ -128,7 +132,9 @@ foreach domain {clk_core clk_cfg clk_hdmi clk_sdi clk_pass} {
   walk_tree [domain_root_net $domain] children sinks gated [list $divider]
   set leaves {}
   set all {}
-  foreach net [array names sinks] {
+  # By net name: the arrays are keyed by object handles, whose order changes
+  # from one session to the next, and the candidates are tried in this order.
+  foreach net [lsort -command compare_names [array names sinks]] {
     set registers {}
     foreach iterm $sinks($net) {
       if {![is_macro_clock $iterm]} {
@@ -159,13 +165,17 @@ foreach domain {clk_core clk_cfg clk_hdmi clk_sdi clk_pass} {
   for {set pass 1} {$pass <= 3} {incr pass} {
     set pass_changes 0
     # Candidates: the driver of each leaf with a register outside the window,
-    # and two levels of tree cells above it, deepest first
+    # and three levels of tree cells above it, deepest first. On run f11's
+    # routed database, two levels left 16 registers under one clock gate
+    # 7 ps over the window (40.9 ps of nominal spread); with three, trial
+    # t12 made the buffer three levels above them smaller, with less input
+    # load on its 106 um net, and left 36.5 ps.
     set candidates {}
     foreach leaf $leaves {
       lassign $leaf net leaf_registers
       if {[outside [arrivals $leaf_registers] $low $high] == 0.0} continue
       set depth 0
-      while {$depth < 3} {
+      while {$depth < 4} {
         set driver [net_driver $net]
         if {$driver eq "" || [$net getBTerms] ne ""} break
         set inst [$driver getInst]

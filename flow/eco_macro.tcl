@@ -16,13 +16,17 @@
 # tries each size; the one change that brings the pin's lead nearest 35 ps is
 # kept, and a second round may add one more. A stage keeps the slew at its
 # load under 50 ps, or under its own slew before the change where that was
-# higher. Only masters change, never connections, so the routed SPEF stays
-# valid for every net, with the new pin capacitances from the Liberty.
+# higher. Resizes change only masters, so the routed SPEF stays valid for
+# every net, with the new pin capacitances from the Liberty. A pin that the
+# resizes leave late may also lose up to two stacked pads (see below); the
+# step measures without them and leaves them in its database, for the
+# repair step to take out.
 #
 # Reads the leaf step's database (the routed one with its resizes) and
 # writes 9_eco_macro.odb, 9_eco_macro.txt (each pin's lead before and after,
-# and the changes) and 9_eco_macro_changed.txt (the instances that this step
-# and the leaf step resized, for the repair step to legalise).
+# and the changes), 9_eco_macro_changed.txt (the instances that this step
+# and the leaf step resized, for the repair step to legalise) and
+# 9_eco_macro_bypass.txt (the pads to take out).
 set macro_aim 35.0
 set macro_window 3.5
 set slew_limit 50.0
@@ -63,12 +67,17 @@ proc register_means {} {
     walk_tree [domain_root_net $domain] children sinks gated [list $divider]
     set total 0.0
     set count 0
+    set earliest 1e9
+    set latest -1e9
     foreach net [array names sinks] {
       foreach iterm $sinks($net) {
         if {[is_macro_clock $iterm]} {
           lappend pins [list $iterm $domain]
         } else {
-          set total [expr {$total + [rise_arrival $iterm]}]
+          set arrival [rise_arrival $iterm]
+          set total [expr {$total + $arrival}]
+          set earliest [expr {min($earliest, $arrival)}]
+          set latest [expr {max($latest, $arrival)}]
           incr count
         }
       }
@@ -77,11 +86,20 @@ proc register_means {} {
       utl::error FLW 44 "ECO macro: no register leaves found in $domain"
     }
     dict set means $domain [expr {$total / $count}]
+    set ::register_spread($domain) [expr {$latest - $earliest}]
   }
   if {[llength $pins] == 0} {
     utl::error FLW 45 "ECO macro: no macro clock pins found on the trees"
   }
-  return [list $means [lsort -index 1 $pins]]
+  # By domain and then by pin name: the arrays are keyed by object handles,
+  # whose order changes from one session to the next, and in run f11 two
+  # sessions on one database took the pins in different orders.
+  set pins [lsort -index 1 [lsort -command compare_pins $pins]]
+  return [list $means $pins]
+}
+
+proc compare_pins {a b} {
+  string compare [pin_name [lindex $a 0]] [pin_name [lindex $b 0]]
 }
 
 proc input_loads {net} {
@@ -126,7 +144,105 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Half-perimeter of a net's pins, in um
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}
+}
+
+# A pad that may be taken out of a branch: a clkpad buffer whose input net
+# feeds it alone and whose input and output nets both span at most 3 um, so
+# that the pads stacked beside each other qualify and a pad at the end of a
+# long wire does not.
+proc bypass_candidate {inst} {
+  if {![string match clkpad* [$inst getName]]} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  expr {[input_loads $input] == 1 && [input_loads $output] == 1 && [net_span $input] <= 3.0 && [net_span $output] <= 3.0}
+}
+
+# The pad's stage delay at SS: from its input to the load that it drives
+proc stage_delay {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [expr {[rise_arrival $iterm] - [rise_arrival [$inst findITerm A]]}]
+    }
+  }
+  return 0.0
+}
+
+# Takes the pad out of the timer's netlist: its load moves to the pad's input
+# net, and the pad hangs free. The two nets lose their extracted parasitics,
+# over at most 3 um each. undo_bypass puts it back before the database is
+# written; the repair step takes the pad out of the database, inside its
+# incremental global route, which then routes the joined net.
+proc bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+      set ::bypassed([$inst getName]) [list $iterm $output]
+    }
+  }
+  [$inst findITerm A] disconnect
+}
+
+proc undo_bypass {inst} {
+  lassign $::bypassed([$inst getName]) iterm output
+  set input [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $output
+  [$inst findITerm A] connect $input
+}
+
+# Up to two rounds of resizes on a branch's stages: each round keeps the one
+# change that brings the pin's lead nearest the aim. Returns the new lead.
+proc resize_rounds {iterm mean lead stages} {
+  global sizes slew_limit macro_aim macro_window changes changed
+  for {set round 0} {$round < 2 && abs($lead - $macro_aim) > $macro_window} {incr round} {
+    set best ""
+    set best_error [expr {abs($lead - $macro_aim)}]
+    foreach inst $stages {
+      set original [[$inst getMaster] getName]
+      set original_slew [load_slew $inst]
+      foreach size $sizes {
+        if {$size eq $original} continue
+        replace_cell [$inst getName] $size
+        set trial [expr {$mean - [rise_arrival $iterm]}]
+        set slew [load_slew $inst]
+        replace_cell [$inst getName] $original
+        if {$slew > max($slew_limit, $original_slew)} continue
+        if {abs($trial - $macro_aim) < $best_error - 0.5} {
+          set best [list $inst $size $trial]
+          set best_error [expr {abs($trial - $macro_aim)}]
+        }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best inst size trial
+    lappend changes "[$inst getName] [[$inst getMaster] getName] -> $size"
+    replace_cell [$inst getName] $size
+    set lead [expr {$mean - [rise_arrival $iterm]}]
+    dict set changed [$inst getName] 1
+  }
+  return $lead
+}
+
 set changed {}
+set bypasses {}
+array set bypassed {}
 set report [open $result_dir/9_eco_macro.txt w]
 puts $report [format "Macro clock leads at SS on the routed parasitics, aim %.1f ps, window %.1f to %.1f ps" \
   $macro_aim [expr {$macro_aim - $macro_window}] [expr {$macro_aim + $macro_window}]]
@@ -143,31 +259,47 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set lead $before
     set stages [branch_stages $iterm]
     set changes {}
-    for {set round 0} {$round < 2 && abs($lead - $macro_aim) > $macro_window} {incr round} {
+    set lead [resize_rounds $iterm $mean $lead $stages]
+    # A pin still late after the resizes loses a stacked pad, at most two:
+    # routing made some padded branches 8 to 15 ps later than the tree
+    # stage's estimate (run f11: four pins at 21.9 to 28.4 ps after the
+    # resizes, each behind a stack of pads of about 14 ps each). The pad
+    # whose delay brings the lead nearest the aim goes, if that leaves the
+    # lead under the aim plus 10 ps, and two more rounds of resizes follow
+    # on the shorter branch. Where the pin then ends no nearer the aim, the
+    # pad and the branch's sizes are put back.
+    for {set taken 0} {$taken < 2 && $lead < $macro_aim - $macro_window} {incr taken} {
       set best ""
-      set best_error [expr {abs($lead - $macro_aim)}]
+      set best_error 1e9
       foreach inst $stages {
-        set original [[$inst getMaster] getName]
-        set original_slew [load_slew $inst]
-        foreach size $sizes {
-          if {$size eq $original} continue
-          replace_cell [$inst getName] $size
-          set trial [expr {$mean - [rise_arrival $iterm]}]
-          set slew [load_slew $inst]
-          replace_cell [$inst getName] $original
-          if {$slew > max($slew_limit, $original_slew)} continue
-          if {abs($trial - $macro_aim) < $best_error - 0.5} {
-            set best [list $inst $size $trial]
-            set best_error [expr {abs($trial - $macro_aim)}]
-          }
+        if {![bypass_candidate $inst]} continue
+        set estimate [expr {$lead + [stage_delay $inst]}]
+        if {$estimate <= $macro_aim + 10.0 && abs($estimate - $macro_aim) < $best_error} {
+          set best $inst
+          set best_error [expr {abs($estimate - $macro_aim)}]
         }
       }
       if {$best eq ""} break
-      lassign $best inst size trial
-      lappend changes "[$inst getName] [[$inst getMaster] getName] -> $size"
-      replace_cell [$inst getName] $size
-      set lead [expr {$mean - [rise_arrival $iterm]}]
-      dict set changed [$inst getName] 1
+      set saved [list $changes $changed [lmap inst $stages {[$inst getMaster] getName}] $stages $lead]
+      bypass $best
+      dict unset changed [$best getName]
+      lappend changes "[$best getName] taken out"
+      set stages [branch_stages $iterm]
+      set lead [resize_rounds $iterm $mean [expr {$mean - [rise_arrival $iterm]}] $stages]
+      lassign $saved saved_changes saved_changed saved_masters saved_stages saved_lead
+      if {abs($lead - $macro_aim) >= abs($saved_lead - $macro_aim) - 0.5} {
+        foreach inst $saved_stages master $saved_masters {
+          if {[[$inst getMaster] getName] ne $master} {
+            replace_cell [$inst getName] $master
+          }
+        }
+        undo_bypass $best
+        lassign $saved changes changed
+        set stages $saved_stages
+        set lead [expr {$mean - [rise_arrival $iterm]}]
+        break
+      }
+      lappend bypasses [$best getName]
     }
     if {$pass == 1 || [llength $changes]} {
       puts $report [format "%-62s %-8s stages %d lead %6.1f -> %6.1f  %s" [pin_name $iterm] $domain \
@@ -188,10 +320,10 @@ foreach domain {clk_core clk_hdmi clk_sdi} {
     }
   }
   set leads [lsort -real $leads]
-  puts $report [format "%-8s register mean %.1f ps (before %.1f), leads %.1f to %.1f ps" $domain $mean \
-    [dict get $first_means $domain] [lindex $leads 0] [lindex $leads end]]
+  puts $report [format "%-8s register mean %.1f ps (before %.1f), spread %.1f ps, leads %.1f to %.1f ps" $domain $mean \
+    [dict get $first_means $domain] $register_spread($domain) [lindex $leads 0] [lindex $leads end]]
 }
-puts $report "resized: [dict size $changed] buffers"
+puts $report "resized: [dict size $changed] buffers; taken out: [llength $bypasses] pads[expr {[llength $bypasses] ? " ([join $bypasses {, }])" : ""}]"
 close $report
 puts [read [open $result_dir/9_eco_macro.txt]]
 
@@ -205,6 +337,16 @@ foreach name [split [string trim [read $file]] \n] {
 close $file
 set file [open $result_dir/9_eco_macro_changed.txt w]
 foreach name [dict keys $changed] {
+  puts $file $name
+}
+close $file
+# The pads go back into the netlist for the database, and the repair step
+# takes them out inside its incremental global route.
+foreach name $bypasses {
+  undo_bypass [$block findInst $name]
+}
+set file [open $result_dir/9_eco_macro_bypass.txt w]
+foreach name $bypasses {
   puts $file $name
 }
 close $file
