@@ -101,6 +101,12 @@ proc fix_slew {limit} {
   }
   # An output port over the limit gets a buffer of its own, by the same rule
   # of distance from the net's driver, and the buffer drives the port alone.
+  # The port keeps its net, which carries the port's name, and the driver and
+  # any other loads move to a new net into the buffer. In run f13 the port
+  # had moved to a new net instead: the netlist then held a wire named like
+  # the port between the driver and the buffer, the port and that wire are
+  # one net in Verilog, and sign-off found a loop through the buffer and two
+  # drivers on scan_out[9] (structure and equiv).
   foreach bterm $ports {
     set net [$bterm getNet]
     set driver [net_driver $net]
@@ -118,11 +124,13 @@ proc fix_slew {limit} {
       set location [list $px $py]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco_slew_[incr count]]
-    set output [odb::dbNet_create $block "eco_slew_${count}_port"]
-    $bterm disconnect
-    $bterm connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
+    set input [odb::dbNet_create $block "eco_slew_${count}_in"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
   }
