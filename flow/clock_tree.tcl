@@ -78,3 +78,18 @@ proc net_driver {net} {
   }
   return ""
 }
+
+# Takes a buffer out of the netlist: its loads move to its input net, and
+# the buffer and its output net are deleted.
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}

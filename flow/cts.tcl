@@ -218,16 +218,7 @@ if {$step eq "tree"} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![string match delaybuf_* [$inst getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    remove_buffer $inst
     incr removed
   }
 
@@ -953,15 +944,7 @@ if {$step eq "tree"} {
         set pad [$iterm getInst]
       }
     }
-    set output [[$pad findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $output
+    remove_buffer $pad
   }
   # Early branches get one buffer a round, measured each round, towards 2 ps
   # after the target (after routing, run f8's branches led their registers

@@ -260,23 +260,13 @@ if {$failing || [llength $macro_changed] || [llength $bypasses]} {
 
   # The pads that the macro step took out of late branches leave the
   # netlist here, inside the incremental global route, which routes the
-  # joined nets again: each pad's load moves to the pad's input net, and the
-  # pad and its output net are deleted.
+  # joined nets again.
   foreach name $bypasses {
     set pad [$block findInst $name]
     if {$pad eq "NULL"} {
       utl::error FLW 49 "ECO: the macro step's pad $name is not in the database"
     }
-    set input [[$pad findITerm A] getNet]
-    set output [[$pad findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $output
+    remove_buffer $pad
   }
   puts "ECO: [llength $bypasses] pads taken out of macro clock branches"
 
