@@ -71,9 +71,26 @@ them without failing):
   ps at SS; the four SDI output FIFOs' read clocks and one anc_formatter queue lag it (-29.5 to
   -3.6 ps).
 
-Tree changes for both (macro branch feeders, far registers moved to a nearer leaf, long upper-tree
-nets split) are on branch `tree-feeders`, judged on the global-route estimate only (runs c11 to
-c17).
+Work on both is on branch `tree-feeders`, not on main, because no run of it has reached sign-off:
+
+* Tree stage (runs c11 to c18): macro branch feeders, far registers moved to a nearer leaf, long
+  upper-tree nets split, a late leaf padding and the macro branches set again after it. At the tree
+  stage clk_core spreads over 32.1 ps and the macro pins lead by 23.3 to 36.5 ps; routing widens the
+  spread again (57.0 ps routed in run f11, 54.6 ps in run f13).
+* Post-route ECO steps on the routed parasitics: a register leaf step that resizes tree cells up to
+  three levels above a leaf, and a macro lead step that resizes a branch's buffers and may take up
+  to two stacked pads out of it (record `runs/t12_eco_trial.rst`).
+* Run f13 (record `runs/f13_release_run.rst`) is `make signoff` from a clean clone of the branch at
+  b24f1db. Its clock trees are the best of any routed run: clk_core skew 62.2 ps (release 1.1:
+  76.1), clk_hdmi and clk_sdi within every clock limit, clk_core's register spread 41.7 ps and its
+  macro leads 31.4 to 43.1 ps (one pin over 40), all at SS on the final database. The ECO's route,
+  which lays out every net again, moved the spread from the leaf step's 38.2 ps and that one pin
+  from 34.2 ps. Setup at SS was +41.6 ps and hold at FF +4.4 ps. It failed sign-off on structure,
+  equiv and rtl, and our scan-shift check on chain 9: the ECO's slew buffer for the output port
+  `scan_out[9]` left a net with the port's name on the buffer's input, which the netlist reads as a
+  loop through the buffer. The fix is on the branch (954b7b6; on a copy of run f13's routed
+  database, the repair step with it, and then sign-off's structure and equiv checks and our
+  scan-shift check, pass), not yet run in full.
 
 Short of an aim, though within its limit: setup at SS has 9.5 ps of slack against the 10 ps aimed
 for (see the Status table).
