@@ -22,6 +22,14 @@ proc is_macro_clock {iterm} {
   expr {[[[$iterm getInst] getMaster] isBlock] && [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]}
 }
 
+# Orders database objects by name, for lsort -command. The arrays of
+# walk_tree are keyed by object handles, whose order changes from one session
+# to the next, so every loop that names new cells or breaks ties takes its
+# nets in name order.
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
 # Walk a tree down from its root net through buffers and clock gates. Fills
 # the arrays named by the caller: children(net) lists the nets one stage
 # below, sinks(net) the register and macro clock pins on the net, and gated(net)

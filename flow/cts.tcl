@@ -438,7 +438,7 @@ if {$step eq "tree"} {
   array unset gated
   walk_tree [domain_root_net clk_core] children sinks gated
   set wide_nets {}
-  foreach net [array names children] {
+  foreach net [lsort -command compare_names [array names children]] {
     set driver [net_driver $net]
     if {[llength $children($net)] < 3 || $driver eq "" || [$net getBTerms] ne ""} continue
     if {[regexp {_(port_buffer|trunk_\d+)$} [[$driver getInst] getName]]} continue
@@ -512,7 +512,7 @@ if {$step eq "tree"} {
   proc leaf_arrivals {} {
     global sinks
     set values {}
-    foreach net [array names sinks] {
+    foreach net [lsort -command compare_names [array names sinks]] {
       foreach iterm $sinks($net) {
         lappend values [rise_arrival $iterm]
       }
@@ -693,7 +693,7 @@ if {$step eq "tree"} {
     walk_tree [domain_root_net $domain] children sinks gated
     set total 0.0
     set count 0
-    foreach net [array names sinks] {
+    foreach net [lsort -command compare_names [array names sinks]] {
       foreach iterm $sinks($net) {
         if {[is_macro_clock $iterm]} continue
         set total [expr {$total + [rise_arrival $iterm]}]
@@ -733,7 +733,7 @@ if {$step eq "tree"} {
   proc ungated_taps {} {
     global children gated
     set taps {}
-    foreach net [array names children] {
+    foreach net [lsort -command compare_names [array names children]] {
       set driver [net_driver $net]
       if {$gated($net) || $driver eq "" || [$net getBTerms] ne ""} continue
       if {[string match clkmacro_* [[$driver getInst] getName]] || ![is_local $net]} continue
@@ -1005,7 +1005,7 @@ if {$step eq "tree"} {
     array unset gated
     walk_tree [domain_root_net $domain] children sinks gated
     set leaves {}
-    foreach net [array names sinks] {
+    foreach net [lsort -command compare_names [array names sinks]] {
       set driver [net_driver $net]
       if {$gated($net) || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
       set registers 0
@@ -1017,7 +1017,7 @@ if {$step eq "tree"} {
       if {$registers == 0} continue
       lappend leaves [list $net {*}[[$driver getInst] getLocation]]
     }
-    foreach net [array names sinks] {
+    foreach net [lsort -command compare_names [array names sinks]] {
       set driver [net_driver $net]
       if {$driver eq ""} continue
       lassign [[$driver getInst] getLocation] x0 y0
@@ -1093,7 +1093,7 @@ if {$step eq "tree"} {
     array unset gated
     walk_tree [domain_root_net $domain] children sinks gated [list [$divider getName]]
     set arrivals {}
-    foreach net [array names sinks] {
+    foreach net [lsort -command compare_names [array names sinks]] {
       foreach iterm $sinks($net) {
         if {![is_macro_clock $iterm]} {
           lappend arrivals [rise_arrival $iterm]
@@ -1102,7 +1102,7 @@ if {$step eq "tree"} {
     }
     set arrivals [lsort -real $arrivals]
     set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
-    foreach net [array names sinks] {
+    foreach net [lsort -command compare_names [array names sinks]] {
       set registers {}
       set last 0.0
       foreach iterm $sinks($net) {
@@ -1212,7 +1212,7 @@ if {$step eq "tree"} {
     array unset sinks
     array unset gated
     walk_tree [domain_root_net $domain] children sinks gated
-    foreach net [array names children] {
+    foreach net [lsort -command compare_names [array names children]] {
       set driver [net_driver $net]
       if {$driver ne "" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
         [$driver getInst] setPlacementStatus FIRM

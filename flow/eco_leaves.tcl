@@ -105,10 +105,6 @@ proc worst_setup {iterms} {
   return $worst
 }
 
-proc compare_names {a b} {
-  string compare [$a getName] [$b getName]
-}
-
 proc outside {values low high} {
   set total 0.0
   foreach value $values {
