@@ -1,7 +1,8 @@
 # Post-route ECO: timing on the extracted parasitics at both corners, and a
 # repair round where either corner fails, placed incrementally and routed
-# in full. Five steps (ECO_STEP): "leaves" (eco_leaves.tcl) resizes the
-# drivers of register leaves outside the spread window at SS, "macro"
+# again but for the clock nets that it left as they were. Five steps
+# (ECO_STEP): "leaves" (eco_leaves.tcl) resizes the drivers of register
+# leaves outside the spread window at SS, "macro"
 # (eco_macro.tcl) resizes macro clock branch buffers whose lead at SS is off
 # its aim, "repair" legalises
 # those and places the repair under the func constraints, and leaves the
@@ -139,6 +140,26 @@ proc fix_slew {limit} {
 
 
 # Each instance's master, by name, before a repair
+# Appends to 9_eco_touched.txt the nets on the given cells and the named
+# nets: the route step keeps the routed wires of the clock nets that are not
+# in that file.
+proc write_touched {insts {nets {}}} {
+  global result_dir
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  set file [open $result_dir/9_eco_touched.txt a]
+  foreach name [lsort -unique $nets] {
+    puts $file $name
+  }
+  close $file
+}
+
 proc cell_masters {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -213,7 +234,7 @@ if {$step eq "macro"} {
   exit 0
 }
 
-file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb
+file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb $result_dir/9_eco_touched.txt
 # The macro step's database: the routed one, with register leaf drivers and
 # macro branch buffers resized where the spread or a lead needed it.
 # Connections are unchanged until the pads that the macro step chose are
@@ -261,11 +282,13 @@ if {$failing || [llength $macro_changed] || [llength $bypasses]} {
   # The pads that the macro step took out of late branches leave the
   # netlist here, inside the incremental global route, which routes the
   # joined nets again.
+  set joined {}
   foreach name $bypasses {
     set pad [$block findInst $name]
     if {$pad eq "NULL"} {
       utl::error FLW 49 "ECO: the macro step's pad $name is not in the database"
     }
+    lappend joined [[[$pad findITerm A] getNet] getName]
     remove_buffer $pad
   }
   puts "ECO: [llength $bypasses] pads taken out of macro clock branches"
@@ -324,6 +347,7 @@ if {$failing || [llength $macro_changed] || [llength $bypasses]} {
 
   set changed [place_changes $before]
   puts "ECO: [llength $changed] new or resized cells"
+  write_touched $changed $joined
   global_route -end_incremental
   global_connect
 

@@ -71,6 +71,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 set_flow_dont_use
 set changed [place_changes $before]
+write_touched $changed
 global_route -end_incremental
 global_connect
 
