@@ -89,19 +89,21 @@ $(PD)/8_route.odb: $(STAMP)/route
 	ROUTE_STEP=detailed $(TIME) $(OPENROAD) flow/route.tcl > $(LOG)/8_route.log
 
 # The register leaf and macro lead steps, the repair step (func), the
-# shift-mode hold step, then the route step when any of them changed cells,
-# and the route step again with every wire removed when the first route,
-# with the untouched clock wires kept, stopped or left violations
+# shift-mode hold step, then the route step when any of them changed cells:
+# up to three routes of the touched nets around the kept wires, then one
+# full route (eco_route.tcl says when)
 $(PD)/9_eco.odb: $(STAMP)/eco
 	ECO_STEP=leaves $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_leaves.log
 	ECO_STEP=macro $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_macro.log
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco.log
 	ECO_STEP=shift $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_shift.log
 	if grep -q '^placed' $(PD)/9_eco_status.txt; then \
-	  ECO_STEP=route $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_route.log; \
-	fi
-	if [ -f $(PD)/9_eco_route_retry.txt ]; then \
-	  ECO_STEP=route ECO_ROUTE_WIRES=none $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_route_full.log; \
+	  ECO_STEP=route $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_route.log && \
+	  for attempt in 2 3 4; do \
+	    [ -f $(PD)/9_eco_route_next.txt ] || break; \
+	    ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_WIRES=$$(cat $(PD)/9_eco_route_next.txt) \
+	      $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_route_$$attempt.log || exit 1; \
+	  done; \
 	fi
 
 # Filler, final database, DEF and GDS

@@ -1,6 +1,6 @@
 # Post-route ECO: timing on the extracted parasitics at both corners, and a
 # repair round where either corner fails, placed incrementally and routed
-# again but for the clock nets that it left as they were. Five steps
+# around the wires of the nets that it left as they were. Five steps
 # (ECO_STEP): "leaves" (eco_leaves.tcl) resizes the drivers of register
 # leaves outside the spread window at SS, "macro"
 # (eco_macro.tcl) resizes macro clock branch buffers whose lead at SS is off
@@ -141,8 +141,8 @@ proc fix_slew {limit} {
 
 # Each instance's master, by name, before a repair
 # Appends to 9_eco_touched.txt the nets on the given cells and the named
-# nets: the route step keeps the routed wires of the clock nets that are not
-# in that file.
+# nets: the route step keeps the routed wires of the nets that are not in
+# that file.
 proc write_touched {insts {nets {}}} {
   global result_dir
   foreach inst $insts {
