@@ -120,7 +120,10 @@ test or run that covers it.
        31.4 to 43.1 ps at SS on the final database, every clk_hdmi and clk_sdi pin within the band
        and one clk_core pin (the link 0 output FIFO's write clock) over it; hold at every macro pin
        met at every corner in its release run, which failed on another cause (structure, equiv
-       and rtl, on an ECO port buffer).
+       and rtl, on an ECO port buffer). Run f14 (same branch, record ``f14_release_run``): 30.9 to
+       37.6 ps at SS on the final database, every pin of every domain within the band, clk_core's
+       skew 59.0 ps; hold at every macro pin met at every corner in both modes in its release run,
+       which failed on the slew of one data net.
    * - S1
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.

@@ -306,6 +306,44 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not run
      - not recorded
+   * - :doc:`f14_release_run`
+     - 5d87cdc (branch ``tree-feeders``)
+     - ``make signoff`` from a clean clone to GDS and views, ECO applied with a full detailed route;
+       release run on the same build SIGNOFF FAIL on electrical alone (one net's slew at SS, 358.5
+       ps against 320, laid out again by the ECO's route); every own check passed, the clock check
+       with clk_core spread 38.3 ps, skew 59.0 ps and macro leads 30.9 to 37.6 ps
+     - +28.2 (worst of all clocks, both modes, at sign-off)
+     - +113.7 (func TT)
+     - 0 (setup)
+     - +5.9 (FF, func and shift)
+     - 0 (19.55%)
+     - 0 routing, 0 DRC
+     - 8,219
+   * - :doc:`t16_eco_kept_wires`
+     - 2fbeea9 (branch ``eco-clock-wires``), routed database of f14
+     - ``make final`` in a clone with run f14's build up to detailed route: the ECO again, its route
+       around the kept wires of 55,358 untouched nets (0 violations, no DRT-1231, 37 minutes);
+       ``signoff run --only`` ten checks, electrical among them: SIGNOFF PARTIAL, 10 passed; clk_core
+       spread 37.0 ps, macro leads 31.6 to 38.5 ps; not a clean run
+     - +35.8 (worst of all clocks, both modes, sign-off's slack check)
+     - +120.9 (func TT)
+     - 0 (setup)
+     - +8.7 (FF, func and shift)
+     - f14's
+     - 0 routing, 0 DRC
+     - 8,219
+   * - t15 (:doc:`t16_eco_kept_wires`)
+     - 52c0ad7 (branch ``eco-clock-wires``), routed database of f13
+     - the ECO's repair and shift steps on a copy of run f13's routed database (the same 489 cells),
+       then its route with the wires of 1,115 untouched clock nets kept; stopped in the route's first
+       optimization pass when run f14 showed that signal nets move too, for trial t16
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
    * - f9
      - e5e9109
      - ``make signoff`` from a clean clone, stopped in detailed route: the commit still listed the

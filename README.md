@@ -80,23 +80,36 @@ Work on both is on branch `tree-feeders`, not on main, because no run of it has 
 * Post-route ECO steps on the routed parasitics: a register leaf step that resizes tree cells up to
   three levels above a leaf, and a macro lead step that resizes a branch's buffers and may take up
   to two stacked pads out of it (record `runs/t12_eco_trial.rst`).
-* Run f13 (record `runs/f13_release_run.rst`) is `make signoff` from a clean clone of the branch at
-  b24f1db. Its clock trees are the best of any routed run: clk_core skew 62.2 ps (release 1.1:
-  76.1), clk_hdmi and clk_sdi within every clock limit, clk_core's register spread 41.7 ps and its
-  macro leads 31.4 to 43.1 ps (one pin over 40), all at SS on the final database. The ECO's route,
-  which lays out every net again, moved the spread from the leaf step's 38.2 ps and that one pin
-  from 34.2 ps. Setup at SS was +41.6 ps and hold at FF +4.4 ps. It failed sign-off on structure,
-  equiv and rtl, and our scan-shift check on chain 9: the ECO's slew buffer for the output port
-  `scan_out[9]` left a net with the port's name on the buffer's input, which the netlist reads as a
-  loop through the buffer. The fix is on the branch (954b7b6; on a copy of run f13's routed
-  database, the repair step with it, and then sign-off's structure and equiv checks and our
-  scan-shift check, pass), not yet run in full.
+* Run f13 (record `runs/f13_release_run.rst`), `make signoff` from a clean clone of the branch at
+  b24f1db, failed sign-off on an ECO slew buffer on the port `scan_out[9]` that the netlist read as
+  a loop. The branch fixes it (954b7b6).
+* Run f14 (record `runs/f14_release_run.rst`) is `make signoff` from a clean clone of the branch at
+  5d87cdc. Every clock tree meets every clock limit of the specification at SS in both modes on its
+  final database: clk_core skew 59.0 ps, register spread 38.3 ps, all 28 macro leads 30.9 to 37.6
+  ps, clk_hdmi and clk_sdi spreads 18.4 and 26.9 ps. Setup at SS is +28.2 ps and hold at FF +5.9
+  ps, both past their aims, and every own check passed. Its release run gave SIGNOFF FAIL with 28 checks
+  passed and one failed: electrical, on one data net whose slew at SS was 287.8 ps on the routed
+  parasitics, under the ECO repair's threshold of 288 ps, and 358.5 ps (against 320) after the
+  ECO's route had laid it out again.
+* The ECO's route lays out every net again, so nets that the ECO judged on the routed parasitics
+  move: that net's slew, and the clock spread (35.7 ps after the leaf step, 38.3 ps final in run
+  f14; 38.2 and 41.7 ps in run f13). Branch `eco-clock-wires` keeps the wires of every net that no
+  ECO step touched and routes the touched nets around them. In trial t16 (record
+  `runs/t16_eco_kept_wires.rst`), make redid the ECO with it on run f14's routed database: the
+  route ended with no violation, that net kept its 287.8 ps, sign-off's electrical, slack, clocks
+  and the seven other checks run on it passed (SIGNOFF PARTIAL, 10 passed, setup +35.8 ps at SS
+  and hold +8.7 ps at FF), and the clock check gave clk_core
+  spread 37.0 ps and macro leads 31.6 to 38.5 ps. It is not a clean run, and the branch has had
+  none.
 
 Short of an aim, though within its limit: setup at SS has 9.5 ps of slack against the 10 ps aimed
 for (see the Status table).
 
 Not established: why the ECO's incremental router stopped with DRT-1231 in runs f1, e1, f5 and e6. The
-ECO routes the whole design again instead (52 minutes in run f10).
+ECO on main routes the whole design again instead (52 minutes in run f10). The route around kept
+wires on branch `eco-clock-wires` ended clean at its first try in trial t16 (37 minutes); if it
+stops, it routes again with the named pins' nets removed as well, and at last in full (neither
+path exercised yet).
 
 ## Hand-off
 
