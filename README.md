@@ -71,7 +71,8 @@ them without failing):
   ps at SS; the four SDI output FIFOs' read clocks and one anc_formatter queue lag it (-29.5 to
   -3.6 ps).
 
-Work on both is on branch `tree-feeders`, not on main, because no run of it has reached sign-off:
+Work on both is on branches `tree-feeders` and `eco-clock-wires`, not on main, because no run of it
+has reached sign-off:
 
 * Tree stage (runs c11 to c18): macro branch feeders, far registers moved to a nearer leaf, long
   upper-tree nets split, a late leaf padding and the macro branches set again after it. At the tree
@@ -87,10 +88,10 @@ Work on both is on branch `tree-feeders`, not on main, because no run of it has 
   5d87cdc. Every clock tree meets every clock limit of the specification at SS in both modes on its
   final database: clk_core skew 59.0 ps, register spread 38.3 ps, all 28 macro leads 30.9 to 37.6
   ps, clk_hdmi and clk_sdi spreads 18.4 and 26.9 ps. Setup at SS is +28.2 ps and hold at FF +5.9
-  ps, both past their aims, and every own check passed. Its release run gave SIGNOFF FAIL with 28 checks
-  passed and one failed: electrical, on one data net whose slew at SS was 287.8 ps on the routed
-  parasitics, under the ECO repair's threshold of 288 ps, and 358.5 ps (against 320) after the
-  ECO's route had laid it out again.
+  ps, both past their aims, and every own check passed. Its release run gave SIGNOFF FAIL with 28
+  checks passed and one failed: electrical, on one data net whose slew at SS was 287.8 ps on the
+  routed parasitics, under the ECO repair's threshold of 288 ps, and 358.5 ps (against 320) after
+  the ECO's route had laid it out again.
 * The ECO's route lays out every net again, so nets that the ECO judged on the routed parasitics
   move: that net's slew, and the clock spread (35.7 ps after the leaf step, 38.3 ps final in run
   f14; 38.2 and 41.7 ps in run f13). Branch `eco-clock-wires` keeps the wires of every net that no
@@ -98,9 +99,8 @@ Work on both is on branch `tree-feeders`, not on main, because no run of it has 
   `runs/t16_eco_kept_wires.rst`), make redid the ECO with it on run f14's routed database: the
   route ended with no violation, that net kept its 287.8 ps, sign-off's electrical, slack, clocks
   and the seven other checks run on it passed (SIGNOFF PARTIAL, 10 passed, setup +35.8 ps at SS
-  and hold +8.7 ps at FF), and the clock check gave clk_core
-  spread 37.0 ps and macro leads 31.6 to 38.5 ps. It is not a clean run, and the branch has had
-  none.
+  and hold +8.7 ps at FF), and the clock check gave clk_core spread 37.0 ps and macro leads 31.6 to
+  38.5 ps. It is not a clean run, and the branch has had none.
 
 Short of an aim, though within its limit: setup at SS has 9.5 ps of slack against the 10 ps aimed
 for (see the Status table).
