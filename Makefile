@@ -98,8 +98,8 @@ $(PD)/9_eco.odb: $(STAMP)/eco
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco.log
 	ECO_STEP=shift $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_shift.log
 	if grep -q '^placed' $(PD)/9_eco_status.txt; then \
-	  ECO_STEP=route $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_route.log && \
-	  for attempt in 2 3 4; do \
+	  echo kept > $(PD)/9_eco_route_next.txt; \
+	  for attempt in 1 2 3 4; do \
 	    [ -f $(PD)/9_eco_route_next.txt ] || break; \
 	    ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_WIRES=$$(cat $(PD)/9_eco_route_next.txt) \
 	      $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_route_$$attempt.log || exit 1; \

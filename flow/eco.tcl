@@ -139,7 +139,15 @@ proc fix_slew {limit} {
 }
 
 
-# Each instance's master, by name, before a repair
+# The lines of a file that an earlier step wrote; a missing file stops the
+# step.
+proc read_lines {path} {
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  return $lines
+}
+
 # Appends to 9_eco_touched.txt the nets on the given cells and the named
 # nets: the route step keeps the routed wires of the nets that are not in
 # that file.
@@ -160,6 +168,7 @@ proc write_touched {insts {nets {}}} {
   close $file
 }
 
+# Each instance's master, by name, before a repair
 proc cell_masters {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -240,12 +249,8 @@ file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb $re
 # Connections are unchanged until the pads that the macro step chose are
 # taken out below, so the routed SPEF serves.
 read_db $result_dir/9_eco_macro.odb
-set file [open $result_dir/9_eco_macro_changed.txt]
-set macro_changed [split [string trim [read $file]] \n]
-close $file
-set file [open $result_dir/9_eco_macro_bypass.txt]
-set bypasses [split [string trim [read $file]] \n]
-close $file
+set macro_changed [read_lines $result_dir/9_eco_macro_changed.txt]
+set bypasses [read_lines $result_dir/9_eco_macro_bypass.txt]
 routing_setup
 foreach scene {slow fast} {
   read_spef -corner $scene $result_dir/8_route.spef

@@ -21,9 +21,10 @@
 # repair had not touched: pass_out[63]$_DFF_P_/D. Then the nets of the pins
 # that it names join 9_eco_route_extra.txt and make runs the step again, up
 # to three routes with kept wires (ECO_ROUTE_ATTEMPT); after a third stop,
-# or when a route leaves violations, the step asks for a full route. The
-# step writes the mode of the next route to 9_eco_route_next.txt, and each
-# stop to 9_eco_route_history.txt, which the final status quotes. A full
+# or when a route leaves violations, the step asks for a full route. Make
+# reads the mode of each route from 9_eco_route_next.txt, which it starts
+# with "kept" and the step writes again after a stop; each stop goes to
+# 9_eco_route_history.txt, which the final status quotes. A full
 # route that stops is not retried: the routed database goes on unchanged and
 # the status file says that the ECO was not applied and why, so that
 # sign-off judges the layout that exists and the summary shows the miss.
@@ -40,33 +41,24 @@ if {$wires ni {kept none}} {
   utl::error FLW 50 "ECO route: ECO_ROUTE_WIRES is '$wires', not kept or none"
 }
 file delete -force $result_dir/9_eco_route_next.txt
+# The first route starts the extra nets and the history empty.
 if {$attempt == 1} {
-  file delete -force $result_dir/9_eco_route_extra.txt $result_dir/9_eco_route_history.txt
+  foreach name {extra history} {
+    close [open $result_dir/9_eco_route_$name.txt w]
+  }
 }
 
-proc read_names {path} {
-  set names {}
-  if {[file exists $path]} {
-    set file [open $path]
-    set names [split [string trim [read $file]] \n]
-    close $file
-  }
-  return $names
-}
 proc append_line {path text} {
   set file [open $path a]
   puts $file $text
   close $file
 }
 
+# The repair and shift steps write the touched file; without it the step
+# stops, since it could not tell which wires are stale.
 set touched {}
 if {$wires eq "kept"} {
-  # The repair and shift steps write the touched file; without it the step
-  # stops, since it could not tell which wires are stale.
-  if {![file exists $result_dir/9_eco_touched.txt]} {
-    utl::error FLW 51 "ECO route: no 9_eco_touched.txt from the repair and shift steps"
-  }
-  foreach name [concat [read_names $result_dir/9_eco_touched.txt] [read_names $result_dir/9_eco_route_extra.txt]] {
+  foreach name [concat [read_lines $result_dir/9_eco_touched.txt] [read_lines $result_dir/9_eco_route_extra.txt]] {
     dict set touched $name 1
   }
 }
@@ -86,7 +78,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "ECO: route $attempt, wires of $removed nets removed, of $kept nets kept"
 set how [expr {$wires eq "kept" ? "detailed route of the touched nets, route $attempt, wires of $kept nets kept" : "full detailed route, route $attempt"}]
-set history [read_names $result_dir/9_eco_route_history.txt]
+set history [read_lines $result_dir/9_eco_route_history.txt]
 if {[llength $history]} {
   append how "; before it: [join $history {; }]"
 }
