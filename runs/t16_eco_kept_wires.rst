@@ -171,7 +171,11 @@ Not checked or not met
 * The sign-off run above left out bench, power, ir, crossings, macros, rtl, gatesim, mutants,
   coverage, the views and every release bar; ``make signoff``'s own checks other than the clock
   check were not run on this database.
-* The retry after DRT-1231 and the fall-back to a full route were not exercised: the route around
-  the kept wires ended clean at its first try.
+* The retry after DRT-1231 and the fall-back to a full route were not exercised by the real router:
+  the route around the kept wires ended clean at its first try. They were run once with a stand-in
+  for the router, on a copy of this trial's build at branch commit 5b44f0c (make's single route
+  loop): it stopped every kept-wire route with DRT-1231 on ``_51520_/A`` and the full route with an
+  error; routes 2 and 3 removed that pin's net ``_25094_`` as well, route 4 removed every wire, and
+  the status file said ``not applied`` and quoted all four stops.
 * Peak memory of the route step rose from 27.1 to 30.0 GB, so two routes still cannot run side by
   side on this machine.

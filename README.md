@@ -108,8 +108,8 @@ for (see the Status table).
 Not established: why the ECO's incremental router stopped with DRT-1231 in runs f1, e1, f5 and e6. The
 ECO on main routes the whole design again instead (52 minutes in run f10). The route around kept
 wires on branch `eco-clock-wires` ended clean at its first try in trial t16 (37 minutes); if it
-stops, it routes again with the named pins' nets removed as well, and at last in full (neither
-path exercised yet).
+stops, it routes again with the named pins' nets removed as well, and at last in full (both paths
+run only with a stand-in for the router, record `runs/t16_eco_kept_wires.rst`).
 
 ## Hand-off
 
