@@ -156,17 +156,18 @@ if {$step eq "tree"} {
   # longer side each time, into clusters of at most 20 within 30 um. Each
   # cluster gets a copy of the gate at its median, and the tree builder then
   # takes the copies as sinks of the register tree.
-  proc split_sinks {items} {
+  proc split_sinks {items count diameter} {
     set xs [lsort -integer [lmap item $items {lindex $item 1}]]
     set ys [lsort -integer [lmap item $items {lindex $item 2}]]
     set extent [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    if {[llength $items] == 1 || ([llength $items] <= 20 && $extent <= 30.0)} {
+    if {[llength $items] == 1 || ([llength $items] <= $count && $extent <= $diameter)} {
       return [list $items]
     }
     set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
     set items [lsort -integer -index $index $items]
     set half [expr {[llength $items] / 2}]
-    concat [split_sinks [lrange $items 0 [expr {$half - 1}]]] [split_sinks [lrange $items $half end]]
+    concat [split_sinks [lrange $items 0 [expr {$half - 1}]] $count $diameter] \
+      [split_sinks [lrange $items $half end] $count $diameter]
   }
   set gate_count 0
   foreach gate [$block getInsts] {
@@ -178,7 +179,7 @@ if {$step eq "tree"} {
         lappend items [list $iterm {*}[[$iterm getInst] getLocation]]
       }
     }
-    foreach cluster [split_sinks $items] {
+    foreach cluster [split_sinks $items 20 30.0] {
       set copy [odb::dbInst_create $block [$db findMaster ICGx5_ASAP7_75t_SL] "clkgate_[incr gate_count]"]
       foreach pin {ENA SE CLK} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -217,16 +218,7 @@ if {$step eq "tree"} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![string match delaybuf_* [$inst getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    remove_buffer $inst
     incr removed
   }
 
@@ -427,6 +419,77 @@ if {$step eq "tree"} {
     }
   }
   puts "Tree: $removed delay buffers of the tree builder removed, $trunk_count trunk buffers"
+
+  # Wide branch nets of clk_core split
+  # A wide clock net with many loads is routed far from its Steiner
+  # estimate. In run f8 the non-leaf clk_core nets over 80 um made most of
+  # the growth of the register spread from 34 ps at this stage to 62 ps after
+  # routing, with errors of up to 11 ps per load on those of many loads. The
+  # loads of each such net of three or more are split by placement into
+  # groups within 40 um, and every group gets a buffer at its median, so the
+  # whole subtree gains one stage. A group of one load gets its buffer
+  # halfway along the wire instead, off the macro row on the load's side.
+  # Nets of one or two loads are left as they are, because a buffer every
+  # 40 um on those as well made the clk_core registers about 90 ps later.
+  # The other trees meet their spread with their long nets.
+  set split_limit [expr {80 * $dbu}]
+  array unset children
+  array unset sinks
+  array unset gated
+  walk_tree [domain_root_net clk_core] children sinks gated
+  set wide_nets {}
+  foreach net [lsort -command compare_names [array names children]] {
+    set driver [net_driver $net]
+    if {[llength $children($net)] < 3 || $driver eq "" || [$net getBTerms] ne ""} continue
+    if {[regexp {_(port_buffer|trunk_\d+)$} [[$driver getInst] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $split_limit} {
+      lappend wide_nets $net
+    }
+  }
+  set split_count 0
+  foreach net $wide_nets {
+    lassign [[[net_driver $net] getInst] getLocation] x0 y0
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|ICG|DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend items [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    foreach group [split_sinks $items 1000 40.0] {
+      set x [median [lmap item $group {lindex $item 1}]]
+      set y [median [lmap item $group {lindex $item 2}]]
+      set side [expr {$y > $middle}]
+      if {[llength $group] == 1} {
+        set x [expr {($x0 + $x) / 2.0}]
+        set y [expr {($y0 + $y) / 2.0}]
+      }
+      if {$y > $row_y0 && $y < $row_y1} {
+        set y [expr {$side ? $row_y1 + $dbu : $row_y0 - 2 * $dbu}]
+      }
+      set name "clksplit_[incr split_count]"
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] $name]
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $output
+      }
+    }
+  }
+  puts "Tree: [llength $wide_nets] wide clk_core branch nets split with $split_count buffers"
   detailed_placement
 
   set ::clock_tree_built 1
@@ -449,7 +512,7 @@ if {$step eq "tree"} {
   proc leaf_arrivals {} {
     global sinks
     set values {}
-    foreach net [array names sinks] {
+    foreach net [lsort -command compare_names [array names sinks]] {
       foreach iterm $sinks($net) {
         lappend values [rise_arrival $iterm]
       }
@@ -630,7 +693,7 @@ if {$step eq "tree"} {
     walk_tree [domain_root_net $domain] children sinks gated
     set total 0.0
     set count 0
-    foreach net [array names sinks] {
+    foreach net [lsort -command compare_names [array names sinks]] {
       foreach iterm $sinks($net) {
         if {[is_macro_clock $iterm]} continue
         set total [expr {$total + [rise_arrival $iterm]}]
@@ -670,7 +733,7 @@ if {$step eq "tree"} {
   proc ungated_taps {} {
     global children gated
     set taps {}
-    foreach net [array names children] {
+    foreach net [lsort -command compare_names [array names children]] {
       set driver [net_driver $net]
       if {$gated($net) || $driver eq "" || [$net getBTerms] ne ""} continue
       if {[string match clkmacro_* [[$driver getInst] getName]] || ![is_local $net]} continue
@@ -771,11 +834,148 @@ if {$step eq "tree"} {
     estimate_parasitics -placement
     if {!$moved} break
   }
+  # Feeders for branches still late
+  # Where every local tap arrives too late, the branch is fed from an earlier
+  # net of its tree through a chain of its own. At run f8's tree stage, three
+  # anc_formatter queues were 42 to 53 ps behind their target, the four output
+  # FIFO read clocks 42 to 61 ps and the input FIFO write clocks 22 ps; after
+  # routing they led their registers by -3.9 to 4.9, -29.9 to -9.5 and 7.5 to
+  # 9.5 ps. Their taps were leaf nets or nets whose wire reached the macro
+  # unbuffered, and the nets above them span the die, so climbing stopped.
+  # A feeder's first buffer stands beside the driver of the net that it
+  # starts from, which then carries one more pin and no long wire, and a
+  # buffer follows every 40 um towards the macro pin, along x first and then
+  # along y. Nets are tried from the tap upwards, through buffers only, until
+  # the pin arrives no more than 10 ps after its target; the padding below
+  # then brings an early pin back to it.
+  set feed_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set ::feed_count 0
+  proc build_feeder {net buffer master} {
+    global dbu
+    set block [ord::get_db_block]
+    lassign [[[net_driver $net] getInst] getLocation] x0 y0
+    lassign [$buffer getLocation] x1 y1
+    set dx [expr {abs($x1 - $x0)}]
+    set length [expr {$dx + abs($y1 - $y0)}]
+    set created {}
+    set input $net
+    # A driver within 40 um feeds the branch buffer directly.
+    set first [expr {$length <= 40 * $dbu ? $length : 0}]
+    for {set along $first} {$along < $length - 20 * $dbu} {incr along [expr {40 * $dbu}]} {
+      if {$along <= $dx} {
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
+      }
+      set name "clkmacro_feed_[incr ::feed_count]"
+      set feed [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_clk"]
+      $output setSigType CLOCK
+      [$feed findITerm A] connect $input
+      [$feed findITerm Y] connect $output
+      $feed setLocation [expr {int($x)}] [expr {int($y)}]
+      $feed setPlacementStatus PLACED
+      lappend created $feed
+      set input $output
+    }
+    set pin [$buffer findITerm A]
+    $pin disconnect
+    $pin connect $input
+    return $created
+  }
+  proc remove_feeder {created buffer tap} {
+    set pin [$buffer findITerm A]
+    $pin disconnect
+    foreach feed $created {
+      set output [[$feed findITerm Y] getNet]
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $output
+    }
+    $pin connect $tap
+  }
+  set fed 0
+  set feeders 0
   foreach entry $macro_buffers {
     lassign $entry buffer iterm domain target
-    set early [expr {$target - [rise_arrival $iterm]}]
-    if {$early >= 8.0} {
-      pad_net [[$buffer findITerm Y] getNet] [expr {max(1, int(round($early / 16.0)))}] [$db findMaster BUFx4_ASAP7_75t_SL]
+    # Each trial changes nets that other branches hang on.
+    estimate_parasitics -placement
+    set arrival [rise_arrival $iterm]
+    if {$arrival < $target + 10.0} continue
+    set tap [[$buffer findITerm A] getNet]
+    set candidates {}
+    set net $tap
+    while {1} {
+      lappend candidates $net
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL" || [$net getBTerms] ne ""} break
+    }
+    set best ""
+    set best_arrival $arrival
+    foreach net $candidates {
+      set created [build_feeder $net $buffer $feed_master]
+      estimate_parasitics -placement
+      set fed_arrival [rise_arrival $iterm]
+      remove_feeder $created $buffer $tap
+      if {$fed_arrival < $best_arrival} {
+        set best $net
+        set best_arrival $fed_arrival
+      }
+      if {$fed_arrival < $target + 10.0} break
+    }
+    if {$best ne ""} {
+      incr feeders [llength [build_feeder $best $buffer $feed_master]]
+      incr fed
+      puts [format "Macro feeder %-55s from %-45s arrival %6.1f (tap %6.1f) target %6.1f" \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$best getName] $best_arrival $arrival $target]
+    }
+  }
+  estimate_parasitics -placement
+  puts "Tree: $fed macro branches fed from earlier nets, $feeders feeder buffers"
+
+  # Last buffer that pad_net put on a net, which is the net's one load, out
+  proc unpad_net {net} {
+    set pad ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pad [$iterm getInst]
+      }
+    }
+    remove_buffer $pad
+  }
+  # Early branches get one buffer a round, measured each round, towards 2 ps
+  # after the target (after routing, run f8's branches led their registers
+  # by about 7 ps more than at this stage). A buffer that overshoots by more
+  # than it gained comes out again. Driving a macro clock pin, a BUFx4 took
+  # 20 to 48 ps at SS: a count from a fixed step of 16 ps put run c11's fed
+  # read clocks 36 ps late, and one BUFx4 would have turned the input FIFO
+  # write clocks from 35 ps early to 13 ps late (run c12). A BUFx12f takes
+  # about half as long.
+  set pending $macro_buffers
+  for {set round 0} {$round < 6 && [llength $pending]} {incr round} {
+    estimate_parasitics -placement
+    set padded {}
+    foreach entry $pending {
+      lassign $entry buffer iterm domain target
+      set before [rise_arrival $iterm]
+      if {$before >= $target + 2.0} continue
+      pad_net [[$buffer findITerm Y] getNet] 1 [$db findMaster BUFx12f_ASAP7_75t_SL]
+      lappend padded [list $entry $before]
+    }
+    estimate_parasitics -placement
+    set pending {}
+    foreach item $padded {
+      lassign $item entry before
+      lassign $entry buffer iterm domain target
+      set after [rise_arrival $iterm]
+      if {abs($after - $target - 2.0) > abs($before - $target - 2.0)} {
+        unpad_net [[$buffer findITerm Y] getNet]
+      } else {
+        lappend pending $entry
+      }
     }
   }
   detailed_placement
@@ -791,16 +991,33 @@ if {$step eq "tree"} {
   # Far sinks
   # A register placed far from the rest of its leaf net keeps a long wire of
   # its own: in run f1 a framer register 115 um from its buffer had 218 ps of
-  # clock slew at TT (limit 60). Such a wire gets a BUFx16f every 40 um, each
-  # about 25 ps at SS against about as much wire delay saved.
+  # clock slew at TT (limit 60). An ungated register moves to the ungated
+  # leaf net of its domain whose buffer is nearest, if that is within 50 um.
+  # Otherwise its wire gets a BUFx16f every 40 um. Such a buffer made five
+  # clk_hdmi registers 33 ps later than the rest of their tree at run f8's
+  # tree stage, and the domain's registers spread over 46.7 ps.
   set far_limit 50.0
   set far_count 0
+  set far_moved 0
   foreach domain $domains {
     array unset children
     array unset sinks
     array unset gated
     walk_tree [domain_root_net $domain] children sinks gated
-    foreach net [array names sinks] {
+    set leaves {}
+    foreach net [lsort -command compare_names [array names sinks]] {
+      set driver [net_driver $net]
+      if {$gated($net) || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set registers 0
+      foreach iterm $sinks($net) {
+        if {![is_macro_clock $iterm]} {
+          incr registers
+        }
+      }
+      if {$registers == 0} continue
+      lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+    }
+    foreach net [lsort -command compare_names [array names sinks]] {
       set driver [net_driver $net]
       if {$driver eq ""} continue
       lassign [[$driver getInst] getLocation] x0 y0
@@ -810,6 +1027,26 @@ if {$step eq "tree"} {
         set dx [expr {abs($x1 - $x0)}]
         set length [expr {$dx + abs($y1 - $y0)}]
         if {$length / double($dbu) <= $far_limit} continue
+        set nearest ""
+        set nearest_length $length
+        if {!$gated($net)} {
+          foreach leaf $leaves {
+            lassign $leaf leaf_net lx ly
+            set leaf_length [expr {abs($x1 - $lx) + abs($y1 - $ly)}]
+            if {$leaf_length < $nearest_length} {
+              set nearest $leaf_net
+              set nearest_length $leaf_length
+            }
+          }
+        }
+        if {$nearest ne "" && $nearest_length / double($dbu) <= $far_limit} {
+          puts [format "Far sink: %s %.1f um from %s, moved to %s at %.1f um" [[$iterm getInst] getName] \
+            [expr {$length / double($dbu)}] [[$driver getInst] getName] [$nearest getName] [expr {$nearest_length / double($dbu)}]]
+          $iterm disconnect
+          $iterm connect $nearest
+          incr far_moved
+          continue
+        }
         set stages [expr {int($length / double($dbu) / 40.0)}]
         set input $net
         for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -838,9 +1075,134 @@ if {$step eq "tree"} {
       }
     }
   }
-  puts "Far sinks: $far_count buffers"
+  puts "Far sinks: $far_moved moved to a nearer leaf, $far_count buffers"
   detailed_placement
   estimate_parasitics -placement
+
+  # Early register leaves padded
+  # The balancing passed over some leaves: at run f8's tree stage six leaves
+  # of the north ungated clk_core tree were 16 to 23 ps under the target and
+  # had no padding. Each leaf net whose latest register is more than half a
+  # buffer under the 95th percentile, measured now that the macro branches
+  # hang on the trees, gets buffers in front of its registers. Macro branches
+  # on the net stay in front of the pads.
+  set trimmed 0
+  foreach domain $domains {
+    array unset children
+    array unset sinks
+    array unset gated
+    walk_tree [domain_root_net $domain] children sinks gated [list [$divider getName]]
+    set arrivals {}
+    foreach net [lsort -command compare_names [array names sinks]] {
+      foreach iterm $sinks($net) {
+        if {![is_macro_clock $iterm]} {
+          lappend arrivals [rise_arrival $iterm]
+        }
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+    foreach net [lsort -command compare_names [array names sinks]] {
+      set registers {}
+      set last 0.0
+      foreach iterm $sinks($net) {
+        if {[is_macro_clock $iterm]} continue
+        lappend registers $iterm
+        set last [expr {max($last, [rise_arrival $iterm])}]
+      }
+      set early [expr {$target - $last}]
+      if {![llength $registers] || $early < $pad_step / 2} continue
+      set master [[[net_driver $net] getInst] getMaster]
+      if {![string match BUF* [$master getName]]} {
+        set master [$db findMaster BUFx16f_ASAP7_75t_SL]
+      }
+      pad_loads $net $registers [expr {min(8, int(round($early / $pad_step)))}] $master
+      incr trimmed
+    }
+  }
+  puts "Tree: $trimmed early register leaves padded"
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Macro branches set again
+  # The late padding above moves the register leaves later after the macro
+  # targets were taken: in run c16 the clk_core registers' mean came 13 ps
+  # later on the global-route estimate than at the targets, and the macro
+  # pins led it by up to 52.6 ps. The targets are taken again from the
+  # registers' mean now, and each pin gets one BUFx12f a round, or loses one
+  # of its pads if it is late, measured each round, and a change that leaves
+  # the pin further from its target comes out again. The macro lead is set in
+  # this stage's time, whose late derate of 1.05 lies on every clock cell
+  # and wire: in run c18, 27 ps here gave the registers' mean of this stage
+  # divided by 1.05 at the clock check, to 0.1 ps, and leads of 19.4 to 32.5
+  # ps there. In run c16 the leads grew by about 4.5 ps from that check to
+  # the global-route estimate, so 32 ps here aims at about 30.5 at the check
+  # and 35 after routing. The ECO's macro step corrects each pin on the
+  # routed parasitics.
+  set final_lead 32.0
+  set retarget {}
+  foreach domain [dict keys $branches] {
+    set target [expr {[domain_leaf_mean $domain] - $final_lead}]
+    foreach entry $macro_buffers {
+      lassign $entry buffer iterm entry_domain
+      if {$entry_domain eq $domain} {
+        lappend retarget [list $buffer $iterm $domain $target]
+      }
+    }
+  }
+  set macro_buffers $retarget
+  proc first_pad {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clkpad_* [[$iterm getInst] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set pending $macro_buffers
+  set macro_changes 0
+  for {set round 0} {$round < 6 && [llength $pending]} {incr round} {
+    estimate_parasitics -placement
+    set changed {}
+    foreach entry $pending {
+      lassign $entry buffer iterm domain target
+      set net [[$buffer findITerm Y] getNet]
+      set before [rise_arrival $iterm]
+      if {$before < $target - 4.0} {
+        pad_net $net 1 [$db findMaster BUFx12f_ASAP7_75t_SL]
+        lappend changed [list $entry $before pad]
+      } elseif {$before > $target + 4.0 && [first_pad $net]} {
+        unpad_net $net
+        lappend changed [list $entry $before unpad]
+      }
+    }
+    estimate_parasitics -placement
+    set pending {}
+    foreach item $changed {
+      lassign $item entry before change
+      lassign $entry buffer iterm domain target
+      set net [[$buffer findITerm Y] getNet]
+      set after [rise_arrival $iterm]
+      if {abs($after - $target) > abs($before - $target)} {
+        if {$change eq "pad"} {
+          unpad_net $net
+        } else {
+          pad_net $net 1 [$db findMaster BUFx12f_ASAP7_75t_SL]
+        }
+      } else {
+        incr macro_changes
+        lappend pending $entry
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Tree: macro branches set again against the registers' mean, $macro_changes pads added or taken out"
+  foreach entry $macro_buffers {
+    lassign $entry buffer iterm domain target
+    puts [format "Macro branch again %-55s %-8s arrival %6.1f target %6.1f" \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $domain [rise_arrival $iterm] $target]
+  }
 
   # Tree cells fixed
   # Legalizing around the hold buffers moved tree buffers by up to 40 um and
@@ -850,7 +1212,7 @@ if {$step eq "tree"} {
     array unset sinks
     array unset gated
     walk_tree [domain_root_net $domain] children sinks gated
-    foreach net [array names children] {
+    foreach net [lsort -command compare_names [array names children]] {
       set driver [net_driver $net]
       if {$driver ne "" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
         [$driver getInst] setPlacementStatus FIRM

@@ -1,9 +1,14 @@
 # Post-route ECO: timing on the extracted parasitics at both corners, and a
 # repair round where either corner fails, placed incrementally and routed
-# in full. Three steps (ECO_STEP): "repair" places the repair under the
-# func constraints and leaves the database for the router, "shift"
-# (eco_shift.tcl) adds hold repair at the fast corner under the shift
-# constraints, and "route" (eco_route.tcl) routes the result.
+# around the wires of the nets that it left as they were. Five steps
+# (ECO_STEP): "leaves" (eco_leaves.tcl) resizes the drivers of register
+# leaves outside the spread window at SS, "macro"
+# (eco_macro.tcl) resizes macro clock branch buffers whose lead at SS is off
+# its aim, "repair" legalises
+# those and places the repair under the func constraints, and leaves the
+# database for the router, "shift" (eco_shift.tcl) adds hold repair at the
+# fast corner under the shift constraints, and "route" (eco_route.tcl)
+# routes the result.
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir route.tcl]
 source [file join $flow_dir clock_tree.tcl]
@@ -43,9 +48,19 @@ proc fix_slew {limit} {
   set_max_transition $limit [current_design]
   report_check_types -max_slew -violators > $result_dir/9_eco_slew.txt
   set nets {}
+  set ports {}
+  set block [ord::get_db_block]
   set file [open $result_dir/9_eco_slew.txt]
   foreach line [split [read $file] \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    # A port is not a pin of any net in the timer's Tcl interface, and in run
+    # f11 an output port (scan_out[9], 331.8 ps) stopped the stage here.
+    # It is buffered from the database below.
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      lappend ports $bterm
+      continue
+    }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       utl::error FLW 40 "ECO: the slew report names $name, which the timer does not find"
@@ -85,9 +100,73 @@ proc fix_slew {limit} {
         -buffer_cell BUFx4_ASAP7_75t_R -location $location -buffer_name eco_slew_[incr count]
     }
   }
-  puts "ECO: [dict size $nets] nets over $limit ps of slew, $count buffers"
+  # An output port over the limit gets a buffer of its own, by the same rule
+  # of distance from the net's driver, and the buffer drives the port alone.
+  # The port keeps its net, which carries the port's name, and the driver and
+  # any other loads move to a new net into the buffer. In run f13 the port
+  # had moved to a new net instead: the netlist then held a wire named like
+  # the port between the driver and the buffer, the port and that wire are
+  # one net in Verilog, and sign-off found a loop through the buffer and two
+  # drivers on scan_out[9] (structure and equiv).
+  foreach bterm $ports {
+    set net [$bterm getNet]
+    set driver [net_driver $net]
+    if {[$bterm getIoType] ne "OUTPUT" || $driver eq ""} {
+      utl::error FLW 48 "ECO: the slew report names port [$bterm getName], which is not an output driven from inside"
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set px [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+    set py [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+    if {(abs($px - $dx) + abs($py - $dy)) / $dbu > 30.0} {
+      set location [list [expr {int(($px + $dx) / 2)}] [expr {int(($py + $dy) / 2)}]]
+    } else {
+      set location [list $px $py]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco_slew_[incr count]]
+    set input [odb::dbNet_create $block "eco_slew_${count}_in"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+  puts "ECO: [dict size $nets] nets and [llength $ports] ports over $limit ps of slew, $count buffers"
 }
 
+
+# The lines of a file that an earlier step wrote; a missing file stops the
+# step.
+proc read_lines {path} {
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  return $lines
+}
+
+# Appends to 9_eco_touched.txt the nets on the given cells and the named
+# nets: the route step keeps the routed wires of the nets that are not in
+# that file.
+proc write_touched {insts {nets {}}} {
+  global result_dir
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  set file [open $result_dir/9_eco_touched.txt a]
+  foreach name [lsort -unique $nets] {
+    puts $file $name
+  }
+  close $file
+}
 
 # Each instance's master, by name, before a repair
 proc cell_masters {} {
@@ -121,12 +200,28 @@ proc place_changes {before} {
   if {[llength $changed]} {
     set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 1 -right 1
   }
+  # The tree stage leaves its cells FIRM, which the placer does not move: in
+  # run f11 the leaf and macro steps' upsized clock cells stayed where they
+  # were, over their neighbours, and the ECO's route ended its optimisation
+  # with 3 shorts on M1 and 3 on M2. Resized tree cells are placed for this
+  # legalisation and fixed again after it, and an overlap stops the stage.
+  set firm {}
+  foreach inst $changed {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+  }
   detailed_placement
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
       $inst setPlacementStatus PLACED
     }
   }
+  check_placement -verbose
   return $changed
 }
 
@@ -139,9 +234,23 @@ if {$step eq "shift"} {
   source [file join $flow_dir eco_shift.tcl]
   exit 0
 }
+if {$step eq "leaves"} {
+  source [file join $flow_dir eco_leaves.tcl]
+  exit 0
+}
+if {$step eq "macro"} {
+  source [file join $flow_dir eco_macro.tcl]
+  exit 0
+}
 
-file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb
-read_db $result_dir/8_route.odb
+file delete -force $result_dir/9_eco_status.txt $result_dir/9_eco_placed.odb $result_dir/9_eco_touched.txt
+# The macro step's database: the routed one, with register leaf drivers and
+# macro branch buffers resized where the spread or a lead needed it.
+# Connections are unchanged until the pads that the macro step chose are
+# taken out below, so the routed SPEF serves.
+read_db $result_dir/9_eco_macro.odb
+set macro_changed [read_lines $result_dir/9_eco_macro_changed.txt]
+set bypasses [read_lines $result_dir/9_eco_macro_bypass.txt]
 routing_setup
 foreach scene {slow fast} {
   read_spef -corner $scene $result_dir/8_route.spef
@@ -163,13 +272,31 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
   set failing 1
 }
 
-if {$failing} {
+if {$failing || [llength $macro_changed] || [llength $bypasses]} {
   # Repair round
-  # place_changes legalises the new and resized cells only, and the route
-  # step routes every net again.
+  # place_changes legalises the new and resized cells only, the macro
+  # step's resized buffers among them, and the route step routes every net
+  # again.
   set block [ord::get_db_block]
   set before [cell_masters]
+  foreach name $macro_changed {
+    dict unset before $name
+  }
   global_route -start_incremental
+
+  # The pads that the macro step took out of late branches leave the
+  # netlist here, inside the incremental global route, which routes the
+  # joined nets again.
+  set joined {}
+  foreach name $bypasses {
+    set pad [$block findInst $name]
+    if {$pad eq "NULL"} {
+      utl::error FLW 49 "ECO: the macro step's pad $name is not in the database"
+    }
+    lappend joined [[[$pad findITerm A] getNet] getName]
+    remove_buffer $pad
+  }
+  puts "ECO: [llength $bypasses] pads taken out of macro clock branches"
 
   # Delay cells on paths that fail setup
   # Hold repair at SS and at FF each put HB4 delay cells on the scan input
@@ -225,12 +352,13 @@ if {$failing} {
 
   set changed [place_changes $before]
   puts "ECO: [llength $changed] new or resized cells"
+  write_touched $changed $joined
   global_route -end_incremental
   global_connect
 
   # The route step reads this database.
   write_db $result_dir/9_eco_placed.odb
-  write_status "placed: [llength $changed] new or resized cells"
+  write_status "placed: [llength $changed] new or resized cells, [llength $macro_changed] of them clock tree cells of the leaf and macro steps, and [llength $bypasses] pads taken out"
 } else {
   write_db $result_dir/9_eco.odb
   file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef
