@@ -212,7 +212,8 @@ $(HANDOFF)/checks/loess_h2s_%_model_check.txt: $(HANDOFF)/loess_h2s_%.lib $(HAND
 	python3 flow/handoff_model.py $(HANDOFF) $(word 1,$(subst _, ,$*)) $(word 2,$(subst _, ,$*)) \
 	  > $(LOG)/handoff_model_check_$*.log || { cat $(LOG)/handoff_model_check_$*.log; rm -f $@; exit 1; }
 
-# Insertion delay and skew of every tree, per mode and corner
+# Insertion delay and skew of every tree, per mode and corner, and at SS the
+# register spread and the macro clock leads
 CLOCK_DB ?= $(PD)/6_cts.odb
 CLOCK_CORNERS ?= slow fast
 check-clocks: $(CLOCK_DB)

@@ -1,7 +1,9 @@
 # Insertion delay and skew of each clock tree in one mode at one corner
 # (CHECK_MODE func or shift, CHECK_CORNER slow or fast, CHECK_DB, and
 # optionally CHECK_SPEF). Limits in ps: INSERTION_LIMIT, CFG_INSERTION_LIMIT,
-# SKEW_LIMIT.
+# SKEW_LIMIT, and at the slow corner only SPREAD_LIMIT (register leaves of a
+# domain) and LEAD_LOW to LEAD_HIGH (each macro clock pin ahead of its
+# domain's register mean), as the specification's clock plan sets them at SS.
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir platform.tcl]
 source [file join $flow_dir corners.tcl]
@@ -12,6 +14,12 @@ set corner $::env(CHECK_CORNER)
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 350.0}]
 set cfg_insertion_limit [expr {[info exists ::env(CFG_INSERTION_LIMIT)] ? $::env(CFG_INSERTION_LIMIT) : 420.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
+set spread_limit [expr {[info exists ::env(SPREAD_LIMIT)] ? $::env(SPREAD_LIMIT) : 40.0}]
+set lead_low [expr {[info exists ::env(LEAD_LOW)] ? $::env(LEAD_LOW) : 30.0}]
+set lead_high [expr {[info exists ::env(LEAD_HIGH)] ? $::env(LEAD_HIGH) : 40.0}]
+# The spread and lead limits hold at SS; at FF the lead is about half (the
+# clock plan gives 15 to 21 ps), so the fast corner reports both unjudged.
+set judge_window [expr {$corner eq "slow"}]
 
 read_db $::env(CHECK_DB)
 read_corner_views [list $corner]
@@ -97,10 +105,22 @@ foreach domain {clk_core clk_cfg clk_hdmi clk_sdi clk_pass} {
     $low $high $mean $skew $limit $skew_limit $verdict]
   lassign [stats $registers] register_low register_high register_mean
   set means($domain) $register_mean
-  out [format "          registers: min %.1f max %.1f mean %.1f spread %.1f" $register_low $register_high $register_mean [expr {$register_high - $register_low}]]
+  set spread [expr {$register_high - $register_low}]
+  set spread_verdict [expr {$judge_window ? "pass" : "not judged"}]
+  if {$judge_window && $spread > $spread_limit} {
+    set spread_verdict "FAIL over $spread_limit"
+    incr failures
+  }
+  out [format "          registers: min %.1f max %.1f mean %.1f spread %.1f  %s" $register_low $register_high $register_mean $spread $spread_verdict]
   foreach macro [lsort -index 0 $macros] {
     lassign $macro name arrival
-    out [format "          macro %-60s %7.1f lead %6.1f" $name $arrival [expr {$register_mean - $arrival}]]
+    set lead [expr {$register_mean - $arrival}]
+    set lead_verdict [expr {$judge_window ? "pass" : "not judged"}]
+    if {$judge_window && ($lead < $lead_low || $lead > $lead_high)} {
+      set lead_verdict "FAIL outside $lead_low to $lead_high"
+      incr failures
+    }
+    out [format "          macro %-60s %7.1f lead %6.1f  %s" $name $arrival $lead $lead_verdict]
   }
 }
 if {$divider ne ""} {
@@ -121,6 +141,6 @@ if {$cfg_port eq "NULL" || [set cfg_driver [net_driver [$cfg_port getNet]]] eq "
 }
 close $report
 if {$failures} {
-  utl::error FLW 30 "$failures clock trees over their limits in mode $mode at corner $corner"
+  utl::error FLW 30 "$failures clock limits missed in mode $mode at corner $corner"
 }
 puts "Clock trees within limits in mode $mode at corner $corner"
