@@ -123,7 +123,11 @@ test or run that covers it.
        and rtl, on an ECO port buffer). Run f14 (same branch, record ``f14_release_run``): 30.9 to
        37.6 ps at SS on the final database, every pin of every domain within the band, clk_core's
        skew 59.0 ps; hold at every macro pin met at every corner in both modes in its release run,
-       which failed on the slew of one data net.
+       which failed on the slew of one data net. Run f15 (release 1.2, record
+       ``f15_release_run``): 31.6 to 38.5 ps at SS on the final database, every pin within the band,
+       clk_core's skew 58.9 ps, and hold at every macro pin met at every corner in both modes in its
+       release run, which passed. From commit dc285bc on, ``make check-clocks`` fails at SS on a pin
+       outside the band.
    * - S1
      - The shift-mode sign-off SDC held ``scan_en`` at 1, which leaves the scan paths of gated
        registers untimed at sign-off.

@@ -121,8 +121,11 @@ Own scripts
        disconnected, a 150 um VDD strap added on M7
    * - ``make check-clocks``
      - Insertion delay and skew of each tree in both modes at SS and FF, registers and macro clock
-       pins together, clk_cfg from the clk_core port, the divider pin left out of clk_core
-     - The clk_core trees of runs c1, c2, f1 and f2, which are over their limits
+       pins together, clk_cfg from the clk_core port, the divider pin left out of clk_core; at SS
+       also each domain's register spread and each macro clock pin's lead on its register mean
+     - The clk_core trees of runs c1, c2, f1 and f2, which are over their limits, and run f14's
+       routed database before the ECO (clk_core spread 51.1 ps and 14 macro leads outside 30 to 40
+       ps at SS, 15 misses in func)
    * - ``make hold-report``
      - Hold buffers against 10% of the standard-cell area, by domain pair, macro and scan chain
      - A budget of 5% set below the measured share (``HOLD_BUDGET_PCT=5``)

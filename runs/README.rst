@@ -306,6 +306,19 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not run
      - not recorded
+   * - :doc:`f15_release_run`
+     - 5ecd2af (branch ``eco-clock-wires``, release 1.2)
+     - ``make signoff`` from a clean clone to GDS and views, ECO applied with the route around the
+       untouched nets' wires (route 1, 0 violations); release run on the same build SIGNOFF PASS,
+       29 passed; every own check passed, the clock check with clk_core spread 37.0 ps, skew 58.9
+       ps and macro leads 31.6 to 38.5 ps; databases up to detailed route equal to run f14's
+     - +35.8 (worst of all clocks, both modes, at sign-off)
+     - +120.9 (func TT)
+     - 0 (setup)
+     - +8.7 (FF, func and shift)
+     - 0 (19.55%)
+     - 0 routing, 0 DRC
+     - 8,219
    * - :doc:`f14_release_run`
      - 5d87cdc (branch ``tree-feeders``)
      - ``make signoff`` from a clean clone to GDS and views, ECO applied with a full detailed route;
@@ -366,7 +379,10 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not applicable
 
-Pictures: ``f10_units.png`` is run f10's (release 1.1) final layout with the standard cells
+Pictures: ``f15_units.png`` is run f15's (release 1.2) final layout with the standard cells coloured
+by unit and the SRAMs named, and ``f15_clock_tree.png`` its clk_core tree over the floorplan; both
+are byte for byte the same as run f14's ``f14_units.png`` and ``f14_clock_tree.png``, and
+``f13_units.png`` and ``f13_clock_tree.png`` are run f13's. ``f10_units.png`` is run f10's (release 1.1) final layout with the standard cells
 coloured by unit and the SRAMs named, and ``f10_clock_tree.png`` its clk_core tree over the
 floorplan. ``f8_units.png`` is run f8's (release 1.0) final layout with the standard cells coloured
 by unit and the SRAMs named, and ``f8_clock_tree.png`` its clk_core tree over the floorplan.

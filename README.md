@@ -9,43 +9,50 @@ packets for the HDMI audio and InfoFrames. A 288-bit bus of the frame synchroniz
 exactly three register stages on its own clock. The block is one flat level, `loess_h2s`, with 22
 SRAMs, five clocks and the modes `func` and `shift`.
 
-![Final layout of run f10 (release 1.1): standard cells by unit, SRAMs outlined and named](runs/f10_units.png)
+![Final layout of run f15 (release 1.2): standard cells by unit, SRAMs outlined and named](runs/f15_units.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit bd57463, and it is signed off. At that commit, run f10 built the design with
+Release 1.2 is commit 5ecd2af, and it is signed off. At that commit, run f15 built the design with
 `make signoff` from a clean clone, from an empty build folder, to GDS and the hand-off views, and
 the release run `signoff run signoff/loess_h2s.toml --release` judged the same build (record
-`runs/f10_release_run.rst`). Both gave **SIGNOFF PASS**: 29 checks passed in the release run, and
-frozen, antenna, rebuilt, levels and faults do not apply. Every own check of `make signoff` passed.
-Release 1.0 (commit 927e7cf, run f8) had missed hold in scan-shift mode at FF by 0.4 ps on one
-endpoint. The post-route ECO now has a shift-mode hold step at FF for such paths. Later commits than
-bd57463 change documents, records, pictures and the reasons given in `signoff/pending` only.
+`runs/f15_release_run.rst`). Both gave **SIGNOFF PASS**: 29 checks passed in the release run, and
+frozen, antenna, rebuilt, levels and faults do not apply. Every own check of `make signoff` passed,
+and every clock tree meets every clock limit of the specification at SS in both modes.
+
+Against release 1.1 (commit bd57463, run f10), the clock tree stage feeds late macro branches from
+earlier nets, splits long upper-tree nets and pads early leaves by measurement, and the post-route
+ECO resizes register leaf and macro branch buffers on the routed parasitics and then routes only the
+nets it touched, around the wires of all others. Later commits than 5ecd2af change documents,
+records and pictures, and make the clock check judge the register spread and macro leads (commit
+dc285bc, which passes on run f15's build). Release 1.1 missed the register spread and macro lead
+targets, which the sign-off command does not measure.
 
 ## Status
 
-The table gives each target of the specification with the figure of run f10.
+The table gives each target of the specification with the figure of run f15.
 
-| Target | Limit | Measured in run f10 |
+| Target | Limit | Measured in run f15 |
 |---|---|---|
 | Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults |
-| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +9.5 ps worst (func, SS), 0.5 ps short of the aim, on the core reset synchronizer to the framer clock-gate enables (`clkgate_94` ENA); TT +147.7 ps, FF +191.9 ps; shift +2,392.6 ps |
-| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +19.7 ps SS, +17.2 ps TT, +9.3 ps FF; shift +29.4 ps SS, +19.3 ps TT, +8.6 ps FF |
-| Placed cells | about 48,000 | 53,762 standard cells besides taps and fill (8,140.4 um2) |
+| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +35.8 ps worst (func, SS), on the scan input `scan_in[13]` timed against clk_core; TT +120.9 ps, FF +170.3 ps; shift +2,377.9 ps |
+| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +18.6 ps SS, +17.7 ps TT, +8.7 ps FF; shift +31.5 ps SS, +18.0 ps TT, +8.7 ps FF |
+| Placed cells | about 48,000 | 53,931 standard cells besides taps and fill (8,218.6 um2) |
 | SRAMs | 22 | 22 |
 | Die area (locked goal) | at most 50,300 um2 | 50,299 um2 (283.122 x 177.66 um) |
-| Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.69% routed (cells, taps and macros) |
-| SLVT share | at most 35% of cells | 4.60% of cells (5.26% of area) |
-| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 297.5 ps latest, 261.0 ps mean; clk_cfg 308.6 ps; others 206.1 to 246.7 ps |
-| Clock skew per domain at SS | 80 ps | clk_core 76.1 ps (68.6 at FF); clk_cfg 14.8, clk_hdmi 47.2, clk_sdi 38.1, clk_pass 16.2 ps |
-| Register spread and macro lead of a domain at SS | 40 ps, 30 to 40 ps | clk_core registers 61.4 ps, clk_hdmi 43.5 ps (miss); macro leads -29.5 to 39.7 ps, 12 of 28 pins under 30 ps (miss) |
-| Clock slew | 60 ps (sign-off) | met on every clock pin, worst 59.6 ps |
-| Hold buffers | under 10% of cell area | 7.99% (6,372 buffers, 650.3 of 8,140.4 um2) |
-| Shift-mode hold at FF by scan chain | no negative slack | all 20 chains pass, worst +9.3 ps |
-| Routing | no overflow, no violation | 0 overflow at global route (19.50%), 0 violations after detailed route and after the ECO's route; DRC 0 violations |
-| Slew and capacitance | Liberty limits | met at every corner in both modes |
+| Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.85% routed (cells, taps and macros) |
+| SLVT share | at most 35% of cells | 5.13% of cells (6.31% of area) |
+| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 293.6 ps latest, 273.0 ps mean; clk_cfg 308.4 ps; others 211.4 to 233.7 ps |
+| Clock skew per domain at SS | 80 ps | clk_core 58.9 ps (50.0 at FF); clk_cfg 14.1, clk_hdmi 46.3, clk_sdi 46.4, clk_pass 22.0 ps |
+| Register spread of a domain at SS | 40 ps | clk_core 37.0 ps, clk_cfg 14.1, clk_hdmi 17.5, clk_sdi 20.7, clk_pass 22.0 ps |
+| Macro clock lead at SS | 30 to 40 ps ahead of the domain's register mean | all 28 pins 31.6 to 38.5 ps |
+| Clock slew | 60 ps (sign-off) | met on every clock pin, worst 53.7 ps |
+| Hold buffers | under 10% of cell area | 7.76% (6,249 buffers, 637.7 of 8,218.6 um2) |
+| Shift-mode hold at FF by scan chain | no negative slack | all 20 chains pass, worst +8.7 ps |
+| Routing | no overflow, no violation | 0 overflow at global route (19.55%), 0 violations after detailed route and after the ECO's route; DRC 0 violations |
+| Slew and capacitance | Liberty limits | met at every corner in both modes, worst slew 301.9 ps against 320 ps at SS |
 | Static IR drop | 3% per rail | 2.14% (15.0 mV), worst rail |
-| Power on the workload | reported | 143.6 mW |
+| Power on the workload | reported | 146.5 mW |
 | Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
@@ -53,63 +60,24 @@ The table gives each target of the specification with the figure of run f10.
 
 Closed: the specification and interface, the reference model, the full RTL (frozen), the
 testbench with every run passing, coverage and mutants above their bars and in CI, the constraints
-of both modes, scan insertion with 20 chains that flush on the final netlist, the clk_core tree
-within its insertion and skew limits, setup at every corner, hold in both modes at every corner
-(the shift-mode miss of release 1.0 repaired by the ECO's shift step), slew and capacitance at every
-corner, global and detailed routing without violations, the post-route ECO (applied in run f10 with
-a full detailed route), the power grid within its drop limit, the GDS, the cfg_clk port 25.7 ps
-ahead of the clk_cfg register mean at SS, and the hand-off views with their checks.
+of both modes, scan insertion with 20 chains that flush on the final netlist, every clock tree
+within its insertion, skew, register spread and macro lead limits, setup and hold in both modes at
+every corner with both aims met, slew and capacitance at every corner, global and detailed routing
+without violations, the post-route ECO (applied in run f15 by a route of the touched nets alone),
+the power grid within its drop limit, the GDS, the cfg_clk port 25.7 ps ahead of the clk_cfg
+register mean at SS, and the hand-off views with their checks. `signoff/pending` lists nothing.
 
-Open, in `signoff/pending` (the sign-off command does not measure them, and our clock check reports
-them without failing):
+Open or not established:
 
-* The clk_core registers spread over 61.4 ps at SS and the clk_hdmi registers over 43.5 ps,
-  against the specification's 40 ps. On the tree database clk_core spreads over 33.8 ps; the growth
-  comes from the extracted parasitics of long upper-tree clock nets (record
-  `runs/c11_macro_feeders.rst`).
-* Twelve macro clock pins lead their domain's register mean by less than the specification's 30
-  ps at SS; the four SDI output FIFOs' read clocks and one anc_formatter queue lag it (-29.5 to
-  -3.6 ps).
-
-Work on both is on branches `tree-feeders` and `eco-clock-wires`, not on main, because no run of it
-has reached sign-off:
-
-* Tree stage (runs c11 to c18): macro branch feeders, far registers moved to a nearer leaf, long
-  upper-tree nets split, a late leaf padding and the macro branches set again after it. At the tree
-  stage clk_core spreads over 32.1 ps and the macro pins lead by 23.3 to 36.5 ps; routing widens the
-  spread again (57.0 ps routed in run f11, 54.6 ps in run f13).
-* Post-route ECO steps on the routed parasitics: a register leaf step that resizes tree cells up to
-  three levels above a leaf, and a macro lead step that resizes a branch's buffers and may take up
-  to two stacked pads out of it (record `runs/t12_eco_trial.rst`).
-* Run f13 (record `runs/f13_release_run.rst`), `make signoff` from a clean clone of the branch at
-  b24f1db, failed sign-off on an ECO slew buffer on the port `scan_out[9]` that the netlist read as
-  a loop. The branch fixes it (954b7b6).
-* Run f14 (record `runs/f14_release_run.rst`) is `make signoff` from a clean clone of the branch at
-  5d87cdc. Every clock tree meets every clock limit of the specification at SS in both modes on its
-  final database: clk_core skew 59.0 ps, register spread 38.3 ps, all 28 macro leads 30.9 to 37.6
-  ps, clk_hdmi and clk_sdi spreads 18.4 and 26.9 ps. Setup at SS is +28.2 ps and hold at FF +5.9
-  ps, both past their aims, and every own check passed. Its release run gave SIGNOFF FAIL with 28
-  checks passed and one failed: electrical, on one data net whose slew at SS was 287.8 ps on the
-  routed parasitics, under the ECO repair's threshold of 288 ps, and 358.5 ps (against 320) after
-  the ECO's route had laid it out again.
-* The ECO's route lays out every net again, so nets that the ECO judged on the routed parasitics
-  move: that net's slew, and the clock spread (35.7 ps after the leaf step, 38.3 ps final in run
-  f14; 38.2 and 41.7 ps in run f13). Branch `eco-clock-wires` keeps the wires of every net that no
-  ECO step touched and routes the touched nets around them. In trial t16 (record
-  `runs/t16_eco_kept_wires.rst`), make redid the ECO with it on run f14's routed database: the
-  route ended with no violation, that net kept its 287.8 ps, sign-off's electrical, slack, clocks
-  and the seven other checks run on it passed (SIGNOFF PARTIAL, 10 passed, setup +35.8 ps at SS
-  and hold +8.7 ps at FF), and the clock check gave clk_core spread 37.0 ps and macro leads 31.6 to
-  38.5 ps. It is not a clean run, and the branch has had none.
-
-Short of an aim, though within its limit: setup at SS has 9.5 ps of slack against the 10 ps aimed
-for (see the Status table).
-
-Not established: why the ECO's incremental router stopped with DRT-1231 in runs f1, e1, f5 and e6. The
-ECO on main routes the whole design again instead (52 minutes in run f10). The route around kept
-wires on branch `eco-clock-wires` ended clean at its first try in trial t16 (37 minutes); if it
-stops, it routes again with the named pins' nets removed as well, and at last in full (both paths
-run only with a stand-in for the router, record `runs/t16_eco_kept_wires.rst`).
+* The route step's retry on DRT-1231 (the nets of the named pins removed too, up to three routes)
+  and its full route as the last fall-back have run only with a stand-in for the router (record
+  `runs/t16_eco_kept_wires.rst`). Run f15's route ended clean at its first try, so the real router
+  has not taken either path.
+* Why the ECO's incremental route stopped with DRT-1231 in runs f1, e1, f5 and e6 was not
+  established. Those routes kept untouched wires, as the route of release 1.2 does; its route in
+  run f15 and in trial t16 ended without that stop.
+* The figures that rest on the SRAMs (their timing, clock pin insertion, power and IR drop) come
+  from the kit's abstract models with a typical view only, so they are estimates.
 
 ## Hand-off
 
@@ -151,7 +119,7 @@ inputs changes.
 | `make cts` | Clock trees, post-tree repair at SS, hold repair at FF in both modes |
 | `make route`, `make eco`, `make final` | Global and detailed route, the post-route ECO (register leaf and macro clock branch buffers resized to the spread and lead at SS on the routed parasitics, repair under the func constraints at SS and FF, shift-mode hold repair at FF, detailed route of the touched nets around the untouched nets' wires, with a full route as the last fall-back), fill, DEF and GDS |
 | `make handoff` or `make views` | The hand-off folder `build/pd/handoff/` (see Hand-off) |
-| `make check-clocks`, `make clock-path` | Insertion delay and skew of every tree; clk_core's path to its latest register, earliest macro pin and median register, stage by stage |
+| `make check-clocks`, `make clock-path` | Insertion delay and skew of every tree, and at SS the register spread and macro leads; clk_core's path to its latest register, earliest macro pin and median register, stage by stage |
 | `make image-units`, `make image-tree`, `make report-pins` | Pictures of the final layout by unit and of the clk_core tree, and the pin map |
 | `make signoff` | All of the above from a clean checkout, then the sign-off command and our own checks on the final database, one line each in `build/signoff/summary.txt` |
 | `make ci-flow` | The flow through placement with its checks (unconstrained endpoints, constraints that match nothing, macros, supplies, floorplan rules) |
@@ -181,7 +149,7 @@ draw are explained in LOESS-H2S verification, section Results.
 
 | Check | Command | Limit |
 |---|---|---|
-| Insertion delay and skew by domain, both modes, SS and FF, on the extracted parasitics | `make check-clocks` | 350 ps (clk_cfg 420 ps from the clk_core port), 80 ps |
+| Insertion delay and skew by domain, both modes, SS and FF, on the extracted parasitics; register spread and macro leads at SS | `make check-clocks` | 350 ps (clk_cfg 420 ps from the clk_core port), 80 ps; 40 ps; 30 to 40 ps |
 | Hold buffers by domain pair, macro and scan chain | `make hold-report` | under 10% of standard-cell area |
 | SLVT share | `make check-vt` | at most 35% of cells |
 | Utilization, die and core area | `make check-utilization` | reported against the 53% start |
