@@ -210,6 +210,64 @@ Layout: 53,931 standard cells, 8,218.6 um2, DRC 0, router violations 0, IR drop 
 the final layout by unit and the clk_core tree; they are byte for byte the same as run f14's
 pictures, since the pictures show cells and tree connections, not wires.
 
+Misses by class
+---------------
+
+Each class as the stage that repaired it printed it; figures at the stage with both corners loaded
+unless marked, and the final ones from the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Count and figure before
+     - Cause
+     - Fix
+     - After
+   * - Hold at FF after the tree, func
+     - 955 endpoints, -40.5 ps (FF alone)
+     - new clock arrival at each register
+     - hold repair at FF in its own session, 3,011 buffers (tree stage)
+     - +9.8 ps
+   * - Shift-mode hold between trees
+     - 112 endpoints, -42.2 ps (FF alone)
+     - one test clock on five trees of different latency
+     - hold repair with the shift constraints at FF, 1,684 buffers (tree stage)
+     - +14.2 ps
+   * - Hold at FF at global route
+     - 281 endpoints, -76.3 ps
+     - clk_cfg's latency mixed between corners with both loaded, as in run f5
+     - global-route hold repair, 9 buffers
+     - +7.9 ps
+   * - Hold at FF after detailed route
+     - 16 endpoints, -7.8 ps (the ECO's session on the routed parasitics)
+     - routed wires shorter than estimated on short paths
+     - ECO repair step, 419 hold buffers
+     - +8.7 ps at sign-off
+   * - Slew on the routed parasitics
+     - 11 nets and the port ``scan_out[9]`` over 288 ps
+     - long nets from small drivers
+     - ECO repair step, 13 buffers
+     - worst 301.9 ps at sign-off, limit 320
+   * - Shift-mode hold at FF before the ECO's shift step
+     - no endpoint under 0, +2.9 ps, 3 endpoints under the step's 10 ps margin
+     - hold buffers of the repair step moved arrivals
+     - ECO shift step, 3 buffers
+     - +12.0 ps (step's estimate), +8.7 ps at sign-off
+   * - clk_core register spread
+     - 53.7 ps routed (derated)
+     - extracted parasitics of long upper-tree clock nets
+     - ECO leaf step, 9 resizes
+     - 37.0 ps on the final database
+   * - Macro clock leads
+     - 8.9 to 36.4 ps routed
+     - the same parasitics, and pads that late leaf resizes left in a branch
+     - ECO macro step, 21 resizes and 5 pads taken out
+     - 31.6 to 38.5 ps on the final database
+
+Setup had no miss at any stage: +3.5 ps at SS after the tree stage, +10.6 ps after global route,
++33.6 ps after detailed route and +35.8 ps at sign-off.
+
 Not checked or not met
 ----------------------
 
