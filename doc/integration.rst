@@ -36,11 +36,15 @@ frame, and the links would miss their window after about four frames.
 
 clk_core (1.125 GHz) comes from the chip PLL, and clk_pass (1.0 GHz) from the frame synchronizer's
 clock. The first table gives each tree's insertion delay from its clock port to every register and
-macro clock pin, as our clock check measures it on the final layout of run f10 (release 1.1) with extracted
-parasitics, at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C). clk_cfg counts from the clk_core port.
-The TT figures come from the same check run once at the typical corner.
+macro clock pin, as our clock check measures it on the final layout of run f15 (release 1.2) with the
+parasitics extracted after the ECO's route, at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C). Each
+range and mean counts the registers and the macro clock pins together. clk_cfg counts from the
+clk_core port. The same parasitics serve every corner (the hand-off SPEFs of the three corners differ only in
+their header's date).
+The TT figures come from the same check run once more at the typical corner on that database,
+outside ``make signoff``.
 
-.. list-table:: Clocks and insertion delay (ps), run f10
+.. list-table:: Clocks and insertion delay (ps), run f15
    :header-rows: 1
    :widths: 13 10 25 19 19 19
 
@@ -53,39 +57,39 @@ The TT figures come from the same check run once at the typical corner.
    * - clk_core
      - 888.889
      - port ``clk_core``, chip PLL
-     - 221.4 to 297.5, mean 261.0
-     - 173.6 to 244.0, mean 208.3
-     - 149.0 to 217.7, mean 182.1
+     - 234.7 to 293.6, mean 273.0
+     - 185.1 to 237.7, mean 217.0
+     - 159.4 to 209.4, mean 188.9
    * - clk_cfg
      - 1777.778
      - clk_core divided by 2 in the block, forwarded on ``cfg_clk``
-     - 293.8 to 308.6, mean 300.9
-     - 212.1 to 226.5, mean 219.0
-     - 167.0 to 181.5, mean 173.9
+     - 294.3 to 308.4, mean 301.3
+     - 212.8 to 226.3, mean 219.5
+     - 167.8 to 181.2, mean 174.4
    * - clk_hdmi
      - 1683.502
      - port ``clk_hdmi``, HDMI receiver
-     - 188.9 to 236.1, mean 198.4
-     - 147.7 to 191.0, mean 158.7
-     - 126.0 to 168.9, mean 138.8
+     - 165.2 to 211.4, mean 199.3
+     - 130.1 to 171.5, mean 159.5
+     - 111.8 to 151.9, mean 139.5
    * - clk_sdi
      - 3367.003
      - port ``clk_sdi``, SDI transmit PLL
-     - 208.6 to 246.7, mean 217.4
-     - 164.5 to 202.6, mean 174.9
-     - 142.3 to 180.4, mean 153.6
+     - 187.3 to 233.7, mean 221.2
+     - 144.2 to 190.5, mean 178.1
+     - 121.6 to 170.2, mean 156.5
    * - clk_pass
      - 1000
      - port ``clk_pass``, frame synchronizer
-     - 189.9 to 206.1, mean 199.2
-     - 149.3 to 168.1, mean 158.4
-     - 128.8 to 151.2, mean 138.2
+     - 193.2 to 215.2, mean 203.1
+     - 152.5 to 180.1, mean 162.1
+     - 132.2 to 162.8, mean 141.8
    * - clk_test (shift)
      - 5000
      - tester, on ports ``clk_core``, ``clk_hdmi``, ``clk_sdi`` and ``clk_pass``
-     - as above, but clk_cfg 186.1 to 200.9, mean 193.1
-     - as above, but clk_cfg 139.8 to 154.2, mean 146.7
-     - as above, but clk_cfg 115.9 to 130.4, mean 122.8
+     - as above, but clk_cfg 187.6 to 201.8, mean 194.7
+     - as above, but clk_cfg 141.1 to 154.6, mean 147.8
+     - as above, but clk_cfg 117.0 to 130.4, mean 123.6
 
 In shift mode clk_cfg comes from the clk_core port through the scan bypass mux instead of the
 divider, which is why its insertion is shorter there.
@@ -95,7 +99,7 @@ registers, so that mean is what the chip balances its own tree to. The sign-off 
 on its own extraction, midway between early and late arrival with the 5% derate, and the second
 table gives its figures.
 
-.. list-table:: Mean register arrival that the port budgets count from (ps), run f10
+.. list-table:: Mean register arrival that the port budgets count from (ps), run f15
    :header-rows: 1
 
    * - Clock
@@ -103,29 +107,29 @@ table gives its figures.
      - TT
      - FF
    * - clk_core
-     - 254.4
-     - 203.3
-     - 177.9
+     - 266.6
+     - 212.2
+     - 184.8
    * - clk_cfg (from the clk_core port)
-     - 292.6
-     - 213.3
-     - 169.6
+     - 292.9
+     - 213.7
+     - 170.0
    * - clk_hdmi
-     - 193.5
-     - 155.0
-     - 135.7
+     - 194.5
+     - 155.9
+     - 136.6
    * - clk_sdi
-     - 212.3
-     - 171.1
-     - 150.5
+     - 215.9
+     - 174.2
+     - 153.4
    * - clk_pass
-     - 193.9
-     - 154.4
-     - 134.9
+     - 197.7
+     - 158.0
+     - 138.4
    * - clk_test (shift, all five trees)
-     - 239.7
-     - 191.1
-     - 166.9
+     - 249.5
+     - 198.4
+     - 172.7
 
 cfg_clk and the AXI master
 --------------------------
@@ -144,15 +148,15 @@ port's latency below.
      - TT
      - FF
    * - ``cfg_clk`` latency at the port buffer's output, from the clk_core port
-     - 275.2
-     - 193.8
-     - 148.2
+     - 275.6
+     - 194.3
+     - 148.8
    * - The same against the mean clk_cfg arrival at the block's registers
      - -25.7
-     - -25.2
-     - -25.7
+     - -25.1
+     - -25.6
 
-These figures come from run f10's final layout and extraction, read by ``make check-clocks`` at the
+These figures come from run f15's final layout and extraction, read by ``make check-clocks`` at the
 output pin of the buffer that drives ``cfg_clk`` (the wire from there to the pin is not included),
 against the register mean of the same check, at nominal delay without the OCV derate. The port
 leads the register mean by about 25 ps at every corner, so the master's own tree may add that much
@@ -277,14 +281,20 @@ While the chains shift, the tester or the chip's test controller must hold:
   ``clk_pass`` together. ``cfg_clk`` then follows ``clk_core``.
 
 The shift constraints put the test clock on the four clock ports with no skew between them. In
-run f10, shift-mode hold holds by 8.6 ps at FF at worst (an SDI read pointer's synchronizer,
-launched on the clk_sdi tree and captured on the clk_core tree), and the scan flops' SI pins hold by
-9.3 ps at FF at worst, so the block has little margin for skew between the four ports and the chip
-must balance them. Every other input can take any value, since each scan flop takes its scan input while
-``scan_en`` is 1. The scan ports are timed at 2.0 ns in and out, 0 ps minimum, against the mean
-test-clock arrival at the block's registers.
+run f15, shift-mode hold holds by 8.7 ps at FF at worst, on a scan shift path inside the clk_core
+tree (from ``g_link[3].u_link_framer.out_store[160]`` to the SI pin of
+``g_link[1].u_link_framer.out_store[54]`` in chain 10). That pin is also the worst of the scan
+flops' SI pins, and every other chain holds by 10.1 ps or more. The worst path between two trees, an
+SDI read pointer's synchronizer launched on the clk_sdi tree and captured on the clk_core tree,
+holds by 10.9 ps. The block therefore has little margin for skew between the four ports, and the
+chip must balance them. Every other input can take any value, since each scan flop takes its scan
+input while ``scan_en`` is 1. The scan ports are timed at 2.0 ns in and out, 0 ps minimum, against
+the mean test-clock arrival at the block's registers. Under the hand-off shift constraints, in
+which ``scan_en`` is an input like the others, its hold into the SE pins is +4.1 ps at FF at worst
+in run f15 (``anc_drop_count[49]``), so ``scan_en`` must not change before the test clock's edge
+at the block's registers.
 
-.. list-table:: Scan chains, run f10
+.. list-table:: Scan chains, run f15
    :header-rows: 1
 
    * - Chains
@@ -316,7 +326,7 @@ test-clock arrival at the block's registers.
      - 432
      - not inverted
 
-Lengths and polarity are those that the shift simulation of run f10's final netlist saw. A full load
+Lengths and polarity are those that the shift simulation of run f15's final netlist saw. A full load
 takes 587 shift cycles, 2.94 us at 200 MHz. Only shift has been simulated. Capture has not.
 
 Pins
@@ -326,11 +336,12 @@ The pins follow the data flow. HDMI with its clock and reset is on the west edge
 clock and reset on the east. The AXI port, the other clocks and resets and the scan ports are on the
 south edge, and the pass-through bus crosses the die's centre from south to north. The table gives pin
 centres in um from the die's lower-left corner, as ``make report-pins`` reads them from the final
-database of run f10 (the same as in runs f2, f5 and f8). The die is 283.122 x 177.66 um. West and east pins are on M4 and south and north
-pins on M5, each 0.084 um long and 0.024 um wide, and the pin placer packed each bus onto neighbouring
-tracks 0.048 um apart near the logic it serves. The hand-off LEF carries the same pins.
+database of run f15 (the same pins as in runs f10 and earlier). The die is 283.122 x 177.66 um.
+West and east pins are on M4 and south and north pins on M5, each 0.084 um long and 0.024 um wide,
+and the pin placer packed each bus onto neighbouring tracks 0.048 um apart near the logic it serves.
+The hand-off LEF carries the same pins.
 
-.. list-table:: Pin map, run f10
+.. list-table:: Pin map, run f15
    :header-rows: 1
    :widths: 16 38 8 8 30
 
@@ -448,17 +459,17 @@ has its own mesh on M8 (each net every 5.4 um), straps on M5 and rails on M1 and
 The static IR drop below is measured from ideal supplies at the block's own M9 pins. The chip's drop
 up to those pins adds to it, since the drops of the two levels add. We take the 3% per rail of LOESS-H2S
 requirements as the budget from the chip's supply to any cell of the block, which is 21 mV at 0.70 V.
-The block uses 15.0 mV of that on VSS (15.0 / 21 = 71%) and 14.2 mV on VDD (68%). That leaves the chip
-21 - 15.0 = 6.0 mV (0.86%) on VSS and 21 - 14.2 = 6.8 mV (0.97%) on VDD at the block's pins, while
-the block draws about 205 mA (143.6 mW at 0.70 V).
+In run f15 the block uses 15.0 mV of that on VSS (15.0 / 21 = 71%) and 14.2 mV on VDD (68%). That
+leaves the chip 21 - 15.0 = 6.0 mV (0.86%) on VSS and 21 - 14.2 = 6.8 mV (0.97%) on VDD at the
+block's pins, while the block draws about 209 mA (146.5 mW at 0.70 V).
 
-.. list-table:: Power and IR drop, run f10
+.. list-table:: Power and IR drop, run f15
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Power on the workload, func mode, TT
-     - 143.6 mW
+     - 146.5 mW
    * - Of which in the 22 macros (estimate)
      - 115.9 mW
    * - Static IR drop, VDD
@@ -493,11 +504,14 @@ the macros is therefore an estimate, in particular:
 Open items
 ----------
 
-Release 1.1 (run f10) is signed off in both modes at every corner. Two targets of the
-specification are not met, and the sign-off command does not measure them. The clk_core tree meets
-its insertion and skew limits (297.5 ps and 76.1 ps at SS), but its registers spread over 61.4 ps
-and the clk_hdmi registers over 43.5 ps against the specification's 40 ps. Twelve of the 28 macro
-clock pins lead their domain's register mean by less than the specification's 30 ps at SS, and the
-four SDI output FIFOs' read clocks and one ancillary queue lag it by up to 29.5 ps. Hold into and out
-of the macros is signed off with these arrivals. Setup at SS has 9.5 ps of slack, on the core reset
-into a framer clock gate's enable.
+Release 1.2 (run f15) is signed off in both modes at every corner, and every clock limit of the
+specification is met at SS. The clk_core tree reaches 293.6 ps with 58.9 ps of skew, and its
+registers spread over 37.0 ps. The clk_hdmi, clk_sdi, clk_pass and clk_cfg registers spread over
+17.5, 20.7, 22.0 and 14.1 ps. All 28 macro clock pins lead their domain's register mean by 31.6 to
+38.5 ps at SS. Setup at SS has 35.8 ps of slack (``scan_in[13]`` into the SI pin of
+``u_anc_formatter.used_words[2]``), and hold at FF has 8.7 ps in both modes.
+
+Little is left open for integration. The figures that rest on the SRAMs (timing to and from the
+macros, the insertion at their clock pins, power and the IR drop) come from the kit's abstract models
+with a typical view only, so they are estimates (see SRAM models). Scan capture has not been
+simulated, only shift (see Scan).
