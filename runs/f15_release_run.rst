@@ -273,6 +273,11 @@ Not checked or not met
 
 * The route step's retry on DRT-1231 and its full-route fall-back were not taken in this run; they
   have run only with a stand-in for the router (record :doc:`t16_eco_kept_wires`).
-* The TT corner's clock figures were not taken by ``make signoff``.
+* The TT corner's clock figures were not taken by ``make signoff``; the integration notes' TT
+  column comes from ``make check-clocks`` run once at the typical corner on this build.
+* The hand-off hold table (``loess_h2s_hold.txt``), read with the hand-off shift constraints in
+  which ``scan_en`` is a timed input, gives +4.05 ps at FF from ``scan_en`` to the SE pin of
+  ``anc_drop_count[49]``, under the 5 ps aim. Sign-off holds ``scan_en`` by case analysis in both
+  modes and does not time that path. No step of the flow repairs it.
 * ``runs/signoff.csv`` was renewed from this build afterwards by ``signoff run --record`` (not a
   release run, which can't record), so later runs are compared with run f15's figures.

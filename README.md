@@ -76,6 +76,9 @@ Open or not established:
 * Why the ECO's incremental route stopped with DRT-1231 in runs f1, e1, f5 and e6 was not
   established. Those routes kept untouched wires, as the route of release 1.2 does; its route in
   run f15 and in trial t16 ended without that stop.
+* Under the hand-off shift constraints, which time `scan_en` as an input, its hold into the SE
+  pins is +4.05 ps at FF (`anc_drop_count[49]`), under the 5 ps aim. Sign-off holds `scan_en` by
+  case analysis and does not time it (record `runs/f15_release_run.rst`).
 * The figures that rest on the SRAMs (their timing, clock pin insertion, power and IR drop) come
   from the kit's abstract models with a typical view only, so they are estimates.
 
