@@ -2,16 +2,16 @@ name,figure,value
 loess_h2s,bench_activity_end_ns,4931
 loess_h2s,bench_activity_start_ns,2506.7
 loess_h2s,bench_gpixels_per_s,2.2501
-loess_h2s,cell_area_um2,8219.75
+loess_h2s,cell_area_um2,8218.56
 loess_h2s,core_area_um2,49308.8
 loess_h2s,die_area_um2,50299.5
 loess_h2s,excepted_endpoints,670
 loess_h2s,exceptions,22
-loess_h2s,hold_slack_ns,0.004377
+loess_h2s,hold_slack_ns,0.00873
 loess_h2s,max_delays_ns,6.35017
 loess_h2s,period_ns,0.888889
-loess_h2s,power_mw,146.459
-loess_h2s,setup_slack_ns,0.041622
+loess_h2s,power_mw,146.493
+loess_h2s,setup_slack_ns,0.035803
 loess_h2s,synth_cells,43229
 loess_h2s,timed_endpoints,49655
-loess_h2s,wire_length_um,615613
+loess_h2s,wire_length_um,615762
