@@ -17,8 +17,9 @@ set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.
 set spread_limit [expr {[info exists ::env(SPREAD_LIMIT)] ? $::env(SPREAD_LIMIT) : 40.0}]
 set lead_low [expr {[info exists ::env(LEAD_LOW)] ? $::env(LEAD_LOW) : 30.0}]
 set lead_high [expr {[info exists ::env(LEAD_HIGH)] ? $::env(LEAD_HIGH) : 40.0}]
-# The spread and lead limits hold at SS; at FF the lead is about half (the
-# clock plan gives 15 to 21 ps), so the fast corner reports both unjudged.
+# The spread and macro clock lead limits hold at SS. At FF a macro pin's
+# clock arrives about half as early (the clock plan gives 15 to 21 ps), so
+# the fast corner reports both figures unjudged.
 set judge_window [expr {$corner eq "slow"}]
 
 read_db $::env(CHECK_DB)
@@ -72,9 +73,6 @@ out "Clock trees, mode $mode, corner $corner (ps from the clock port; clk_cfg fr
 out "Left out of clk_core: $divider (clk_cfg divider on the early tap, the source of clk_cfg)"
 out [format "%-9s %6s %6s %7s %7s %7s %7s %7s %7s  %s" domain regs macros min max mean skew ins_lim skew_lim verdict]
 foreach domain {clk_core clk_cfg clk_hdmi clk_sdi clk_pass} {
-  array unset children
-  array unset sinks
-  array unset gated
   walk_tree [domain_root_net $domain] children sinks gated [list $divider]
   set registers {}
   set macros {}

@@ -30,12 +30,15 @@ proc compare_names {a b} {
   string compare [$a getName] [$b getName]
 }
 
-# Walk a tree down from its root net through buffers and clock gates. Fills
-# the arrays named by the caller: children(net) lists the nets one stage
+# Walk a tree down from its root net through buffers and clock gates. Clears
+# and fills the arrays named by the caller: children(net) lists the nets one stage
 # below, sinks(net) the register and macro clock pins on the net, and gated(net)
 # is 1 below a clock gate.
 proc walk_tree {root_net children_var sinks_var gated_var {skip {}}} {
   upvar 1 $children_var children $sinks_var sinks $gated_var gated
+  array unset children
+  array unset sinks
+  array unset gated
   set frontier [list $root_net]
   set gated($root_net) 0
   while {[llength $frontier]} {
@@ -87,17 +90,39 @@ proc net_driver {net} {
   return ""
 }
 
-# Takes a buffer out of the netlist: its loads move to its input net, and
-# the buffer and its output net are deleted.
-proc remove_buffer {inst} {
+# Moves the loads of a buffer's output net to its input net and returns them
+proc move_loads {inst} {
   set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
+  set moved {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
       $iterm connect $input
+      lappend moved $iterm
     }
   }
+  return $moved
+}
+
+# Takes a buffer out of the netlist: its loads move to its input net, and
+# the buffer and its output net are deleted.
+proc remove_buffer {inst} {
+  set output [[$inst findITerm Y] getNet]
+  move_loads $inst
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+}
+
+# Half-perimeter of the locations of a net's instances, in database units
+proc location_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
 }

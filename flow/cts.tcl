@@ -433,25 +433,13 @@ if {$step eq "tree"} {
   # 40 um on those as well made the clk_core registers about 90 ps later.
   # The other trees meet their spread with their long nets.
   set split_limit [expr {80 * $dbu}]
-  array unset children
-  array unset sinks
-  array unset gated
   walk_tree [domain_root_net clk_core] children sinks gated
   set wide_nets {}
   foreach net [lsort -command compare_names [array names children]] {
     set driver [net_driver $net]
     if {[llength $children($net)] < 3 || $driver eq "" || [$net getBTerms] ne ""} continue
     if {[regexp {_(port_buffer|trunk_\d+)$} [[$driver getInst] getName]]} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $split_limit} {
+    if {[location_span $net] > $split_limit} {
       lappend wide_nets $net
     }
   }
@@ -654,9 +642,6 @@ if {$step eq "tree"} {
 
   foreach domain $domains {
     for {set pass 0} {$pass < 3} {incr pass} {
-      array unset children
-      array unset sinks
-      array unset gated
       array unset latest
       set root [domain_root_net $domain]
       walk_tree $root children sinks gated
@@ -687,9 +672,6 @@ if {$step eq "tree"} {
   # binds. Only ungated nets serve, since the macros' clocks run freely.
   proc domain_leaf_mean {domain} {
     global children sinks gated
-    array unset children
-    array unset sinks
-    array unset gated
     walk_tree [domain_root_net $domain] children sinks gated
     set total 0.0
     set count 0
@@ -719,16 +701,7 @@ if {$step eq "tree"} {
   # arrival holds near its driver.
   proc is_local {net} {
     global dbu
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= 80 * $dbu}
+    expr {[location_span $net] <= 80 * $dbu}
   }
   proc ungated_taps {} {
     global children gated
@@ -1000,9 +973,6 @@ if {$step eq "tree"} {
   set far_count 0
   set far_moved 0
   foreach domain $domains {
-    array unset children
-    array unset sinks
-    array unset gated
     walk_tree [domain_root_net $domain] children sinks gated
     set leaves {}
     foreach net [lsort -command compare_names [array names sinks]] {
@@ -1088,9 +1058,6 @@ if {$step eq "tree"} {
   # on the net stay in front of the pads.
   set trimmed 0
   foreach domain $domains {
-    array unset children
-    array unset sinks
-    array unset gated
     walk_tree [domain_root_net $domain] children sinks gated [list [$divider getName]]
     set arrivals {}
     foreach net [lsort -command compare_names [array names sinks]] {
@@ -1208,9 +1175,6 @@ if {$step eq "tree"} {
   # Legalizing around the hold buffers moved tree buffers by up to 40 um and
   # made the leaves later. From here on the trees stay where they are.
   foreach domain $domains {
-    array unset children
-    array unset sinks
-    array unset gated
     walk_tree [domain_root_net $domain] children sinks gated
     foreach net [lsort -command compare_names [array names children]] {
       set driver [net_driver $net]

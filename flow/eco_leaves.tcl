@@ -122,9 +122,6 @@ set report [open $result_dir/9_eco_leaves.txt w]
 puts $report [format "Register leaves at SS on the routed parasitics, derated, window %.1f ps (%.1f nominal)" \
   [expr {$window * $derate}] $window]
 foreach domain {clk_core clk_cfg clk_hdmi clk_sdi clk_pass} {
-  array unset children
-  array unset sinks
-  array unset gated
   walk_tree [domain_root_net $domain] children sinks gated [list $divider]
   set leaves {}
   set all {}

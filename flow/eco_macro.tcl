@@ -61,9 +61,6 @@ proc register_means {} {
   set means {}
   set pins {}
   foreach domain {clk_core clk_hdmi clk_sdi} {
-    array unset children
-    array unset sinks
-    array unset gated
     walk_tree [domain_root_net $domain] children sinks gated [list $divider]
     set total 0.0
     set count 0
@@ -187,14 +184,9 @@ proc stage_delay {inst} {
 # written; the repair step takes the pad out of the database, inside its
 # incremental global route, which then routes the joined net.
 proc bypass {inst} {
-  set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-      set ::bypassed([$inst getName]) [list $iterm $output]
-    }
+  foreach iterm [move_loads $inst] {
+    set ::bypassed([$inst getName]) [list $iterm $output]
   }
   [$inst findITerm A] disconnect
 }
@@ -264,8 +256,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     # routing made some padded branches 8 to 15 ps later than the tree
     # stage's estimate (run f11: four pins at 21.9 to 28.4 ps after the
     # resizes, each behind a stack of pads of about 14 ps each). The pad
-    # whose delay brings the lead nearest the aim goes, if that leaves the
-    # lead under the aim plus 10 ps, and two more rounds of resizes follow
+    # whose delay brings the pin's clock lead nearest the aim goes, if that
+    # leaves it under the aim plus 10 ps, and two more rounds of resizes follow
     # on the shorter branch. Where the pin then ends no nearer the aim, the
     # pad and the branch's sizes are put back.
     for {set taken 0} {$taken < 2 && $lead < $macro_aim - $macro_window} {incr taken} {
