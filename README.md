@@ -26,7 +26,7 @@ ECO resizes register leaf and macro branch buffers on the routed parasitics and 
 nets it touched, around the wires of all others. Later commits than 5ecd2af change documents,
 records and pictures, renew `runs/signoff.csv` from run f15's build, and make the clock check judge
 the register spread and macro leads (commit dc285bc, which passes on run f15's build). Commit
-8e6a6b6 folds repeated code of the tree stage and the ECO into shared procedures. On copies of run
+8e6a6b6 folds repeated code of the tree stage and the ECO into common procedures. On copies of run
 f15's build the tree stage and the ECO's steps before its route then gave byte-identical databases
 (the route and later stages were not run again at that commit). Release 1.1 missed the register
 spread and macro lead targets, which the sign-off command does not measure.
