@@ -337,6 +337,45 @@ report-pins:
 	PINS_DB=$(PINS_DB) $(OPENROAD) flow/report_pins.tcl > $(LOG)/report_pins.log 2>&1; \
 	  status=$$?; cat $(PD)/pins.txt; exit $$status
 
+# Release 1.3: a functional ECO on release 1.2's final database
+# The patches in eco/ro_write_error apply to a copy of rtl/, tb/ and model/
+# under build/, never to the frozen sources, and the copy is synthesized with
+# the frozen settings. The ECO stage writes its database, DEF, GDS and
+# parasitics under $(ECO_PD) with the file names of build/pd, so the
+# hand-off and own-check targets serve it with PD=$(ECO_PD).
+ECO_NAME := ro_write_error
+ECO := build/eco_$(ECO_NAME)
+ECO_SRC := $(ECO)/src
+ECO_PD := $(ECO)/pd
+ECO_STAMP := $(ECO)/stamp
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_SOURCES := $(sort $(shell find rtl tb model -type f -not -path '*/__pycache__/*'))
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/design.json
+eco-synth: $(ECO_PD)/1_synth.v
+
+$(ECO_STAMP)/%: FORCE
+	@mkdir -p $(ECO_STAMP)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO_STAMP)/src: eco/copy_design.py $(DESIGN_JSON) $(ECO_SOURCES) $(ECO_PATCHES)
+$(ECO_STAMP)/synth: flow/synth.tcl flow/synth_report.py $(ECO_STAMP)/src $(MERGED_LIB)
+
+$(ECO_SRC)/design.json: $(ECO_STAMP)/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -f -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/copy_design.py $(DESIGN_JSON) $(ECO_SRC)
+
+$(ECO_PD)/1_synth.v: $(ECO_STAMP)/synth $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_PD)/logs
+	RESULT_DIR=$(ECO_PD) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl > $(ECO_PD)/logs/1_synth.log
+	python3 flow/synth_report.py $(ECO_PD)/1_synth_units.json $(ECO_PD)/1_synth_stat.json $(ECO_PD)/1_synth_units.txt \
+	  $(MERGED_LIB) $(PLATFORM_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PLATFORM_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
 # Sign-off: the build to GDS and views, the sign-off command, then our own
 # checks on the final database. Every part runs even when an earlier one
 # fails, except that nothing is judged without a fresh GDS, because the

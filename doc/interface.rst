@@ -638,7 +638,8 @@ AXI4-Lite
 The slave serves one register access at a time. AW and W may arrive in any order and in any cycles,
 and the write is performed once both have been accepted. ``cfg_wstrb`` selects the bytes written on RW
 registers. An address outside the map gives SLVERR, and a read of it returns 0. A write to an RO
-register gives OKAY and changes nothing. A write to IRQ_STATUS clears the bits written as 1.
+register gives SLVERR and changes nothing, whatever ``cfg_wstrb`` holds. This holds from release 1.3
+on; release 1.2 answered such a write with OKAY. A write to IRQ_STATUS clears the bits written as 1.
 ``cfg_awprot`` and ``cfg_arprot`` are ignored. The slave may hold a ready low until it sees the valid,
 so the master must not wait for ready before asserting valid.
 
@@ -671,11 +672,14 @@ Where requests meet
        enabled at the packet's last word. Other links still queue it.
    * - AXI write (address and data both accepted) and read pending together, same or different
        register
-     - The write is performed first, so a read of the same register returns the new value.
+     - The write is performed first, so a read of the same register returns the new value. A write
+       to an RO register is answered with SLVERR first, and the read returns the unchanged value
+       with OKAY.
    * - Read accepted while only one of AW and W has been accepted
      - The read is performed first and returns the old value.
    * - AW before W, or W before AW
-     - Either order is accepted. The write is performed when the second arrives.
+     - Either order is accepted. The write is performed when the second arrives, and its response
+       does not depend on the order (SLVERR for an RO register or an address outside the map).
    * - W1C write to an IRQ_STATUS bit in the cycle in which its set event occurs
      - The bit stays set.
    * - Counter read in the cycle in which the counter changes
