@@ -130,6 +130,7 @@ $(PD)/final.gds: $(STAMP)/final
 # database as it stands and fails when one of its files is missing.
 HANDOFF := $(PD)/handoff
 RUN_NAME ?= local
+RELEASE ?= 1.2
 HANDOFF_ENV := RESULT_DIR=$(PD) HANDOFF_DIR=$(HANDOFF)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),func_$(corner)) shift_slow shift_fast
@@ -147,7 +148,7 @@ views handoff: $(PD)/final.gds
 handoff-views: $(HANDOFF)/MANIFEST.txt
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES)
-	python3 flow/handoff_report.py manifest $(HANDOFF) $(RUN_NAME) $@
+	python3 flow/handoff_report.py manifest $(HANDOFF) $(RUN_NAME) $@ $(RELEASE)
 
 $(HANDOFF)/loess_h2s.gds: $(PD)/final.odb
 	@mkdir -p $(HANDOFF)/checks $(LOG)
@@ -266,24 +267,34 @@ scan-shift: $(PD)/5_place.odb
 	python3 tests/scan/run.py
 
 # Continuous integration, the README's test command: model tests, the bench
-# with mutants and coverage, the four-state reset run, the flow through
+# of both levels with the ECO level's mutants and coverage, the four-state
+# reset run, the flow through
 # placement with its checks, the early sign-off run on the placed database and
 # the scan shift run
-.PHONY: ci model-test bench early
+.PHONY: ci model-test bench early eco-early
 
 model-test:
 	python3 -m unittest discover model
 
-bench:
-	signoff run signoff/loess_h2s.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/bench
+# Release 1.2's RTL is frozen, so its mutants and coverage run in make
+# signoff; the ECO level's run here on the patched copy.
+bench: eco-src
+	signoff run signoff/loess_h2s.toml --only lock,design,bench -j 6 --out build/ci/bench
+	signoff run signoff/loess_h2s_ro_write_error.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/eco_bench
 
 early: $(PD)/5_place.odb
 	signoff run signoff/loess_h2s.toml --early $(PD)/5_place.odb -j 4 --out build/ci/early
 
-# The bench checks and the flow run side by side, 6 and 8 threads
+# The ECO level places nothing of its own before its route, so its early run
+# reads the patched netlist.
+eco-early: eco-synth
+	signoff run signoff/loess_h2s_ro_write_error.toml --early $(ECO_PD)/1_synth.v -j 4 --out build/ci/eco_early
+
+# The bench checks, the flow and the patched synthesis run side by side, 6, 8
+# and 1 threads
 ci: model-test xreset
-	$(MAKE) -j 2 bench ci-flow
-	$(MAKE) early scan-shift
+	$(MAKE) -j 3 bench ci-flow eco-synth
+	$(MAKE) early eco-early scan-shift
 
 # Own checks on the final database: SLVT share, utilization and shift-mode
 # hold by scan chain. Each writes its report under build/pd and fails on a
@@ -352,6 +363,9 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_SOURCES := $(sort $(shell find rtl tb model -type f -not -path '*/__pycache__/*'))
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
+# A sub-make with PD=$(ECO_PD) serves the hand-off and own checks, and the
+# rules below would then name the same files as release 1.2's.
+ifneq ($(PD),$(ECO_PD))
 .PHONY: eco-src eco-synth
 eco-src: $(ECO_SRC)/design.json
 eco-synth: $(ECO_PD)/1_synth.v
@@ -375,6 +389,58 @@ $(ECO_PD)/1_synth.v: $(ECO_STAMP)/synth $(ECO_SRC)/design.json
 	RESULT_DIR=$(ECO_PD) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl > $(ECO_PD)/logs/1_synth.log
 	python3 flow/synth_report.py $(ECO_PD)/1_synth_units.json $(ECO_PD)/1_synth_stat.json $(ECO_PD)/1_synth_units.txt \
 	  $(MERGED_LIB) $(PLATFORM_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PLATFORM_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# The ECO stage. The patch plan comes from the fan-in cones of the changed
+# register in release 1.2's final database and in the patched netlist
+# (eco/ro_write_error/find_patch.py). The edit step adds its cells in filler
+# space and reconnects the load pin; the touched nets are then routed around
+# the kept wires by release 1.2's route step, timed in both modes, and filled.
+ECO_REGISTER := cfg_bresp\[1\]$$_SDFFE_PP0P_
+ECO_ENV := RESULT_DIR=$(ECO_PD)
+ECO_SCRIPTS := eco/$(ECO_NAME)/cone.tcl eco/$(ECO_NAME)/find_patch.py eco/$(ECO_NAME)/eco.tcl flow/eco.tcl flow/eco_route.tcl \
+  flow/route.tcl flow/clock_tree.tcl flow/finish.tcl
+$(ECO_STAMP)/eco: $(ECO_SCRIPTS) $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/final.odb $(ECO_PD)/1_synth.v
+
+.PHONY: eco-ro-write-error
+eco-ro-write-error: $(ECO_PD)/final.gds
+
+$(ECO_PD)/final.gds: $(ECO_STAMP)/eco
+	@mkdir -p $(ECO_PD)/logs
+	rm -f $(ECO_PD)/final.odb $(ECO_PD)/final.def $(ECO_PD)/9_eco.odb $(ECO_PD)/9_eco.spef
+	CONE_DB=$(PD)/final.odb CONE_REGISTER='$(ECO_REGISTER)' CONE_FILE=$(ECO_PD)/eco_cone_release.txt \
+	  $(OPENROAD) eco/$(ECO_NAME)/cone.tcl > $(ECO_PD)/logs/eco_cone_release.log
+	CONE_NETLIST=$(ECO_PD)/1_synth.v CONE_REGISTER='$(ECO_REGISTER)' CONE_FILE=$(ECO_PD)/eco_cone_patched.txt \
+	  $(OPENROAD) eco/$(ECO_NAME)/cone.tcl > $(ECO_PD)/logs/eco_cone_patched.log
+	python3 eco/$(ECO_NAME)/find_patch.py $(ECO_PD)/eco_cone_release.txt $(ECO_PD)/eco_cone_patched.txt \
+	  $(ECO_PD)/eco_plan.json > $(ECO_PD)/eco_plan.txt
+	cp $(PD)/5_place_chains.txt $(ECO_PD)/5_place_chains.txt
+	mkdir -p $(ECO_PD)/lib && cp $(MERGED_LIB) $(ECO_PD)/lib/merged_ss.lib
+	ECO_STEP=edit RELEASE_DB=$(PD)/final.odb $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl > $(ECO_PD)/logs/9_eco_edit.log
+	echo kept > $(ECO_PD)/9_eco_route_next.txt
+	for attempt in 1 2 3 4; do \
+	  [ -f $(ECO_PD)/9_eco_route_next.txt ] || break; \
+	  ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_WIRES=$$(cat $(ECO_PD)/9_eco_route_next.txt) $(ECO_ENV) \
+	    $(OPENROAD) flow/eco.tcl > $(ECO_PD)/logs/9_eco_route_$$attempt.log || exit 1; \
+	done
+	grep -q '^applied' $(ECO_PD)/9_eco_status.txt
+	for mode in func shift; do \
+	  ECO_STEP=check ECO_CHECK_MODE=$$mode $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl > $(ECO_PD)/logs/9_eco_check_$$mode.log || exit 1; \
+	done
+	$(ECO_ENV) $(OPENROAD) flow/finish.tcl > $(ECO_PD)/logs/final.log
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(ECO_PD)/klayout.lyt \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(ECO_PD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=loess_h2s -rd in_def=$(ECO_PD)/final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(ECO_PD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_PD)/logs/gds.log
+
+# Hand-off views of release 1.3 from the ECO's database, with the LEF
+# compared with release 1.2's and the change of each interface's timing
+.PHONY: eco-views
+eco-views: $(ECO_PD)/final.gds
+	$(MAKE) -j 2 handoff-views PD=$(ECO_PD) RELEASE=1.3
+	cmp $(HANDOFF)/loess_h2s.lef $(ECO_PD)/handoff/loess_h2s.lef
+	python3 eco/compare_views.py $(HANDOFF) $(ECO_PD)/handoff $(ECO_PD)/handoff/checks/interface_change.txt
+endif
 
 # Sign-off: the build to GDS and views, the sign-off command, then our own
 # checks on the final database. Every part runs even when an earlier one
@@ -403,7 +469,41 @@ signoff:
 	$(call signoff_part,eco,$(PD)/9_eco_status.txt,cat $(PD)/9_eco_status.txt && grep -Eq '^(applied|not needed)' $(PD)/9_eco_status.txt)
 	$(call signoff_part,views,$(SIGNOFF_DIR)/views.log,$(MAKE) views)
 	-$(MAKE) -j 3 signoff-command signoff-hold signoff-checks
+	$(call eco_part,eco-stage,$(ECO_PD)/9_eco_status.txt,$(MAKE) eco-ro-write-error && cat $(ECO_PD)/9_eco_status.txt $(ECO_PD)/9_eco_check_*.txt)
+	-$(MAKE) -j 3 eco-signoff-views eco-signoff-command eco-signoff-checks
 	@! grep -q '^FAIL' $(SUMMARY)
+
+# Release 1.3's parts, after release 1.2's. None of them runs without the
+# ECO's database, since the views and checks would otherwise build the ECO
+# stage again.
+define eco_part
+	@if grep -q '^FAIL eco-stage ' $(SUMMARY) && [ $(1) != eco-stage ]; then verdict=FAIL; note=" (not run, no ECO database)"; \
+	elif ( $(3) ) > $(SIGNOFF_DIR)/$(1).log 2>&1; then verdict=PASS; note=""; \
+	else verdict=FAIL; note=""; fi; \
+	printf '%-4s %-12s %s%s\n' $$verdict $(1) '$(2)' "$$note" | tee -a $(SUMMARY)
+endef
+
+# --record renews the ECO level's rows of runs/signoff.csv
+ECO_SIGNOFF_FLAGS ?=
+ECO_MAKE := $(MAKE) PD=$(ECO_PD)
+.PHONY: eco-signoff-views eco-signoff-command eco-signoff-checks
+eco-signoff-command:
+	$(call eco_part,eco-signoff,$(SIGNOFF_DIR)/loess_h2s_ro_write_error/report.json,signoff run signoff/loess_h2s_ro_write_error.toml \
+	  -j 8 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/loess_h2s_ro_write_error; tail -n 1 $(SIGNOFF_DIR)/eco-signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)')
+
+# The views make the hold-buffer report, which the hold part then reads.
+eco-signoff-views:
+	$(call eco_part,eco-views,$(SIGNOFF_DIR)/eco-views.log,$(MAKE) eco-views RUN_NAME=$(RUN_NAME))
+	$(call eco_part,eco-hold,$(ECO_PD)/hold_buffers.txt,$(ECO_MAKE) $(ECO_PD)/handoff/checks/hold_buffers.txt)
+
+eco-signoff-checks:
+	$(call eco_part,eco-vt,$(ECO_PD)/vt_share.txt,$(ECO_MAKE) check-vt)
+	$(call eco_part,eco-util,$(ECO_PD)/utilization.txt,$(ECO_MAKE) check-utilization)
+	$(call eco_part,eco-shift,$(ECO_PD)/shift_hold.txt,$(ECO_MAKE) shift-hold)
+	$(call eco_part,eco-clocks,$(ECO_PD)/check_clocks_*.txt,CHECK_SPEF=$(ECO_PD)/9_eco.spef $(ECO_MAKE) check-clocks CLOCK_DB=$(ECO_PD)/final.odb)
+	$(call eco_part,eco-sdc,$(SIGNOFF_DIR)/eco-sdc.log,CHECK_FLOW_DB=$(ECO_PD)/final.odb RESULT_DIR=$(ECO_PD) $(OPENROAD) flow/check_flow.tcl)
+	$(call eco_part,eco-xreset,build/xreset_eco/xreset.log,RTL_DIR=$(ECO_SRC)/rtl XRESET_WORK=build/xreset_eco tests/xreset/run.sh)
+	$(call eco_part,eco-scan,build/scan/eco/scan.log,SCAN_DATABASE=$(ECO_PD)/final.odb SCAN_WORK=build/scan/eco python3 tests/scan/run.py)
 
 # The sign-off command and the own checks read the final database side by
 # side; the hold-buffer report alone takes about 20 minutes.

@@ -1,4 +1,4 @@
-"""Hold report and manifest: handoff_report.py hold HANDOFF_DIR REPORT, or manifest HANDOFF_DIR RUN_NAME MANIFEST"""
+"""Hold report and manifest: handoff_report.py hold HANDOFF_DIR REPORT, or manifest HANDOFF_DIR RUN_NAME MANIFEST RELEASE"""
 
 import datetime
 import hashlib
@@ -68,7 +68,7 @@ def describe(name):
     return None
 
 
-def manifest(handoff, run_name, manifest_path):
+def manifest(handoff, run_name, manifest_path, release):
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
                              text=True, check=True).stdout.split("\n")
@@ -87,6 +87,7 @@ def manifest(handoff, run_name, manifest_path):
                 digest.update(chunk)
         rows.append((name, os.path.getsize(path), digest.hexdigest()[:16], text))
     lines = ["loess_h2s hand-off views", "",
+             "Release: %s" % release,
              "Run: %s" % run_name,
              "Commit: %s%s" % (commit, " with local changes to " + ", ".join(changed) if changed else ""),
              "Written: %s UTC" % datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M"),
@@ -107,7 +108,7 @@ def main():
     if sys.argv[1] == "hold":
         hold(sys.argv[2], sys.argv[3])
     elif sys.argv[1] == "manifest":
-        manifest(sys.argv[2], sys.argv[3], sys.argv[4])
+        manifest(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
     else:
         sys.exit("unknown step %s" % sys.argv[1])
 

@@ -9,25 +9,27 @@
    logic [31:0]      read_value;
    logic             read_mapped;
  
-@@ -187,11 +187,14 @@
+@@ -187,13 +187,12 @@
    end
  
    // Write decode
-+  // Only the RW registers and IRQ_STATUS take a write. A write to an RO register or outside the
-+  // map answers SLVERR (from release 1.3; release 1.2 answered OKAY on an RO register).
-   always_comb begin
-     case (write_word)
+-  always_comb begin
+-    case (write_word)
 -      10'd0, 10'd1, 10'd2, 10'd3, 10'd4, 10'd8, 10'd9, 10'd10, 10'd11, 10'd12, 10'd13,
 -      10'd16, 10'd17, 10'd18: write_mapped = 1'b1;
 -      default: write_mapped = write_word >= 10'd20 && write_word <= 10'd31;
-+      ADDR_CONTROL[11:2], ADDR_IRQ_STATUS[11:2], ADDR_IRQ_ENABLE[11:2], ADDR_H_TOTAL[11:2],
-+      ADDR_H_ACTIVE[11:2], ADDR_V_TOTAL[11:2], ADDR_V_ACTIVE[11:2], ADDR_START_DELAY[11:2],
-+      ADDR_PAYLOAD_ID[11:2]: write_allowed = 1'b1;
-+      default: write_allowed = 1'b0;
-     endcase
-   end
+-    endcase
+-  end
++  // Only the RW registers and IRQ_STATUS take a write, and every other address answers SLVERR.
++  // A set membership, not a case table, keeps synthesis from making the decode a ROM whose
++  // output register would stand in for part of write_word.
++  assign write_allowed = write_word inside {ADDR_CONTROL[11:2], ADDR_IRQ_STATUS[11:2],
++    ADDR_IRQ_ENABLE[11:2], ADDR_H_TOTAL[11:2], ADDR_H_ACTIVE[11:2], ADDR_V_TOTAL[11:2],
++    ADDR_V_ACTIVE[11:2], ADDR_START_DELAY[11:2], ADDR_PAYLOAD_ID[11:2]};
  
-@@ -217,7 +220,7 @@
+   // Register writes
+   assign control_written = merge({28'd0, control}, write_data, write_strobe);
+@@ -217,7 +216,7 @@
        start_delay_setting <= RESET_START_DELAY;
        payload_id_setting <= RESET_PAYLOAD_ID;
      end else if (write_go) begin

@@ -1,10 +1,11 @@
 #!/bin/bash
-# Four-state reset run of the RTL in Icarus. RTL_DIR points it at another copy of rtl/.
+# Four-state reset run of the RTL in Icarus. RTL_DIR points it at another copy of rtl/, and
+# XRESET_WORK at another work folder.
 set -o pipefail
 cd "$(dirname "$0")/../.."
 
 rtl_dir=${RTL_DIR:-rtl}
-work=build/xreset
+work=${XRESET_WORK:-build/xreset}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 mkdir -p $work
 
