@@ -501,6 +501,99 @@ the macros is therefore an estimate, in particular:
 * the insertion delay at the macro clock pins,
 * power on the workload and the static IR drop.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes one response of the AXI4-Lite port. A write to an RO register (ID, STATUS,
+DROP_COUNT, RASTER_LINE, RASTER_FRAME, WINDOW_MISS_COUNT n, UNDERFLOW_COUNT n and ANC_DROP_COUNT n)
+now answers SLVERR (``cfg_bresp`` = 10b) and still changes nothing, whatever ``cfg_wstrb`` holds.
+In release 1.2 it answered OKAY. Writes to the RW registers and to IRQ_STATUS, addresses outside the
+map and every read behave as before. Software that wrote an RO register and expected OKAY, for
+example to "clear" a counter, will now see an error response; the counters never cleared on a write
+in either release.
+
+The change was made as an ECO on release 1.2's final database, so the ports, pins, outline, clock
+trees and every cell of release 1.2 stay where they were. It adds two cells beside the write-response
+register ``cfg_bresp[1]`` and moves one pin to the new net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Cell
+     - Master
+     - Function
+   * - ``eco_ro_write_error_1``
+     - ``NAND3x1_ASAP7_75t_R``
+     - Write address bit 3, 2 or 0 set, from the ``write_word`` registers' outputs
+   * - ``eco_ro_write_error_2``
+     - ``AND3x1_ASAP7_75t_R``
+     - The release 1.2 decode of a mapped low word (``_37418_``), address bit 4 clear, and the NAND3
+   * - pin ``_69808_/B1``
+     - ``AOI221x1_ASAP7_75t_R``
+     - The OKAY term of ``cfg_bresp[1]``'s next state, now taken from the AND3
+
+Seven nets were routed again: the four address nets, the old decode net and the two new nets. The
+abstract is byte for byte release 1.2's (``cmp`` of the two LEFs in ``make eco-views``). The timing
+models move by less than half a picosecond on every interface, as the table gives for the largest
+change of any arc in each model of run e7 (from ``checks/interface_change.txt`` of the hand-off
+folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift FF
+   * - ``cfg_*`` inputs
+     - +0.09
+     - -0.06
+     - -0.05
+     - +0.12
+     - +0.06
+   * - ``cfg_*`` outputs
+     - +0.25 (``cfg_bresp[1]``)
+     - +0.16
+     - +0.12
+     - +0.22
+     - +0.09
+   * - ``cfg_clk`` clock output
+     - -0.03
+     - -0.03
+     - -0.03
+     - -0.03
+     - -0.03
+   * - ``hdmi_*`` and ``sdi*``
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+   * - ``pass_*`` inputs
+     - +0.17
+     - +0.10
+     - +0.07
+     - +0.17
+     - +0.07
+   * - ``pass_*`` outputs
+     - +0.46
+     - +0.17
+     - +0.12
+     - +0.46
+     - +0.12
+   * - ``scan_*`` inputs and outputs
+     - -0.20
+     - -0.21
+     - -0.21
+     - -0.20
+     - -0.21
+
+The block holds no spare cells, so no later change can be made in the metal layers alone. Like
+this one, any further change adds cells in filler space and needs new masks for every layer.
+
 Open items
 ----------
 

@@ -91,6 +91,37 @@ drop events in the upper bytes of a counter, write the input FIFO's memory while
 slot, release the sdi snapshot one edge early within its stated age, or need a restart to land on
 one particular cycle that the ports cannot place.
 
+Release 1.3
+-----------
+
+From release 1.3 a write to an RO register answers SLVERR and leaves the register as it was,
+whatever ``cfg_wstrb`` holds (LOESS-H2S interface, AXI4-Lite). The change comes as patches to a copy
+of the release 1.2 sources (``eco/ro_write_error/rtl.patch`` and ``tb.patch``), and the ECO level's
+configuration ``signoff/loess_h2s_ro_write_error.toml`` runs the patched testbench on the patched
+RTL. The reference model covers the video, link and ancillary streams but not the register port, so
+it needs no patch.
+
+With the testbench patch, every register write expects SLVERR on an RO register as well as outside
+the map. ``axi_reset`` then writes each of the 17 RO registers once with all strobes and once with
+none, with the complement of the value read just before, and reads it again. A write to an RW
+register follows each one and must answer OKAY and take effect, and a write outside the map must
+still answer SLVERR. The links are off and the input is idle at this point, so no counter or STATUS
+bit moves, and the whole map must read as before apart from the RW writes. The same RO registers are
+then written with a read of the register itself or of PAYLOAD_ID presented in the same cycle, and
+with W before AW and AW before W, and a write to ID goes among the writes in flight.
+
+The patched testbench was run once on the release 1.2 RTL, with only ``tb.patch`` applied to the
+copy. ``axi_reset`` failed at its first write to ID, and the other eleven runs passed::
+
+   fail run/test=axi_reset: BENCH FAIL axi_reset: 157 errors, first: write response at 000 is 0 (0), expected 2 (2)
+
+The 157 errors are the RO writes of the run, each answered with OKAY, and no read-back differed. On
+the patched RTL all twelve runs pass. Mutants and coverage of the ECO level run on the patched copy
+in CI and in ``make signoff``. Their draw did not land on the new write decode, so the bench was also
+run with three faults put into the patched RTL by hand, one at a time and outside the repository: ID
+taken as writable, an RO write with no strobes answered with OKAY, and IRQ_STATUS left out of the
+writable set. Each failed ``axi_reset`` (the last also ``raster`` and ``drops_underflow``).
+
 Own scripts
 -----------
 

@@ -9,7 +9,7 @@
    logic [31:0]      read_value;
    logic             read_mapped;
  
-@@ -187,13 +187,12 @@
+@@ -187,13 +187,14 @@
    end
  
    // Write decode
@@ -21,15 +21,17 @@
 -    endcase
 -  end
 +  // Only the RW registers and IRQ_STATUS take a write, and every other address answers SLVERR.
-+  // A set membership, not a case table, keeps synthesis from making the decode a ROM whose
-+  // output register would stand in for part of write_word.
-+  assign write_allowed = write_word inside {ADDR_CONTROL[11:2], ADDR_IRQ_STATUS[11:2],
-+    ADDR_IRQ_ENABLE[11:2], ADDR_H_TOTAL[11:2], ADDR_H_ACTIVE[11:2], ADDR_V_TOTAL[11:2],
-+    ADDR_V_ACTIVE[11:2], ADDR_START_DELAY[11:2], ADDR_PAYLOAD_ID[11:2]};
++  // Comparisons, not a case table, keep synthesis from making the decode a ROM whose output
++  // register would stand in for part of write_word.
++  assign write_allowed = write_word == ADDR_CONTROL[11:2] || write_word == ADDR_IRQ_STATUS[11:2] ||
++                         write_word == ADDR_IRQ_ENABLE[11:2] || write_word == ADDR_H_TOTAL[11:2] ||
++                         write_word == ADDR_H_ACTIVE[11:2] || write_word == ADDR_V_TOTAL[11:2] ||
++                         write_word == ADDR_V_ACTIVE[11:2] || write_word == ADDR_START_DELAY[11:2] ||
++                         write_word == ADDR_PAYLOAD_ID[11:2];
  
    // Register writes
    assign control_written = merge({28'd0, control}, write_data, write_strobe);
-@@ -217,7 +216,7 @@
+@@ -217,7 +218,7 @@
        start_delay_setting <= RESET_START_DELAY;
        payload_id_setting <= RESET_PAYLOAD_ID;
      end else if (write_go) begin
