@@ -433,6 +433,12 @@ $(ECO_PD)/final.gds: $(ECO_STAMP)/eco
 	  -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(ECO_PD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_PD)/logs/gds.log
 
+# Picture of the ECO's cells on the final layout
+.PHONY: image-eco
+image-eco: $(ECO_PD)/final.gds
+	klayout -zz -rd gds_file=$< -rd edit_file=$(ECO_PD)/9_eco_edit.txt -rd png_file=$(ECO_PD)/eco_cells.png \
+	  -r eco/$(ECO_NAME)/image_eco.py
+
 # Hand-off views of release 1.3 from the ECO's database, with the LEF
 # compared with release 1.2's and the change of each interface's timing
 .PHONY: eco-views

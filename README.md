@@ -11,6 +11,22 @@ SRAMs, five clocks and the modes `func` and `shift`.
 
 ![Final layout of run f15 (release 1.2): standard cells by unit, SRAMs outlined and named](runs/f15_units.png)
 
+## Release 1.3
+
+Release 1.3 changes one response of the AXI4-Lite port: a write to an RO register answers SLVERR
+and still changes nothing (LOESS-H2S interface, AXI4-Lite). It is an ECO on release 1.2's final
+database. The frozen RTL, testbench and stage scripts stay as they are, so make still rebuilds
+release 1.2, and the change is a set of patches in `eco/ro_write_error/` that make applies to a copy
+under `build/`. The ECO stage (`make eco-ro-write-error`) synthesizes the patched copy with the
+frozen settings, finds the smallest patch of the write-response decode by comparing the changed
+register's fan-in cones, adds its two cells in filler space beside their logic, reconnects one pin,
+routes the seven touched nets around every other wire with release 1.2's route step and times them
+in both modes at SS and FF. Its own sign-off configuration, `signoff/loess_h2s_ro_write_error.toml`,
+judges the patched copy and the ECO's layout against the same limits, with a [frozen] table that
+holds placement, clock tree, pins, pin order and outline to release 1.2's final database.
+
+RUN_F16_PARAGRAPH
+
 ## Release 1.2
 
 Release 1.2 is commit 5ecd2af, and it is signed off. At that commit, run f15 built the design with
@@ -127,7 +143,10 @@ inputs changes.
 | `make handoff` or `make views` | The hand-off folder `build/pd/handoff/` (see Hand-off) |
 | `make check-clocks`, `make clock-path` | Insertion delay and skew of every tree, and at SS the register spread and macro leads; clk_core's path to its latest register, earliest macro pin and median register, stage by stage |
 | `make image-units`, `make image-tree`, `make report-pins` | Pictures of the final layout by unit and of the clk_core tree, and the pin map |
-| `make signoff` | All of the above from a clean checkout, then the sign-off command and our own checks on the final database, one line each in `build/signoff/summary.txt` |
+| `make eco-src`, `make eco-synth` | The patched copy of `rtl/`, `tb/` and `model/` under `build/eco_ro_write_error/src/` with its `design.json`, and its synthesis with the frozen settings |
+| `make eco-ro-write-error` | The release 1.3 ECO on release 1.2's final database: patch plan, edit in filler space, route of the touched nets, timing check in both modes, fill, DEF and GDS in `build/eco_ro_write_error/pd/` |
+| `make eco-views` | Release 1.3's hand-off folder `build/eco_ro_write_error/pd/handoff/`, its LEF compared with release 1.2's and the change of each interface's timing |
+| `make signoff` | All of the above from a clean checkout for both releases, then the sign-off command and our own checks on each final database, one line each in `build/signoff/summary.txt` |
 | `make ci-flow` | The flow through placement with its checks (unconstrained endpoints, constraints that match nothing, macros, supplies, floorplan rules) |
 | `make xreset` | Four-state reset simulation of the RTL in Icarus |
 | `make scan-shift` | Shift simulation of every scan chain of the placed netlist |
@@ -135,11 +154,14 @@ inputs changes.
 
 The test command is `make ci`, which `.ci/run` calls once it has found the tools. It runs the
 reference model's tests and the four-state reset simulation, then
-`signoff run signoff/loess_h2s.toml --only lock,design,bench,mutants,coverage` side by side with the
-flow through placement and its checks, and last `signoff run --early` on the placed database and the
-scan shift simulation. The sign-off command runs the testbench's twelve runs on the RTL and judges
-mutants and coverage with its own bars, since `signoff/loess_h2s.toml` sets no mutant or coverage
-option, excludes nothing and adds no bench:
+`signoff run signoff/loess_h2s.toml --only lock,design,bench` and
+`signoff run signoff/loess_h2s_ro_write_error.toml --only lock,design,bench,mutants,coverage` on the
+patched copy, side by side with the flow through placement and its checks and the patched
+synthesis, and last `signoff run --early` on release 1.2's placed database and on the patched
+netlist, and the scan shift simulation. Release 1.2's RTL is frozen, so its mutants and coverage run
+in `make signoff`. The sign-off command runs the testbench's twelve runs on the RTL and judges
+mutants and coverage with its own bars, since neither configuration sets a mutant or coverage
+option, excludes anything or adds a bench:
 
 * Mutants come from the command's default draw (no `--seed`): 30 over all modules and 20 more in
   control logic (state machines, counters, enables, resets and one-bit outputs). Each inverts or
@@ -165,6 +187,8 @@ draw are explained in LOESS-H2S verification, section Results.
 | Four-state reset simulation | `make xreset` | no control output unknown |
 | Scan shift through every chain of the final netlist | `make scan-shift-final` | every chain flushes |
 | ECO stage applied or not needed | the `eco` line of `make signoff`, from `build/pd/9_eco_status.txt` | no `not applied` |
+| Release 1.3: the ECO applied, its touched paths timed in both modes at SS and FF | the `eco-stage` line, from `9_eco_status.txt` and `9_eco_check_{func,shift}.txt` of `build/eco_ro_write_error/pd/` | applied, no negative slack, no slew or capacitance miss |
+| Release 1.3: clocks, hold buffers, SLVT share, utilization, shift hold, constraints, scan shift on the ECO's database, four-state reset run of the patched RTL | the `eco-*` lines of `make signoff` | as for release 1.2 |
 
 The SDCs set no clock-path slew limit; the sign-off command's clocks check measures the slew at every
 clock pin against its own 60 ps, so no own script repeats it. Each own check was seen to
