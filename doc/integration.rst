@@ -508,9 +508,8 @@ Release 1.3 changes one response of the AXI4-Lite port. A write to an RO registe
 DROP_COUNT, RASTER_LINE, RASTER_FRAME, WINDOW_MISS_COUNT n, UNDERFLOW_COUNT n and ANC_DROP_COUNT n)
 now answers SLVERR (``cfg_bresp`` = 10b) and still changes nothing, whatever ``cfg_wstrb`` holds.
 In release 1.2 it answered OKAY. Writes to the RW registers and to IRQ_STATUS, addresses outside the
-map and every read behave as before. Software that wrote an RO register and expected OKAY, for
-example to "clear" a counter, will now see an error response; the counters never cleared on a write
-in either release.
+map and every read behave as before. Software that wrote an RO register and expected OKAY will now
+see an error response. A write never cleared a counter in either release.
 
 The change was made as an ECO on release 1.2's final database, so the ports, pins, outline, clock
 trees and every cell of release 1.2 stay where they were. It adds two cells beside the write-response
@@ -536,7 +535,7 @@ register ``cfg_bresp[1]`` and moves one pin to the new net:
 Seven nets were routed again: the four address nets, the old decode net and the two new nets. The
 abstract is byte for byte release 1.2's (``cmp`` of the two LEFs in ``make eco-views``). The timing
 models move by less than half a picosecond on every interface, as the table gives for the largest
-change of any arc in each model of run e7 (from ``checks/interface_change.txt`` of the hand-off
+change of any arc in each model of run e7, whose final database is byte for byte run f16's (from ``checks/interface_change.txt`` of the hand-off
 folder):
 
 .. list-table::

@@ -178,6 +178,19 @@ Own scripts
    * - ``flow/check_flow.tcl`` on the final database
      - No unclocked register or unconstrained endpoint, placement and supplies after routing
      - The same script as ``make ci-flow``, seen to fail there on the faults above
+   * - ``eco/ro_write_error/find_patch.py`` (release 1.3)
+     - Every value of the changed register's cone leaves: the chosen patch gives the patched
+       netlist's next state at every point, or the ECO stage stops
+     - A patched cone whose last gate was turned from AOI21 into OAI21, and the cone of another
+       register with too many leaves
+   * - ``ECO_STEP=check`` of ``eco/ro_write_error/eco.tcl`` (release 1.3)
+     - Setup and hold through the touched nets in both modes at SS and FF, and every slew and
+       capacitance limit, on the ECO's extraction
+     - A SPEF with 0.5 pF on one node of the new select net
+   * - ``eco/compare_views.py`` (release 1.3)
+     - Arc by arc change of the timing models against release 1.2's, by interface; the arcs must
+       have the same names
+     - A missing hand-off folder
 
 Not run or not covered
 ----------------------

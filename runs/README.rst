@@ -306,6 +306,30 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not run
      - not recorded
+   * - :doc:`f16_release_1_3`
+     - acd7834, moved to 1768d04 and 65e1dc0 before the ECO's parts (release 1.3)
+     - ``make signoff`` from a clean clone: release 1.2 rebuilt byte for byte as in run f15, SIGNOFF
+       PASS, 29 passed; release 1.3 ECO of two cells applied, route of the touched nets with 0
+       violations, ECO level SIGNOFF OPEN, 28 passed, goal nets_rerouted 25 against 14; every own
+       check of both levels passed
+     - +35.7 (worst of all clocks, both modes, at sign-off)
+     - +120.9 (func TT)
+     - 0 (setup)
+     - +8.7 (FF, func and shift)
+     - 0 (19.55%)
+     - 0 routing, 0 DRC
+     - 8,219
+   * - :doc:`e7_eco_ro_write_error`
+     - acd7834 (ECO steps by hand on a copy of run f15's build)
+     - release 1.3 ECO applied, ECO level sign-off FAIL on goals (nets_rerouted 25) and record (no
+       row yet); the four-state reset run failed on the set-membership RTL patch, fixed in 1768d04
+     - +35.7 (at sign-off)
+     - +120.9 (func TT)
+     - 0 (setup)
+     - +8.7 (FF)
+     - not run
+     - 0 routing, 0 DRC
+     - 8,219
    * - :doc:`f15_release_run`
      - 5ecd2af (branch ``eco-clock-wires``, release 1.2)
      - ``make signoff`` from a clean clone to GDS and views, ECO applied with the route around the
@@ -379,7 +403,8 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not applicable
 
-Pictures: ``f15_units.png`` is run f15's (release 1.2) final layout with the standard cells coloured
+Pictures: ``f16_eco_cells.png`` shows the two cells of the release 1.3 ECO, framed in red, on M1 to
+M3 of run f16's final GDS. ``f15_units.png`` is run f15's (release 1.2) final layout with the standard cells coloured
 by unit and the SRAMs named, and ``f15_clock_tree.png`` its clk_core tree over the floorplan; both
 are byte for byte the same as run f14's ``f14_units.png`` and ``f14_clock_tree.png``, and
 ``f13_units.png`` and ``f13_clock_tree.png`` are run f13's. ``f10_units.png`` is run f10's (release 1.1) final layout with the standard cells

@@ -76,7 +76,10 @@ The worst hold through the touched nets is on an SI pin, since the QN nets of ``
 Checks
 ------
 
-E7_SIGNOFF_PARAGRAPH
+The ECO level's sign-off run on e7's build (``-j 2``) gave SIGNOFF FAIL with 28 passed: goals
+failed on ``nets_rerouted`` (25 against 14, the miss that ``signoff/pending`` now lists), and
+record had no row yet for the ECO level. The frozen table passed with 0 changes, cells_added was 2
+and cells_moved 0. Equiv passed against the netlist of the set-membership patch.
 
 The own checks on the ECO's database passed: SLVT 5.13% of the cells, utilization 55.85%, shift
 hold at FF +8.7 ps on every chain, every clock limit in both modes at SS (clk_core 234.8 to 293.8

@@ -9,7 +9,7 @@ packets for the HDMI audio and InfoFrames. A 288-bit bus of the frame synchroniz
 exactly three register stages on its own clock. The block is one flat level, `loess_h2s`, with 22
 SRAMs, five clocks and the modes `func` and `shift`.
 
-![Final layout of run f15 (release 1.2): standard cells by unit, SRAMs outlined and named](runs/f15_units.png)
+![Final layout of run f15 (release 1.2, the same in release 1.3 but for two cells): standard cells by unit, SRAMs outlined and named](runs/f15_units.png)
 
 ## Release 1.3
 
@@ -25,7 +25,18 @@ in both modes at SS and FF. Its own sign-off configuration, `signoff/loess_h2s_r
 judges the patched copy and the ECO's layout against the same limits, with a [frozen] table that
 holds placement, clock tree, pins, pin order and outline to release 1.2's final database.
 
-RUN_F16_PARAGRAPH
+Release 1.3 is not signed off. Run f16, `make signoff` from a fresh clone with an empty build
+folder (record `runs/f16_release_1_3.rst`), rebuilt release 1.2 byte for byte as run f15 built it,
+and its sign-off gave **SIGNOFF PASS** again (29 passed). The ECO level gave **SIGNOFF OPEN**: 28
+checks passed, and the goal on `nets_rerouted` is missed (25 against 14), because the ECO's route
+also laid out the clock trunk nets and nine neighbouring nets again. Two cells were added, none
+moved, and the frozen table found no change to placement, clock tree, pins or outline. Every own
+check passed on both databases. Setup at SS is +35.7 ps and hold at FF +8.7 ps in release 1.3, as in
+release 1.2. The clone was moved twice during the run, to commits 1768d04 and 65e1dc0, before the
+ECO's parts began, and the ECO stage was started by hand in the same clone while release 1.2's views
+were built; the record says what each move changed. The picture `runs/f16_eco_cells.png` shows the
+two ECO cells on the final layout. CI (`.ci/run`) passed on commit baa0291 in a fresh clone with an
+empty HOME in 65 minutes, beside run f16.
 
 ## Release 1.2
 
@@ -49,26 +60,27 @@ spread and macro lead targets, which the sign-off command does not measure.
 
 ## Status
 
-The table gives each target of the specification with the figure of run f15.
+The table gives each target of the specification with the figure of run f16 for release 1.3. Where
+release 1.2 (runs f15 and f16) differs, its figure follows in parentheses.
 
-| Target | Limit | Measured in run f15 |
+| Target | Limit | Measured in run f16 (release 1.3) |
 |---|---|---|
-| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults |
-| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +35.8 ps worst (func, SS), on the scan input `scan_in[13]` timed against clk_core; TT +120.9 ps, FF +170.3 ps; shift +2,377.9 ps |
-| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +18.6 ps SS, +17.7 ps TT, +8.7 ps FF; shift +31.5 ps SS, +18.0 ps TT, +8.7 ps FF |
-| Placed cells | about 48,000 | 53,931 standard cells besides taps and fill (8,218.6 um2) |
+| Sign-off in both modes at every corner | SIGNOFF PASS | Release 1.3: SIGNOFF OPEN, 28 checks passed, goals open (`nets_rerouted` 25 against 14); release 1.2: SIGNOFF PASS, 29 passed |
+| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +35.7 ps worst (func, SS; 1.2 +35.8), on the scan input `scan_in[13]` timed against clk_core; TT +120.9 ps, FF +170.1 ps; shift +2,377.9 ps |
+| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +18.9 ps SS (1.2 +18.6), +17.7 ps TT, +8.7 ps FF; shift +31.5 ps SS, +18.0 ps TT, +8.7 ps FF |
+| Placed cells | about 48,000 | 53,933 standard cells besides taps and fill, 8,218.8 um2 (1.2: 53,931, 8,218.6 um2) |
 | SRAMs | 22 | 22 |
 | Die area (locked goal) | at most 50,300 um2 | 50,299 um2 (283.122 x 177.66 um) |
 | Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.85% routed (cells, taps and macros) |
 | SLVT share | at most 35% of cells | 5.13% of cells (6.31% of area) |
-| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 293.6 ps latest, 273.0 ps mean; clk_cfg 308.4 ps; others 211.4 to 233.7 ps |
+| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 293.8 ps latest (1.2 293.6), 273.1 ps mean; clk_cfg 308.4 ps; others 211.4 to 233.7 ps |
 | Clock skew per domain at SS | 80 ps | clk_core 58.9 ps (50.0 at FF); clk_cfg 14.1, clk_hdmi 46.3, clk_sdi 46.4, clk_pass 22.0 ps |
-| Register spread of a domain at SS | 40 ps | clk_core 37.0 ps, clk_cfg 14.1, clk_hdmi 17.5, clk_sdi 20.7, clk_pass 22.0 ps |
-| Macro clock lead at SS | 30 to 40 ps ahead of the domain's register mean | all 28 pins 31.6 to 38.5 ps |
+| Register spread of a domain at SS | 40 ps | clk_core 37.1 ps (1.2 37.0), clk_cfg 14.1, clk_hdmi 17.5, clk_sdi 20.7, clk_pass 22.0 ps |
+| Macro clock lead at SS | 30 to 40 ps ahead of the domain's register mean | all 28 pins 31.7 to 38.3 ps (1.2 31.6 to 38.5) |
 | Clock slew | 60 ps (sign-off) | met on every clock pin, worst 53.7 ps |
-| Hold buffers | under 10% of cell area | 7.76% (6,249 buffers, 637.7 of 8,218.6 um2) |
+| Hold buffers | under 10% of cell area | 7.76% (6,249 buffers, 637.7 of 8,218.8 um2) |
 | Shift-mode hold at FF by scan chain | no negative slack | all 20 chains pass, worst +8.7 ps |
-| Routing | no overflow, no violation | 0 overflow at global route (19.55%), 0 violations after detailed route and after the ECO's route; DRC 0 violations |
+| Routing | no overflow, no violation | 0 overflow at global route (19.55%), 0 violations after detailed route and after both ECO routes; DRC 0 violations |
 | Slew and capacitance | Liberty limits | met at every corner in both modes, worst slew 301.9 ps against 320 ps at SS |
 | Static IR drop | 3% per rail | 2.14% (15.0 mV), worst rail |
 | Power on the workload | reported | 146.5 mW |
@@ -76,6 +88,7 @@ The table gives each target of the specification with the figure of run f15.
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
 | Scan shift through every chain of the final netlist | all 20 flush | all 20 flush (651 cycles) |
+| ECO goals on the frozen figures (release 1.3) | cells moved 0, cells added at most 4, nets rerouted at most 14 | 0, 2, **25 (missed)** |
 
 Closed: the specification and interface, the reference model, the full RTL (frozen), the
 testbench with every run passing, coverage and mutants above their bars and in CI, the constraints
@@ -84,9 +97,13 @@ within its insertion, skew, register spread and macro lead limits, setup and hol
 every corner with both aims met, slew and capacitance at every corner, global and detailed routing
 without violations, the post-route ECO (applied in run f15 by a route of the touched nets alone),
 the power grid within its drop limit, the GDS, the cfg_clk port 25.7 ps ahead of the clk_cfg
-register mean at SS, and the hand-off views with their checks. `signoff/pending` lists nothing.
+register mean at SS, and the hand-off views with their checks. `signoff/pending` lists only release 1.3's `nets_rerouted` goal.
 
 Open or not established:
+
+* Release 1.3's ECO route laid out 25 nets again against the goal of 14: the 7 it touched, the
+  clock trunk nets of every domain and nine neighbouring nets. The row stands in `signoff/pending`.
+  Routing the touched nets with every other net held as a special net has not been tried.
 
 * The route step's retry on DRT-1231 (the nets of the named pins removed too, up to three routes)
   and its full route as the last fall-back have run only with a stand-in for the router (record
@@ -96,7 +113,8 @@ Open or not established:
   established. Those routes kept untouched wires, as the route of release 1.2 does; its route in
   run f15 and in trial t16 ended without that stop.
 * Under the hand-off shift constraints, which time `scan_en` as an input, its hold into the SE
-  pins is +4.05 ps at FF (`anc_drop_count[49]`), under the 5 ps aim. Sign-off holds `scan_en` by
+  pins is +4.05 ps at FF (`anc_drop_count[49]`) in release 1.2 and +4.12 ps in release 1.3, under the
+  5 ps aim; delay cells there would exceed the ECO's goal on added cells. Sign-off holds `scan_en` by
   case analysis and does not time it (record `runs/f15_release_run.rst`).
 * The figures that rest on the SRAMs (their timing, clock pin insertion, power and IR drop) come
   from the kit's abstract models with a typical view only, so they are estimates.
@@ -142,7 +160,7 @@ inputs changes.
 | `make route`, `make eco`, `make final` | Global and detailed route, the post-route ECO (register leaf and macro clock branch buffers resized to the spread and lead at SS on the routed parasitics, repair under the func constraints at SS and FF, shift-mode hold repair at FF, detailed route of the touched nets around the untouched nets' wires, with a full route as the last fall-back), fill, DEF and GDS |
 | `make handoff` or `make views` | The hand-off folder `build/pd/handoff/` (see Hand-off) |
 | `make check-clocks`, `make clock-path` | Insertion delay and skew of every tree, and at SS the register spread and macro leads; clk_core's path to its latest register, earliest macro pin and median register, stage by stage |
-| `make image-units`, `make image-tree`, `make report-pins` | Pictures of the final layout by unit and of the clk_core tree, and the pin map |
+| `make image-units`, `make image-tree`, `make image-eco`, `make report-pins` | Pictures of the final layout by unit and of the clk_core tree, and the pin map |
 | `make eco-src`, `make eco-synth` | The patched copy of `rtl/`, `tb/` and `model/` under `build/eco_ro_write_error/src/` with its `design.json`, and its synthesis with the frozen settings |
 | `make eco-ro-write-error` | The release 1.3 ECO on release 1.2's final database: patch plan, edit in filler space, route of the touched nets, timing check in both modes, fill, DEF and GDS in `build/eco_ro_write_error/pd/` |
 | `make eco-views` | Release 1.3's hand-off folder `build/eco_ro_write_error/pd/handoff/`, its LEF compared with release 1.2's and the change of each interface's timing |
