@@ -130,7 +130,9 @@ Not done or open
   Routing the touched nets in a scratch session with every other net held as a special net is the
   next attempt; it has not been tried.
 * ``signoff run --release`` on the ECO level was started on this build after make signoff ended.
-  It had not ended when this record was committed; with the goal open, the release bars cannot pass.
+  It ran from 09:00 to 09:37 and gave SIGNOFF FAIL: 29 passed (record among them, against the rows
+  just written), and goals failed on nets_rerouted (25, at most 14). The release run does not accept
+  a pending row.
 * The hand-off hold of ``scan_en`` stays under the 5 ps aim. Raising it needs delay cells on the
   scan-enable net of ``anc_drop_count[49]``, which the ECO's goals on added cells do not allow, and
   sign-off holds ``scan_en`` constant, so it does not time the path.

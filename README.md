@@ -35,7 +35,9 @@ check passed on both databases. Setup at SS is +35.7 ps and hold at FF +8.7 ps i
 release 1.2. The clone was moved twice during the run, to commits 1768d04 and 65e1dc0, before the
 ECO's parts began, and the ECO stage was started by hand in the same clone while release 1.2's views
 were built; the record says what each move changed. The picture `runs/f16_eco_cells.png` shows the
-two ECO cells on the final layout. CI (`.ci/run`) passed on commit baa0291 in a fresh clone with an
+two ECO cells on the final layout. The release run `signoff run
+signoff/loess_h2s_ro_write_error.toml --release` on the same build gave SIGNOFF FAIL, 29 passed, on
+the same goal alone. CI (`.ci/run`) passed on commit baa0291 in a fresh clone with an
 empty HOME in 65 minutes, beside run f16.
 
 ## Release 1.2
