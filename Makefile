@@ -113,13 +113,19 @@ $(PD)/9_eco.odb: $(STAMP)/eco
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46,$(ASAP7)/lef/$(macro).lef)
+# The GDS of final.def in folder $(1), with $(2) ahead of KLayout
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fake.*' $(2) klayout -zz -rd design_name=loess_h2s -rd in_def=$(1)/final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
+	  -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(1)/logs/gds.log
+endef
+
 $(PD)/final.gds: $(STAMP)/final
 	$(TIME) $(OPENROAD) flow/finish.tcl > $(LOG)/final.log
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(PD)/klayout.lyt \
-	  --lef-files $(LAYOUT_LEFS) --reference-dir $(PD)
-	GDS_ALLOW_EMPTY='fake.*' $(TIME) klayout -zz -rd design_name=loess_h2s -rd in_def=$(PD)/final.def \
-	  -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(PD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/gds.log
+	$(call stream_gds,$(PD),$(TIME))
 
 # Hand-off views for chip integration, in $(PD)/handoff with a manifest: GDS,
 # abstract read back with the kit's technology LEF, late and early timing
@@ -427,11 +433,7 @@ $(ECO_PD)/final.gds: $(ECO_STAMP)/eco
 	  ECO_STEP=check ECO_CHECK_MODE=$$mode $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl > $(ECO_PD)/logs/9_eco_check_$$mode.log || exit 1; \
 	done
 	$(ECO_ENV) $(OPENROAD) flow/finish.tcl > $(ECO_PD)/logs/final.log
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(ECO_PD)/klayout.lyt \
-	  --lef-files $(LAYOUT_LEFS) --reference-dir $(ECO_PD)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=loess_h2s -rd in_def=$(ECO_PD)/final.def \
-	  -rd in_files="$(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(ECO_PD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_PD)/logs/gds.log
+	$(call stream_gds,$(ECO_PD))
 
 # Picture of the ECO's cells on the final layout
 .PHONY: image-eco
@@ -458,10 +460,11 @@ SUMMARY := $(SIGNOFF_DIR)/summary.txt
 # --record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
 
-# Part name, report and command. The command's output goes to the part's log,
-# whose last line is the sign-off command's verdict.
+# Part name, report, command, and the part without which it is not run
+# (default gds). The command's output goes to the part's log, whose last line
+# is the sign-off command's verdict.
 define signoff_part
-	@if grep -q '^FAIL gds ' $(SUMMARY); then verdict=FAIL; note=" (not run, no fresh GDS)"; \
+	@if grep -q '^FAIL $(or $(4),gds) ' $(SUMMARY); then verdict=FAIL; note=" (not run, $(or $(4),gds) failed)"; \
 	elif ( $(3) ) > $(SIGNOFF_DIR)/$(1).log 2>&1; then verdict=PASS; note=""; \
 	else verdict=FAIL; note=""; fi; \
 	printf '%-4s %-12s %s%s\n' $$verdict $(1) '$(2)' "$$note" | tee -a $(SUMMARY)
@@ -475,41 +478,34 @@ signoff:
 	$(call signoff_part,eco,$(PD)/9_eco_status.txt,cat $(PD)/9_eco_status.txt && grep -Eq '^(applied|not needed)' $(PD)/9_eco_status.txt)
 	$(call signoff_part,views,$(SIGNOFF_DIR)/views.log,$(MAKE) views)
 	-$(MAKE) -j 3 signoff-command signoff-hold signoff-checks
-	$(call eco_part,eco-stage,$(ECO_PD)/9_eco_status.txt,$(MAKE) eco-ro-write-error && cat $(ECO_PD)/9_eco_status.txt $(ECO_PD)/9_eco_check_*.txt)
+	$(call signoff_part,eco-stage,$(ECO_PD)/9_eco_status.txt,$(MAKE) eco-ro-write-error && cat $(ECO_PD)/9_eco_status.txt $(ECO_PD)/9_eco_check_*.txt)
 	-$(MAKE) -j 3 eco-signoff-views eco-signoff-command eco-signoff-checks
 	@! grep -q '^FAIL' $(SUMMARY)
 
 # Release 1.3's parts, after release 1.2's. None of them runs without the
-# ECO's database, since the views and checks would otherwise build the ECO
+# ECO stage's part, since the views and checks would otherwise build the ECO
 # stage again.
-define eco_part
-	@if grep -q '^FAIL eco-stage ' $(SUMMARY) && [ $(1) != eco-stage ]; then verdict=FAIL; note=" (not run, no ECO database)"; \
-	elif ( $(3) ) > $(SIGNOFF_DIR)/$(1).log 2>&1; then verdict=PASS; note=""; \
-	else verdict=FAIL; note=""; fi; \
-	printf '%-4s %-12s %s%s\n' $$verdict $(1) '$(2)' "$$note" | tee -a $(SUMMARY)
-endef
-
 # --record renews the ECO level's rows of runs/signoff.csv
 ECO_SIGNOFF_FLAGS ?=
 ECO_MAKE := $(MAKE) PD=$(ECO_PD)
 .PHONY: eco-signoff-views eco-signoff-command eco-signoff-checks
 eco-signoff-command:
-	$(call eco_part,eco-signoff,$(SIGNOFF_DIR)/loess_h2s_ro_write_error/report.json,signoff run signoff/loess_h2s_ro_write_error.toml \
-	  -j 8 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/loess_h2s_ro_write_error; tail -n 1 $(SIGNOFF_DIR)/eco-signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)')
+	$(call signoff_part,eco-signoff,$(SIGNOFF_DIR)/loess_h2s_ro_write_error/report.json,signoff run signoff/loess_h2s_ro_write_error.toml \
+	  -j 8 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/loess_h2s_ro_write_error; tail -n 1 $(SIGNOFF_DIR)/eco-signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)',eco-stage)
 
 # The views make the hold-buffer report, which the hold part then reads.
 eco-signoff-views:
-	$(call eco_part,eco-views,$(SIGNOFF_DIR)/eco-views.log,$(MAKE) eco-views RUN_NAME=$(RUN_NAME))
-	$(call eco_part,eco-hold,$(ECO_PD)/hold_buffers.txt,$(ECO_MAKE) $(ECO_PD)/handoff/checks/hold_buffers.txt)
+	$(call signoff_part,eco-views,$(SIGNOFF_DIR)/eco-views.log,$(MAKE) eco-views RUN_NAME=$(RUN_NAME),eco-stage)
+	$(call signoff_part,eco-hold,$(ECO_PD)/hold_buffers.txt,$(ECO_MAKE) $(ECO_PD)/handoff/checks/hold_buffers.txt,eco-stage)
 
 eco-signoff-checks:
-	$(call eco_part,eco-vt,$(ECO_PD)/vt_share.txt,$(ECO_MAKE) check-vt)
-	$(call eco_part,eco-util,$(ECO_PD)/utilization.txt,$(ECO_MAKE) check-utilization)
-	$(call eco_part,eco-shift,$(ECO_PD)/shift_hold.txt,$(ECO_MAKE) shift-hold)
-	$(call eco_part,eco-clocks,$(ECO_PD)/check_clocks_*.txt,CHECK_SPEF=$(ECO_PD)/9_eco.spef $(ECO_MAKE) check-clocks CLOCK_DB=$(ECO_PD)/final.odb)
-	$(call eco_part,eco-sdc,$(SIGNOFF_DIR)/eco-sdc.log,CHECK_FLOW_DB=$(ECO_PD)/final.odb RESULT_DIR=$(ECO_PD) $(OPENROAD) flow/check_flow.tcl)
-	$(call eco_part,eco-xreset,build/xreset_eco/xreset.log,RTL_DIR=$(ECO_SRC)/rtl XRESET_WORK=build/xreset_eco tests/xreset/run.sh)
-	$(call eco_part,eco-scan,build/scan/eco/scan.log,SCAN_DATABASE=$(ECO_PD)/final.odb SCAN_WORK=build/scan/eco python3 tests/scan/run.py)
+	$(call signoff_part,eco-vt,$(ECO_PD)/vt_share.txt,$(ECO_MAKE) check-vt,eco-stage)
+	$(call signoff_part,eco-util,$(ECO_PD)/utilization.txt,$(ECO_MAKE) check-utilization,eco-stage)
+	$(call signoff_part,eco-shift,$(ECO_PD)/shift_hold.txt,$(ECO_MAKE) shift-hold,eco-stage)
+	$(call signoff_part,eco-clocks,$(ECO_PD)/check_clocks_*.txt,CHECK_SPEF=$(ECO_PD)/9_eco.spef $(ECO_MAKE) check-clocks CLOCK_DB=$(ECO_PD)/final.odb,eco-stage)
+	$(call signoff_part,eco-sdc,$(SIGNOFF_DIR)/eco-sdc.log,CHECK_FLOW_DB=$(ECO_PD)/final.odb RESULT_DIR=$(ECO_PD) $(OPENROAD) flow/check_flow.tcl,eco-stage)
+	$(call signoff_part,eco-xreset,build/xreset_eco/xreset.log,RTL_DIR=$(ECO_SRC)/rtl XRESET_WORK=build/xreset_eco tests/xreset/run.sh,eco-stage)
+	$(call signoff_part,eco-scan,build/scan/eco/scan.log,SCAN_DATABASE=$(ECO_PD)/final.odb SCAN_WORK=build/scan/eco python3 tests/scan/run.py,eco-stage)
 
 # The sign-off command and the own checks read the final database side by
 # side; the hold-buffer report alone takes about 20 minutes.

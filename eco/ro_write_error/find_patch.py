@@ -2,6 +2,7 @@
 import gzip
 import itertools
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -9,7 +10,7 @@ from pathlib import Path
 import numpy
 
 database_cone, patched_cone, plan_path = sys.argv[1], sys.argv[2], sys.argv[3]
-library = Path(sys.argv[4]) if len(sys.argv) > 4 else Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
+library = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 
 
 # Liberty functions of the kit's combinational cells at SS, one output pin each
@@ -38,10 +39,16 @@ def read_functions():
 FUNCTIONS = read_functions()
 
 
-def evaluate(expression, values):
-    text = expression.replace("!", " ~").replace("*", " & ").replace("+", " | ")
-    text = re.sub(r"\b([A-Z][A-Z0-9]*)\b", lambda m: "values[%r]" % m.group(1), text)
-    return eval(text, {"values": values})
+COMPILED = {}
+
+
+# A Liberty function as a Python function of a dict of pin values
+def compiled(master):
+    if master not in COMPILED:
+        text = FUNCTIONS[master][1].replace("!", " ~").replace("*", " & ").replace("+", " | ")
+        text = re.sub(r"\b([A-Z][A-Z0-9]*)\b", lambda m: "pins[%r]" % m.group(1), text)
+        COMPILED[master] = eval("lambda pins: " + text)
+    return COMPILED[master]
 
 
 # A cone file gives its nets; leaves are register outputs and ports, named alike in both netlists.
@@ -76,8 +83,7 @@ def simulate(cone, variables, forced=None):
         for net in pending:
             cell = cone["cells"][net]
             if all(name in values for name in cell["inputs"].values()):
-                pin, function = FUNCTIONS[cell["master"]]
-                values[net] = evaluate(function, {p: values[n] for p, n in cell["inputs"].items()})
+                values[net] = compiled(cell["master"])({p: values[n] for p, n in cell["inputs"].items()})
                 progress.append(net)
         if not progress:
             sys.exit("find_patch: the cone of %s has a loop or an unknown cell" % cone["register"])
@@ -104,54 +110,40 @@ print("leaves: %d, points: %d, points where release 1.2 differs: %d" % (
     len(keys), len(points), int(numpy.count_nonzero(before[database["d_net"]] != target))))
 
 # Write-address leaves. A patch may read them and any net of the cone that is a function of them
-# alone; the search looks for a net N of the cone that becomes N | mask or N & mask.
+# alone; the search looks for a net N of the cone that becomes N & mask.
 address_keys = [key for key in keys if re.search(r"write_word\\\[\d+\\\]", key)]
 address = numpy.zeros(len(points), dtype=numpy.uint32)
 for index, key in enumerate(address_keys):
     address |= variables[key].astype(numpy.uint32) << index
-others = [key for key in keys if key not in address_keys]
 
 
 def depends_on_address_only(values):
-    table = numpy.full(1 << len(address_keys), -1, dtype=numpy.int8)
+    table = numpy.zeros(1 << len(address_keys), dtype=bool)
     table[address] = values
-    return bool(numpy.all(table[address] == values)), table
+    return bool(numpy.all(table[address] == values))
 
 
-address_nets = {}
-for net, key in database["leaves"].items():
-    if key in address_keys:
-        address_nets[net] = before[net]
-for net in database["cells"]:
-    only, table = depends_on_address_only(before[net])
-    if only:
-        address_nets[net] = before[net]
+address_nets = {net: before[net] for net, key in database["leaves"].items() if key in address_keys}
+address_nets.update({net: before[net] for net in database["cells"] if depends_on_address_only(before[net])})
 
+# With N at 0 the patched net stays 0, so every point where N is 0 must allow 0. Where N is 1 the
+# mask must be 1 where only 1 is allowed and 0 where only 0 is; it is free elsewhere.
 candidates = []
 for net in database["cells"]:
     allowed = [simulate(database, variables, {net: numpy.full(len(points), value)})[database["d_net"]] == target
                for value in (False, True)]
-    if not numpy.all(allowed[0] | allowed[1]):
-        continue
     original = before[net]
-    for operation in ("or", "and"):
-        keep = original if operation == "or" else ~original
-        if not numpy.all(allowed[1 if operation == "or" else 0][keep]):
-            continue
-        # m is needed 1 where the net must change to the other value, 0 where it must not
-        free = ~keep
-        need_one = free & ~allowed[0 if operation == "or" else 1]
-        need_zero = free & ~allowed[1 if operation == "or" else 0]
-        table = numpy.full(1 << len(address_keys), 2, dtype=numpy.int8)
-        ones = numpy.unique(address[need_one])
-        zeros = numpy.unique(address[need_zero])
-        if numpy.intersect1d(ones, zeros).size:
-            continue
-        table[ones] = 1 if operation == "or" else 0
-        table[zeros] = 0 if operation == "or" else 1
-        candidates.append((net, operation, table))
-        print("candidate %s %s: mask 1 on %d address words, 0 on %d" % (
-            net, operation, int(numpy.count_nonzero(table == 1)), int(numpy.count_nonzero(table == 0))))
+    if not numpy.all(allowed[0] | allowed[1]) or not numpy.all(allowed[0][~original]):
+        continue
+    ones = numpy.unique(address[original & ~allowed[0]])
+    zeros = numpy.unique(address[original & ~allowed[1]])
+    if numpy.intersect1d(ones, zeros).size:
+        continue
+    table = numpy.full(1 << len(address_keys), 2, dtype=numpy.int8)
+    table[ones] = 1
+    table[zeros] = 0
+    candidates.append((net, table))
+    print("candidate %s: mask 1 on %d address words, 0 on %d" % (net, ones.size, zeros.size))
 
 # Cells the patch may use: the flow's own choice of the kit's RVT logic, with
 # the fractional drives barred as in synthesis.
@@ -181,16 +173,8 @@ for net, values in address_nets.items():
     word_values[net] = table
 
 
-COMPILED = {}
-
-
 def cell_output(master, inputs):
-    if master not in COMPILED:
-        text = FUNCTIONS[master][1].replace("!", " ~").replace("*", " & ").replace("+", " | ")
-        for index, pin in enumerate(input_pins[master]):
-            text = re.sub(r"\b%s\b" % pin, "v[%d]" % index, text)
-        COMPILED[master] = eval("lambda v: " + text)
-    return COMPILED[master](inputs)
+    return compiled(master)(dict(zip(input_pins[master], inputs)))
 
 
 # The patch is N & m, where m is 1 on the words that must stay OKAY and 0 on
@@ -198,9 +182,7 @@ def cell_output(master, inputs):
 # no cell serves, one cell over address nets ANDed with one more address net
 # in a three-input AND with N.
 solutions = []
-for net, operation, table in candidates:
-    if operation != "and":
-        continue
+for net, table in candidates:
     care = table != 2
     wanted = table[care].astype(bool)
     names = sorted(word_values)

@@ -37,7 +37,9 @@ ECO's parts began, and the ECO stage was started by hand in the same clone while
 were built; the record says what each move changed. The picture `runs/f16_eco_cells.png` shows the
 two ECO cells on the final layout. The release run `signoff run
 signoff/loess_h2s_ro_write_error.toml --release` on the same build gave SIGNOFF FAIL, 29 passed, on
-the same goal alone. CI (`.ci/run`) passed on commit baa0291 in a fresh clone with an
+the same goal alone. A later commit folds the two GDS recipes and the two sign-off part macros of
+the Makefile into one each and leaves one Liberty translator in the patch finder; it was checked by
+the same patch plan from run f16's cones and the same make commands, not by another make signoff. CI (`.ci/run`) passed on commit baa0291 in a fresh clone with an
 empty HOME in 65 minutes, beside run f16.
 
 ## Release 1.2
