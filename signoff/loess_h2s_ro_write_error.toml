@@ -16,10 +16,11 @@ gds = "build/eco_ro_write_error/pd/final.gds"
 start = "build/pd/final.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 
-# Goals on the frozen figures. The netlist change is two cells, a NOR3 of write-address bits 3, 2
-# and 0 and an OR3 of that, bit 4 and the old SLVERR select, and it reconnects one pin. That
-# touches seven nets: the four address bits, the old select, the NOR3 output and the new select.
-# The bounds are twice those counts.
+# Goals on the frozen figures. The netlist change is two cells, a NAND3 of write-address bits 3, 2
+# and 0 and an AND3 of that, bit 4 clear and the release 1.2 decode of a mapped low word, and it
+# reconnects one pin, the decode's load, to the AND3. That touches seven nets: the three address
+# bits, bit 4 clear, the old decode, the NAND3 output and the AND3 output. The bounds are twice
+# those counts.
 [[goal]]
 figure = "cells_moved"
 max = 0

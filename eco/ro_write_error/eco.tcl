@@ -167,6 +167,220 @@ if {$step eq "edit"} {
   exit 0
 }
 
+# Detailed route of the touched nets alone. The release 1.2 route step
+# keeps the other nets' wires, but the router still lays out again the
+# nets whose wires it finds in its way (run e7: 14 clock trunk nets and 9
+# signal nets besides the 7 touched ones). Here every other net is held:
+# for the route it becomes a special net whose wire shapes are copied into
+# special wires, which the router takes as fixed, and afterwards the copies
+# go and the nets are regular again, with their own wires and guides. A
+# digest of each held net's wire shapes before and after shows that no
+# held wire changed. ECO_STEP=route writes 9_eco.odb, 9_eco.spef and the
+# status "applied", or stops with an error.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bbox [$via getBBox]
+        lappend shapes [list via $via [$via getName] [expr {[$shape xMin] - [$bbox xMin]}] [expr {[$shape yMin] - [$bbox yMin]}]]
+      } else {
+        set layer [$shape getTechLayer]
+        lappend shapes [list rect $layer [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+if {$step eq "route"} {
+  file delete -force $result_dir/9_eco.odb $result_dir/9_eco.spef $result_dir/9_eco_drc.rpt
+  set status_file [open $result_dir/9_eco_status.txt]
+  set placed [string trim [read $status_file]]
+  close $status_file
+  if {![regexp {^placed: (.*)$} $placed -> change]} {
+    utl::error FLW 92 "ECO route: the edit step's status is '$placed', not 'placed'"
+  }
+  set touched {}
+  foreach name [split [string trim [read [open $result_dir/9_eco_touched.txt]]] \n] {
+    dict set touched $name 1
+  }
+  # Nets that an earlier attempt's violations named are released: they stay
+  # regular nets with their wires, which the router may then change.
+  set attempt $::env(ECO_ROUTE_ATTEMPT)
+  set released {}
+  if {$attempt == 1} {
+    close [open $result_dir/9_eco_route_released.txt w]
+  }
+  foreach name [split [string trim [read [open $result_dir/9_eco_route_released.txt]]] \n] {
+    if {$name ne ""} {
+      dict set released $name 1
+    }
+  }
+  file delete -force $result_dir/9_eco_route_again.txt
+  read_db $result_dir/9_eco_placed.odb
+  routing_setup
+  set block [ord::get_db_block]
+  set held {}
+  set copies {}
+  set cleared 0
+  set shape_count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $touched [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      continue
+    }
+    if {[dict exists $released [$net getName]]} continue
+    set wire [$net getWire]
+    set shapes [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
+    # The router reads a special net's global-route guides as a regular
+    # net's and stops (DRT-0218), so they go for the route and come back.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    # The router empties a special net's regular wire when it writes its
+    # result back (run e8: every held net's wire lost its shapes), so the
+    # wire is detached for the route and attached again afterwards.
+    if {$wire ne "NULL"} {
+      $wire detach
+    }
+    lappend held [list $net $shapes $guides $wire]
+    $net setSpecial
+    if {![llength $shapes]} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    lappend copies $swire
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind via name x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape kind layer name x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+      incr shape_count
+    }
+  }
+  puts "ECO route: attempt $attempt, [llength $held] nets held as special with $shape_count wire shapes,\
+    wires of $cleared touched nets removed, [dict size $released] nets released"
+
+  # With release 1.2's access points in the database, the router crashed
+  # while writing its own back (signal 11 in dbITerm::setAccessPoint, run
+  # e8); it computes them again in any case.
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  # A violation that the held wires keep open does not close in later
+  # iterations (run e8's first attempt kept one short through all 64, 23
+  # minutes); 24 iterations, then release, serve better.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $result_dir/9_eco_drc.rpt -droute_end_iter 24 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 93 "ECO route: the detailed route of the touched nets stopped: $message"
+  }
+  set file [open $result_dir/9_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$violations} {
+    # The held nets that the violations name are released for the next
+    # attempt, up to the third; make runs the step again while
+    # 9_eco_route_again.txt exists.
+    set file [open $result_dir/9_eco_drc.rpt]
+    set report [read $file]
+    close $file
+    set names {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $report] {
+      foreach source $sources {
+        if {![regexp {^net:(.*)$} $source -> name]} continue
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![dict exists $touched $name] && ![dict exists $released $name]} {
+          dict set names $name 1
+        }
+      }
+    }
+    if {$attempt >= 3 || ![dict size $names]} {
+      utl::error FLW 94 "ECO route: attempt $attempt left $violations violations and names no net to release; see 9_eco_drc.rpt"
+    }
+    set file [open $result_dir/9_eco_route_released.txt a]
+    puts $file [join [dict keys $names] \n]
+    close $file
+    close [open $result_dir/9_eco_route_again.txt w]
+    puts "ECO route: attempt $attempt left $violations violations; released for the next: [dict keys $names]"
+    exit 0
+  }
+
+  # The held nets back as they were
+  foreach swire $copies {
+    odb::dbSWire_destroy $swire
+  }
+  set changed {}
+  foreach entry $held {
+    lassign $entry net shapes guides wire
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $wire attach $net
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper terminal
+      set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $terminal
+    }
+    set wire [$net getWire]
+    # Compared by layer and via names and coordinates
+    set now [expr {$wire eq "NULL" ? {} : [lmap shape [wire_shapes $wire] {lreplace $shape 1 1}]}]
+    set before [lmap shape $shapes {lreplace $shape 1 1}]
+    if {$now ne $before} {
+      lappend changed [list [$net getName] $before $now]
+    }
+  }
+  if {[llength $changed]} {
+    set file [open $result_dir/9_eco_route_changed.txt w]
+    foreach entry [lrange $changed 0 9] {
+      lassign $entry name before now
+      puts $file "$name\n  before: [lrange $before 0 5]\n  after:  [lrange $now 0 5]"
+    }
+    close $file
+    utl::error FLW 95 "ECO route: [llength $changed] held nets' wires changed, first [lindex $changed 0 0]; see 9_eco_route_changed.txt"
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      utl::error FLW 96 "ECO route: touched net $name has no wire after the route"
+    }
+  }
+  write_db $result_dir/9_eco.odb
+  extract_both $result_dir/9_eco.spef
+  set file [open $result_dir/9_eco_status.txt w]
+  puts $file "applied: $change (detailed route of the [dict size $touched] touched nets in attempt $attempt, [dict size $released] nets released\
+    [join [dict keys $released] { }], [llength $held] other nets held as special nets, their wires unchanged)"
+  close $file
+  timing_summary $result_dir/9_eco_timing.txt
+  exit 0
+}
+
 if {$step eq "check"} {
   # The paths through the touched nets, and slew and capacitance everywhere,
   # on the ECO's extraction, in the sign-off mode named by ECO_CHECK_MODE
@@ -213,4 +427,4 @@ if {$step eq "check"} {
   }
   exit 0
 }
-utl::error FLW 66 "ECO: ECO_STEP is '$step', not edit or check"
+utl::error FLW 66 "ECO: ECO_STEP is '$step', not edit, route or check"
