@@ -399,11 +399,14 @@ $(ECO_PD)/1_synth.v: $(ECO_STAMP)/synth $(ECO_SRC)/design.json
 # The ECO stage. The patch plan comes from the fan-in cones of the changed
 # register in release 1.2's final database and in the patched netlist
 # (eco/ro_write_error/find_patch.py). The edit step adds its cells in filler
-# space and reconnects the load pin; the touched nets are then routed with
-# every other net held as a special net (the route step of eco.tcl), timed in
-# both modes, and filled. Should that route stop, release 1.2's route step
-# routes them around the kept wires instead, which lays out some neighbours
-# and clock trunk nets again (run e7).
+# space and reconnects the load pin; the touched nets are then routed around
+# the kept wires by release 1.2's route step, timed in both modes, and filled.
+# That route lays out some neighbours and the clock trunk nets again (run e7).
+# ECO_ROUTE_HELD=1 routes them instead with every other net held as a special
+# net (the route step of eco.tcl), falling back to release 1.2's step should
+# it stop; in run e8 that route left 7 corner-spacing violations against held
+# wires, which the router did not report, so it is off by default.
+ECO_ROUTE_HELD ?= 0
 ECO_REGISTER := cfg_bresp\[1\]$$_SDFFE_PP0P_
 ECO_ENV := RESULT_DIR=$(ECO_PD)
 ECO_SCRIPTS := eco/$(ECO_NAME)/cone.tcl eco/$(ECO_NAME)/find_patch.py eco/$(ECO_NAME)/eco.tcl flow/eco.tcl flow/eco_route.tcl \
@@ -425,13 +428,14 @@ $(ECO_PD)/final.gds: $(ECO_STAMP)/eco
 	cp $(PD)/5_place_chains.txt $(ECO_PD)/5_place_chains.txt
 	mkdir -p $(ECO_PD)/lib && cp $(MERGED_LIB) $(ECO_PD)/lib/merged_ss.lib
 	ECO_STEP=edit RELEASE_DB=$(PD)/final.odb $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl > $(ECO_PD)/logs/9_eco_edit.log
-	( for attempt in 1 2 3; do \
+	( [ "$(ECO_ROUTE_HELD)" = 1 ] || exit 1; \
+	  for attempt in 1 2 3; do \
 	    ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl \
 	      > $(ECO_PD)/logs/9_eco_route_held_$$attempt.log || exit 1; \
 	    [ -f $(ECO_PD)/9_eco_route_again.txt ] || exit 0; \
 	  done ) || { \
-	  tail -n 3 $(ECO_PD)/logs/9_eco_route_held_*.log; \
-	  echo "ECO: the route with every other net held stopped; release 1.2's route step with kept wires follows"; \
+	  tail -n 3 $(ECO_PD)/logs/9_eco_route_held_*.log 2>/dev/null; \
+	  echo "ECO: the route with every other net held is off or stopped; release 1.2's route step with kept wires follows"; \
 	  echo kept > $(ECO_PD)/9_eco_route_next.txt; \
 	  for attempt in 1 2 3 4; do \
 	    [ -f $(ECO_PD)/9_eco_route_next.txt ] || break; \

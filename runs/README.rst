@@ -306,6 +306,18 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not run
      - not recorded
+   * - :doc:`e8_eco_held_route`
+     - 24e219d to a63522a (ECO route steps by hand on the build in ``build/``)
+     - release 1.3 ECO routed with every other net held as a special net: nets_rerouted 8 against
+       14, but ECO level SIGNOFF FAIL, 27 passed, on 7 corner-spacing misses (routing, drc) and on
+       the pending row of the met goal; make keeps the old route
+     - +35.8 (at sign-off)
+     - not recorded
+     - 0 (setup)
+     - +8.7 (at sign-off)
+     - not run
+     - 7 corner-spacing misses (routing), 3 M3.S.6 markers (drc)
+     - 8,219
    * - :doc:`f16_release_1_3`
      - acd7834, moved to 1768d04 and 65e1dc0 before the ECO's parts (release 1.3)
      - ``make signoff`` from a clean clone: release 1.2 rebuilt byte for byte as in run f15, SIGNOFF
@@ -404,7 +416,8 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not applicable
 
 Pictures: ``f16_eco_cells.png`` shows the two cells of the release 1.3 ECO, framed in red, on M1 to
-M3 of run f16's final GDS. ``f15_units.png`` is run f15's (release 1.2) final layout with the standard cells coloured
+M3 of run f16's final GDS, and ``e8_eco_cells.png`` the same cells on run e8's, routed with every
+other net held. ``f15_units.png`` is run f15's (release 1.2) final layout with the standard cells coloured
 by unit and the SRAMs named, and ``f15_clock_tree.png`` its clk_core tree over the floorplan; both
 are byte for byte the same as run f14's ``f14_units.png`` and ``f14_clock_tree.png``, and
 ``f13_units.png`` and ``f13_clock_tree.png`` are run f13's. ``f10_units.png`` is run f10's (release 1.1) final layout with the standard cells

@@ -230,6 +230,53 @@ if {$step eq "route"} {
   read_db $result_dir/9_eco_placed.odb
   routing_setup
   set block [ord::get_db_block]
+  # The router checked its new wires against the held special wires without
+  # the corner-spacing rule: run e8's route had 0 violations in its own
+  # report and 7 corner-spacing misses on M2 and M3 at sign-off, each
+  # between a routed net and a held neighbour. Nets whose wires cross a
+  # touched net's global-route guide, grown by ECO_ROUTE_NEAR um, are
+  # therefore released from the start, so that the router checks them with
+  # every rule; it changes only those it must.
+  set near [expr {[info exists ::env(ECO_ROUTE_NEAR)] ? $::env(ECO_ROUTE_NEAR) : 0}]
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {int($near * $dbu)}]
+  set areas {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set near_count 0
+  set grown {}
+  foreach area $areas {
+    lassign $area x1 y1 x2 y2
+    lappend grown [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+  }
+  if {[llength $grown]} {
+    set all_x1 [tcl::mathfunc::min {*}[lmap area $grown {lindex $area 0}]]
+    set all_y1 [tcl::mathfunc::min {*}[lmap area $grown {lindex $area 1}]]
+    set all_x2 [tcl::mathfunc::max {*}[lmap area $grown {lindex $area 2}]]
+    set all_y2 [tcl::mathfunc::max {*}[lmap area $grown {lindex $area 3}]]
+  }
+  # 1 if a path segment of the shapes crosses a grown guide
+  proc near_guides {shapes} {
+    upvar 1 grown grown all_x1 all_x1 all_y1 all_y1 all_x2 all_x2 all_y2 all_y2
+    foreach shape $shapes {
+      if {[lindex $shape 0] ne "rect"} continue
+      lassign $shape kind layer name sx1 sy1 sx2 sy2
+      if {$sx2 < $all_x1 || $sx1 > $all_x2 || $sy2 < $all_y1 || $sy1 > $all_y2} continue
+      foreach area $grown {
+        lassign $area x1 y1 x2 y2
+        if {$sx2 >= $x1 && $sx1 <= $x2 && $sy2 >= $y1 && $sy1 <= $y2} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
   set held {}
   set copies {}
   set cleared 0
@@ -246,6 +293,11 @@ if {$step eq "route"} {
     if {[dict exists $released [$net getName]]} continue
     set wire [$net getWire]
     set shapes [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
+    if {$near > 0 && [llength $grown] && [near_guides $shapes]} {
+      dict set released [$net getName] 1
+      incr near_count
+      continue
+    }
     # The router reads a special net's global-route guides as a regular
     # net's and stops (DRT-0218), so they go for the route and come back.
     set guides {}
@@ -277,6 +329,7 @@ if {$step eq "route"} {
       incr shape_count
     }
   }
+  puts "ECO route: [llength $areas] guides of the touched nets, $near_count nets near them released (margin $near um)"
   puts "ECO route: attempt $attempt, [llength $held] nets held as special with $shape_count wire shapes,\
     wires of $cleared touched nets removed, [dict size $released] nets released"
 
@@ -371,11 +424,15 @@ if {$step eq "route"} {
       utl::error FLW 96 "ECO route: touched net $name has no wire after the route"
     }
   }
+  set file [open $result_dir/9_eco_route_open.txt w]
+  puts $file [join [dict keys $released] \n]
+  close $file
   write_db $result_dir/9_eco.odb
   extract_both $result_dir/9_eco.spef
   set file [open $result_dir/9_eco_status.txt w]
   puts $file "applied: $change (detailed route of the [dict size $touched] touched nets in attempt $attempt, [dict size $released] nets released\
-    [join [dict keys $released] { }], [llength $held] other nets held as special nets, their wires unchanged)"
+    ($near_count near the touched nets' guides, the rest named by violations), [llength $held] other nets held as special\
+    nets, their wires unchanged)"
   close $file
   timing_summary $result_dir/9_eco_timing.txt
   exit 0

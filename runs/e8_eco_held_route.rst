@@ -1,0 +1,122 @@
+e8: release 1.3 ECO routed with every other net held
+=====================================================
+
+Run e8 tried a new route step for the release 1.3 ECO on the build in ``build/`` (release 1.2's final
+database from run f15, md5 ``4d08e2d1``, and the ECO's edited database ``9_eco_placed.odb``, md5
+``b8f4b4bb``, the same in runs e7 and e8). Run e7 and run f16 had routed the seven touched nets
+with release 1.2's route step, which keeps the other nets' wires but lets the router lay out
+again any net in its way: 25 nets were re-laid against the goal of 14. Run e8 decided the step
+that ``make eco-ro-write-error`` now runs (commit a63522a), and it is not a clean run: its steps
+were started by hand, in the order below, at commits between 24e219d and a63522a.
+
+The step
+--------
+
+``ECO_STEP=route`` in ``eco/ro_write_error/eco.tcl``:
+
+* Every net outside the touched list becomes a special net for the route. Its wire shapes (path
+  segments and vias) are copied into a special wire, which the router takes as fixed, its own wire
+  is detached and its global-route guides are taken off.
+* The preferred access points of every pin are cleared, the router routes the touched nets (at
+  most 24 iterations), and then the copies go, each held net is a regular net again with its own
+  wire attached and its guides restored, and its shapes are compared with those read before the
+  route, by layer or via name and coordinates. A held net whose shapes differ stops the step.
+* If violations remain, the held nets that the router's report names are released (they stay
+  regular nets with their wires, which the router may change) and make runs the step again, up to
+  three attempts. If the step still stops, release 1.2's route step runs as before.
+
+Attempts
+--------
+
+1. First form, all 56,408 other nets held: the route kept one M2 short between ``_37871_[1]`` (a
+   touched address net) and ``_22352_`` at (142.587, 24.480) through all 64 iterations (23
+   minutes), and the router then crashed writing its access points back to the database (signal
+   11 in ``dbITerm::setAccessPoint``). Two one-iteration probes showed that clearing the pins'
+   preferred access points first avoids the crash; with ``-no_pin_access`` instead, the router
+   stopped on an assertion in its pin access.
+2. With access points cleared, 24 iterations and the release: attempt 1 ended with the same single
+   short and released ``_22352_``; attempt 2 ended with 0 violations at its third iteration (8 nets
+   routed, 81 um of wire, 241 vias). The restore check then failed: all 56,266 held nets with a
+   wire had lost every shape (first ``_00000_``), because the router empties a special net's
+   regular wire when it writes its result back. This is the failure of the new check on a bad
+   input.
+3. With each held wire detached during the route and attached afterwards, attempt 2 ended with 0
+   violations again, and the restore check passed on all 56,407 held nets::
+
+      applied: 2 cells of the patch plan, 1 pin reconnected, 7 nets touched (detailed route of the
+      7 touched nets in attempt 2, 1 nets released _22352_, 56407 other nets held as special nets,
+      their wires unchanged)
+
+   The flow's timing summary of the routed database equals release 1.2's own post-route ECO
+   summary to the tenth of a picosecond (SS setup +33.2, SS hold +13.6, FF setup +172.8 and FF hold
+   -5.7 ps on one endpoint, the same endpoint count as release 1.2; the flow's session holds both
+   corners, which sign-off does not).
+
+A later ``make eco-ro-write-error``, run by mistake as a prerequisite of ``make image-eco`` while
+the first sign-off run of e8 was reading the ECO's database, rebuilt the stage from its start: it
+removed the final database (the sign-off run was stopped and started again on a new route) and
+reproduced the edited database byte for byte and attempt 1's single short and release. It was
+stopped in attempt 2. Attempt 2 and the finish stage were then run again by hand.
+
+Timing of the touched nets on the ECO's extraction (``9_eco_check_func.txt``,
+``9_eco_check_shift.txt``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+     - Slew, capacitance
+   * - func
+     - +1,172.6
+     - +66.3
+     - +1,443.9
+     - +33.2
+     - 0, 0
+   * - shift
+     - +4,298.2
+     - +66.3
+     - +4,569.5
+     - +29.8
+     - 0, 0
+
+Sign-off of the ECO level
+-------------------------
+
+``signoff run signoff/loess_h2s_ro_write_error.toml -j 8`` on e8's database gave SIGNOFF FAIL,
+27 passed, failed: routing, drc and goals::
+
+   FAIL  routing      5 of 7 items passed
+           fail rules/Corner_Spacing/M2: 2 ... _05201_ and _37873_[0] at 144.606 23.895 um,
+                _22277_ and _22352_ at 143.089 24.471 um
+           fail rules/Corner_Spacing/M3: 5 ... _00103_ and eco_ro_write_error_2_y at 148.275 24.239 um,
+                _17303_ and eco_ro_write_error_1_y at 142.587 24.942 um, _21814_ and _37871_[1] at
+                146.511 24.505 um and 2 more
+   FAIL  drc          3 of 4 items passed
+           fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at
+                (148.28, 24.24), (146.55, 24.50), (146.51, 24.50)
+   FAIL  goals        5 of 6 items passed
+           fail pending/nets_rerouted: nothing fails under the pending row ...: remove the row
+
+The frozen figures met every goal: ``nets_rerouted`` 8 (the 7 touched nets and the released
+``_22352_``) against 14, cells_added 2, cells_moved 0, and the frozen table found no change. Its
+goals check failed only because ``signoff/pending`` still lists the goal. Setup (+35.8 ps) and hold
+(+8.7 ps) at sign-off, power (146.49 mW), equiv, gatesim, bench, mutants, coverage, clocks, lvs and
+ir passed.
+
+Every one of the 7 corner-spacing misses lies between a newly routed net and a held neighbour, and
+the router's own report had none: it did not check corner spacing against the held special wires.
+So the held route meets the rerouting goal but not the layout rules, and ``make`` keeps release
+1.2's route step (route of run f16, 0 misses at sign-off, 25 nets re-laid) as the default; the held
+route runs with ``ECO_ROUTE_HELD=1``. The next step is to release from the start the held nets that
+lie close to the touched nets, so that the router checks them with every rule
+(``ECO_ROUTE_NEAR``, the margin in um around the touched nets' guides).
+
+Not run on e8's database: the own checks (clocks, hold buffers, SLVT share, utilization, shift
+hold, scan shift, four-state reset), the hand-off views and the release run. Run f16 ran them on
+the database of the old route.
+
+``runs/e8_eco_cells.png`` is the picture of the two cells on e8's final GDS.

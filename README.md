@@ -40,7 +40,10 @@ signoff/loess_h2s_ro_write_error.toml --release` on the same build gave SIGNOFF 
 the same goal alone. A later commit folds the two GDS recipes and the two sign-off part macros of
 the Makefile into one each and leaves one Liberty translator in the patch finder; it was checked by
 the same patch plan from run f16's cones and the same make commands, not by another make signoff. CI (`.ci/run`) passed on commit baa0291 in a fresh clone with an
-empty HOME in 65 minutes, beside run f16.
+empty HOME in 65 minutes, beside run f16, and on commit a63522a (the held route step) in 22
+minutes. Since a63522a, the ECO stage's route with every other net held (run e8) is in
+`eco/ro_write_error/eco.tcl` but off by default, so `make signoff` runs the same commands as in run
+f16.
 
 ## Release 1.2
 
@@ -107,7 +110,12 @@ Open or not established:
 
 * Release 1.3's ECO route laid out 25 nets again against the goal of 14: the 7 it touched, the
   clock trunk nets of every domain and nine neighbouring nets. The row stands in `signoff/pending`.
-  Routing the touched nets with every other net held as a special net has not been tried.
+  Run e8 (record `runs/e8_eco_held_route.rst`, steps by hand on the build of run f16's commits)
+  routed the touched nets with every other net held as a special net: the goal was met (8 nets),
+  but the ECO level's sign-off failed routing and drc on 7 corner-spacing misses between routed
+  nets and held neighbours, which the router had not reported. `make` therefore keeps the old
+  route; the held route runs with `ECO_ROUTE_HELD=1`, and releasing the held nets near the touched
+  nets (`ECO_ROUTE_NEAR`) has not yet passed sign-off.
 
 * The route step's retry on DRT-1231 (the nets of the named pins removed too, up to three routes)
   and its full route as the last fall-back have run only with a stand-in for the router (record
