@@ -310,7 +310,9 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 24e219d to a63522a (ECO route steps by hand on the build in ``build/``)
      - release 1.3 ECO routed with every other net held as a special net: nets_rerouted 8 against
        14, but ECO level SIGNOFF FAIL, 27 passed, on 7 corner-spacing misses (routing, drc) and on
-       the pending row of the met goal; make keeps the old route
+       the pending row of the met goal; make keeps the old route. Second form (e9, commit cf6a90b,
+       457 nets near the touched nets' guides released): routing failed on 21 misses, stopped before
+       drc and goals
      - +35.8 (at sign-off)
      - not recorded
      - 0 (setup)

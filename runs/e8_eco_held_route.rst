@@ -115,6 +115,28 @@ route runs with ``ECO_ROUTE_HELD=1``. The next step is to release from the start
 lie close to the touched nets, so that the router checks them with every rule
 (``ECO_ROUTE_NEAR``, the margin in um around the touched nets' guides).
 
+Second form: held nets near the touched nets released (e9)
+-----------------------------------------------------------
+
+The same build was routed again at commit cf6a90b with ``ECO_ROUTE_NEAR=0.1``, by hand
+(attempts, then the check, finish and GDS commands of the stage). Every held net with a path
+segment within 0.1 um of one of the 137 guides of the touched nets was released: 457 nets, which
+stayed regular with their wires, and 55,951 were held. Attempt 1 took 5 minutes 48 seconds for its
+first iteration (109 violations, 23,344 um of wire in the routed nets) and ended with 0 violations at
+its fourth; the held wires were unchanged. The touched nets' worst slacks were func SS setup
++1,176.1, SS hold +66.6, FF hold +33.5 ps and shift FF hold +30.0 ps, with no slew or capacitance
+miss.
+
+``signoff run signoff/loess_h2s_ro_write_error.toml -j 8 --only routing,drc,frozen,goals`` passed
+frozen and failed routing on 21 misses, more than e8's 7: Corner_Spacing on M3 (15), M4 (1, between
+``clknet_leaf_74_clk_core`` and ``net10692``) and M5 (1), and end-of-line rules on M2 (4, all between
+``_07272_`` and ``u_pass_through.stage_1[94]``). They lie across the released area and between
+released and held nets. The run was stopped before drc and goals had reported, so its
+``nets_rerouted`` is not known. The guides of the touched nets reach far enough that the release
+takes in hundreds of nets, and the router then lays them out again beside held wires that it does
+not check fully. This form is not kept as a default either; a narrower release (the nets whose
+wires come near the touched nets' final wires, found after a first held route) has not been tried.
+
 Not run on e8's database: the own checks (clocks, hold buffers, SLVT share, utilization, shift
 hold, scan shift, four-state reset), the hand-off views and the release run. Run f16 ran them on
 the database of the old route.

@@ -40,7 +40,7 @@ signoff/loess_h2s_ro_write_error.toml --release` on the same build gave SIGNOFF 
 the same goal alone. A later commit folds the two GDS recipes and the two sign-off part macros of
 the Makefile into one each and leaves one Liberty translator in the patch finder; it was checked by
 the same patch plan from run f16's cones and the same make commands, not by another make signoff. CI (`.ci/run`) passed on commit baa0291 in a fresh clone with an
-empty HOME in 65 minutes, beside run f16, and on commit a63522a (the held route step) in 22
+empty HOME in 65 minutes, beside run f16, and on commits a63522a (the held route step) and cf6a90b in 22 and 25
 minutes. Since a63522a, the ECO stage's route with every other net held (run e8) is in
 `eco/ro_write_error/eco.tcl` but off by default, so `make signoff` runs the same commands as in run
 f16.
@@ -114,8 +114,8 @@ Open or not established:
   routed the touched nets with every other net held as a special net: the goal was met (8 nets),
   but the ECO level's sign-off failed routing and drc on 7 corner-spacing misses between routed
   nets and held neighbours, which the router had not reported. `make` therefore keeps the old
-  route; the held route runs with `ECO_ROUTE_HELD=1`, and releasing the held nets near the touched
-  nets (`ECO_ROUTE_NEAR`) has not yet passed sign-off.
+  route; the held route runs with `ECO_ROUTE_HELD=1`. Releasing the 457 held nets near the touched
+  nets' guides (`ECO_ROUTE_NEAR=0.1`, run e9 in the same record) made it worse: 21 routing misses.
 
 * The route step's retry on DRT-1231 (the nets of the named pins removed too, up to three routes)
   and its full route as the last fall-back have run only with a stand-in for the router (record
