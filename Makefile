@@ -428,20 +428,21 @@ $(ECO_PD)/final.gds: $(ECO_STAMP)/eco
 	cp $(PD)/5_place_chains.txt $(ECO_PD)/5_place_chains.txt
 	mkdir -p $(ECO_PD)/lib && cp $(MERGED_LIB) $(ECO_PD)/lib/merged_ss.lib
 	ECO_STEP=edit RELEASE_DB=$(PD)/final.odb $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl > $(ECO_PD)/logs/9_eco_edit.log
-	( [ "$(ECO_ROUTE_HELD)" = 1 ] || exit 1; \
-	  for attempt in 1 2 3; do \
-	    ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl \
-	      > $(ECO_PD)/logs/9_eco_route_held_$$attempt.log || exit 1; \
-	    [ -f $(ECO_PD)/9_eco_route_again.txt ] || exit 0; \
-	  done ) || { \
-	  tail -n 3 $(ECO_PD)/logs/9_eco_route_held_*.log 2>/dev/null; \
-	  echo "ECO: the route with every other net held is off or stopped; release 1.2's route step with kept wires follows"; \
+	held=$(ECO_ROUTE_HELD); \
+	for attempt in 1 2 3; do \
+	  [ "$$held" = 1 ] || break; \
+	  ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl \
+	    > $(ECO_PD)/logs/9_eco_route_held_$$attempt.log || { tail -n 3 $(ECO_PD)/logs/9_eco_route_held_$$attempt.log; held=0; break; }; \
+	  [ -f $(ECO_PD)/9_eco_route_again.txt ] || break; \
+	done; \
+	if [ "$$held" != 1 ]; then \
 	  echo kept > $(ECO_PD)/9_eco_route_next.txt; \
 	  for attempt in 1 2 3 4; do \
 	    [ -f $(ECO_PD)/9_eco_route_next.txt ] || break; \
 	    ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_WIRES=$$(cat $(ECO_PD)/9_eco_route_next.txt) $(ECO_ENV) \
 	      $(OPENROAD) flow/eco.tcl > $(ECO_PD)/logs/9_eco_route_$$attempt.log || exit 1; \
-	  done; }
+	  done; \
+	fi
 	grep -q '^applied' $(ECO_PD)/9_eco_status.txt
 	for mode in func shift; do \
 	  ECO_STEP=check ECO_CHECK_MODE=$$mode $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl > $(ECO_PD)/logs/9_eco_check_$$mode.log || exit 1; \

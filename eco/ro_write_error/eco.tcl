@@ -173,10 +173,17 @@ if {$step eq "edit"} {
 # signal nets besides the 7 touched ones). Here every other net is held:
 # for the route it becomes a special net whose wire shapes are copied into
 # special wires, which the router takes as fixed, and afterwards the copies
-# go and the nets are regular again, with their own wires and guides. A
-# digest of each held net's wire shapes before and after shows that no
-# held wire changed. ECO_STEP=route writes 9_eco.odb, 9_eco.spef and the
+# go and the nets are regular again, with their own wires and guides. Each
+# held net's wire shapes are compared before and after, so that no held
+# wire can change unseen. ECO_STEP=route writes 9_eco.odb, 9_eco.spef and the
 # status "applied", or stops with an error.
+proc read_names {path} {
+  set file [open $path]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  lsearch -all -inline -not -exact $names ""
+}
+
 proc wire_shapes {wire} {
   set shapes {}
   set paths [odb::dbWirePathItr]
@@ -211,7 +218,7 @@ if {$step eq "route"} {
     utl::error FLW 92 "ECO route: the edit step's status is '$placed', not 'placed'"
   }
   set touched {}
-  foreach name [split [string trim [read [open $result_dir/9_eco_touched.txt]]] \n] {
+  foreach name [read_names $result_dir/9_eco_touched.txt] {
     dict set touched $name 1
   }
   # Nets that an earlier attempt's violations named are released: they stay
@@ -221,54 +228,41 @@ if {$step eq "route"} {
   if {$attempt == 1} {
     close [open $result_dir/9_eco_route_released.txt w]
   }
-  foreach name [split [string trim [read [open $result_dir/9_eco_route_released.txt]]] \n] {
-    if {$name ne ""} {
-      dict set released $name 1
-    }
+  foreach name [read_names $result_dir/9_eco_route_released.txt] {
+    dict set released $name 1
   }
   file delete -force $result_dir/9_eco_route_again.txt
   read_db $result_dir/9_eco_placed.odb
   routing_setup
   set block [ord::get_db_block]
-  # The router checked its new wires against the held special wires without
-  # the corner-spacing rule: run e8's route had 0 violations in its own
-  # report and 7 corner-spacing misses on M2 and M3 at sign-off, each
-  # between a routed net and a held neighbour. Nets whose wires cross a
-  # touched net's global-route guide, grown by ECO_ROUTE_NEAR um, are
-  # therefore released from the start, so that the router checks them with
-  # every rule; it changes only those it must.
+  # Run e8's route had 0 violations in the router's own report and 7
+  # corner-spacing misses on M2 and M3 at sign-off, each between a routed
+  # net and a held neighbour: the router did not check that rule against
+  # the held special wires. ECO_ROUTE_NEAR (um, default 0: off) releases from
+  # the start every net with a path segment within that margin of a touched
+  # net's global-route guide. In run e9 (0.1 um, 457 nets) the router laid
+  # many of them out again and sign-off found 21 misses.
   set near [expr {[info exists ::env(ECO_ROUTE_NEAR)] ? $::env(ECO_ROUTE_NEAR) : 0}]
-  set dbu [$block getDbUnitsPerMicron]
-  set grow [expr {int($near * $dbu)}]
+  set grow [expr {int($near * [$block getDbUnitsPerMicron])}]
   set areas {}
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || $near <= 0} continue
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend areas [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
     }
   }
-  set near_count 0
-  set grown {}
-  foreach area $areas {
-    lassign $area x1 y1 x2 y2
-    lappend grown [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
-  }
-  if {[llength $grown]} {
-    set all_x1 [tcl::mathfunc::min {*}[lmap area $grown {lindex $area 0}]]
-    set all_y1 [tcl::mathfunc::min {*}[lmap area $grown {lindex $area 1}]]
-    set all_x2 [tcl::mathfunc::max {*}[lmap area $grown {lindex $area 2}]]
-    set all_y2 [tcl::mathfunc::max {*}[lmap area $grown {lindex $area 3}]]
-  }
-  # 1 if a path segment of the shapes crosses a grown guide
-  proc near_guides {shapes} {
-    upvar 1 grown grown all_x1 all_x1 all_y1 all_y1 all_x2 all_x2 all_y2 all_y2
+  # 1 if a path segment of the shapes crosses one of the areas; bound is
+  # the box around them all, which most segments miss
+  proc near_areas {shapes areas bound} {
+    lassign $bound bx1 by1 bx2 by2
     foreach shape $shapes {
       if {[lindex $shape 0] ne "rect"} continue
       lassign $shape kind layer name sx1 sy1 sx2 sy2
-      if {$sx2 < $all_x1 || $sx1 > $all_x2 || $sy2 < $all_y1 || $sy1 > $all_y2} continue
-      foreach area $grown {
+      if {$sx2 < $bx1 || $sx1 > $bx2 || $sy2 < $by1 || $sy1 > $by2} continue
+      foreach area $areas {
         lassign $area x1 y1 x2 y2
         if {$sx2 >= $x1 && $sx1 <= $x2 && $sy2 >= $y1 && $sy1 <= $y2} {
           return 1
@@ -277,6 +271,11 @@ if {$step eq "route"} {
     }
     return 0
   }
+  if {[llength $areas]} {
+    set bound [list {*}[lmap i {0 1} {tcl::mathfunc::min {*}[lmap area $areas {lindex $area $i}]}] \
+      {*}[lmap i {2 3} {tcl::mathfunc::max {*}[lmap area $areas {lindex $area $i}]}]]
+  }
+  set near_count 0
   set held {}
   set copies {}
   set cleared 0
@@ -293,7 +292,7 @@ if {$step eq "route"} {
     if {[dict exists $released [$net getName]]} continue
     set wire [$net getWire]
     set shapes [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
-    if {$near > 0 && [llength $grown] && [near_guides $shapes]} {
+    if {[llength $areas] && [near_areas $shapes $areas $bound]} {
       dict set released [$net getName] 1
       incr near_count
       continue
@@ -329,7 +328,7 @@ if {$step eq "route"} {
       incr shape_count
     }
   }
-  puts "ECO route: [llength $areas] guides of the touched nets, $near_count nets near them released (margin $near um)"
+  puts "ECO route: $near_count nets released within $near um of [llength $areas] guides of the touched nets"
   puts "ECO route: attempt $attempt, [llength $held] nets held as special with $shape_count wire shapes,\
     wires of $cleared touched nets removed, [dict size $released] nets released"
 
@@ -344,22 +343,17 @@ if {$step eq "route"} {
   # A violation that the held wires keep open does not close in later
   # iterations (run e8's first attempt kept one short through all 64, 23
   # minutes); 24 iterations, then release, serve better.
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $result_dir/9_eco_drc.rpt -droute_end_iter 24 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {$failed} {
+  if {[catch {detailed_route -output_drc $result_dir/9_eco_drc.rpt -droute_end_iter 24 -verbose 1} message]} {
     utl::error FLW 93 "ECO route: the detailed route of the touched nets stopped: $message"
   }
   set file [open $result_dir/9_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  set report [read $file]
   close $file
+  set violations [regexp -all -line {^\s*violation type:} $report]
   if {$violations} {
     # The held nets that the violations name are released for the next
     # attempt, up to the third; make runs the step again while
     # 9_eco_route_again.txt exists.
-    set file [open $result_dir/9_eco_drc.rpt]
-    set report [read $file]
-    close $file
     set names {}
     foreach {line sources} [regexp -all -inline -line {^\s*srcs:\s*(.*)$} $report] {
       foreach source $sources {
@@ -371,7 +365,7 @@ if {$step eq "route"} {
       }
     }
     if {$attempt >= 3 || ![dict size $names]} {
-      utl::error FLW 94 "ECO route: attempt $attempt left $violations violations and names no net to release; see 9_eco_drc.rpt"
+      utl::error FLW 94 "ECO route: attempt $attempt of 3 left $violations violations, naming [dict size $names] held nets; see 9_eco_drc.rpt"
     }
     set file [open $result_dir/9_eco_route_released.txt a]
     puts $file [join [dict keys $names] \n]
@@ -401,7 +395,6 @@ if {$step eq "route"} {
       $copy setIsJumper $jumper
       $copy setIsConnectedToTerm $terminal
     }
-    set wire [$net getWire]
     # Compared by layer and via names and coordinates
     set now [expr {$wire eq "NULL" ? {} : [lmap shape [wire_shapes $wire] {lreplace $shape 1 1}]}]
     set before [lmap shape $shapes {lreplace $shape 1 1}]
