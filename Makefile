@@ -399,14 +399,17 @@ $(ECO_PD)/1_synth.v: $(ECO_STAMP)/synth $(ECO_SRC)/design.json
 # The ECO stage. The patch plan comes from the fan-in cones of the changed
 # register in release 1.2's final database and in the patched netlist
 # (eco/ro_write_error/find_patch.py). The edit step adds its cells in filler
-# space and reconnects the load pin; the touched nets are then routed around
-# the kept wires by release 1.2's route step, timed in both modes, and filled.
-# That route lays out some neighbours and the clock trunk nets again (run e7).
-# ECO_ROUTE_HELD=1 routes them instead with every other net held as a special
-# net (the route step of eco.tcl), falling back to release 1.2's step should
-# it stop; in run e8 that route left 7 corner-spacing violations against held
-# wires, which the router did not report, so it is off by default.
-ECO_ROUTE_HELD ?= 0
+# space and reconnects the load pin; the route step of eco.tcl then routes
+# the touched nets with the 14 nets that carry a non-default rule (the clock
+# tree's root and trunk nets) held as special nets and every other net left
+# regular with its wire (ECO_ROUTE_HOLD=ndr); the result is timed in both
+# modes and filled. Release 1.2's route step around the kept wires
+# (ECO_ROUTE_HELD=0, runs e7 and f16) laid out those 14 nets again with the
+# touched ones; holding every net (ECO_ROUTE_HOLD=all, run e8) left
+# corner-spacing violations against held wires that the router did not
+# report. Should the held route stop, release 1.2's route step runs.
+ECO_ROUTE_HELD ?= 1
+ECO_ROUTE_HOLD ?= ndr
 ECO_REGISTER := cfg_bresp\[1\]$$_SDFFE_PP0P_
 ECO_ENV := RESULT_DIR=$(ECO_PD)
 ECO_SCRIPTS := eco/$(ECO_NAME)/cone.tcl eco/$(ECO_NAME)/find_patch.py eco/$(ECO_NAME)/eco.tcl flow/eco.tcl flow/eco_route.tcl \
@@ -431,7 +434,7 @@ $(ECO_PD)/final.gds: $(ECO_STAMP)/eco
 	held=$(ECO_ROUTE_HELD); \
 	for attempt in 1 2 3; do \
 	  [ "$$held" = 1 ] || break; \
-	  ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl \
+	  ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_HOLD=$(ECO_ROUTE_HOLD) $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl \
 	    > $(ECO_PD)/logs/9_eco_route_held_$$attempt.log || { tail -n 3 $(ECO_PD)/logs/9_eco_route_held_$$attempt.log; held=0; break; }; \
 	  [ -f $(ECO_PD)/9_eco_route_again.txt ] || break; \
 	done; \

@@ -170,10 +170,12 @@ if {$step eq "edit"} {
 # Detailed route of the touched nets alone. The release 1.2 route step
 # keeps the other nets' wires, but the router still lays out again the
 # nets whose wires it finds in its way (run e7: 14 clock trunk nets and 9
-# signal nets besides the 7 touched ones). Here every other net is held:
-# for the route it becomes a special net whose wire shapes are copied into
-# special wires, which the router takes as fixed, and afterwards the copies
-# go and the nets are regular again, with their own wires and guides. Each
+# signal nets besides the 7 touched ones; the 14 are the nets with a
+# non-default rule). Here other nets are held (ECO_ROUTE_HOLD, below, says
+# which): for the route a held net becomes a special net whose wire shapes
+# are copied into special wires, which the router takes as fixed, and
+# afterwards the copies go and the nets are regular again, with their own
+# wires and guides. Each
 # held net's wire shapes are compared before and after, so that no held
 # wire can change unseen. ECO_STEP=route writes 9_eco.odb, 9_eco.spef and the
 # status "applied", or stops with an error.
@@ -243,6 +245,18 @@ if {$step eq "route"} {
   # net's global-route guide. In run e9 (0.1 um, 457 nets) the router laid
   # many of them out again and sign-off found 21 misses.
   set near [expr {[info exists ::env(ECO_ROUTE_NEAR)] ? $::env(ECO_ROUTE_NEAR) : 0}]
+  # ECO_ROUTE_HOLD says which nets are held: "all" (the default, runs e8 and
+  # e9) or "ndr", the nets with a non-default rule alone. Release 1.2's route
+  # step laid out again exactly the 14 nets with a non-default rule, the
+  # clock tree's root and trunk nets, which lie away from the change (run e7,
+  # by a comparison of the start and final DEFs); with "ndr" they are held
+  # and every other net stays a regular net with its wire, so that the
+  # router checks every rule against it and may move it where the touched
+  # nets need room.
+  set hold [expr {[info exists ::env(ECO_ROUTE_HOLD)] ? $::env(ECO_ROUTE_HOLD) : "all"}]
+  if {$hold ni {all ndr}} {
+    utl::error FLW 97 "ECO route: ECO_ROUTE_HOLD is '$hold', not all or ndr"
+  }
   set grow [expr {int($near * [$block getDbUnitsPerMicron])}]
   set areas {}
   foreach name [dict keys $touched] {
@@ -276,6 +290,7 @@ if {$step eq "route"} {
       {*}[lmap i {2 3} {tcl::mathfunc::max {*}[lmap area $areas {lindex $area $i}]}]]
   }
   set near_count 0
+  set regular 0
   set held {}
   set copies {}
   set cleared 0
@@ -290,6 +305,10 @@ if {$step eq "route"} {
       continue
     }
     if {[dict exists $released [$net getName]]} continue
+    if {$hold eq "ndr" && [$net getNonDefaultRule] eq "NULL"} {
+      incr regular
+      continue
+    }
     set wire [$net getWire]
     set shapes [expr {$wire eq "NULL" ? {} : [wire_shapes $wire]}]
     if {[llength $areas] && [near_areas $shapes $areas $bound]} {
@@ -330,7 +349,8 @@ if {$step eq "route"} {
   }
   puts "ECO route: $near_count nets released within $near um of [llength $areas] guides of the touched nets"
   puts "ECO route: attempt $attempt, [llength $held] nets held as special with $shape_count wire shapes,\
-    wires of $cleared touched nets removed, [dict size $released] nets released"
+    wires of $cleared touched nets removed, [dict size $released] nets released, $regular nets without a non-default rule left\
+    regular (hold: $hold)"
 
   # With release 1.2's access points in the database, the router crashed
   # while writing its own back (signal 11 in dbITerm::setAccessPoint, run
@@ -343,7 +363,10 @@ if {$step eq "route"} {
   # A violation that the held wires keep open does not close in later
   # iterations (run e8's first attempt kept one short through all 64, 23
   # minutes); 24 iterations, then release, serve better.
-  if {[catch {detailed_route -output_drc $result_dir/9_eco_drc.rpt -droute_end_iter 24 -verbose 1} message]} {
+  # With every net but the held ones free to move (hold "ndr"), the router
+  # gets release 1.2's route step's 64.
+  set iterations [expr {$hold eq "ndr" ? 64 : 24}]
+  if {[catch {detailed_route -output_drc $result_dir/9_eco_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
     utl::error FLW 93 "ECO route: the detailed route of the touched nets stopped: $message"
   }
   set file [open $result_dir/9_eco_drc.rpt]
@@ -423,7 +446,8 @@ if {$step eq "route"} {
   write_db $result_dir/9_eco.odb
   extract_both $result_dir/9_eco.spef
   set file [open $result_dir/9_eco_status.txt w]
-  puts $file "applied: $change (detailed route of the [dict size $touched] touched nets in attempt $attempt, [dict size $released] nets released\
+  set how [expr {$hold eq "ndr" ? "the $regular nets without a non-default rule left regular with their wires, " : ""}]
+  puts $file "applied: $change (detailed route of the [dict size $touched] touched nets in attempt $attempt, $how[dict size $released] nets released\
     ($near_count near the touched nets' guides, the rest named by violations), [llength $held] other nets held as special\
     nets, their wires unchanged)"
   close $file
