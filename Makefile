@@ -494,11 +494,21 @@ signoff:
 	@touch $(SUMMARY)
 	$(call signoff_part,gds,$(SIGNOFF_DIR)/gds.log,$(MAKE) final)
 	$(call signoff_part,eco,$(PD)/9_eco_status.txt,cat $(PD)/9_eco_status.txt && grep -Eq '^(applied|not needed)' $(PD)/9_eco_status.txt)
-	$(call signoff_part,views,$(SIGNOFF_DIR)/views.log,$(MAKE) views)
-	-$(MAKE) -j 3 signoff-command signoff-hold signoff-checks
-	$(call signoff_part,eco-stage,$(ECO_PD)/9_eco_status.txt,$(MAKE) eco-ro-write-error && cat $(ECO_PD)/9_eco_status.txt $(ECO_PD)/9_eco_check_*.txt)
+	-$(MAKE) -j 2 signoff-release-1-2 signoff-eco-stage
 	-$(MAKE) -j 3 eco-signoff-views eco-signoff-command eco-signoff-checks
 	@! grep -q '^FAIL' $(SUMMARY)
+
+# Release 1.2's views, sign-off and own checks run beside the ECO stage,
+# which reads only release 1.2's final database and writes under $(ECO_PD)
+# (run f16 started the stage by hand at that point and saved an hour; its
+# detailed route and release 1.2's sign-off run fit in memory side by side).
+.PHONY: signoff-release-1-2 signoff-eco-stage
+signoff-release-1-2:
+	$(call signoff_part,views,$(SIGNOFF_DIR)/views.log,$(MAKE) views)
+	-$(MAKE) -j 3 signoff-command signoff-hold signoff-checks
+
+signoff-eco-stage:
+	$(call signoff_part,eco-stage,$(ECO_PD)/9_eco_status.txt,$(MAKE) eco-ro-write-error && cat $(ECO_PD)/9_eco_status.txt $(ECO_PD)/9_eco_check_*.txt)
 
 # Release 1.3's parts, after release 1.2's. None of them runs without the
 # ECO stage's part, since the views and checks would otherwise build the ECO
