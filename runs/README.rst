@@ -320,6 +320,18 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - 7 corner-spacing misses (routing), 3 M3.S.6 markers (drc)
      - 8,219
+   * - :doc:`e8_eco_held_route` (e10)
+     - 4eea734 (ECO route step by hand on e8's edited database)
+     - release 1.3 ECO routed with only the 14 nets with a non-default rule held: router 0
+       violations at its fourth iteration; ``--only routing,drc,frozen,goals`` passed routing, drc
+       and frozen with nets_rerouted 10 against 14; made make's default
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 routing, 0 DRC
+     - 8,219
    * - :doc:`f16_release_1_3`
      - acd7834, moved to 1768d04 and 65e1dc0 before the ECO's parts (release 1.3)
      - ``make signoff`` from a clean clone: release 1.2 rebuilt byte for byte as in run f15, SIGNOFF
@@ -418,8 +430,9 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not applicable
 
 Pictures: ``f16_eco_cells.png`` shows the two cells of the release 1.3 ECO, framed in red, on M1 to
-M3 of run f16's final GDS, and ``e8_eco_cells.png`` the same cells on run e8's, routed with every
-other net held. ``f15_units.png`` is run f15's (release 1.2) final layout with the standard cells coloured
+M3 of run f16's final GDS, ``e8_eco_cells.png`` the same cells on run e8's, routed with every
+other net held, and ``e10_eco_cells.png`` on run e10's, routed with the nets with a non-default
+rule held. ``f15_units.png`` is run f15's (release 1.2) final layout with the standard cells coloured
 by unit and the SRAMs named, and ``f15_clock_tree.png`` its clk_core tree over the floorplan; both
 are byte for byte the same as run f14's ``f14_units.png`` and ``f14_clock_tree.png``, and
 ``f13_units.png`` and ``f13_clock_tree.png`` are run f13's. ``f10_units.png`` is run f10's (release 1.1) final layout with the standard cells

@@ -1,5 +1,5 @@
-e8: release 1.3 ECO routed with every other net held
-=====================================================
+e8: release 1.3 ECO routed with other nets held (runs e8, e9 and e10)
+=====================================================================
 
 Run e8 tried a new route step for the release 1.3 ECO on the build in ``build/`` (release 1.2's final
 database from run f15, md5 ``4d08e2d1``, and the ECO's edited database ``9_eco_placed.odb``, md5
@@ -142,3 +142,73 @@ hold, scan shift, four-state reset), the hand-off views and the release run. Run
 the database of the old route.
 
 ``runs/e8_eco_cells.png`` is the picture of the two cells on e8's final GDS.
+
+Third form: only the nets with a non-default rule held (e10)
+-------------------------------------------------------------
+
+The nets that release 1.2's route step laid out again beside the touched ones (run e7) were 14
+clock trunk nets and 9 signal nets. A listing of the nets with a non-default rule in release 1.2's
+final database gave exactly those 14 clock nets (``net496``, ``net496_regs``, ``clk_core_regs`` and
+the ``clknet_0`` and ``clknet_1`` nets of clk_core, clk_core_regs, clk_hdmi, clk_pass and clk_sdi,
+rules ``CTS_NDR_0`` to ``CTS_NDR_6``). The router lays out again every net with a non-default rule
+in that step, wherever it lies. The step's third form (``ECO_ROUTE_HOLD=ndr``, commit 4eea734)
+holds those 14 nets alone, as special nets with their 336 wire shapes copied, and leaves the
+56,394 other nets regular with their wires, so that the router checks every rule against them and
+may move them where the touched nets need room. It was run by hand on e8's edited database
+(``9_eco_placed.odb``, md5 ``b8f4b4bb``) in a folder of its own, at 64 iterations::
+
+   ECO route: attempt 1, 14 nets held as special with 336 wire shapes, wires of 0 touched nets
+   removed, 0 nets released, 56394 nets without a non-default rule left regular (hold: ndr)
+   [INFO DRT-0199]   Number of violations = 31.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 04:47:58, elapsed time = 00:38:45, memory = 23759.74 (MB), peak = 26251.63 (MB)
+
+The held wires were unchanged. The flow's timing summary was again release 1.2's own (SS setup
++33.2, SS hold +13.6, FF setup +172.8, FF hold -5.7 ps on one endpoint, with both corners in one
+session). The touched nets' worst slacks on the ECO's extraction, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+     - Slew, capacitance
+   * - func
+     - +1,175.5
+     - +65.8
+     - +1,445.6
+     - +32.9
+     - 0, 0
+   * - shift
+     - +4,301.0
+     - +65.8
+     - +4,571.1
+     - +29.6
+     - 0, 0
+
+The check, finish and GDS commands of the stage then ran, and the final database and GDS were
+copied into ``build/eco_ro_write_error/pd``. ``signoff run signoff/loess_h2s_ro_write_error.toml -j 6
+--only routing,drc,frozen,goals`` gave::
+
+   PASS  frozen       5 of 5 items passed
+   PASS  routing      6 of 6 items passed
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  drc          3 of 3 items passed
+
+with ``nets_rerouted`` 10, ``cells_added`` 2, ``cells_moved`` 0, ``router_violations`` 0 and
+``drc_violations`` 0. Goals reported an error only because a run limited by ``--only`` measures no
+bench or die-area figure. A comparison of the NETS sections of release 1.2's and e10's final DEFs
+found the same ten: the two new nets, the five touched nets that existed before, and three
+neighbours (``_22142_``, ``_22352_`` and ``net6411``). The routing note means that sign-off judged the
+14 held clock nets by the LEF's spacing, not by their double-spacing rule; their wires are release
+1.2's, unchanged.
+
+This form meets the goal and the layout rules, so make's ECO stage runs it by default (commit
+4eea734), with release 1.2's route step as the fall-back should it stop, and ``signoff/pending``
+lost its ``nets_rerouted`` row (commit 192d37d). Run f17 is its clean run. ``runs/e10_eco_cells.png``
+is the picture of the two cells on e10's final GDS.

@@ -20,8 +20,9 @@ release 1.2, and the change is a set of patches in `eco/ro_write_error/` that ma
 under `build/`. The ECO stage (`make eco-ro-write-error`) synthesizes the patched copy with the
 frozen settings, finds the smallest patch of the write-response decode by comparing the changed
 register's fan-in cones, adds its two cells in filler space beside their logic, reconnects one pin,
-routes the seven touched nets around every other wire with release 1.2's route step and times them
-in both modes at SS and FF. Its own sign-off configuration, `signoff/loess_h2s_ro_write_error.toml`,
+routes the seven touched nets while the 14 nets with a non-default rule (the clock tree's root and
+trunk nets) are held and every other net keeps its wire unless the router must move it, and times
+them in both modes at SS and FF. Its own sign-off configuration, `signoff/loess_h2s_ro_write_error.toml`,
 judges the patched copy and the ECO's layout against the same limits, with a [frozen] table that
 holds placement, clock tree, pins, pin order and outline to release 1.2's final database.
 
@@ -41,9 +42,14 @@ the same goal alone. A later commit folds the two GDS recipes and the two sign-o
 the Makefile into one each and leaves one Liberty translator in the patch finder; it was checked by
 the same patch plan from run f16's cones and the same make commands, not by another make signoff. CI (`.ci/run`) passed on commit baa0291 in a fresh clone with an
 empty HOME in 65 minutes, beside run f16, and on commits a63522a (the held route step) and cf6a90b in 22 and 25
-minutes. Since a63522a, the ECO stage's route with every other net held (run e8) is in
-`eco/ro_write_error/eco.tcl` but off by default, so `make signoff` runs the same commands as in run
-f16.
+minutes. Since commit 4eea734 the ECO stage routes the touched nets with the 14 nets that carry a
+non-default rule (the clock tree's root and trunk nets) held and every other net regular with its
+wire. Run e10 (record `runs/e8_eco_held_route.rst`, by hand on run f16's build) gave 10 nets
+rerouted against the goal of 14, and sign-off's routing, drc and frozen checks passed on it, so
+`signoff/pending` no longer lists the goal (commit 192d37d). Since commit b29294b, `make signoff`
+runs the ECO stage beside release 1.2's views, sign-off and own checks. CI passed on b29294b in a
+fresh clone with an empty HOME in 28 minutes. A clean `make signoff` of that commit (run f17) has
+not yet given its verdict, so release 1.3 is not yet signed off.
 
 ## Release 1.2
 
@@ -104,18 +110,16 @@ within its insertion, skew, register spread and macro lead limits, setup and hol
 every corner with both aims met, slew and capacitance at every corner, global and detailed routing
 without violations, the post-route ECO (applied in run f15 by a route of the touched nets alone),
 the power grid within its drop limit, the GDS, the cfg_clk port 25.7 ps ahead of the clk_cfg
-register mean at SS, and the hand-off views with their checks. `signoff/pending` lists only release 1.3's `nets_rerouted` goal.
+register mean at SS, and the hand-off views with their checks. `signoff/pending` is empty since commit 192d37d.
 
 Open or not established:
 
-* Release 1.3's ECO route laid out 25 nets again against the goal of 14: the 7 it touched, the
-  clock trunk nets of every domain and nine neighbouring nets. The row stands in `signoff/pending`.
-  Run e8 (record `runs/e8_eco_held_route.rst`, steps by hand on the build of run f16's commits)
-  routed the touched nets with every other net held as a special net: the goal was met (8 nets),
-  but the ECO level's sign-off failed routing and drc on 7 corner-spacing misses between routed
-  nets and held neighbours, which the router had not reported. `make` therefore keeps the old
-  route; the held route runs with `ECO_ROUTE_HELD=1`. Releasing the 457 held nets near the touched
-  nets' guides (`ECO_ROUTE_NEAR=0.1`, run e9 in the same record) made it worse: 21 routing misses.
+* Release 1.3's ECO route in run f16 laid out 25 nets again against the goal of 14: the 7 it
+  touched, the 14 nets with a non-default rule (the clock trunk nets of every domain) and nine
+  neighbouring nets. Holding every other net (run e8) met the goal but left 7 corner-spacing misses
+  that the router had not reported; releasing the 457 held nets near the touched nets (run e9) left
+  21. Holding only the 14 nets with a non-default rule (run e10, make's default since 4eea734) gave
+  10 nets and passed routing, drc and frozen; it has not yet been judged by a clean `make signoff`.
 
 * The route step's retry on DRT-1231 (the nets of the named pins removed too, up to three routes)
   and its full route as the last fall-back have run only with a stand-in for the router (record
