@@ -320,6 +320,18 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - 7 corner-spacing misses (routing), 3 M3.S.6 markers (drc)
      - 8,219
+   * - :doc:`f17_release_1_3`
+     - b29294b
+     - ``make signoff`` from a clean clone: release 1.2 byte for byte run f15's, SIGNOFF PASS, 29
+       passed; ECO applied with the database of run e10; every own check of both levels passed;
+       the ECO level's sign-off command refused ``--record`` with ``--release`` and did not run
+     - +35.8 (release 1.2 at sign-off)
+     - not recorded
+     - 0 (setup)
+     - +8.7 (FF, release 1.2)
+     - not recorded
+     - 0 routing, 0 DRC (release 1.2; ECO database: run e10)
+     - 8,219
    * - :doc:`e8_eco_held_route` (e10)
      - 4eea734 (ECO route step by hand on e8's edited database)
      - release 1.3 ECO routed with only the 14 nets with a non-default rule held: router 0

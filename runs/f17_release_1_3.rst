@@ -1,0 +1,52 @@
+f17: make signoff of release 1.3 with the ECO route that holds the nets with a non-default rule
+=================================================================================================
+
+Run f17 is ``make signoff RUN_NAME=f17 "ECO_SIGNOFF_FLAGS=--record --release"`` in a fresh clone of
+commit b29294b beside a copy of the documents, with an empty build folder, and nothing was done to
+it from outside. It started at 20:25 and ended at 00:50 with exit status 2, after 4 hours 25
+minutes; the ECO stage ran beside release 1.2's views and sign-off, as make now schedules it.
+
+Release 1.2
+-----------
+
+``5_place`` (7a5dfdae), ``8_route`` (aab1be2b) and ``final.odb`` (4d08e2d1) are byte for byte run
+f15's. Release 1.2's sign-off gave **SIGNOFF PASS**, 29 passed (frozen, antenna, rebuilt, levels and
+faults do not apply), setup +35.8 ps, hold +8.7 ps, 146.49 mW, and the record check passed. Every
+own check of release 1.2 passed: views, hold buffers, SLVT share, utilization, shift hold, clocks,
+floorplan, constraints, four-state reset and scan shift.
+
+The ECO
+-------
+
+The edited database is byte for byte run e10's (``9_eco_placed.odb`` b8f4b4bb), and so is the final
+database (``final.odb`` 274285c7), so the route of the touched nets with the 14 nets with a
+non-default rule held gave the same result as in run e10::
+
+   applied: 2 cells of the patch plan, 1 pin reconnected, 7 nets touched (detailed route of the 7
+   touched nets in attempt 1, the 56394 nets without a non-default rule left regular with their
+   wires, 0 nets released ..., 14 other nets held as special nets, their wires unchanged)
+
+The touched nets' worst slacks: func SS setup +1,175.5, SS hold +65.8, FF setup +1,445.6, FF hold
++32.9 ps; shift FF hold +29.6 ps; no slew or capacitance miss. Run e10's ``--only
+routing,drc,frozen,goals`` on this same database passed routing, drc and frozen with nets_rerouted
+10, cells_added 2 and cells_moved 0 (record ``runs/e8_eco_held_route.rst``).
+
+Every own check of the ECO level passed: SLVT share, utilization 55.85%, shift hold at FF +8.7 ps
+on every chain, every clock limit, the constraint and supply check, the four-state reset run of the
+patched RTL, the scan shift of all 20 chains, the views with the LEF equal to release 1.2's, and the
+hold buffers (6,249, 7.76%). The views' manifest names release 1.3, run f17 and commit b29294b. The
+largest change of any arc of the timing models against release 1.2 is +0.41 ps
+(``pass_out[282]``, func SS; ``cfg_bresp[1]`` +0.23 ps).
+
+What failed
+-----------
+
+The ECO level's sign-off command did not run. Given ``--record`` and ``--release`` together it
+stopped at once with::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so make's eco-signoff part failed, and make signoff exited 2. The record must be written by a run
+of its own and the release run must follow it on the same build, as in run f16. ``signoff run
+signoff/loess_h2s_ro_write_error.toml -j 12 --record`` was started on this build at 02:13; its
+verdict is not part of this record. Release 1.3 is therefore not signed off by this run.

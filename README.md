@@ -48,8 +48,12 @@ wire. Run e10 (record `runs/e8_eco_held_route.rst`, by hand on run f16's build) 
 rerouted against the goal of 14, and sign-off's routing, drc and frozen checks passed on it, so
 `signoff/pending` no longer lists the goal (commit 192d37d). Since commit b29294b, `make signoff`
 runs the ECO stage beside release 1.2's views, sign-off and own checks. CI passed on b29294b in a
-fresh clone with an empty HOME in 28 minutes. A clean `make signoff` of that commit (run f17) has
-not yet given its verdict, so release 1.3 is not yet signed off.
+fresh clone with an empty HOME in 28 minutes. Run f17, a clean `make signoff` of b29294b (record
+`runs/f17_release_1_3.rst`), rebuilt release 1.2 byte for byte (SIGNOFF PASS, 29 passed), applied the
+ECO with a final database byte for byte run e10's, and passed every own check of both levels, but
+the ECO level's sign-off command did not run: it refuses `--record` and `--release` in one run,
+which the run was given, so make exited 2. Release 1.3 is still not signed off; its sign-off needs
+a recording run and then a release run on that build.
 
 ## Release 1.2
 
