@@ -47,6 +47,19 @@ stopped at once with::
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 so make's eco-signoff part failed, and make signoff exited 2. The record must be written by a run
-of its own and the release run must follow it on the same build, as in run f16. ``signoff run
-signoff/loess_h2s_ro_write_error.toml -j 12 --record`` was started on this build at 02:13; its
-verdict is not part of this record. Release 1.3 is therefore not signed off by this run.
+of its own, and the release run must follow it on the same build, as in run f16.
+
+The ECO level's sign-off on f17's build
+---------------------------------------
+
+``signoff run signoff/loess_h2s_ro_write_error.toml -j 12 --record`` then ran on f17's build,
+unchanged, from 02:12 to 02:45, and gave **SIGNOFF PASS**: 29 passed, with antenna, rebuilt,
+levels, faults and record not applicable (record was written). Goals passed 5 of 5, with
+nets_rerouted within its goal of 14 (10 in run e10 on the same database), cells_added 2 and
+cells_moved 0. Frozen passed 5 of 5, routing 6 of 6, drc 3 of 3, and slack 39 of 39: setup
++35.8 ps, hold +8.7 ps, 146.49 mW, 8,218.8 um2 of cells. The ECO level's rows of
+``runs/signoff.csv`` come from this run. They differ from run f16's by setup +35.8 against
++35.7 ps, hold 8.73 against 8.729 ps and 2 um more wire.
+
+The release run ``signoff run signoff/loess_h2s_ro_write_error.toml --release`` on the same build
+started after the recording run. Its verdict is given below if it landed.

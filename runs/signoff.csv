@@ -23,11 +23,11 @@ loess_h2s_ro_write_error,core_area_um2,49308.8
 loess_h2s_ro_write_error,die_area_um2,50299.5
 loess_h2s_ro_write_error,excepted_endpoints,670
 loess_h2s_ro_write_error,exceptions,22
-loess_h2s_ro_write_error,hold_slack_ns,0.008729
+loess_h2s_ro_write_error,hold_slack_ns,0.00873
 loess_h2s_ro_write_error,max_delays_ns,6.35017
 loess_h2s_ro_write_error,period_ns,0.888889
 loess_h2s_ro_write_error,power_mw,146.493
-loess_h2s_ro_write_error,setup_slack_ns,0.035734
+loess_h2s_ro_write_error,setup_slack_ns,0.035803
 loess_h2s_ro_write_error,synth_cells,43074
 loess_h2s_ro_write_error,timed_endpoints,49655
-loess_h2s_ro_write_error,wire_length_um,615768
+loess_h2s_ro_write_error,wire_length_um,615770
