@@ -26,7 +26,7 @@ them in both modes at SS and FF. Its own sign-off configuration, `signoff/loess_
 judges the patched copy and the ECO's layout against the same limits, with a [frozen] table that
 holds placement, clock tree, pins, pin order and outline to release 1.2's final database.
 
-Release 1.3 is not signed off. Run f16, `make signoff` from a fresh clone with an empty build
+Before run f17, release 1.3 was not signed off. Run f16, `make signoff` from a fresh clone with an empty build
 folder (record `runs/f16_release_1_3.rst`), rebuilt release 1.2 byte for byte as run f15 built it,
 and its sign-off gave **SIGNOFF PASS** again (29 passed). The ECO level gave **SIGNOFF OPEN**: 28
 checks passed, and the goal on `nets_rerouted` is missed (25 against 14), because the ECO's route
