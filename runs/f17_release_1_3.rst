@@ -61,5 +61,8 @@ cells_moved 0. Frozen passed 5 of 5, routing 6 of 6, drc 3 of 3, and slack 39 of
 ``runs/signoff.csv`` come from this run. They differ from run f16's by setup +35.8 against
 +35.7 ps, hold 8.73 against 8.729 ps and 2 um more wire.
 
-The release run ``signoff run signoff/loess_h2s_ro_write_error.toml --release`` on the same build
-started after the recording run. Its verdict is given below if it landed.
+The release run ``signoff run signoff/loess_h2s_ro_write_error.toml -j 12 --release`` then ran on
+the same build from 03:50 to 04:19 and gave **SIGNOFF PASS**: 30 passed, record among them against
+the rows just written, with antenna, rebuilt, levels and faults not applicable. Release 1.3 is
+signed off on run f17's build. ``make signoff`` itself exited 2 at this commit, for the reason
+above, so a make signoff that passes the ECO level's part at one commit is still to be seen.

@@ -54,8 +54,10 @@ ECO with a final database byte for byte run e10's, and passed every own check of
 ECO-level sign-off command did not run in make, because it refuses `--record` and `--release` in
 one run, which the run was given, so make exited 2. The same command with `--record` alone, run
 on f17's build right after, gave **SIGNOFF PASS** for release 1.3, 29 passed, goals among them
-(`runs/signoff.csv` holds its rows). The release run on that build is `signoff run
-signoff/loess_h2s_ro_write_error.toml --release`; its verdict is in the record if it landed.
+(`runs/signoff.csv` holds its rows). The release run on that build, `signoff run
+signoff/loess_h2s_ro_write_error.toml --release`, gave **SIGNOFF PASS**, 30 passed. Release 1.3 is
+therefore signed off on run f17's build (commit b29294b). CI passed on commit bfdae68 in a fresh
+clone with an empty HOME in 30 minutes.
 
 ## Release 1.2
 
@@ -122,8 +124,9 @@ Open or not established:
 
 * Release 1.3's goal on rerouted nets is met only since run e10 (10 nets; run f16 gave 25). The
   clean `make signoff` of that route (run f17) did not run the ECO level's sign-off in make, for
-  the reason above. Its verdict came from a separate run on the same build, so the make part is
-  not yet seen to pass.
+  the reason above. Its verdicts came from separate runs on the same build, so make signoff
+  has not yet been seen to pass the ECO level's part at one commit. Set `ECO_SIGNOFF_FLAGS=--record`
+  alone, then run the release afterwards.
 
 * The route step's retry on DRT-1231 (the nets of the named pins removed too, up to three routes)
   and its full route as the last fall-back have run only with a stand-in for the router (record
