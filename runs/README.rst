@@ -324,7 +324,9 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - b29294b
      - ``make signoff`` from a clean clone: release 1.2 byte for byte run f15's, SIGNOFF PASS, 29
        passed; ECO applied with the database of run e10; every own check of both levels passed;
-       the ECO level's sign-off command refused ``--record`` with ``--release`` and did not run
+       the ECO level's sign-off command refused ``--record`` with ``--release`` and did not run in
+       make; run by hand on the same build, ``--record`` gave SIGNOFF PASS (29 passed) and
+       ``--release`` SIGNOFF PASS (30 passed)
      - +35.8 (release 1.2 at sign-off)
      - not recorded
      - 0 (setup)

@@ -81,12 +81,14 @@ spread and macro lead targets, which the sign-off command does not measure.
 
 ## Status
 
-The table gives each target of the specification with the figure of run f16 for release 1.3. Where
-release 1.2 (runs f15 and f16) differs, its figure follows in parentheses.
+The table gives each target of the specification with the figure of run f16 for release 1.3,
+except where a row names run f17 or e10. Run f17's ECO database differs from run f16's only in the
+route of the touched nets and three neighbours; its sign-off gave setup +35.8 ps and hold +8.7 ps.
+Where release 1.2 (runs f15 and f16) differs, its figure follows in parentheses.
 
-| Target | Limit | Measured in run f16 (release 1.3) |
+| Target | Limit | Measured (release 1.3) |
 |---|---|---|
-| Sign-off in both modes at every corner | SIGNOFF PASS | Release 1.3 (run f17's build, recording run): SIGNOFF PASS, 29 passed; release 1.2 (run f17): SIGNOFF PASS, 29 passed |
+| Sign-off in both modes at every corner | SIGNOFF PASS | Release 1.3 (run f17's build): SIGNOFF PASS, 29 passed, and 30 in the release run; release 1.2 (run f17): SIGNOFF PASS, 29 passed |
 | Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +35.7 ps worst (func, SS; 1.2 +35.8), on the scan input `scan_in[13]` timed against clk_core; TT +120.9 ps, FF +170.1 ps; shift +2,377.9 ps |
 | Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +18.9 ps SS (1.2 +18.6), +17.7 ps TT, +8.7 ps FF; shift +31.5 ps SS, +18.0 ps TT, +8.7 ps FF |
 | Placed cells | about 48,000 | 53,933 standard cells besides taps and fill, 8,218.8 um2 (1.2: 53,931, 8,218.6 um2) |
