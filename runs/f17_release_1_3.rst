@@ -36,7 +36,8 @@ on every chain, every clock limit, the constraint and supply check, the four-sta
 patched RTL, the scan shift of all 20 chains, the views with the LEF equal to release 1.2's, and the
 hold buffers (6,249, 7.76%). The views' manifest names release 1.3, run f17 and commit b29294b. The
 largest change of any arc of the timing models against release 1.2 is +0.41 ps
-(``pass_out[282]``, func SS; ``cfg_bresp[1]`` +0.23 ps).
+(``pass_out[282]``, func SS; ``cfg_bresp[1]`` +0.23 ps). The picture of the ECO's cells is
+``e10_eco_cells.png``, drawn from run e10's GDS, whose database is byte for byte this run's.
 
 What failed
 -----------
