@@ -60,13 +60,13 @@ module hdmi_input (
   always_ff @(posedge clk) begin
     if (reset) begin
       de <= 1'b0;
-      hsync <= 1'b0;
-      vsync <= 1'b0;
+      hsync <= 1'b1;
+      vsync <= 1'b1;
       packet_valid <= 1'b0;
       packet_first <= 1'b0;
       de_previous <= 1'b0;
-      hsync_previous <= 1'b0;
-      vsync_previous <= 1'b0;
+      hsync_previous <= 1'b1;
+      vsync_previous <= 1'b1;
     end else begin
       de <= hdmi_de;
       hsync <= hdmi_hsync;
@@ -79,7 +79,9 @@ module hdmi_input (
     end
   end
 
-  // Line and frame marks. A line that is already running when the reset ends gets no mark.
+  // Line and frame marks. A line that is already running when the reset ends gets no mark. The
+  // syncs leave reset high, so a sync that is high at the release gives no edge until it has
+  // been low.
   always_ff @(posedge clk) begin
     if (reset) begin
       de_low_seen <= 1'b0;

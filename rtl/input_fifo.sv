@@ -2,8 +2,12 @@
 // Pointers cross as Gray code through two-flop synchronizers, and each side publishes its
 // pointer one cycle after moving it, so the other side sees it only once the macro write or
 // read behind it has happened. The read side prefetches into a two-entry output buffer, so an
-// entry is presented with fifo_valid and leaves on fifo_ready without a read bubble.
-module input_fifo (
+// entry is presented with fifo_valid and leaves on fifo_ready without a read bubble. A frame's
+// first beat also flips a flag that crosses on its own, which gives clk_core the start event at a
+// fixed distance from the input raster, however many entries are queued ahead of the beat.
+module input_fifo
+  import loess_pkg::*;
+(
   input  logic         write_clk,
   input  logic         write_reset,
   input  logic         write_valid,
@@ -15,12 +19,17 @@ module input_fifo (
   input  logic         read_reset,
   output logic         fifo_valid,
   output logic [127:0] fifo_entry,
-  input  logic         fifo_ready
+  input  logic         fifo_ready,
+  output logic         frame_arrived
 );
 
   localparam int USED_BITS = 117;
 
+  logic                 write_local_reset;
   logic                 write_accept;
+  logic                 frame_toggle;
+  logic                 frame_toggle_synced;
+  logic                 frame_toggle_seen;
   logic [7:0]           write_pointer;
   logic [7:0]           write_pointer_next;
   logic [7:0]           write_pointer_gray;
@@ -48,8 +57,14 @@ module input_fifo (
   logic [127:0]         read_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The reset asserts at any phase of write_clk, and the drop counter behind write_ready is not
+  // cleared by it, so write_ready follows a copy registered in write_clk.
+  always_ff @(posedge write_clk) begin
+    write_local_reset <= write_reset;
+  end
+
   // Write pointer and full flag
-  assign write_ready = !full && !write_reset;
+  assign write_ready = !full && !write_local_reset;
   assign write_accept = write_valid && write_ready;
   assign write_pointer_next = write_pointer + {7'd0, write_accept};
 
@@ -83,6 +98,31 @@ module input_fifo (
   always_ff @(posedge write_clk) begin
     memory_write_address <= write_pointer[6:0];
     memory_write_data <= write_entry[USED_BITS-1:0];
+  end
+
+  // Frame-start crossing
+  always_ff @(posedge write_clk) begin
+    if (write_reset) begin
+      frame_toggle <= 1'b0;
+    end else if (write_accept && write_entry[ENTRY_FRAME_START]) begin
+      frame_toggle <= !frame_toggle;
+    end
+  end
+
+  sync_bit u_frame_sync (
+    .clk(read_clk),
+    .data_in(frame_toggle),
+    .data_out(frame_toggle_synced)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (read_reset) begin
+      frame_toggle_seen <= 1'b0;
+      frame_arrived <= 1'b0;
+    end else begin
+      frame_toggle_seen <= frame_toggle_synced;
+      frame_arrived <= frame_toggle_synced != frame_toggle_seen;
+    end
   end
 
   // Read pointer and prefetch

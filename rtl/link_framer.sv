@@ -32,8 +32,9 @@ module link_framer
   input  logic [31:0]  payload_id,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // frame-start word of sub-image 1 written
+  // frame start seen in clk_core, and the output FIFO's clk_core reset
   input  logic         frame_start,
+  input  logic         output_reset,
 
   // line-buffer reads
   output logic         read_valid,
@@ -143,13 +144,15 @@ module link_framer
     packet_fits_first <= blank_words >= 14'd25;
   end
 
-  // start event, START_DELAY cycles after the frame-start word
+  // Start event, START_DELAY cycles after the frame start. The count is held clear while the
+  // output FIFO is reset, so that a count begun before an SDI reset, while the FIFO refills, never
+  // realigns the links.
   logic        delay_running;
   logic [15:0] delay_count;
   logic        start_event;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (clear || output_reset) begin
       delay_running <= 1'b0;
       delay_count <= '0;
       start_event <= 1'b0;
@@ -279,8 +282,9 @@ module link_framer
   assign black_set = ~restart & ~black & (check_fail | any_miss);
   assign flush = restart | black_set;
 
-  // issue a word when a credit is free and its data is at hand
-  assign start_hdmi = packet_slot & queue_available;
+  // Issue a word when a credit is free and its data is at hand. No packet begins in the cycle of
+  // a start, which clears the sequencer, or the queue would be read for a packet never sent.
+  assign start_hdmi = packet_slot & queue_available & ~restart;
   assign sending_payload = in_payload | start_payload;
   assign sending_hdmi = in_hdmi | start_hdmi;
   assign packet_active = sending_payload | sending_hdmi;

@@ -217,7 +217,8 @@ module loess_h2s
     .read_reset(input_read_reset),
     .fifo_valid(fifo_valid),
     .fifo_entry(fifo_entry),
-    .fifo_ready(fifo_ready)
+    .fifo_ready(fifo_ready),
+    .frame_arrived(frame_start)
   );
 
   cdc_snapshot #(.WIDTH(99)) u_hdmi_snapshot (
@@ -245,8 +246,7 @@ module loess_h2s
     .write_data(line_write_data),
     .packet_valid(packet_valid),
     .packet_data(packet_data),
-    .packet_first(packet_first),
-    .frame_start(frame_start)
+    .packet_first(packet_first)
   );
 
   anc_formatter u_anc_formatter (
@@ -315,6 +315,7 @@ module loess_h2s
       .start_delay(start_delay),
       .payload_id(payload_id),
       .frame_start(frame_start),
+      .output_reset(output_core_reset),
       .read_valid(read_valid[n]),
       .read_ready(read_ready[n]),
       .read_bank(read_bank[n]),

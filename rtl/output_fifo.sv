@@ -42,6 +42,7 @@ module output_fifo
   logic        memory_read_enable;
   logic [4:0]  memory_read_address;
   logic        read_data_valid;
+  logic        read_local_reset;
   logic        sent_first;
   logic        underflow;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -149,7 +150,13 @@ module output_fifo
   end
 
   // Underflow counter
-  assign underflow = sent_first && !read_data_valid && !read_reset;
+  // The read reset asserts at any phase of read_clk and does not clear the count, so the count's
+  // enable takes a copy registered in read_clk.
+  always_ff @(posedge read_clk) begin
+    read_local_reset <= read_reset;
+  end
+
+  assign underflow = sent_first && !read_data_valid && !read_local_reset;
 
   always_ff @(posedge read_clk) begin
     if (counter_reset) begin

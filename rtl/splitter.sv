@@ -25,10 +25,7 @@ module splitter
   // packet lane
   output logic              packet_valid,
   output logic [31:0]       packet_data,
-  output logic              packet_first,
-
-  // frame-start word of sub-image 1 written
-  output logic              frame_start
+  output logic              packet_first
 );
 
   localparam int POP_INTERVAL = 4 / PIXELS_PER_BEAT;
@@ -158,10 +155,8 @@ module splitter
   always_ff @(posedge clk) begin
     if (local_reset) begin
       write_valid <= '0;
-      frame_start <= 1'b0;
     end else begin
       write_valid <= {4{emit & line_framed}} & {line_odd, line_odd, ~line_odd, ~line_odd};
-      frame_start <= emit & line_framed & ~line_odd & word_frame_start;
     end
   end
 
