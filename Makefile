@@ -136,7 +136,7 @@ $(PD)/final.gds: $(STAMP)/final
 # database as it stands and fails when one of its files is missing.
 HANDOFF := $(PD)/handoff
 RUN_NAME ?= local
-RELEASE ?= 1.2
+RELEASE ?= 1.4
 HANDOFF_ENV := RESULT_DIR=$(PD) HANDOFF_DIR=$(HANDOFF)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),func_$(corner)) shift_slow shift_fast
@@ -264,43 +264,36 @@ clean-pd:
 	rm -rf $(PD)
 
 # Verification scripts: four-state reset run of the RTL, scan shift through the placed netlist
-.PHONY: xreset scan-shift
+.PHONY: xreset scan-shift reset-crossing
 
 xreset:
 	tests/xreset/run.sh
 
+reset-crossing:
+	tests/reset_crossing/run.sh
+
 scan-shift: $(PD)/5_place.odb
 	python3 tests/scan/run.py
 
-# Continuous integration, the README's test command: model tests, the bench
-# of both levels with the ECO level's mutants and coverage, the four-state
-# reset run, the flow through
-# placement with its checks, the early sign-off run on the placed database and
-# the scan shift run
-.PHONY: ci model-test bench early eco-early
+# Continuous integration, the README's test command: model tests, the
+# four-state reset run, the reset-crossing check, the bench with mutants and
+# coverage, the flow through placement with its checks, the early sign-off run
+# on the placed database and the scan shift run
+.PHONY: ci model-test bench early
 
 model-test:
 	python3 -m unittest discover model
 
-# Release 1.2's RTL is frozen, so its mutants and coverage run in make
-# signoff; the ECO level's run here on the patched copy.
-bench: eco-src
-	signoff run signoff/loess_h2s.toml --only lock,design,bench -j 6 --out build/ci/bench
-	signoff run signoff/loess_h2s_ro_write_error.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/eco_bench
+bench:
+	signoff run signoff/loess_h2s.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/bench
 
 early: $(PD)/5_place.odb
 	signoff run signoff/loess_h2s.toml --early $(PD)/5_place.odb -j 4 --out build/ci/early
 
-# The ECO level places nothing of its own before its route, so its early run
-# reads the patched netlist.
-eco-early: eco-synth
-	signoff run signoff/loess_h2s_ro_write_error.toml --early $(ECO_PD)/1_synth.v -j 4 --out build/ci/eco_early
-
-# The bench checks, the flow and the patched synthesis run side by side, 6, 8
-# and 1 threads
-ci: model-test xreset
-	$(MAKE) -j 3 bench ci-flow eco-synth
-	$(MAKE) early eco-early scan-shift
+# The bench checks and the flow run side by side, 6 and 8 threads
+ci: model-test xreset reset-crossing
+	$(MAKE) -j 2 bench ci-flow
+	$(MAKE) early scan-shift
 
 # Own checks on the final database: SLVT share, utilization and shift-mode
 # hold by scan chain. Each writes its report under build/pd and fails on a
@@ -354,120 +347,6 @@ report-pins:
 	PINS_DB=$(PINS_DB) $(OPENROAD) flow/report_pins.tcl > $(LOG)/report_pins.log 2>&1; \
 	  status=$$?; cat $(PD)/pins.txt; exit $$status
 
-# Release 1.3: a functional ECO on release 1.2's final database
-# The patches in eco/ro_write_error apply to a copy of rtl/, tb/ and model/
-# under build/, never to the frozen sources, and the copy is synthesized with
-# the frozen settings. The ECO stage writes its database, DEF, GDS and
-# parasitics under $(ECO_PD) with the file names of build/pd, so the
-# hand-off and own-check targets serve it with PD=$(ECO_PD).
-ECO_NAME := ro_write_error
-ECO := build/eco_$(ECO_NAME)
-ECO_SRC := $(ECO)/src
-ECO_PD := $(ECO)/pd
-ECO_STAMP := $(ECO)/stamp
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_SOURCES := $(sort $(shell find rtl tb model -type f -not -path '*/__pycache__/*'))
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
-
-# A sub-make with PD=$(ECO_PD) serves the hand-off and own checks, and the
-# rules below would then name the same files as release 1.2's.
-ifneq ($(PD),$(ECO_PD))
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_SRC)/design.json
-eco-synth: $(ECO_PD)/1_synth.v
-
-$(ECO_STAMP)/%: FORCE
-	@mkdir -p $(ECO_STAMP)
-	@flow/stamp.sh $@ $(filter-out FORCE,$^)
-
-$(ECO_STAMP)/src: eco/copy_design.py $(DESIGN_JSON) $(ECO_SOURCES) $(ECO_PATCHES)
-$(ECO_STAMP)/synth: flow/synth.tcl flow/synth_report.py $(ECO_STAMP)/src $(MERGED_LIB)
-
-$(ECO_SRC)/design.json: $(ECO_STAMP)/src
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -f -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 eco/copy_design.py $(DESIGN_JSON) $(ECO_SRC)
-
-$(ECO_PD)/1_synth.v: $(ECO_STAMP)/synth $(ECO_SRC)/design.json
-	@mkdir -p $(ECO_PD)/logs
-	RESULT_DIR=$(ECO_PD) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl > $(ECO_PD)/logs/1_synth.log
-	python3 flow/synth_report.py $(ECO_PD)/1_synth_units.json $(ECO_PD)/1_synth_stat.json $(ECO_PD)/1_synth_units.txt \
-	  $(MERGED_LIB) $(PLATFORM_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PLATFORM_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-
-# The ECO stage. The patch plan comes from the fan-in cones of the changed
-# register in release 1.2's final database and in the patched netlist
-# (eco/ro_write_error/find_patch.py). The edit step adds its cells in filler
-# space and reconnects the load pin; the route step of eco.tcl then routes
-# the touched nets with the 14 nets that carry a non-default rule (the clock
-# tree's root and trunk nets) held as special nets and every other net left
-# regular with its wire (ECO_ROUTE_HOLD=ndr); the result is timed in both
-# modes and filled. Release 1.2's route step around the kept wires
-# (ECO_ROUTE_HELD=0, runs e7 and f16) laid out those 14 nets again with the
-# touched ones; holding every net (ECO_ROUTE_HOLD=all, run e8) left
-# corner-spacing violations against held wires that the router did not
-# report. Should the held route stop, release 1.2's route step runs.
-ECO_ROUTE_HELD ?= 1
-ECO_ROUTE_HOLD ?= ndr
-ECO_REGISTER := cfg_bresp\[1\]$$_SDFFE_PP0P_
-ECO_ENV := RESULT_DIR=$(ECO_PD)
-ECO_SCRIPTS := eco/$(ECO_NAME)/cone.tcl eco/$(ECO_NAME)/find_patch.py eco/$(ECO_NAME)/eco.tcl flow/eco.tcl flow/eco_route.tcl \
-  flow/route.tcl flow/clock_tree.tcl flow/finish.tcl
-$(ECO_STAMP)/eco: $(ECO_SCRIPTS) $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/final.odb $(ECO_PD)/1_synth.v
-
-.PHONY: eco-ro-write-error
-eco-ro-write-error: $(ECO_PD)/final.gds
-
-$(ECO_PD)/final.gds: $(ECO_STAMP)/eco
-	@mkdir -p $(ECO_PD)/logs
-	rm -f $(ECO_PD)/final.odb $(ECO_PD)/final.def $(ECO_PD)/9_eco.odb $(ECO_PD)/9_eco.spef
-	CONE_DB=$(PD)/final.odb CONE_REGISTER='$(ECO_REGISTER)' CONE_FILE=$(ECO_PD)/eco_cone_release.txt \
-	  $(OPENROAD) eco/$(ECO_NAME)/cone.tcl > $(ECO_PD)/logs/eco_cone_release.log
-	CONE_NETLIST=$(ECO_PD)/1_synth.v CONE_REGISTER='$(ECO_REGISTER)' CONE_FILE=$(ECO_PD)/eco_cone_patched.txt \
-	  $(OPENROAD) eco/$(ECO_NAME)/cone.tcl > $(ECO_PD)/logs/eco_cone_patched.log
-	python3 eco/$(ECO_NAME)/find_patch.py $(ECO_PD)/eco_cone_release.txt $(ECO_PD)/eco_cone_patched.txt \
-	  $(ECO_PD)/eco_plan.json > $(ECO_PD)/eco_plan.txt
-	cp $(PD)/5_place_chains.txt $(ECO_PD)/5_place_chains.txt
-	mkdir -p $(ECO_PD)/lib && cp $(MERGED_LIB) $(ECO_PD)/lib/merged_ss.lib
-	ECO_STEP=edit RELEASE_DB=$(PD)/final.odb $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl > $(ECO_PD)/logs/9_eco_edit.log
-	held=$(ECO_ROUTE_HELD); \
-	for attempt in 1 2 3; do \
-	  [ "$$held" = 1 ] || break; \
-	  ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_HOLD=$(ECO_ROUTE_HOLD) $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl \
-	    > $(ECO_PD)/logs/9_eco_route_held_$$attempt.log || { tail -n 3 $(ECO_PD)/logs/9_eco_route_held_$$attempt.log; held=0; break; }; \
-	  [ -f $(ECO_PD)/9_eco_route_again.txt ] || break; \
-	done; \
-	if [ "$$held" != 1 ]; then \
-	  echo kept > $(ECO_PD)/9_eco_route_next.txt; \
-	  for attempt in 1 2 3 4; do \
-	    [ -f $(ECO_PD)/9_eco_route_next.txt ] || break; \
-	    ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_WIRES=$$(cat $(ECO_PD)/9_eco_route_next.txt) $(ECO_ENV) \
-	      $(OPENROAD) flow/eco.tcl > $(ECO_PD)/logs/9_eco_route_$$attempt.log || exit 1; \
-	  done; \
-	fi
-	grep -q '^applied' $(ECO_PD)/9_eco_status.txt
-	for mode in func shift; do \
-	  ECO_STEP=check ECO_CHECK_MODE=$$mode $(ECO_ENV) $(OPENROAD) eco/$(ECO_NAME)/eco.tcl > $(ECO_PD)/logs/9_eco_check_$$mode.log || exit 1; \
-	done
-	$(ECO_ENV) $(OPENROAD) flow/finish.tcl > $(ECO_PD)/logs/final.log
-	$(call stream_gds,$(ECO_PD))
-
-# Picture of the ECO's cells on the final layout
-.PHONY: image-eco
-image-eco: $(ECO_PD)/final.gds
-	klayout -zz -rd gds_file=$< -rd edit_file=$(ECO_PD)/9_eco_edit.txt -rd png_file=$(ECO_PD)/eco_cells.png \
-	  -r eco/$(ECO_NAME)/image_eco.py
-
-# Hand-off views of release 1.3 from the ECO's database, with the LEF
-# compared with release 1.2's and the change of each interface's timing
-.PHONY: eco-views
-eco-views: $(ECO_PD)/final.gds
-	$(MAKE) -j 2 handoff-views PD=$(ECO_PD) RELEASE=1.3
-	cmp $(HANDOFF)/loess_h2s.lef $(ECO_PD)/handoff/loess_h2s.lef
-	python3 eco/compare_views.py $(HANDOFF) $(ECO_PD)/handoff $(ECO_PD)/handoff/checks/interface_change.txt
-endif
-
 # Sign-off: the build to GDS and views, the sign-off command, then our own
 # checks on the final database. Every part runs even when an earlier one
 # fails, except that nothing is judged without a fresh GDS, because the
@@ -494,46 +373,9 @@ signoff:
 	@touch $(SUMMARY)
 	$(call signoff_part,gds,$(SIGNOFF_DIR)/gds.log,$(MAKE) final)
 	$(call signoff_part,eco,$(PD)/9_eco_status.txt,cat $(PD)/9_eco_status.txt && grep -Eq '^(applied|not needed)' $(PD)/9_eco_status.txt)
-	-$(MAKE) -j 2 signoff-release-1-2 signoff-eco-stage
-	-$(MAKE) -j 3 eco-signoff-views eco-signoff-command eco-signoff-checks
-	@! grep -q '^FAIL' $(SUMMARY)
-
-# Release 1.2's views, sign-off and own checks run beside the ECO stage,
-# which reads only release 1.2's final database and writes under $(ECO_PD)
-# (run f16 started the stage by hand at that point and saved an hour; its
-# detailed route and release 1.2's sign-off run fit in memory side by side).
-.PHONY: signoff-release-1-2 signoff-eco-stage
-signoff-release-1-2:
 	$(call signoff_part,views,$(SIGNOFF_DIR)/views.log,$(MAKE) views)
 	-$(MAKE) -j 3 signoff-command signoff-hold signoff-checks
-
-signoff-eco-stage:
-	$(call signoff_part,eco-stage,$(ECO_PD)/9_eco_status.txt,$(MAKE) eco-ro-write-error && cat $(ECO_PD)/9_eco_status.txt $(ECO_PD)/9_eco_check_*.txt)
-
-# Release 1.3's parts, after release 1.2's. None of them runs without the
-# ECO stage's part, since the views and checks would otherwise build the ECO
-# stage again.
-# --record renews the ECO level's rows of runs/signoff.csv
-ECO_SIGNOFF_FLAGS ?=
-ECO_MAKE := $(MAKE) PD=$(ECO_PD)
-.PHONY: eco-signoff-views eco-signoff-command eco-signoff-checks
-eco-signoff-command:
-	$(call signoff_part,eco-signoff,$(SIGNOFF_DIR)/loess_h2s_ro_write_error/report.json,signoff run signoff/loess_h2s_ro_write_error.toml \
-	  -j 8 $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/loess_h2s_ro_write_error; tail -n 1 $(SIGNOFF_DIR)/eco-signoff.log | grep -Eq '^SIGNOFF (PASS|OPEN)',eco-stage)
-
-# The views make the hold-buffer report, which the hold part then reads.
-eco-signoff-views:
-	$(call signoff_part,eco-views,$(SIGNOFF_DIR)/eco-views.log,$(MAKE) eco-views RUN_NAME=$(RUN_NAME),eco-stage)
-	$(call signoff_part,eco-hold,$(ECO_PD)/hold_buffers.txt,$(ECO_MAKE) $(ECO_PD)/handoff/checks/hold_buffers.txt,eco-stage)
-
-eco-signoff-checks:
-	$(call signoff_part,eco-vt,$(ECO_PD)/vt_share.txt,$(ECO_MAKE) check-vt,eco-stage)
-	$(call signoff_part,eco-util,$(ECO_PD)/utilization.txt,$(ECO_MAKE) check-utilization,eco-stage)
-	$(call signoff_part,eco-shift,$(ECO_PD)/shift_hold.txt,$(ECO_MAKE) shift-hold,eco-stage)
-	$(call signoff_part,eco-clocks,$(ECO_PD)/check_clocks_*.txt,CHECK_SPEF=$(ECO_PD)/9_eco.spef $(ECO_MAKE) check-clocks CLOCK_DB=$(ECO_PD)/final.odb,eco-stage)
-	$(call signoff_part,eco-sdc,$(SIGNOFF_DIR)/eco-sdc.log,CHECK_FLOW_DB=$(ECO_PD)/final.odb RESULT_DIR=$(ECO_PD) $(OPENROAD) flow/check_flow.tcl,eco-stage)
-	$(call signoff_part,eco-xreset,build/xreset_eco/xreset.log,RTL_DIR=$(ECO_SRC)/rtl XRESET_WORK=build/xreset_eco tests/xreset/run.sh,eco-stage)
-	$(call signoff_part,eco-scan,build/scan/eco/scan.log,SCAN_DATABASE=$(ECO_PD)/final.odb SCAN_WORK=build/scan/eco python3 tests/scan/run.py,eco-stage)
+	@! grep -q '^FAIL' $(SUMMARY)
 
 # The sign-off command and the own checks read the final database side by
 # side; the hold-buffer report alone takes about 20 minutes.
@@ -553,4 +395,5 @@ signoff-checks:
 	$(call signoff_part,floorplan,$(LOG)/check_floorplan.log,$(MAKE) check-floorplan)
 	$(call signoff_part,constraints,$(SIGNOFF_DIR)/constraints.log,CHECK_FLOW_DB=$(FINAL_DB) $(OPENROAD) flow/check_flow.tcl)
 	$(call signoff_part,xreset,build/xreset/xreset.log,$(MAKE) xreset)
+	$(call signoff_part,reset-crossing,build/reset_crossing/reset_crossing.log,$(MAKE) reset-crossing)
 	$(call signoff_part,scan-shift,build/scan/final/scan.log,$(MAKE) scan-shift-final)

@@ -68,6 +68,13 @@ from = ["u_input_fifo.u_write_pointer_sync.data_in", "u_input_fifo.read_pointer_
 to = ["u_input_fifo.u_write_pointer_sync.first_stage", "u_input_fifo.u_read_pointer_sync.first_stage", "g_link[*].u_output_fifo.u_write_pointer_sync.first_stage", "g_link[*].u_output_fifo.u_read_pointer_sync.first_stage"]
 reason = "Gray-coded pointers of the input and output FIFOs, registered in their own clock and taken through two-flop sync_bit synchronizers (LOESS-H2S specification, Clocks and modes)"
 
+# Frame-start flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.frame_toggle"]
+to = ["u_input_fifo.u_frame_sync.first_stage"]
+reason = "toggle flipped in clk_hdmi when the input FIFO accepts a frame's first beat, taken into clk_core through a two-flop sync_bit synchronizer and compared with its previous value there (LOESS-H2S specification, Start event and output phase)"
+
 # Snapshot handshakes
 [[crossing]]
 scheme = "synchroniser"
