@@ -761,6 +761,7 @@ module loess_h2s_tb;
     reg_expect(REG_RASTER_LINE, {16'(SHORT_H_ACTIVE / 4), 16'(SHORT_H_TOTAL / 4)});
     reg_expect(REG_RASTER_FRAME, {16'(SHORT_V_ACTIVE), 16'(SHORT_V_TOTAL)});
     test_large_frames();
+    test_join_after_packets();
   endtask
 
   // Frames of 2,048 words per sub-image, so the writers' counts reach 2,048 while the readers are
@@ -834,6 +835,72 @@ module loess_h2s_tb;
     expect_equal("STATUS.link_black with sdi3 alone after its miss",
                  status[STATUS_BLACK_LSB +: 4], 4'h8);
     u_source.stop = 1;
+  endtask
+
+  // Links started on different frames, one of which brings a burst of packet words just ahead
+  // of its first active beat. Lines of 924 input pixels with 192 active and 12 lines a frame
+  // give B = 183 and 4.67 us frames, and START_DELAY 817 puts the first active read 1.34 us
+  // after the writer of links 1 and 2. Links 0 and 1 start on the first frame and links 2 and
+  // 3, enabled while they run, on the next one. Eighteen packets arrive in the 146 clk_hdmi
+  // cycles before the first active beat of one of the two frames. The input frames keep their
+  // timing, so the packet words must not move the start of either pair.
+  localparam int JOIN_H_TOTAL = 924;
+  localparam int JOIN_H_ACTIVE = 192;
+  localparam int JOIN_V_TOTAL = 12;
+  localparam int JOIN_V_ACTIVE = 8;
+  localparam int JOIN_START_DELAY = 817;
+  localparam int JOIN_BURST_CYCLES = 146;
+
+  task automatic test_join_after_packets();
+    int index = 0;
+    watchdog_us = $realtime / 1us + 60.0;
+    `ALL_LINKS(checking = 0)
+    u_source.stop = 1;
+    wait (u_source.command == 0);
+    u_source.stop = 0;
+    reg_write(REG_CONTROL, 0);
+    program_raster(JOIN_H_TOTAL, JOIN_H_ACTIVE, JOIN_V_TOTAL, JOIN_V_ACTIVE, JOIN_START_DELAY);
+    u_source.packets_in_blanking = 1;
+    wait_ns(300.0);
+    `ALL_LINKS(allow_black = 0)
+    `ALL_LINKS(checking = 1)
+
+    for (int burst_frame = 0; burst_frame < 2; burst_frame++) begin
+      int first_frame = u_source.next_frame;
+      int restarts_before[4];
+      longint joined_cycle;
+      for (int link = 0; link < 4; link++)
+        restarts_before[link] = link_restarts(link);
+      reg_write(REG_CONTROL, 32'h0000_0003);
+      fork
+        u_source.frames(3);
+        begin
+          wait (u_source.current_frame == first_frame + burst_frame
+                && u_source.current_line == u_source.first_active_line
+                && u_source.current_cycle == u_source.h_total - u_source.h_active
+                   - JOIN_BURST_CYCLES);
+          repeat (JOIN_BURST_CYCLES / 8)
+            send_packet(8'h81 + 8'(index % 15), index++);
+        end
+        begin
+          wait_restart(restarts_before, 4'b0011, 8000);
+          reg_write(REG_CONTROL, 32'h0000_000F);
+          wait_restart(restarts_before, 4'b1100, 8000);
+          joined_cycle = u_link2.restart_cycles[$] - 2;
+          wait_video_lines(2, link_video_lines(2) + 3, 4000);
+          $display("packet burst before frame %0d: sdi0 and sdi2 begin line 1 at cycles %0d and %0d",
+                   first_frame + burst_frame, u_link0.restart_cycles[$], u_link2.restart_cycles[$]);
+          check_alignment(joined_cycle);
+          for (int link = 0; link < 2; link++)
+            expect_equal($sformatf("restarts of running sdi%0d", link), link_restarts(link),
+                         restarts_before[link] + 1);
+        end
+      join
+      `ALL_LINKS(arm_cut(CUT_STOP))
+      reg_write(REG_CONTROL, 0);
+      wait_ns(300.0);
+    end
+    u_source.packets_in_blanking = 0;
   endtask
 
   // cfg_clk is clk_core in scan mode, in and out of the cfg reset
@@ -1450,6 +1517,271 @@ module loess_h2s_tb;
       if (u_link0.lost_words.size() == 0 || u_link1.lost_words.size() == 0
           || u_link2.lost_words.size() == 0 || u_link3.lost_words.size() == 0)
         fail("no SDI reset shifted a link by the words it lost");
+      test_sdi_reset_before_start();
+    end
+    if (which == "hdmi")
+      test_reset_in_sync();
+  endtask
+
+  // HDMI resets released while a sync is high, on a raster of its own with hsync on cycles 0
+  // to 10 of each line and vsync on lines 0 and 1. A sync that is already high at the release
+  // is no rising edge, so the first rise after it only opens a window and measures nothing,
+  // and the frame whose vsync rose before the release is discarded. SHORT_START_DELAY puts t0
+  // at about 705 ns, inside the 295 to 1,390 ns that this raster allows.
+  localparam int SYNC_H_TOTAL = 464;
+  localparam int SYNC_H_ACTIVE = 216;
+  localparam int SYNC_V_TOTAL = 14;
+  localparam int SYNC_V_ACTIVE = 8;
+
+  // Minimum HDMI reset from clk_hdmi cycle `cycle` of an input line. At a rising edge the
+  // source's cycle count is already one ahead of the cycle on the port.
+  task automatic pulse_hdmi_reset(int frame, int line, int cycle, output longint link_cycle);
+    while (!(u_source.current_frame == frame && u_source.current_line == line
+             && u_source.current_cycle == cycle + 1))
+      @(posedge clk_hdmi);
+    wait_ns(0.37);
+    link_cycle = u_link0.cycle;
+    rst_hdmi_n = 0;
+    wait_ns(6.0);
+    rst_hdmi_n = 1;
+  endtask
+
+  task automatic wait_source(int frame, int line, int cycle);
+    while (!(u_source.current_frame == frame && u_source.current_line == line
+             && u_source.current_cycle == cycle))
+      @(posedge clk_hdmi);
+  endtask
+
+  task automatic expect_no_raster_error(string when);
+    logic [31:0] status;
+    logic [31:0] irq;
+    reg_read(REG_STATUS, status);
+    expect_equal({"STATUS.raster_error ", when}, status[STATUS_RASTER_ERROR], 0);
+    reg_read(REG_IRQ_STATUS, irq);
+    expect_equal({"IRQ_STATUS.raster ", when}, irq[0], 0);
+    expect_equal({"cfg_irq ", when}, cfg_irq, 0);
+  endtask
+
+  task automatic expect_nothing_measured(string when);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    expect_equal({"STATUS.frame_measured ", when}, status[STATUS_FRAME_MEASURED], 0);
+    expect_no_raster_error(when);
+  endtask
+
+  task automatic test_reset_in_sync();
+    int first_frame;
+    int restarts_before[4];
+    int black_before[4];
+    longint hsync_reset_cycle;
+    longint vsync_reset_cycle;
+    int lines_before[4];
+    logic [31:0] status;
+    watchdog_us += 30;
+    `ALL_LINKS(checking = 0)
+    reset_all();
+    program_raster(SYNC_H_TOTAL, SYNC_H_ACTIVE, SYNC_V_TOTAL, SYNC_V_ACTIVE, SHORT_START_DELAY);
+    u_source.sync_widths.delete();
+    u_source.vsync_widths.delete();
+    u_source.sync_cycles = 11;
+    u_source.vsync_lines = 2;
+    `ALL_LINKS(allow_black = 0)
+    `ALL_LINKS(allow_repeat = 0)
+    `ALL_LINKS(min_frame = 0)
+    `ALL_LINKS(checking = 1)
+    reg_write(REG_IRQ_ENABLE, RASTER_IRQ);
+    reg_write(REG_CONTROL, 32'h0000_000F);
+    first_frame = u_source.next_frame;
+
+    // Frame 0 starts the links, frame 1 takes the reset in hsync, frame 4 the one in vsync
+    fork
+      begin
+        u_source.frames(5);
+        u_source.line(first_frame + 5, -1, 1);
+        u_source.idle(60);
+      end
+      begin
+        wait_source(first_frame + 1, 0, 40);
+        reg_read(REG_STATUS, status);
+        expect_equal("STATUS.link_running before the reset in hsync",
+                     status[STATUS_RUNNING_LSB +: 4], 4'hF);
+        reg_write(REG_IRQ_STATUS, RASTER_IRQ);
+        expect_no_raster_error("before the reset in hsync");
+        for (int link = 0; link < 4; link++) begin
+          restarts_before[link] = link_restarts(link);
+          black_before[link] = link_black_lines(link);
+        end
+        `ALL_LINKS(allow_black = 1)
+        `ALL_LINKS(min_frame = first_frame + 2)
+
+        // Released in hsync of active line 3: the rise of line 6 opens the first window
+        pulse_hdmi_reset(first_frame + 1, 5, 1, hsync_reset_cycle);
+        `ALL_LINKS(min_frame_cycle = hsync_reset_cycle)
+        $display("hdmi reset in hsync at %0.1f ns, input frame %0d", $realtime, first_frame + 1);
+        wait_source(first_frame + 1, 6, 40);
+        reg_expect(REG_RASTER_LINE, 0);
+        expect_nothing_measured("after the first hsync rise past the reset");
+        wait_source(first_frame + 1, 7, 40);
+        reg_expect(REG_RASTER_LINE, {16'(SYNC_H_ACTIVE / 4), 16'(SYNC_H_TOTAL / 4)});
+        wait_source(first_frame + 2, 0, 40);
+        reg_expect(REG_RASTER_FRAME, 0);
+        expect_nothing_measured("after the first vsync rise past the reset in hsync");
+        wait_source(first_frame + 3, 0, 40);
+        reg_expect(REG_RASTER_FRAME, {16'(SYNC_V_ACTIVE), 16'(SYNC_V_TOTAL)});
+        reg_read(REG_STATUS, status);
+        expect_equal("STATUS with the frame measured", status[1:0], 2'b10);
+
+        // The reset costs active lines, so the links miss, go black and realign on frame 2
+        wait_restart(restarts_before, 4'hF, 1000);
+        for (int link = 0; link < 4; link++)
+          if (link_black_lines(link) == black_before[link])
+            fail($sformatf("sdi%0d sent no black line after the reset in hsync", link));
+        `ALL_LINKS(allow_black = 0)
+        check_alignment(u_link0.restart_cycles[$] - 2);
+
+        // Released in vsync of line 0: frame 4 is lost, so no link sends it. The short frame
+        // leaves the write count of frame 3 ahead of every read, so the links send frame 3
+        // again rather than miss, and either outcome is accepted.
+        reg_write(REG_IRQ_STATUS, RASTER_IRQ);
+        expect_no_raster_error("before the reset in vsync");
+        `ALL_LINKS(allow_black = 1)
+        `ALL_LINKS(allow_repeat = 1)
+        for (int link = 0; link < 4; link++)
+          lines_before[link] = link_video_lines(link) + link_black_lines(link);
+        pulse_hdmi_reset(first_frame + 4, 0, 20, vsync_reset_cycle);
+        $display("hdmi reset in vsync at %0.1f ns, input frame %0d", $realtime, first_frame + 4);
+      end
+    join
+
+    // The source stopped after vsync rose once more, so the readings are those of the
+    // first rise after the reset
+    reg_expect(REG_RASTER_FRAME, 0);
+    reg_expect(REG_RASTER_LINE, {16'(SYNC_H_ACTIVE / 4), 16'(SYNC_H_TOTAL / 4)});
+    expect_nothing_measured("after the first vsync rise past the reset in vsync");
+    for (int link = 0; link < 4; link++) begin
+      int frame;
+      frame = link_frame_after(link, vsync_reset_cycle);
+      $display("sdi%0d after the reset in vsync: frame %0d, %0d black lines", link, frame,
+               link_black_lines(link));
+      if (frame == first_frame + 4)
+        fail($sformatf("sdi%0d sends input frame %0d, whose vsync rose before the reset", link,
+                       frame));
+      if (link_video_lines(link) + link_black_lines(link) < lines_before[link] + SYNC_V_ACTIVE / 2)
+        fail($sformatf("sdi%0d sent no whole frame after the reset in vsync", link));
+    end
+  endtask
+
+  // Time of the clk_hdmi edge that takes the first active beat of the latest frame
+  realtime first_beat_time = 0;
+  bit first_beat_due = 0;
+  logic vsync_before = 0;
+
+  always @(posedge clk_hdmi) begin
+    if (hdmi_vsync && !vsync_before)
+      first_beat_due = 1;
+    else if (first_beat_due && hdmi_de) begin
+      first_beat_due = 0;
+      first_beat_time = $realtime;
+    end
+    vsync_before = hdmi_vsync;
+  end
+
+  // Time of the clk_sdi edge at which a link monitor saw the word of its cycle
+  function automatic realtime sdi_cycle_time(longint cycle);
+    return (sdi_phase_ns + 2.0 * (cycle - 1) * HDMI_PERIOD_NS) * 1ns;
+  endfunction
+
+  // SDI reset just before a START_DELAY count ends. Lines of 468 input pixels with 192 active
+  // and 14 lines a frame give B = 69 and 2.76 us frames, and START_DELAY 1054 puts the first
+  // active read 1.17 us after the writer of links 1 and 2. Links 0 and 1 run, and sdi2 is
+  // enabled and waits. The reset is released 15 to 35 ns before the count of the next frame
+  // ends, and the links must realign only at the start after it, with the output FIFOs full
+  // again. sdi3, enabled once they run, must then start aligned with them. The end of the count
+  // is found from the first start of sdi0, whose line 1 reaches the port 37 clk_sdi cycles
+  // after the count ends.
+  localparam int SDI_H_TOTAL = 468;
+  localparam int SDI_H_ACTIVE = 192;
+  localparam int SDI_V_TOTAL = 14;
+  localparam int SDI_V_ACTIVE = 6;
+  localparam int SDI_START_DELAY = 1054;
+
+  task automatic test_sdi_reset_before_start();
+    real leads_ns[3] = '{15.0, 25.0, 35.0};
+    watchdog_us = $realtime / 1us + 60.0;
+    `ALL_LINKS(checking = 0)
+    u_source.stop = 1;
+    wait (u_source.command == 0);
+    u_source.stop = 0;
+    reg_write(REG_CONTROL, 0);
+    program_raster(SDI_H_TOTAL, SDI_H_ACTIVE, SDI_V_TOTAL, SDI_V_ACTIVE, SDI_START_DELAY);
+    wait_ns(300.0);
+    `ALL_LINKS(allow_black = 0)
+    `ALL_LINKS(allow_repeat = 0)
+    `ALL_LINKS(min_frame = 0)
+    `ALL_LINKS(checking = 1)
+
+    foreach (leads_ns[i]) begin
+      int first_frame = u_source.next_frame;
+      int restarts_before[4];
+      real start_ns;
+      realtime count_end;
+      longint reset_cycle;
+      longint joined_cycle;
+      for (int link = 0; link < 4; link++)
+        restarts_before[link] = link_restarts(link);
+      reg_write(REG_CONTROL, 32'h0000_0003);
+      fork
+        u_source.frames(5);
+        begin
+          // Links 0 and 1 start on the first frame, then sdi2 is enabled
+          wait (u_source.current_frame == first_frame
+                && u_source.current_line == u_source.first_active_line + 1);
+          start_ns = first_beat_time / 1ns + SDI_START_DELAY * core_period_ns;
+          wait_restart(restarts_before, 4'b0011, 6000);
+          start_ns = sdi_cycle_time(u_link0.restart_cycles[$]) / 1ns - start_ns;
+          reg_write(REG_CONTROL, 32'h0000_0007);
+
+          // Reset released leads_ns[i] before the count of the next frame ends
+          wait (u_source.current_frame == first_frame + 1
+                && u_source.current_line == u_source.first_active_line + 1);
+          count_end = first_beat_time + (SDI_START_DELAY * core_period_ns + start_ns
+                                         - 37 * 2.0 * HDMI_PERIOD_NS) * 1ns;
+          for (int link = 0; link < 4; link++)
+            restarts_before[link] = link_restarts(link);
+          wait_ns((count_end - $realtime) / 1ns - leads_ns[i] - 11.0);
+          u_link0.arm_cut(CUT_RESUME);
+          u_link1.arm_cut(CUT_RESUME);
+          u_link2.arm_cut(CUT_RESUME);
+          reset_cycle = u_link0.cycle;
+          rst_sdi_n = 0;
+          wait_ns(11.0);
+          rst_sdi_n = 1;
+          $display("sdi reset released %0.1f ns before the count ends (line 1 usually %0.1f ns after the frame's first beat and START_DELAY)",
+                   (count_end - $realtime) / 1ns, start_ns);
+
+          // The links realign on the next frame, then sdi3 joins them
+          wait_restart(restarts_before, 4'b0111, 6000);
+          `ALL_LINKS(arm_cut(CUT_NONE))
+          $display("sdi0 realigns %0.1f ns after the latest first beat and START_DELAY",
+                   sdi_cycle_time(u_link0.restart_cycles[$]) / 1ns - first_beat_time / 1ns
+                   - SDI_START_DELAY * core_period_ns);
+          wait_ns(SDI_H_TOTAL / 4 * 2.0 * HDMI_PERIOD_NS);
+          for (int link = 0; link < 3; link++)
+            expect_equal($sformatf("first frame of sdi%0d after an sdi reset %0.0f ns before the count ended",
+                                   link, leads_ns[i]), link_frame_after(link, reset_cycle),
+                         first_frame + 2);
+          reg_write(REG_CONTROL, 32'h0000_000F);
+          wait_restart(restarts_before, 4'b1000, 6000);
+          joined_cycle = u_link3.restart_cycles[$] - 2;
+          wait_video_lines(3, link_video_lines(3) + 2, 3000);
+          $display("sdi0 and sdi3 begin line 1 at cycles %0d and %0d", u_link0.restart_cycles[$],
+                   u_link3.restart_cycles[$]);
+          check_alignment(joined_cycle);
+        end
+      join
+      `ALL_LINKS(arm_cut(CUT_STOP))
+      reg_write(REG_CONTROL, 0);
+      wait_ns(300.0);
     end
   endtask
 
@@ -1841,6 +2173,148 @@ module loess_h2s_tb;
     reg_expect(REG_DROP_COUNT, 0);
     for (int n = 0; n < 4; n++)
       reg_expect(REG_WINDOW_MISS_COUNT + 12'(4 * n), 0);
+    test_start_at_slot();
+  endtask
+
+  // Clock edges of clk_hdmi since time 0. clk_core, clk_cfg, clk_hdmi and clk_sdi come back to
+  // the same phases every 1,188 clk_hdmi cycles (2 us), so a sequence begun on such an edge
+  // repeats cycle for cycle.
+  longint hdmi_edges = 0;
+  always @(posedge clk_hdmi)
+    hdmi_edges++;
+
+  task automatic wait_common_phase();
+    @(posedge clk_hdmi);
+    while (hdmi_edges % 1188 != 0)
+      @(posedge clk_hdmi);
+  endtask
+
+  function automatic longint link_restart_cycle(int link);
+    case (link)
+      0: return u_link0.restart_cycles[$];
+      1: return u_link1.restart_cycles[$];
+      2: return u_link2.restart_cycles[$];
+      default: return u_link3.restart_cycles[$];
+    endcase
+  endfunction
+
+  function automatic int link_packet_count(int link);
+    case (link)
+      0: return u_link0.packets.size();
+      1: return u_link1.packets.size();
+      2: return u_link2.packets.size();
+      default: return u_link3.packets.size();
+    endcase
+  endfunction
+
+  // Words of the line that the last start cut short, from its EAV to the EAV of line 1
+  function automatic int cut_line_words(int link);
+    longint restart = link_restart_cycle(link);
+    for (int i = link_eav_count(link) - 1; i >= 0; i--)
+      if (link_eav_cycle(link, i) < restart)
+        return int'(restart - link_eav_cycle(link, i));
+    return -1;
+  endfunction
+
+  // Start at a packet slot. Lines of 356 input pixels with 24 active give B = 83, so HANC holds
+  // four packets, at words 4, 23, 42 and 61. The links are enabled after the first beat of a
+  // frame and wait on vertical-blanking lines while an InfoFrame arrives every 40 clk_hdmi
+  // cycles, a little faster than four a line, so that every slot is taken. The next frame's
+  // start then cuts the waiting line. Each step begins on the same clock phases and moves the
+  // end of the START_DELAY count by one clk_core cycle, from before the framer begins the packet
+  // at word 61 until the cut line keeps word 61, so one step ends the count in the cycle in
+  // which that packet begins. No word of it has left, so it and every packet after it must
+  // still be sent.
+  localparam int SLOT_H_TOTAL = 356;
+  localparam int SLOT_H_ACTIVE = 24;
+  localparam int SLOT_V_TOTAL = 20;
+  localparam int SLOT_V_ACTIVE = 4;
+  localparam int SLOT_START_DELAY = 1358;
+  localparam int SLOT_WORD = 61;
+  localparam int SLOT_PACKET_CYCLES = 40;
+
+  bit slot_feeding = 0;
+
+  task automatic test_start_at_slot();
+    int index = 0;
+    int idle_cycles = 0;
+    int last_cut = 0;
+    bit slot_passed = 0;
+    watchdog_us = $realtime / 1us + 160.0;
+    `ALL_LINKS(checking = 0)
+    u_source.stop = 1;
+    wait (u_source.command == 0);
+    u_source.stop = 0;
+    u_source.packet_pause = 0;
+    u_source.packets_in_blanking = 0;
+    reg_write(REG_CONTROL, 0);
+    program_raster(SLOT_H_TOTAL, SLOT_H_ACTIVE, SLOT_V_TOTAL, SLOT_V_ACTIVE, SLOT_START_DELAY);
+    wait_ns(300.0);
+    `ALL_LINKS(checking = 1)
+
+    for (int step = 0; step < 12 && !slot_passed; step++) begin
+      int delay = step == 0 ? SLOT_START_DELAY : SLOT_START_DELAY + step - 1;
+      int frame = u_source.next_frame;
+      int restarts_before[4];
+      int packets_before[4];
+      int cuts[4];
+      reg_write(REG_START_DELAY, delay);
+      wait_common_phase();
+      fork
+        begin
+          u_source.frames(1);
+          u_source.idle(idle_cycles);
+          u_source.frames(1);
+        end
+        begin
+          // Enable once the frame's start event has passed, then feed InfoFrames steadily
+          wait (u_source.current_frame == frame
+                && u_source.current_line == u_source.first_active_line + 1);
+          restart_packet_check(4'hF);
+          for (int link = 0; link < 4; link++)
+            restarts_before[link] = link_restarts(link);
+          reg_write(REG_CONTROL, 32'h0000_000F);
+          slot_feeding = 1;
+          fork
+            while (slot_feeding) begin
+              send_packet(8'h89, index++);
+              repeat (SLOT_PACKET_CYCLES) @(posedge clk_hdmi);
+            end
+          join_none
+          wait_restart(restarts_before, 4'hF, 8000);
+          for (int link = 0; link < 4; link++) begin
+            packets_before[link] = link_packet_count(link);
+            cuts[link] = cut_line_words(link);
+          end
+          $display("START_DELAY %0d, %0d idle cycles: lines cut after %0d %0d %0d %0d words",
+                   delay, idle_cycles, cuts[0], cuts[1], cuts[2], cuts[3]);
+
+          // Three more lines of packets, then the queues drain
+          wait_ns(3.0 * SLOT_H_TOTAL / 4 * 2.0 * HDMI_PERIOD_NS);
+          slot_feeding = 0;
+          wait (u_source.packet_queue.size() == 0);
+          wait_ns(1500.0);
+          for (int link = 0; link < 4; link++)
+            if (link_packet_count(link) == packets_before[link])
+              fail($sformatf("sdi%0d sent no ancillary packet after a start cut its line after %0d words (START_DELAY %0d)",
+                             link, cuts[link], delay));
+          check_packets();
+        end
+      join
+      `ALL_LINKS(arm_cut(CUT_STOP))
+      reg_write(REG_CONTROL, 0);
+
+      // The first step finds where the waiting lines lie. Idle cycles then put the cut half a
+      // word before word 61, and every later step moves it on by one clk_core cycle until the
+      // cut line keeps word 61.
+      if (step == 0)
+        idle_cycles = (2 * (SLOT_WORD - cuts[0]) - 1 + SLOT_H_TOTAL / 2) % (SLOT_H_TOTAL / 2);
+      else if (step > 1 && last_cut == SLOT_WORD && cuts[0] > SLOT_WORD)
+        slot_passed = 1;
+      last_cut = cuts[0];
+    end
+    if (!slot_passed)
+      fail("no step ended the START_DELAY count in the cycle in which the packet at word 61 begins");
   endtask
 
   // Pass-through: three clk_pass stages from the first clock, no reset
