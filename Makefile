@@ -395,5 +395,5 @@ signoff-checks:
 	$(call signoff_part,floorplan,$(LOG)/check_floorplan.log,$(MAKE) check-floorplan)
 	$(call signoff_part,constraints,$(SIGNOFF_DIR)/constraints.log,CHECK_FLOW_DB=$(FINAL_DB) $(OPENROAD) flow/check_flow.tcl)
 	$(call signoff_part,xreset,build/xreset/xreset.log,$(MAKE) xreset)
-	$(call signoff_part,reset-crossing,build/reset_crossing/reset_crossing.log,$(MAKE) reset-crossing)
+	$(call signoff_part,reset-crossing,$(SIGNOFF_DIR)/reset-crossing.log,$(MAKE) reset-crossing)
 	$(call signoff_part,scan-shift,build/scan/final/scan.log,$(MAKE) scan-shift-final)

@@ -16,6 +16,7 @@ module cdc_snapshot #(
   output logic             dest_load
 );
 
+  logic             source_local_reset;
   logic             request;
   logic             request_synced;
   logic             acknowledge;
@@ -30,7 +31,13 @@ module cdc_snapshot #(
     .data_out(acknowledge_synced)
   );
 
-  assign source_capture = (request == acknowledge_synced) && !source_reset;
+  // The capture enable takes a copy of the reset registered in source_clk, because the reset
+  // asserts at any phase and does not clear the holding register.
+  always_ff @(posedge source_clk) begin
+    source_local_reset <= source_reset;
+  end
+
+  assign source_capture = (request == acknowledge_synced) && !source_local_reset;
 
   always_ff @(posedge source_clk) begin
     if (source_reset) begin

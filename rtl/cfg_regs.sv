@@ -173,15 +173,17 @@ module cfg_regs
     end
   end
 
+  // The capture enables leave out the cfg reset, which asserts at any phase of clk_cfg. A value
+  // taken while it asserts is never used, since the reset clears the held flags.
   always_ff @(posedge cfg_clock) begin
-    if (cfg_awvalid && cfg_awready) begin
+    if (cfg_awvalid && awready) begin
       write_word <= cfg_awaddr[11:2];
     end
-    if (cfg_wvalid && cfg_wready) begin
+    if (cfg_wvalid && wready) begin
       write_data <= cfg_wdata;
       write_strobe <= cfg_wstrb;
     end
-    if (cfg_arvalid && cfg_arready) begin
+    if (cfg_arvalid && arready) begin
       read_word <= cfg_araddr[11:2];
     end
   end
@@ -243,11 +245,19 @@ module cfg_regs
     black_sample <= link_black;
   end
 
-  // A core reset clears the core counters, which is not an event.
+  // A core reset clears the core counters, which is not an event. The mask is a copy of the
+  // reset registered in clk_core, on the edge on which the counters clear, because the reset
+  // itself asserts at any phase and irq_status is not cleared by it.
+  logic core_reset_held;
+
+  always_ff @(posedge core_clock) begin
+    core_reset_held <= core_reset;
+  end
+
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      window_miss_changed[n] = window_miss_count[n] != window_miss_sample[n] && !core_reset;
-      anc_drop_changed[n] = anc_drop_count[n] != anc_drop_sample[n] && !core_reset;
+      window_miss_changed[n] = window_miss_count[n] != window_miss_sample[n] && !core_reset_held;
+      anc_drop_changed[n] = anc_drop_count[n] != anc_drop_sample[n] && !core_reset_held;
     end
   end
 
