@@ -20,7 +20,8 @@ test or run that covers it.
        phase fits both pairs of links, and links 3 and 4 go black in every frame.
      - serious
      - The window follows the slot rule (0.1 to 5.65 us at P = 2, 5.47 us at P = 4). One start event
-       places the first active read 4.69 to 4.70 us after the writer of links 1 and 2.
+       places the first active read 4.68 to 4.69 us after the writer of links 1 and 2, with an
+       empty input FIFO.
      - Model test ``test_window_nominal_p2``. Testbench run ``align`` (three frames, all four links
        enabled by one write, bit-exact against the model, the four EAVs of every line within one
        clk_sdi cycle). Run ``realign`` steps START_DELAY inside both ends of the short raster's

@@ -17,7 +17,7 @@ input lines, which make one line of each sub-image, take 7.407 us. That is exact
 
 The CTA-861 8K60 format (VIC 199) has the same 2,376 MHz pixel clock but a 9000 x 4400 total. Two of
 its lines take 4,500 clk_hdmi cycles (7.576 us), so each link line would read 168 ns ahead of the
-writer compared with the line before. The first active read of links 3 and 4 starts 0.89 us inside its
+writer compared with the line before. The first active read of links 3 and 4 starts 0.88 us inside its
 window (LOESS-H2S specification, section Start event and output phase), so links 3 and 4 would miss the
 window after about five lines, go black and realign in every frame. No buffer of the required size can
 absorb 168 ns per line. The block measures the raster and sets STATUS.raster_error and
@@ -37,7 +37,7 @@ frame, and the links would miss their window after about four frames.
 clk_core (1.125 GHz) comes from the chip PLL, and clk_pass (1.0 GHz) from the frame synchronizer's
 clock. The first table gives each tree's insertion delay from its clock port to every register and
 macro clock pin, as our clock check measures it on the final layout of run f15 (release 1.2) with the
-parasitics extracted after the ECO's route, at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C). Each
+parasitics extracted after the ECO's route, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
 range and mean counts the registers and the macro clock pins together. clk_cfg counts from the
 clk_core port. The same parasitics serve every corner (the hand-off SPEFs of the three corners differ only in
 their header's date).
@@ -501,97 +501,26 @@ the macros is therefore an estimate, in particular:
 * the insertion delay at the macro clock pins,
 * power on the workload and the static IR drop.
 
-Changes in release 1.3
+Changes in release 1.4
 ----------------------
 
-Release 1.3 changes one response of the AXI4-Lite port. A write to an RO register (ID, STATUS,
-DROP_COUNT, RASTER_LINE, RASTER_FRAME, WINDOW_MISS_COUNT n, UNDERFLOW_COUNT n and ANC_DROP_COUNT n)
-now answers SLVERR (``cfg_bresp`` = 10b) and still changes nothing, whatever ``cfg_wstrb`` holds.
-In release 1.2 it answered OKAY. Writes to the RW registers and to IRQ_STATUS, addresses outside the
-map and every read behave as before. Software that wrote an RO register and expected OKAY will now
-see an error response. A write never cleared a counter in either release.
+Release 1.4 is a new layout from its own RTL. Against release 1.3 its behaviour changes as follows.
 
-The change was made as an ECO on release 1.2's final database, so the ports, pins, outline, clock
-trees and every cell of release 1.2 stay where they were. It adds two cells beside the write-response
-register ``cfg_bresp[1]`` and moves one pin to the new net:
+* The start event is the arrival of a frame's first active beat in clk_core, timed at the input
+  FIFO's write side. Packet words queued ahead of that beat no longer delay it, so links started on
+  different frames leave within one clk_sdi cycle of each other. With an empty input FIFO the links
+  begin line 1 ten clk_core cycles (8.9 ns) earlier against the input than in release 1.3.
+* A start that falls in the cycle in which a framer would begin an HDMI packet no longer loses the
+  next queued packet or stops that link's packets.
+* After an SDI reset the links realign on the first start event after the reset, with full output
+  FIFOs. No link starts while the reset lasts.
+* A sync that is high when the HDMI reset ends gives no rising edge until it has been low, so nothing
+  is measured at the first rise and that frame is discarded.
+* DROP_COUNT, UNDERFLOW_COUNT, IRQ_STATUS and the snapshot registers no longer take a reset that
+  asserts at any phase of their clock as data, so a reset alone never leaves a mixed count.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 22 54
-
-   * - Cell
-     - Master
-     - Function
-   * - ``eco_ro_write_error_1``
-     - ``NAND3x1_ASAP7_75t_R``
-     - Write address bit 3, 2 or 0 set, from the ``write_word`` registers' outputs
-   * - ``eco_ro_write_error_2``
-     - ``AND3x1_ASAP7_75t_R``
-     - The release 1.2 decode of a mapped low word (``_37418_``), address bit 4 clear, and the NAND3
-   * - pin ``_69808_/B1``
-     - ``AOI221x1_ASAP7_75t_R``
-     - The OKAY term of ``cfg_bresp[1]``'s next state, now taken from the AND3
-
-Seven nets were routed again: the four address nets, the old decode net and the two new nets. The
-abstract is byte for byte release 1.2's (``cmp`` of the two LEFs in ``make eco-views``). The timing
-models move by less than half a picosecond on every interface, as the table gives for the largest
-change of any arc in each model of run e7, whose final database is byte for byte run f16's (from ``checks/interface_change.txt`` of the hand-off
-folder):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - func SS
-     - func TT
-     - func FF
-     - shift SS
-     - shift FF
-   * - ``cfg_*`` inputs
-     - +0.09
-     - -0.06
-     - -0.05
-     - +0.12
-     - +0.06
-   * - ``cfg_*`` outputs
-     - +0.25 (``cfg_bresp[1]``)
-     - +0.16
-     - +0.12
-     - +0.22
-     - +0.09
-   * - ``cfg_clk`` clock output
-     - -0.03
-     - -0.03
-     - -0.03
-     - -0.03
-     - -0.03
-   * - ``hdmi_*`` and ``sdi*``
-     - 0.00
-     - 0.00
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``pass_*`` inputs
-     - +0.17
-     - +0.10
-     - +0.07
-     - +0.17
-     - +0.07
-   * - ``pass_*`` outputs
-     - +0.46
-     - +0.17
-     - +0.12
-     - +0.46
-     - +0.12
-   * - ``scan_*`` inputs and outputs
-     - -0.20
-     - -0.21
-     - -0.21
-     - -0.20
-     - -0.21
-
-The block holds no spare cells, so no later change can be made in the metal layers alone. Like
-this one, any further change adds cells in filler space and needs new masks for every layer.
+The ports, registers, pin sides and outline are those of release 1.3, and a write to an RO register
+still answers SLVERR.
 
 Open items
 ----------

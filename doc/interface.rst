@@ -153,7 +153,7 @@ delay, not by a budget.
      - 4
      - in
      - clk_cfg
-     - Byte enables, honoured on RW registers
+     - Byte enables, honoured on RW registers and IRQ_STATUS
      - 800 / 0 ps
    * - ``cfg_bvalid``, ``cfg_bready``
      - 1, 1
@@ -267,8 +267,8 @@ clk_hdmi cycles per line).
 ``hdmi_hsync`` and ``hdmi_vsync`` are active high. A frame begins at a rising edge of ``hdmi_vsync``,
 and the first line with ``hdmi_de`` after it is active line 0. A line starts at its first cycle with
 ``hdmi_de`` after a cycle without it, so a line that is already running when the HDMI reset ends
-gets no line start. Pixel data before the first frame start after a reset of the input path is
-discarded.
+gets no line start. A sync that is high when the HDMI reset ends gives no rising edge until it has
+been low. Pixel data before the first frame start after a reset of the input path is discarded.
 
 The block measures the raster in windows that run from one rising edge of a sync to the cycle before
 the next. Every count saturates at FFFFh.
@@ -443,7 +443,7 @@ The register is cleared at the first active word of a line (word B) and takes th
 samples in order (C0 then C1 for the C stream, Y0 then Y1 for the Y stream), then words 0, 1 and 2 of
 the next line. Its value is sent in word 3 of that next line as CR0 = ``{~c[8], c[8:0]}`` and
 CR1 = ``{~c[17], c[17:9]}``. On vertical-blanking lines the active samples are blanking samples. On the
-first line after a start, the CRC covers only that line's words 0 to 2.
+first line after a start, an enable or a core reset, the CRC covers only that line's words 0 to 2.
 
 Ancillary packets
 ~~~~~~~~~~~~~~~~~
@@ -487,9 +487,9 @@ frame.
 HDMI packets follow from word 4, or after the payload ID on its line, back to back while the whole
 packet ends by word B - 3. The rest of HANC is blanking. Packets are also sent while a link's video
 is black. Each link sends its packets in their order of arrival, less those dropped for it and a
-packet cut off when a start event ends a line early. The line on which a packet appears depends on
-internal timing and is not specified, but a packet that meets an empty queue is sent within 15 us of
-its last input word.
+packet cut off when a start event ends a line early. A packet is sent on the first line whose HANC
+(word 4) begins on the port at least 0.4 us after the packet's last input word, if it fits there
+behind the packets queued before it. HANC goes out blank only when the link's queue is empty.
 
 Framing events
 ~~~~~~~~~~~~~~
@@ -638,8 +638,8 @@ AXI4-Lite
 The slave serves one register access at a time. AW and W may arrive in any order and in any cycles,
 and the write is performed once both have been accepted. ``cfg_wstrb`` selects the bytes written on RW
 registers. An address outside the map gives SLVERR, and a read of it returns 0. A write to an RO
-register gives SLVERR and changes nothing, whatever ``cfg_wstrb`` holds. This holds from release 1.3
-on; release 1.2 answered such a write with OKAY. A write to IRQ_STATUS clears the bits written as 1.
+register gives SLVERR and changes nothing, whatever ``cfg_wstrb`` holds. A write to IRQ_STATUS clears
+the bits written as 1 in the bytes that ``cfg_wstrb`` enables.
 ``cfg_awprot`` and ``cfg_arprot`` are ignored. The slave may hold a ready low until it sees the valid,
 so the master must not wait for ready before asserting valid.
 
@@ -659,8 +659,10 @@ Where requests meet
      - The write is performed, and the read waits for a cycle without a write to that queue. The
        framer fetches ahead, so its words at the port are not delayed.
    * - HDMI beat or packet word at a full input FIFO
-     - The entry is dropped and DROP_COUNT increments. Every entry presented while the core is in
-       reset is dropped and counted in the same way.
+     - The entry is dropped and DROP_COUNT increments. A core reset drops and counts in the same way
+       every entry whose beat or word the port register takes from the first clk_hdmi edge after
+       ``rst_core_n`` falls to the second edge after it rises. An entry taken on the edge before the
+       fall is lost with the FIFO's contents and not counted.
    * - Splitter at an empty input FIFO
      - The splitter waits. Nothing is lost.
    * - SDI port at an empty output FIFO

@@ -204,7 +204,13 @@ and the first word is on the port about 25 ns (seven clk_sdi cycles) after the e
 is faster than the port, so its output FIFO is full about 60 clk_core cycles after the enable and
 stays full.
 
-The start event is the write of the frame-start word of sub-image 1 by the splitter. It starts a
+The start event is the arrival of a frame's first active beat in clk_core. When the input FIFO
+accepts the entry with the frame-start mark, its write side flips a flag, which reaches clk_core
+through a two-flop synchronizer and gives a registered one-cycle pulse. The framers see the pulse on
+the third or fourth clk_core edge after the clk_hdmi edge that writes the entry, however many entries
+wait ahead of it in the FIFO, so the start keeps its distance from the input raster. With an empty
+FIFO at P = 2 the splitter writes the frame-start word of sub-image 1 ten clk_core cycles after the
+start event, and packet words queued ahead of the beat delay only that write. The start event starts a
 count of START_DELAY clk_core cycles in every enabled framer. A start event during the count starts
 the count again. With the start event in clk_core cycle x, every framer that is not running ends its
 current line in cycle x + START_DELAY + 2 and begins line 1 at word 0. The words of the cut line that
@@ -212,17 +218,21 @@ are already in the output FIFO and the framer (32 and 4) are still sent, so word
 the port about 37 clk_sdi cycles (125 ns) later. A framer starts its count only on a start event
 that comes while its link is enabled, so with START_DELAY at least 64 every start finds the FIFO
 held full in this way. That is why a link started alone leaves aligned with links started earlier.
+The count is held clear while the output FIFOs' clk_core reset is asserted (a core or SDI reset), so
+no link starts during that reset, and a count that began before it does not realign the links.
 
 The framer issues its first active read when it issues SAV word 0 (word B - 2). By then the port has
 taken B - 2 to B words since line 1 began (278 to 280 clk_sdi cycles, 0.94 us), because the FIFO and
 the framer hold as many words ahead of the port as they held at the start. With the reset value of
 4,224 cycles (3.755 us) the first active read comes
 
-* 4.69 to 4.70 us (5,279 to 5,287 clk_core cycles) after the writer of links 1 and 2, and
-* 0.99 to 1.00 us after the writer of links 3 and 4.
+* 4.68 to 4.69 us (5,269 to 5,277 clk_core cycles) after the writer of links 1 and 2, and
+* 0.98 to 0.99 us after the writer of links 3 and 4,
 
-This is inside the common range, 0.89 us from its lower edge, 0.77 us from the P = 4 upper edge and
-0.95 us from the P = 2 upper edge. clk_sdi is locked to clk_hdmi / 2, so the offset stays the same
+with an empty input FIFO. This is inside the common range, 0.88 us from its lower edge, 0.78 us from
+the P = 4 upper edge and 0.96 us from the P = 2 upper edge. Entries waiting in the input FIFO at the
+frame's first beat delay the writer but not the start, so they move the read towards the lower edge,
+by at most 228 ns (128 entries at P = 2). clk_sdi is locked to clk_hdmi / 2, so the offset stays the same
 on every line of the frame.
 
 After the start, the framers run freely. A link line lasts 2,200 clk_sdi cycles, which is exactly two
@@ -239,8 +249,11 @@ A miss on any enabled link sends all four links black. Their framers replace the
 black (Y 040h, C 200h) to the end of the frame, then send vertical-blanking lines numbered
 V_TOTAL / 2 until the next start event ends its START_DELAY count. Ancillary packets are still sent
 in HANC while a link is black. At the end of the count each framer ends its current line at once
-and begins line 1, so all four links realign together. An ancillary packet cut off there is lost.
+and begins line 1, so all four links realign together. A count that is already running when the miss
+comes realigns them in the same way when it ends. An ancillary packet cut off there is lost.
 Its remaining words are read from the queue and dropped, and it is not counted in ANC_DROP_COUNT.
+No packet begins in the cycle of the start, so a packet none of whose words was issued waits for a
+later line.
 Every link counts its own missed lines in WINDOW_MISS_COUNT. A framer whose link was just enabled
 waits on the same vertical-blanking lines.
 
@@ -351,7 +364,15 @@ the grant. A read waits while a write to the same queue takes the cycle.
 The framer turns each queued packet into an SDI ancillary packet of 37 samples (DID 50h, SDID = HB0,
 DC = 30), which fills 19 words of the Y stream. Packets are placed in HANC from word 4, after the
 payload ID on its line, back to back while the whole packet ends by word B - 3. A packet that does not
-fit waits for the next line, and packets leave each queue in their order of arrival.
+fit waits for the next line, and packets leave each queue in their order of arrival. The framer
+begins a packet at word 4 or right after the previous packet, whenever the queue holds a complete
+packet two clk_core cycles before, because the next packet's reads start as soon as the last word of
+the previous one is taken. HANC therefore goes out blank only when the queue is empty. A packet is
+sent on the first line whose HANC (word 4) begins on the port at least 0.4 us after the packet's last
+input word, if it fits there behind the packets queued before it. The bound adds the input FIFO's
+longest wait (128 entries, 228 ns at P = 2), the path from the port through the splitter and
+``anc_formatter`` to the queue count (13 ns, measured in simulation) and the framer's lead over the
+port (at most 40 words, 135 ns).
 
 HANC capacity
 ~~~~~~~~~~~~~
@@ -637,13 +658,19 @@ Reset of one domain alone
    * - ``rst_hdmi_n``
      - Clears ``hdmi_input``, its raster measurement and DROP_COUNT, and both sides of the input FIFO.
        The splitter sees the FIFO read side reset, drops any partial word and discards pixel data
-       until the next frame-start mark. Running links miss their window and go black, then realign
-       at the first start event after the input returns. The cfg copies of DROP_COUNT, RASTER_LINE
+       until the next frame-start mark. The syncs count as low from the reset on, so a sync that is
+       high at the release gives its first rise only after it has been low, and the frame whose
+       vsync rose before the release is discarded. A reset that costs pixel data makes running links
+       miss their window and go black, and they realign at the first start event after the input
+       returns. A reset that starts after a frame's last active beat and ends before the next vsync
+       rise costs none, and the links keep running. A link that is already black may realign on a
+       count that began before the reset. The cfg copies of DROP_COUNT, RASTER_LINE
        and RASTER_FRAME read 0 until the next snapshot.
    * - ``rst_core_n``
      - Clears the splitter, line buffers, framers, ancillary queues and the core counters
        (WINDOW_MISS_COUNT, ANC_DROP_COUNT) and both sides of all five FIFOs. While the input FIFO's
-       write side is held, ``hdmi_input`` drops and counts every beat, and the SDI ports send the
+       write side is held, ``hdmi_input`` drops and counts every beat (LOESS-H2S interface, Where
+       requests meet, gives the edges), and the SDI ports send the
        idle word without counting. UNDERFLOW_COUNT keeps its value, because only the sdi reset clears
        it. The framers of enabled links send vertical-blanking lines from the release and begin
        line 1 at the first start event after it. clk_cfg, ``cfg_clk`` and the cfg registers keep
@@ -653,8 +680,9 @@ Reset of one domain alone
        ports send the idle word without counting. The words held in the FIFOs are lost, which would
        move every link about 24 words ahead of the input for good, so the output FIFOs' clk_core
        reset also acts as a miss on every enabled link. The framers stall on their FIFOs while the
-       reset lasts, then send black video to the end of the frame and realign at the next start
-       event. No window miss is counted for it. The cfg copy of UNDERFLOW_COUNT reads 0 until the
+       reset lasts, then send black video to the end of the frame. Their START_DELAY counts are
+       held clear while the reset lasts, so no link starts during it, and the first start event
+       after it realigns the links, with full FIFOs. No window miss is counted for it. The cfg copy of UNDERFLOW_COUNT reads 0 until the
        next snapshot.
    * - ``rst_cfg_n``
      - Stops the divider, so clk_cfg and ``cfg_clk`` stay low, and clears every cfg register on the
@@ -853,12 +881,12 @@ Main sizes and margins
      - 13%
    * - First active read, P = 4 upper edge
      - at most 5.47 us
-     - 4.70 us
-     - 0.77 us
+     - 4.69 us
+     - 0.78 us
    * - First active read, lower edge
      - at least 3.80 us
-     - 4.69 us
-     - 0.89 us
+     - 4.68 us
+     - 0.88 us
    * - HANC per line
      - 14 packets (266 words)
      - 274 words

@@ -91,36 +91,54 @@ drop events in the upper bytes of a counter, write the input FIFO's memory while
 slot, release the sdi snapshot one edge early within its stated age, or need a restart to land on
 one particular cycle that the ports cannot place.
 
-Release 1.3
------------
+Defects mended in release 1.4
+-----------------------------
 
-From release 1.3 a write to an RO register answers SLVERR and leaves the register as it was,
-whatever ``cfg_wstrb`` holds (LOESS-H2S interface, AXI4-Lite). The change comes as patches to a copy
-of the release 1.2 sources (``eco/ro_write_error/rtl.patch`` and ``tb.patch``), and the ECO level's
-configuration ``signoff/loess_h2s_ro_write_error.toml`` runs the patched testbench on the patched
-RTL. The reference model covers the video, link and ancillary streams but not the register port, so
-it needs no patch.
+Five defects of release 1.3 were mended in the RTL, and each has a check that fails on the RTL before
+the mend (commit bd9cc0d) and passes after it. The four seen at the ports are scenarios inside
+existing runs, since the bench holds its twelve runs.
 
-With the testbench patch, every register write expects SLVERR on an RO register as well as outside
-the map. ``axi_reset`` then writes each of the 17 RO registers once with all strobes and once with
-none, with the complement of the value read just before, and reads it again. A write to an RW
-register follows each one and must answer OKAY and take effect, and a write outside the map must
-still answer SLVERR. The links are off and the input is idle at this point, so no counter or STATUS
-bit moves, and the whole map must read as before apart from the RW writes. The same RO registers are
-then written with a read of the register itself or of PAYLOAD_ID presented in the same cycle, and
-with W before AW and AW before W, and a write to ID goes among the writes in flight.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
 
-The patched testbench was run once on the release 1.2 RTL, with only ``tb.patch`` applied to the
-copy. ``axi_reset`` failed at its first write to ID, and the other eleven runs passed::
+   * - Run
+     - Scenario
+     - Failure on the RTL before the mend
+   * - ``anc``
+     - Raster 356 x 20 with 24 active pixels, InfoFrames every 40 clk_hdmi cycles, so each waiting
+       line carries four packets. The start is stepped one clk_core cycle at a time across the cycle
+       in which a framer begins the packet at word 61, and the step that moves the cut from word 61
+       to 62 must be seen. After every start each link must send packets again, in order, with
+       received plus ANC_DROP_COUNT equal to sent.
+     - ``sdi0 sent no ancillary packet after a start cut its line after 61 words (START_DELAY
+       1360)``, on all four links, 55 of 80 packets accounted for
+   * - ``align``
+     - Links 0 and 1 start on frame N after 18 packets (144 words) in the 146 clk_hdmi cycles before
+       its first beat, links 2 and 3 are enabled while they run and start on frame N + 1, and the
+       mirror case. EAVs within one clk_sdi cycle.
+     - ``EAV of sdi0 at cycle 22736 has no EAV of sdi2 within one cycle (nearest 22733)``
+   * - ``reset_sdi``
+     - Raster 468 x 14, rst_sdi_n held 11 ns and released 15, 25 and 35 ns before a START_DELAY count
+       ends while links 0 and 1 run and link 2 waits. The links must realign on the next frame, and
+       link 3, enabled later, must leave aligned with them.
+     - ``first frame of sdi0 after an sdi reset 15 ns before the count ended is 16 (10), expected
+       17 (11)``, and link 3 10 to 23 words away
+   * - ``reset_hdmi``
+     - 6 ns HDMI resets released while hsync is high and while vsync is high. At the first rise
+       RASTER_LINE and RASTER_FRAME read 0 with no raster error, interrupt or ``cfg_irq``, the
+       next rise measures, and no link sends the frame whose vsync rose before the release.
+     - ``register 044 reads 0036006d, expected 00000000``, RASTER_FRAME 0008000Dh, raster error
+       and ``cfg_irq`` set, and every link sending that frame
 
-   fail run/test=axi_reset: BENCH FAIL axi_reset: 157 errors, first: write response at 000 is 0 (0), expected 2 (2)
-
-The 157 errors are the RO writes of the run, each answered with OKAY, and no read-back differed. On
-the patched RTL all twelve runs pass. Mutants and coverage of the ECO level run on the patched copy
-in CI and in ``make signoff``. Their draw did not land on the new write decode, so the bench was also
-run with three faults put into the patched RTL by hand, one at a time and outside the repository: ID
-taken as writable, an RO write with no strobes answered with OKAY, and IRQ_STATUS left out of the
-writable set. Each failed ``axi_reset`` (the last also ``raster`` and ``drops_underflow``).
+The fifth defect, a count whose enable changes at any phase of its clock when a reset asserts, is
+not visible in zero-delay simulation. ``make reset-crossing`` checks the RTL instead: Yosys traces
+each ``reset_sync`` output forward through combinational logic and fails on every register wider
+than one bit whose data or enable it reaches while it does not clear it. It listed 12 registers on
+commit bd9cc0d (DROP_COUNT, the four UNDERFLOW_COUNT registers and the seven below) and 7 on commit
+a17b128, after the mends of the two counters: IRQ_STATUS, the four AXI capture registers and the two
+snapshot holding registers. Each now takes a copy of the reset registered in its own clock, or no
+reset term, and the check passes.
 
 Own scripts
 -----------
@@ -171,6 +189,10 @@ Own scripts
    * - ``make scan-shift-final``
      - The scan shift simulation on the final netlist
      - A missing database
+   * - ``make reset-crossing``
+     - Every multi-bit register that an asynchronously asserted reset reaches on its data or enable
+       is cleared by that reset
+     - The RTL of commits bd9cc0d and a17b128 (12 and 7 registers)
    * - The ``eco`` line of ``make signoff``
      - The ECO stage's status file says that its repair was applied, or that the routed database
        needed none; the stage writes ``not applied`` when its detailed route stops twice
@@ -178,19 +200,10 @@ Own scripts
    * - ``flow/check_flow.tcl`` on the final database
      - No unclocked register or unconstrained endpoint, placement and supplies after routing
      - The same script as ``make ci-flow``, seen to fail there on the faults above
-   * - ``eco/ro_write_error/find_patch.py`` (release 1.3)
-     - Every value of the changed register's cone leaves: the chosen patch gives the patched
-       netlist's next state at every point, or the ECO stage stops
-     - A patched cone whose last gate was turned from AOI21 into OAI21, and the cone of another
-       register with too many leaves
-   * - ``ECO_STEP=check`` of ``eco/ro_write_error/eco.tcl`` (release 1.3)
-     - Setup and hold through the touched nets in both modes at SS and FF, and every slew and
-       capacitance limit, on the ECO's extraction
-     - A SPEF with 0.5 pF on one node of the new select net
-   * - ``eco/compare_views.py`` (release 1.3)
-     - Arc by arc change of the timing models against release 1.2's, by interface; the arcs must
-       have the same names
-     - A missing hand-off folder
+
+The release 1.3 ECO had checks of its own (``eco/ro_write_error/find_patch.py``, the ``check`` step of
+``eco/ro_write_error/eco.tcl`` and ``eco/compare_views.py``). Release 1.4 is a new layout that needs
+no ECO, so they run only at commit 4111865.
 
 Not run or not covered
 ----------------------
@@ -199,6 +212,11 @@ Not run or not covered
   commands in ``tests/faults/README.rst``.
 * The window ends are not tested to the cycle. The specification gives them in microseconds and
   words, and the testbench steps START_DELAY 50 ns inside each end and past the upper one.
+* The reset-crossing check does not look inside macros or kit cells, and it takes every output of a
+  cell other than a bitwise gate or a mux as depending on every input, so it may over-report.
+* The ``align`` scenario with the packet burst starts DE at cycle 183 of the 924-cycle line, where
+  the bench's source places it, not at cycle 170. In the ``reset_sdi`` scenario the release times
+  rest on the specification's 37 clk_sdi cycles from the end of the count to line 1 at the port.
 * A cfg reset disables every link at once, but at the reset lengths used a link disabled only at
   the release looks the same at the ports.
 * Full-size video runs only for the raster measurement of 9000-pixel lines. P = 4 is not simulated.

@@ -66,6 +66,9 @@ WRITE_LATENCY_NS = 100.0
 WINDOW_MARGIN_EARLY = 0
 WINDOW_MARGIN_LATE = 2
 LINE_START_CYCLES = 2
+# The splitter writes the frame-start word this many clk_core cycles after the start event, with
+# an empty input FIFO at P = 2
+WRITER_AFTER_START_CYCLES = 10
 
 # Samples
 BLANK_Y = 0x040
@@ -301,13 +304,14 @@ def read_window(h_total=8800, h_active=7680, pixels_per_beat=2):
 def first_read_range(start_delay=4224, h_total=8800, h_active=7680):
     """First active read after the writers of links 1/2 and 3/4 (ns).
 
-    Line 1 begins START_DELAY + 2 clk_core cycles after the start event. Every start finds the output
-    FIFO held full by vertical-blanking lines, so the read issued with SAV word 0 follows when the port
-    has taken B - 2 to B words of line 1.
+    Line 1 begins START_DELAY + 2 clk_core cycles after the start event, which comes ten cycles ahead
+    of the writer when the input FIFO is empty. Every start finds the output FIFO held full by
+    vertical-blanking lines, so the read issued with SAV word 0 follows when the port has taken B - 2
+    to B words of line 1.
     """
     blank = (h_total - h_active) // 4
     lead_in = ((blank - 2) * SDI_PERIOD, blank * SDI_PERIOD)
-    start = (start_delay + LINE_START_CYCLES) * CORE_PERIOD
+    start = (start_delay + LINE_START_CYCLES - WRITER_AFTER_START_CYCLES) * CORE_PERIOD
     offset = h_total / 4 * HDMI_PERIOD
     return {
         "links_12_ns": (start + lead_in[0], start + lead_in[1]),

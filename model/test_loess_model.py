@@ -135,13 +135,13 @@ class SizingTest(unittest.TestCase):
         placement = m.first_read_range(4224)
         low, high = placement["links_12_ns"]
         self.assertTrue(3800 <= low and high <= 5400, placement)
-        self.assertEqual((round(low / 1000, 2), round(high / 1000, 2)), (4.69, 4.70))
-        self.assertEqual((round(low / m.CORE_PERIOD), round(high / m.CORE_PERIOD)), (5279, 5287))
+        self.assertEqual((round(low / 1000, 2), round(high / 1000, 2)), (4.68, 4.69))
+        self.assertEqual((round(low / m.CORE_PERIOD), round(high / m.CORE_PERIOD)), (5269, 5277))
         # the output FIFO is full at every start, so the range is only the pointer crossing
         self.assertLess(high - low, 3 * m.SDI_PERIOD)
         low, high = placement["links_34_ns"]
         self.assertTrue(100 <= low and high <= 1700, placement)
-        self.assertEqual((round(low / 1000, 2), round(high / 1000, 2)), (0.99, 1.00))
+        self.assertEqual((round(low / 1000, 2), round(high / 1000, 2)), (0.98, 0.99))
 
     def test_window_check_margins(self):
         self.assertTrue(m.window_miss(10, 10))

@@ -18,16 +18,17 @@ module loess_h2s_tb;
   localparam int SHORT_V_ACTIVE = 8;
 
   // START_DELAY for the short raster. Times are from the writer's first word of sub-image 1,
-  // which is the start event. A link that is not running begins line 1 START_DELAY + 2 cycles
-  // later and issues its first active read with SAV word 0, once the port has taken 70 to 72
-  // words of line 1 (236 to 242 ns), so t0 = (START_DELAY + 2) x 0.889 ns + 236 to 242 ns.
+  // which comes ten clk_core cycles after the start event when the input FIFO is empty. A link
+  // that is not running begins line 1 START_DELAY + 2 cycles after the start event and issues
+  // its first active read with SAV word 0, once the port has taken 70 to 72 words of line 1
+  // (236 to 242 ns), so t0 = (START_DELAY - 8) x 0.889 ns + 236 to 242 ns.
   // Sub-images 3 and 4 start one input line (120 clk_hdmi cycles, 202 ns) later, so t0 must be
   // at least 202 + 100 ns (the 100 ns write latency allowance). A short frame holds 64 words,
   // far fewer than the 768 slots, so no overwrite binds. Instead the frame-start word of the
   // next frame (2,424 ns in) clears write_count, and the last active read of a frame, at
   // t0 + 3 x 404.0 + 15 x 10.1 = t0 + 1,364 ns, must come before it, so t0 < 1,060 ns. Hence
-  // START_DELAY runs from 73 to 918 cycles. We take 560, which puts t0 at 735 to 742 ns, 433 ns
-  // above the lower edge and 318 ns below the upper one.
+  // START_DELAY runs from 83 to 928 cycles. We take 560, which puts t0 at 727 to 733 ns, 425 ns
+  // above the lower edge and 327 ns below the upper one.
   localparam int SHORT_START_DELAY = 560;
 
   localparam int LINK_FRAME_WORDS = SHORT_H_TOTAL / 4 * SHORT_V_TOTAL / 2;
@@ -2396,7 +2397,7 @@ module loess_h2s_tb;
     // Window ends: START_DELAY 50 ns inside each end of the range derived for the short raster
     // runs without a miss, and 1400 cycles, past the upper end, misses at the end of the frame
     for (int step = 0; step < 3; step++) begin
-      int delay = step == 0 ? 130 : step == 1 ? 860 : 1400;
+      int delay = step == 0 ? 140 : step == 1 ? 872 : 1400;
       int video[4];
       longint misses;
       longint link_misses[4];
