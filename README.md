@@ -11,53 +11,38 @@ SRAMs, five clocks and the modes `func` and `shift`.
 
 ![Final layout of run f15 (release 1.2, the same in release 1.3 but for two cells): standard cells by unit, SRAMs outlined and named](runs/f15_units.png)
 
+## Release 1.4
+
+Release 1.4 mends five defects of release 1.3 in the RTL and is a new layout built from it by the
+same stage scripts. The defects and their checks are in LOESS-H2S verification, section Defects
+mended in release 1.4, and the changes of behaviour in the integration notes, section Changes in
+release 1.4:
+
+* a start in the cycle in which a framer began an HDMI packet lost the next queued packet and
+  stopped that link's packets (commit a17b128),
+* the start event waited behind packet words queued in the input FIFO, so links started on
+  different frames left up to four clk_sdi cycles apart; it is now timed at the FIFO's write side,
+* a START_DELAY count that began before an SDI reset realigned the links on refilling FIFOs; the
+  count is now held clear during that reset,
+* a sync that was high when the HDMI reset ended counted as a rising edge,
+* DROP_COUNT, UNDERFLOW_COUNT, IRQ_STATUS, the AXI capture registers and the snapshot holding
+  registers took a reset that asserts at any phase of their clock as data (commits a17b128 and
+  6789454, found by the reset-crossing check).
+
+The write response of release 1.3 (SLVERR for a write to an RO register) is now part of `rtl/` and
+`tb/` (commit bd9cc0d). `make signoff` therefore builds release 1.4 from `rtl/` alone, with no ECO
+stage. Run f18, `make signoff` of commit 6789454 in a fresh clone, was started for its sign-off.
+
 ## Release 1.3
 
-Release 1.3 changes one response of the AXI4-Lite port: a write to an RO register answers SLVERR
-and still changes nothing (LOESS-H2S interface, AXI4-Lite). It is an ECO on release 1.2's final
-database. The frozen RTL, testbench and stage scripts stay as they are, so make still rebuilds
-release 1.2, and the change is a set of patches in `eco/ro_write_error/` that make applies to a copy
-under `build/`. The ECO stage (`make eco-ro-write-error`) synthesizes the patched copy with the
-frozen settings, finds the smallest patch of the write-response decode by comparing the changed
-register's fan-in cones, adds its two cells in filler space beside their logic, reconnects one pin,
-routes the seven touched nets while the 14 nets with a non-default rule (the clock tree's root and
-trunk nets) are held and every other net keeps its wire unless the router must move it, and times
-them in both modes at SS and FF. Its own sign-off configuration, `signoff/loess_h2s_ro_write_error.toml`,
-judges the patched copy and the ECO's layout against the same limits, with a [frozen] table that
-holds placement, clock tree, pins, pin order and outline to release 1.2's final database.
-
-Before run f17, release 1.3 was not signed off. Run f16, `make signoff` from a fresh clone with an empty build
-folder (record `runs/f16_release_1_3.rst`), rebuilt release 1.2 byte for byte as run f15 built it,
-and its sign-off gave **SIGNOFF PASS** again (29 passed). The ECO level gave **SIGNOFF OPEN**: 28
-checks passed, and the goal on `nets_rerouted` is missed (25 against 14), because the ECO's route
-also laid out the clock trunk nets and nine neighbouring nets again. Two cells were added, none
-moved, and the frozen table found no change to placement, clock tree, pins or outline. Every own
-check passed on both databases. Setup at SS is +35.7 ps and hold at FF +8.7 ps in release 1.3, as in
-release 1.2. The clone was moved twice during the run, to commits 1768d04 and 65e1dc0, before the
-ECO's parts began, and the ECO stage was started by hand in the same clone while release 1.2's views
-were built; the record says what each move changed. The picture `runs/f16_eco_cells.png` shows the
-two ECO cells on the final layout. The release run `signoff run
-signoff/loess_h2s_ro_write_error.toml --release` on the same build gave SIGNOFF FAIL, 29 passed, on
-the same goal alone. A later commit folds the two GDS recipes and the two sign-off part macros of
-the Makefile into one each and leaves one Liberty translator in the patch finder; it was checked by
-the same patch plan from run f16's cones and the same make commands, not by another make signoff. CI (`.ci/run`) passed on commit baa0291 in a fresh clone with an
-empty HOME in 65 minutes, beside run f16, and on commits a63522a (the held route step) and cf6a90b in 22 and 25
-minutes. Since commit 4eea734 the ECO stage routes the touched nets with the 14 nets that carry a
-non-default rule (the clock tree's root and trunk nets) held and every other net regular with its
-wire. Run e10 (record `runs/e8_eco_held_route.rst`, by hand on run f16's build) gave 10 nets
-rerouted against the goal of 14, and sign-off's routing, drc and frozen checks passed on it, so
-`signoff/pending` no longer lists the goal (commit 192d37d). Since commit b29294b, `make signoff`
-runs the ECO stage beside release 1.2's views, sign-off and own checks. CI passed on b29294b in a
-fresh clone with an empty HOME in 28 minutes. Run f17, a clean `make signoff` of b29294b (record
-`runs/f17_release_1_3.rst`), rebuilt release 1.2 byte for byte (SIGNOFF PASS, 29 passed), applied the
-ECO with a final database byte for byte run e10's, and passed every own check of both levels. Its
-ECO-level sign-off command did not run in make, because it refuses `--record` and `--release` in
-one run, which the run was given, so make exited 2. The same command with `--record` alone, run
-on f17's build right after, gave **SIGNOFF PASS** for release 1.3, 29 passed, goals among them
-(`runs/signoff.csv` holds its rows). The release run on that build, `signoff run
-signoff/loess_h2s_ro_write_error.toml --release`, gave **SIGNOFF PASS**, 30 passed. Release 1.3 is
-therefore signed off on run f17's build (commit b29294b). CI passed on commit bfdae68 in a fresh
-clone with an empty HOME in 30 minutes.
+Release 1.3 is a functional ECO on release 1.2's final database: a write to an RO register answers
+SLVERR. It is signed off on run f17's build of commit b29294b: `signoff run
+signoff/loess_h2s_ro_write_error.toml` gave **SIGNOFF PASS** (29 passed, and 30 in the release run),
+with every own check passed (records `runs/f17_release_1_3.rst` and `runs/e8_eco_held_route.rst`).
+Its patches and scripts stay in `eco/ro_write_error/`, `eco/copy_design.py`, `eco/compare_views.py`
+and `signoff/loess_h2s_ro_write_error.toml`. Release 1.4 needs none of them, so the Makefile no
+longer calls them. They run at commit 4111865, where `make eco-ro-write-error`, `make eco-views`
+and `make signoff` build and judge release 1.3.
 
 ## Release 1.2
 
@@ -163,9 +148,10 @@ The chip team's notes are in `doc/integration.rst` (LOESS-H2S integration notes)
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit 219d7a6, its last change, and the outline was fixed from
-that netlist in commit efeead2. A later change to `rtl/` needs a reason from a report, a review finding or a
-failing test, named in its commit. The outline is derived in the specification (Floorplan, Outline)
+The RTL was frozen at commit 219d7a6, and the outline was fixed from that netlist in commit efeead2.
+A later change to `rtl/` needs a reason from a report, a review finding or a failing test, named in
+its commit. Release 1.4 changes it for that reason in commits bd9cc0d, a17b128 and 6789454, each
+with the failing test named, and keeps the outline. The outline is derived in the specification (Floorplan, Outline)
 from the frozen netlist: 6,920.3 um2 of cells and 19,228.6 um2 of macros at 53% utilization and
 1.6:1 give a core of 280.962 x 175.5 um and a die of 283.122 x 177.66 um, 50,299 um2. The die area
 is a locked goal of the sign-off configuration (`die_area_um2` at most 50,300).
@@ -185,26 +171,21 @@ inputs changes.
 | `make route`, `make eco`, `make final` | Global and detailed route, the post-route ECO (register leaf and macro clock branch buffers resized to the spread and lead at SS on the routed parasitics, repair under the func constraints at SS and FF, shift-mode hold repair at FF, detailed route of the touched nets around the untouched nets' wires, with a full route as the last fall-back), fill, DEF and GDS |
 | `make handoff` or `make views` | The hand-off folder `build/pd/handoff/` (see Hand-off) |
 | `make check-clocks`, `make clock-path` | Insertion delay and skew of every tree, and at SS the register spread and macro leads; clk_core's path to its latest register, earliest macro pin and median register, stage by stage |
-| `make image-units`, `make image-tree`, `make image-eco`, `make report-pins` | Pictures of the final layout by unit and of the clk_core tree, and the pin map |
-| `make eco-src`, `make eco-synth` | The patched copy of `rtl/`, `tb/` and `model/` under `build/eco_ro_write_error/src/` with its `design.json`, and its synthesis with the frozen settings |
-| `make eco-ro-write-error` | The release 1.3 ECO on release 1.2's final database: patch plan, edit in filler space, route of the touched nets, timing check in both modes, fill, DEF and GDS in `build/eco_ro_write_error/pd/` |
-| `make eco-views` | Release 1.3's hand-off folder `build/eco_ro_write_error/pd/handoff/`, its LEF compared with release 1.2's and the change of each interface's timing |
-| `make signoff` | All of the above from a clean checkout for both releases, then the sign-off command and our own checks on each final database, one line each in `build/signoff/summary.txt` |
+| `make image-units`, `make image-tree`, `make report-pins` | Pictures of the final layout by unit and of the clk_core tree, and the pin map |
+| `make signoff` | All of the above from a clean checkout, then the sign-off command and our own checks on the final database, one line each in `build/signoff/summary.txt` |
 | `make ci-flow` | The flow through placement with its checks (unconstrained endpoints, constraints that match nothing, macros, supplies, floorplan rules) |
 | `make xreset` | Four-state reset simulation of the RTL in Icarus |
+| `make reset-crossing` | Reset-crossing check of the RTL in Yosys |
 | `make scan-shift` | Shift simulation of every scan chain of the placed netlist |
 | `make ci` | All of the CI checks below |
 
 The test command is `make ci`, which `.ci/run` calls once it has found the tools. It runs the
-reference model's tests and the four-state reset simulation, then
-`signoff run signoff/loess_h2s.toml --only lock,design,bench` and
-`signoff run signoff/loess_h2s_ro_write_error.toml --only lock,design,bench,mutants,coverage` on the
-patched copy, side by side with the flow through placement and its checks and the patched
-synthesis, and last `signoff run --early` on release 1.2's placed database and on the patched
-netlist, and the scan shift simulation. Release 1.2's RTL is frozen, so its mutants and coverage run
-in `make signoff`. The sign-off command runs the testbench's twelve runs on the RTL and judges
-mutants and coverage with its own bars, since neither configuration sets a mutant or coverage
-option, excludes anything or adds a bench:
+reference model's tests, the four-state reset simulation and the reset-crossing check, then
+`signoff run signoff/loess_h2s.toml --only lock,design,bench,mutants,coverage` side by side with the
+flow through placement and its checks, and last `signoff run --early` on the placed database and
+the scan shift simulation. The sign-off command runs the testbench's twelve runs on the RTL and
+judges mutants and coverage with its own bars, since the configuration sets no mutant or coverage
+option, excludes nothing and adds no bench:
 
 * Mutants come from the command's default draw (no `--seed`): 30 over all modules and 20 more in
   control logic (state machines, counters, enables, resets and one-bit outputs). Each inverts or
@@ -228,10 +209,9 @@ draw are explained in LOESS-H2S verification, section Results.
 | Unclocked registers, constraints, placement and supplies of the final database | `flow/check_flow.tcl` | none |
 | Floorplan and scan rules | `make check-floorplan` | none broken |
 | Four-state reset simulation | `make xreset` | no control output unknown |
+| Reset crossings of the RTL | `make reset-crossing` | no multi-bit register takes an asynchronously asserted reset as data without being cleared by it |
 | Scan shift through every chain of the final netlist | `make scan-shift-final` | every chain flushes |
-| ECO stage applied or not needed | the `eco` line of `make signoff`, from `build/pd/9_eco_status.txt` | no `not applied` |
-| Release 1.3: the ECO applied, its touched paths timed in both modes at SS and FF | the `eco-stage` line, from `9_eco_status.txt` and `9_eco_check_{func,shift}.txt` of `build/eco_ro_write_error/pd/` | applied, no negative slack, no slew or capacitance miss |
-| Release 1.3: clocks, hold buffers, SLVT share, utilization, shift hold, constraints, scan shift on the ECO's database, four-state reset run of the patched RTL | the `eco-*` lines of `make signoff` | as for release 1.2 |
+| Post-route ECO applied or not needed | the `eco` line of `make signoff`, from `build/pd/9_eco_status.txt` | no `not applied` |
 
 The SDCs set no clock-path slew limit; the sign-off command's clocks check measures the slew at every
 clock pin against its own 60 ps, so no own script repeats it. Each own check was seen to
