@@ -344,7 +344,7 @@ CRC
 Each link computes CRC-18 (x^18 + x^5 + x^4 + 1) on its C stream and its Y stream separately. The
 register is cleared at the first active word of a line and covers that line's active words and the
 next line's EAV and line number words, so the CRC in line L covers the active part of line L - 1. The
-first line after a start covers only its own EAV and line number. HANC and SAV words are not covered.
+first line after a start, an enable or a core reset covers only its own EAV and line number. HANC and SAV words are not covered.
 
 Ancillary data
 --------------
