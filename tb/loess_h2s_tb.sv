@@ -504,6 +504,15 @@ module loess_h2s_tb;
     endcase
   endfunction
 
+  function automatic int link_filler_lines(int link);
+    case (link)
+      0: return u_link0.filler_lines;
+      1: return u_link1.filler_lines;
+      2: return u_link2.filler_lines;
+      default: return u_link3.filler_lines;
+    endcase
+  endfunction
+
   function automatic int link_black_lines(int link);
     case (link)
       0: return u_link0.black_lines;
@@ -1522,6 +1531,92 @@ module loess_h2s_tb;
     end
     if (which == "hdmi")
       test_reset_in_sync();
+    if (which == "core")
+      test_reset_without_frames();
+  endtask
+
+  // Core reset, then HDMI reset, with every link enabled and the input idle. Only a frame's first
+  // beat makes a start event, so the links must go on sending vertical-blanking lines well past
+  // START_DELAY and one link line, count no miss, and start on the first frame that follows.
+  task automatic test_reset_without_frames();
+    real quiet_ns = 2000.0;
+    int first_frame = u_source.next_frame;
+    int restarts_before[4];
+    int filler_before[4];
+    int stops_before[4];
+    longint misses;
+    watchdog_us = $realtime / 1us + 20.0;
+    `ALL_LINKS(allow_black = 0)
+    `ALL_LINKS(allow_repeat = 1)
+    `ALL_LINKS(min_frame = first_frame)
+    `ALL_LINKS(min_frame_cycle = u_link0.cycle)
+
+    foreach (restarts_before[link]) begin
+      restarts_before[link] = link_restarts(link);
+      filler_before[link] = link_filler_lines(link);
+      stops_before[link] = link_stops(link);
+    end
+    `ALL_LINKS(arm_cut(CUT_STOP))
+    rst_core_n = 0;
+    wait_ns(11.0);
+    rst_core_n = 1;
+    wait_ns(quiet_ns);
+    `ALL_LINKS(arm_cut(CUT_NONE))
+    for (int link = 0; link < 4; link++)
+      expect_equal($sformatf("sdi%0d lines cut by a core reset with the input idle", link),
+                   link_stops(link) - stops_before[link], 1);
+    expect_quiet_links("after a core reset with the input idle", restarts_before, filler_before);
+
+    foreach (restarts_before[link]) begin
+      restarts_before[link] = link_restarts(link);
+      filler_before[link] = link_filler_lines(link);
+    end
+    rst_hdmi_n = 0;
+    wait_ns(6.0);
+    rst_hdmi_n = 1;
+    wait_ns(quiet_ns);
+    expect_quiet_links("after an hdmi reset with the input idle", restarts_before, filler_before);
+
+    // Links start on the next frame
+    `ALL_LINKS(allow_repeat = 0)
+    fork
+      u_source.frames(2);
+      begin
+        int video[4];
+        wait_restart(restarts_before, 4'hF, 4000);
+        foreach (video[link])
+          video[link] = link_video_lines(link);
+        foreach (video[link])
+          wait_video_lines(link, video[link] + 3, 3000);
+        check_alignment(u_link0.restart_cycles[$] - 2);
+        for (int link = 0; link < 4; link++)
+          expect_equal($sformatf("first frame of sdi%0d after resets with the input idle", link),
+                       link_frame_after(link, u_link0.restart_cycles[$] - 2), first_frame);
+        for (int n = 0; n < 4; n++) begin
+          read_counter(REG_WINDOW_MISS_COUNT + 12'(4 * n), misses);
+          expect_equal($sformatf("WINDOW_MISS_COUNT %0d after the first frame", n), misses, 0);
+        end
+      end
+    join
+  endtask
+
+  // No line 1, no miss, and vertical-blanking lines all along
+  task automatic expect_quiet_links(string when, int restarts_before[4], int filler_before[4]);
+    logic [31:0] status;
+    longint misses;
+    for (int link = 0; link < 4; link++) begin
+      expect_equal($sformatf("sdi%0d starts of line 1 %s", link, when),
+                   link_restarts(link) - restarts_before[link], 0);
+      expect_range($sformatf("sdi%0d vertical-blanking lines %s", link, when),
+                   link_filler_lines(link) - filler_before[link], 3, 6);
+    end
+    for (int n = 0; n < 4; n++) begin
+      read_counter(REG_WINDOW_MISS_COUNT + 12'(4 * n), misses);
+      expect_equal($sformatf("WINDOW_MISS_COUNT %0d %s", n, when), misses, 0);
+    end
+    reg_read(REG_STATUS, status);
+    expect_equal({"STATUS.link_running ", when}, status[STATUS_RUNNING_LSB +: 4], 0);
+    expect_equal({"STATUS.link_black ", when}, status[STATUS_BLACK_LSB +: 4], 0);
   endtask
 
   // HDMI resets released while a sync is high, on a raster of its own with hsync on cycles 0
