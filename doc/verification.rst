@@ -63,7 +63,7 @@ Results
 -------
 
 These figures come from ``signoff run signoff/loess_h2s.toml --only lock,design,bench,mutants,coverage``
-on commit 017a8b8. All twelve runs take about 9 s together. The testbench keeps its own register
+on commit 651daf7. All twelve runs take about 15 s together. The testbench keeps its own register
 map, reset values and link constants, typed from the interface document, so a wrong reset value in
 the RTL fails it (a START_DELAY reset value of 4160 failed ``axi_reset`` and ``reset_all``).
 
@@ -83,13 +83,12 @@ Two mutants of the default draw survive, and neither can be seen at the ports. O
 line-start mark of a link's output words at 0. The output FIFOs store the line-start and frame-start
 marks with each word, but the SDI side does not use them. The other holds the framer's HANC phase at
 1, and every use of that phase is gated by a term that is 0 outside HANC whenever B is at least 12,
-which the specification requires.
+which the specification requires. On commit f99f9e4 a third survived, the input FIFO's frame flag
+reset to 1, which makes an HDMI reset start the links with no frame. ``reset_core`` now checks that
+neither a core nor an HDMI reset starts a link while the input is idle, and catches it.
 
-A second draw (``--seed 2``) catches 25 of 30 over all modules, below the bar of 26, and 16 of 20 in
-control logic. Its survivors hold a framer's clock gate open (power only), need 256 or more miss or
-drop events in the upper bytes of a counter, write the input FIFO's memory while idle into an unused
-slot, release the sdi snapshot one edge early within its stated age, or need a restart to land on
-one particular cycle that the ports cannot place.
+The second draw (``--seed 2``) was last run on the release 1.2 RTL, where it caught 25 of 30 over all
+modules, below the bar of 26, and 16 of 20 in control logic. It was not run on release 1.4.
 
 Defects mended in release 1.4
 -----------------------------
