@@ -442,6 +442,17 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not run
      - not run
      - not applicable
+   * - :doc:`f18_release_1_4`
+     - 6789454 (release 1.4)
+     - ``make signoff`` from a clean clone: GDS written, post-route ECO applied at its third route
+       (two DRT-1231 stops on untouched pass-through pins); sign-off not in at first writing
+     - +4.6 (ECO, both corners loaded)
+     - not recorded
+     - 0 (setup)
+     - -6.8 (FF, both corners loaded)
+     - 0
+     - 0 routing violations (router)
+     - not recorded
 
 Pictures: ``f16_eco_cells.png`` shows the two cells of the release 1.3 ECO, framed in red, on M1 to
 M3 of run f16's final GDS, ``e8_eco_cells.png`` the same cells on run e8's, routed with every

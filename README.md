@@ -31,7 +31,10 @@ release 1.4:
 
 The write response of release 1.3 (SLVERR for a write to an RO register) is now part of `rtl/` and
 `tb/` (commit bd9cc0d). `make signoff` therefore builds release 1.4 from `rtl/` alone, with no ECO
-stage. Run f18, `make signoff` of commit 6789454 in a fresh clone, was started for its sign-off.
+stage. Run f18, `make signoff` of commit 6789454 in a fresh clone, built the final layout to GDS (record
+`runs/f18_release_1_4.rst`). Its post-route ECO routed clean at the third route, after two stops
+with DRT-1231 on pass-through pins that no step had touched. Its sign-off had not finished at this
+commit, so release 1.4 is not yet signed off, and the status table below still gives release 1.3.
 
 ## Release 1.3
 
