@@ -444,17 +444,19 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - not applicable
    * - :doc:`f18_release_1_4`
      - 6789454 (release 1.4)
-     - ``make signoff`` from a clean clone: GDS written, post-route ECO applied at its third route
-       (two DRT-1231 stops on untouched pass-through pins); sign-off not in at first writing
-     - +4.6 (ECO, both corners loaded)
+     - ``make signoff`` from a clean clone: post-route ECO applied at its third route (two
+       DRT-1231 stops on untouched pass-through pins); SIGNOFF PASS, 27 passed; every own check
+       passed but the clock check (clk_core register spread 45.4 ps, one macro lead 49.4 ps), exit 2
+     - +4.6 (at sign-off)
      - not recorded
      - 0 (setup)
-     - -6.8 (FF, both corners loaded)
+     - +8.0 (FF, at sign-off)
      - 0
-     - 0 routing violations (router)
-     - not recorded
+     - 0 routing, 0 DRC
+     - 8,220
 
-Pictures: ``f16_eco_cells.png`` shows the two cells of the release 1.3 ECO, framed in red, on M1 to
+Pictures: ``f18_units.png`` is run f18's (release 1.4) final layout with the standard cells coloured
+by unit and the SRAMs named. ``f16_eco_cells.png`` shows the two cells of the release 1.3 ECO, framed in red, on M1 to
 M3 of run f16's final GDS, ``e8_eco_cells.png`` the same cells on run e8's, routed with every
 other net held, and ``e10_eco_cells.png`` on run e10's, routed with the nets with a non-default
 rule held. ``f15_units.png`` is run f15's (release 1.2) final layout with the standard cells coloured

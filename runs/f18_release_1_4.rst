@@ -58,5 +58,59 @@ Sign-off
 --------
 
 The final database and GDS were written at 01:48 (md5 of ``5_place.odb`` 63238a38, ``8_route.odb``
-29bc82f9, ``final.odb`` 623d2ef6). The views, the sign-off command and the own checks followed in
-the same ``make signoff``; their results were not in when this record was first written.
+29bc82f9, ``final.odb`` 623d2ef6). ``make signoff`` ended at 02:54 with exit status 2, after 5 hours
+27 minutes, because one own check failed.
+
+The sign-off command gave **SIGNOFF PASS**: 27 passed, and lock, frozen, antenna, rebuilt, levels,
+faults and record do not apply (the clone had no copy of the locked limits beside it, so lock was
+not compared in this run; ``--record`` wrote the 16 figures to ``runs/signoff.csv``)::
+
+   slack setup/func/SS 0.004638 ns (at least 0), g_link[0].u_line_buffer.frame_word$_DFFE_PP_/QN to g_link[3].u_link_framer.read_word[20]$_SDFFE_PP0P_/D
+   slack hold/func/SS 0.01353 ns (at least 0), pass_in[197] to u_pass_through.stage_1[197]$_DFF_P_/D
+   SIGNOFF PASS loess_h2s: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run f18)
+     - Release 1.3 (README status table)
+   * - Setup at SS, TT, FF (func)
+     - +4.6, +133.8, +193.8 ps
+     - +35.7, +120.9, +170.1 ps
+   * - Hold at SS, TT, FF (func)
+     - +13.5, +11.7, +8.0 ps
+     - +18.9, +17.7, +8.7 ps
+   * - Hold at SS, TT, FF (shift)
+     - +26.6, +16.3, +8.0 ps
+     - +31.5, +18.0, +8.7 ps
+   * - Standard cells, area
+     - 53,541, 8,220.0 um2
+     - 53,933, 8,218.8 um2
+   * - Hold buffers
+     - 5,666, 7.03% of the area
+     - 6,249, 7.76%
+   * - SLVT share, utilization
+     - 5.35% of cells, 55.85%
+     - 5.13%, 55.85%
+   * - Power on the workload, IR drop
+     - 148.3 mW, 2.14% (15.0 mV)
+     - 146.5 mW, 2.14%
+
+The worst setup path is the framer's window check, from a line buffer's frame word counter of link 0
+to the read word of link 3's framer, across the die. It meets the limit but not the 10 ps aim.
+
+Own checks: views, hold buffers, SLVT share, utilization, shift-mode hold (worst +8.0 ps, all 20
+chains), floorplan, constraints, four-state reset run, reset-crossing check and scan shift (20 chains
+flushed in 652 cycles) passed. The clock check failed at SS in both modes::
+
+   registers: min 265.2 max 310.6 mean 284.9 spread 45.4  FAIL over 40.0
+   macro u_anc_formatter.g_queue\[0\].u_queue.u_macro/clk               235.5 lead   49.4  FAIL outside 30.0 to 40.0
+
+Insertion delay and skew meet their limits on every tree (clk_core 310.6 ps latest, skew 75.2 ps at
+SS), and the other 27 macro pins lead by 31.5 to 38.2 ps. The clk_core register spread was 56.9 ps
+after the tree stage on the routed parasitics, and the leaf step of the post-route ECO brought it to
+47.0 ps by its own measure. The same scripts gave 37.0 ps on release 1.2's netlist. Both misses stand
+in ``signoff/pending``. The picture ``f18_units.png`` shows ancillary queue 0's macro at the north-west
+corner with few cells near it, so its clock branch is short. A further pass of the leaf step, or a tree retuned to the new netlist, was
+not run.

@@ -9,7 +9,7 @@ packets for the HDMI audio and InfoFrames. A 288-bit bus of the frame synchroniz
 exactly three register stages on its own clock. The block is one flat level, `loess_h2s`, with 22
 SRAMs, five clocks and the modes `func` and `shift`.
 
-![Final layout of run f15 (release 1.2, the same in release 1.3 but for two cells): standard cells by unit, SRAMs outlined and named](runs/f15_units.png)
+![Final layout of run f18 (release 1.4): standard cells by unit, SRAMs outlined and named](runs/f18_units.png)
 
 ## Release 1.4
 
@@ -31,10 +31,15 @@ release 1.4:
 
 The write response of release 1.3 (SLVERR for a write to an RO register) is now part of `rtl/` and
 `tb/` (commit bd9cc0d). `make signoff` therefore builds release 1.4 from `rtl/` alone, with no ECO
-stage. Run f18, `make signoff` of commit 6789454 in a fresh clone, built the final layout to GDS (record
-`runs/f18_release_1_4.rst`). Its post-route ECO routed clean at the third route, after two stops
-with DRT-1231 on pass-through pins that no step had touched. Its sign-off had not finished at this
-commit, so release 1.4 is not yet signed off, and the status table below still gives release 1.3.
+stage. Run f18, `make signoff RUN_NAME=f18 SIGNOFF_FLAGS=--record` of commit 6789454 in a fresh clone
+(record `runs/f18_release_1_4.rst`), built the layout to GDS and the hand-off views. Its post-route
+ECO routed clean at the third route, after two stops with DRT-1231 on pass-through pins that no step
+had touched. The sign-off command gave **SIGNOFF PASS**, 27 passed (setup +4.6 ps at SS, hold +8.0 ps
+at FF), and `runs/signoff.csv` holds its figures. Every own check passed but the clock check, which
+finds the clk_core register spread at 45.4 ps against 40 and one ancillary queue's clock pin 49.4 ps
+ahead of the register mean against 30 to 40, so `make signoff` exited 2. Both misses stand in
+`signoff/pending`, and release 1.4 is therefore not signed off. CI passed on commit 8cfb738 in a
+fresh clone with an empty HOME in 24 minutes.
 
 ## Release 1.3
 
@@ -69,68 +74,65 @@ spread and macro lead targets, which the sign-off command does not measure.
 
 ## Status
 
-The table gives each target of the specification with the figure of run f16 for release 1.3,
-except where a row names run f17 or e10. Run f17's ECO database differs from run f16's only in the
-route of the touched nets and three neighbours; its sign-off gave setup +35.8 ps and hold +8.7 ps.
-Where release 1.2 (runs f15 and f16) differs, its figure follows in parentheses.
+The table gives each target of the specification with the figure of run f18 (release 1.4), from its
+sign-off command and own checks. Where release 1.3 (runs f16 and f17) differs, its figure follows in
+parentheses.
 
-| Target | Limit | Measured (release 1.3) |
+| Target | Limit | Measured (release 1.4, run f18) |
 |---|---|---|
-| Sign-off in both modes at every corner | SIGNOFF PASS | Release 1.3 (run f17's build): SIGNOFF PASS, 29 passed, and 30 in the release run; release 1.2 (run f17): SIGNOFF PASS, 29 passed |
-| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +35.7 ps worst (func, SS; 1.2 +35.8), on the scan input `scan_in[13]` timed against clk_core; TT +120.9 ps, FF +170.1 ps; shift +2,377.9 ps |
-| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +18.9 ps SS (1.2 +18.6), +17.7 ps TT, +8.7 ps FF; shift +31.5 ps SS, +18.0 ps TT, +8.7 ps FF |
-| Placed cells | about 48,000 | 53,933 standard cells besides taps and fill, 8,218.8 um2 (1.2: 53,931, 8,218.6 um2) |
+| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 27 passed (release 1.3: SIGNOFF PASS, 29 passed, and 30 in the release run) |
+| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +4.6 ps worst (func, SS; 1.3 +35.7), from a line buffer's frame word counter to a framer's read word; TT +133.8 ps, FF +193.8 ps; shift +2,339.9 ps |
+| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +13.5 ps SS, +11.7 ps TT, +8.0 ps FF; shift +26.6 ps SS, +16.3 ps TT, +8.0 ps FF (1.3: FF +8.7 ps) |
+| Placed cells | about 48,000 | 53,541 standard cells besides taps and fill, 8,220.0 um2 (1.3: 53,933, 8,218.8 um2) |
 | SRAMs | 22 | 22 |
 | Die area (locked goal) | at most 50,300 um2 | 50,299 um2 (283.122 x 177.66 um) |
-| Utilization at start | 53% | 53.0% of the frozen core at floorplan, 55.85% routed (cells, taps and macros) |
-| SLVT share | at most 35% of cells | 5.13% of cells (6.31% of area) |
-| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 293.8 ps latest (1.2 293.6), 273.1 ps mean; clk_cfg 308.4 ps; others 211.4 to 233.7 ps |
-| Clock skew per domain at SS | 80 ps | clk_core 58.9 ps (50.0 at FF); clk_cfg 14.1, clk_hdmi 46.3, clk_sdi 46.4, clk_pass 22.0 ps |
-| Register spread of a domain at SS | 40 ps | clk_core 37.1 ps (1.2 37.0), clk_cfg 14.1, clk_hdmi 17.5, clk_sdi 20.7, clk_pass 22.0 ps |
-| Macro clock lead at SS | 30 to 40 ps ahead of the domain's register mean | all 28 pins 31.7 to 38.3 ps (1.2 31.6 to 38.5) |
-| Clock slew | 60 ps (sign-off) | met on every clock pin, worst 53.7 ps |
-| Hold buffers | under 10% of cell area | 7.76% (6,249 buffers, 637.7 of 8,218.8 um2) |
-| Shift-mode hold at FF by scan chain | no negative slack | all 20 chains pass, worst +8.7 ps |
-| Routing | no overflow, no violation | 0 overflow at global route (19.55%), 0 violations after detailed route and after both ECO routes; DRC 0 violations |
-| Slew and capacitance | Liberty limits | met at every corner in both modes, worst slew 301.9 ps against 320 ps at SS |
+| Utilization at start | 53% | 53.0% of the core at floorplan, 55.85% routed (cells, taps and macros) |
+| SLVT share | at most 35% of cells | 5.35% of cells (6.81% of area) |
+| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 310.6 ps latest (1.3 293.8), 284.8 ps mean; clk_cfg 300.7 ps; others 179.0 to 258.9 ps |
+| Clock skew per domain at SS | 80 ps | clk_core 75.2 ps (59.4 at FF); clk_cfg 14.7, clk_hdmi 41.3, clk_sdi 52.5, clk_pass 10.3 ps |
+| Register spread of a domain at SS | 40 ps | **missed**: clk_core 45.4 ps (1.3 37.1); clk_cfg 14.7, clk_hdmi 13.0, clk_sdi 27.2, clk_pass 10.3 ps |
+| Macro clock lead at SS | 30 to 40 ps ahead of the domain's register mean | **missed** on one pin: ancillary queue 0 at 49.4 ps; the other 27 pins 31.5 to 38.2 ps |
+| Clock slew | 60 ps (sign-off) | met on every clock pin, worst 51.5 ps |
+| Hold buffers | under 10% of cell area | 7.03% (5,666 buffers, 578.2 of 8,220.0 um2) |
+| Shift-mode hold at FF by scan chain | no negative slack | all 20 chains pass, worst +8.0 ps |
+| Routing | no overflow, no violation | 0 overflow at global route (19.82%), 0 violations after detailed route and after the ECO route; DRC 0 violations |
+| Slew and capacitance | Liberty limits | met at every corner in both modes (sign-off electrical, 13 of 13) |
 | Static IR drop | 3% per rail | 2.14% (15.0 mV), worst rail |
-| Power on the workload | reported | 146.5 mW |
+| Power on the workload | reported | 148.3 mW (1.3 146.5 mW) |
 | Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 |
-| Scan shift through every chain of the final netlist | all 20 flush | all 20 flush (651 cycles) |
-| ECO goals on the frozen figures (release 1.3) | cells moved 0, cells added at most 4, nets rerouted at most 14 | 0, 2, 10 (run e10, same database as run f17's; f16: 25) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (commit 651daf7; the sign-off run of 6789454 passed the same bars) |
+| Scan shift through every chain of the final netlist | all 20 flush | all 20 flush (652 cycles) |
 
-Closed: the specification and interface, the reference model, the full RTL (frozen), the
-testbench with every run passing, coverage and mutants above their bars and in CI, the constraints
-of both modes, scan insertion with 20 chains that flush on the final netlist, every clock tree
-within its insertion, skew, register spread and macro lead limits, setup and hold in both modes at
-every corner with both aims met, slew and capacitance at every corner, global and detailed routing
-without violations, the post-route ECO (applied in run f15 by a route of the touched nets alone),
-the power grid within its drop limit, the GDS, the cfg_clk port 25.7 ps ahead of the clk_cfg
-register mean at SS, and the hand-off views with their checks. `signoff/pending` is empty since commit 192d37d.
+Closed: the specification and interface, the reference model, the RTL of release 1.4 with the five
+mends, the testbench with every run passing, coverage and mutants above their bars and in CI, the
+reset-crossing check, the constraints of both modes, scan insertion with 20 chains that flush on the
+final netlist, insertion delay and skew of every tree, setup and hold in both modes at every corner
+(the 10 ps setup aim missed, +4.6 ps), slew and capacitance at every corner, global and detailed
+routing without violations, the post-route ECO (applied in run f18 at its third route), the power
+grid within its drop limit, the GDS and the hand-off views with their checks.
 
 Open or not established:
 
-* Release 1.3's goal on rerouted nets is met only since run e10 (10 nets; run f16 gave 25). The
-  clean `make signoff` of that route (run f17) did not run the ECO level's sign-off in make, for
-  the reason above. Its verdicts came from separate runs on the same build, so make signoff
-  has not yet been seen to pass the ECO level's part at one commit. Set `ECO_SIGNOFF_FLAGS=--record`
-  alone, then run the release afterwards.
-
-* The route step's retry on DRT-1231 (the nets of the named pins removed too, up to three routes)
-  and its full route as the last fall-back have run only with a stand-in for the router (record
-  `runs/t16_eco_kept_wires.rst`). Run f15's route ended clean at its first try, so the real router
-  has not taken either path.
-* Why the ECO's incremental route stopped with DRT-1231 in runs f1, e1, f5 and e6 was not
-  established. Those routes kept untouched wires, as the route of release 1.2 does; its route in
-  run f15 and in trial t16 ended without that stop.
+* Release 1.4 is not signed off. The clk_core register spread (45.4 ps) and the clock lead of
+  ancillary queue 0's macro (49.4 ps) miss the specification's 40 ps and 30 to 40 ps at SS in run
+  f18 (`signoff/pending`). The tree stage and the post-route leaf step, unchanged since release 1.2,
+  met both on release 1.2's netlist; another leaf pass or a tree retuned to the new netlist has not
+  been run.
+* Setup at SS has +4.6 ps in run f18, under the 10 ps aim, on the framer's window check across the
+  die.
+* The release run (`signoff run signoff/loess_h2s.toml --release`) of release 1.4 has not been run.
+* Why the ECO's incremental route stops with DRT-1231 on untouched pins (runs f1, e1, f5, e6 and
+  twice in f18, each time on a pin near the touched cells) was not established. In run f18 the
+  retry with those pins' nets removed routed clean at the third route; the full route, the last
+  fall-back, has run only with a stand-in for the router (record `runs/t16_eco_kept_wires.rst`).
 * Under the hand-off shift constraints, which time `scan_en` as an input, its hold into the SE
-  pins is +4.05 ps at FF (`anc_drop_count[49]`) in release 1.2 and +4.12 ps in release 1.3, under the
-  5 ps aim; delay cells there would exceed the ECO's goal on added cells. Sign-off holds `scan_en` by
-  case analysis and does not time it (record `runs/f15_release_run.rst`).
+  pins was +4.05 ps at FF in release 1.2 and +4.12 ps in release 1.3, under the 5 ps aim. It was
+  not measured on release 1.4. Sign-off holds `scan_en` by case analysis and does not time it.
 * The figures that rest on the SRAMs (their timing, clock pin insertion, power and IR drop) come
   from the kit's abstract models with a typical view only, so they are estimates.
+* The integration notes' clock, scan, pin and power tables give run f15 (release 1.2) where they
+  name it.
 
 ## Hand-off
 
