@@ -36,7 +36,7 @@ frame, and the links would miss their window after about four frames.
 
 clk_core (1.125 GHz) comes from the chip PLL, and clk_pass (1.0 GHz) from the frame synchronizer's
 clock. The first table gives each tree's insertion delay from its clock port to every register and
-macro clock pin, as our clock check measures it on the final layout of run f15 (release 1.2) with the
+macro clock pin, as our clock check measures it on the final layout of run f18 (release 1.4) with the
 parasitics extracted after the ECO's route, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
 range and mean counts the registers and the macro clock pins together. clk_cfg counts from the
 clk_core port. The same parasitics serve every corner (the hand-off SPEFs of the three corners differ only in
@@ -44,7 +44,7 @@ their header's date).
 The TT figures come from the same check run once more at the typical corner on that database,
 outside ``make signoff``.
 
-.. list-table:: Clocks and insertion delay (ps), run f15
+.. list-table:: Clocks and insertion delay (ps), run f18
    :header-rows: 1
    :widths: 13 10 25 19 19 19
 
@@ -57,39 +57,39 @@ outside ``make signoff``.
    * - clk_core
      - 888.889
      - port ``clk_core``, chip PLL
-     - 234.7 to 293.6, mean 273.0
-     - 185.1 to 237.7, mean 217.0
-     - 159.4 to 209.4, mean 188.9
+     - 235.5 to 310.6, mean 284.8
+     - 187.9 to 252.2, mean 226.0
+     - 163.0 to 222.4, mean 196.5
    * - clk_cfg
      - 1777.778
      - clk_core divided by 2 in the block, forwarded on ``cfg_clk``
-     - 294.3 to 308.4, mean 301.3
-     - 212.8 to 226.3, mean 219.5
-     - 167.8 to 181.2, mean 174.4
+     - 286.0 to 300.7, mean 294.4
+     - 208.2 to 221.8, mean 215.8
+     - 165.5 to 178.7, mean 172.7
    * - clk_hdmi
      - 1683.502
      - port ``clk_hdmi``, HDMI receiver
-     - 165.2 to 211.4, mean 199.3
-     - 130.1 to 171.5, mean 159.5
-     - 111.8 to 151.9, mean 139.5
+     - 171.9 to 213.2, mean 205.2
+     - 138.0 to 173.5, mean 165.6
+     - 120.4 to 153.7, mean 145.5
    * - clk_sdi
      - 3367.003
      - port ``clk_sdi``, SDI transmit PLL
-     - 187.3 to 233.7, mean 221.2
-     - 144.2 to 190.5, mean 178.1
-     - 121.6 to 170.2, mean 156.5
+     - 206.5 to 258.9, mean 241.4
+     - 159.7 to 213.3, mean 193.9
+     - 135.2 to 190.7, mean 170.2
    * - clk_pass
      - 1000
      - port ``clk_pass``, frame synchronizer
-     - 193.2 to 215.2, mean 203.1
-     - 152.5 to 180.1, mean 162.1
-     - 132.2 to 162.8, mean 141.8
+     - 168.7 to 179.0, mean 174.4
+     - 132.2 to 145.6, mean 138.8
+     - 113.9 to 129.3, mean 121.1
    * - clk_test (shift)
      - 5000
      - tester, on ports ``clk_core``, ``clk_hdmi``, ``clk_sdi`` and ``clk_pass``
-     - as above, but clk_cfg 187.6 to 201.8, mean 194.7
-     - as above, but clk_cfg 141.1 to 154.6, mean 147.8
-     - as above, but clk_cfg 117.0 to 130.4, mean 123.6
+     - as above, but clk_cfg 189.7 to 204.5, mean 198.1
+     - as above, but clk_cfg 143.5 to 157.1, mean 151.1
+     - as above, but clk_cfg 119.5 to 132.7, mean 126.7
 
 In shift mode clk_cfg comes from the clk_core port through the scan bypass mux instead of the
 divider, which is why its insertion is shorter there.
@@ -148,18 +148,18 @@ port's latency below.
      - TT
      - FF
    * - ``cfg_clk`` latency at the port buffer's output, from the clk_core port
-     - 275.6
-     - 194.3
-     - 148.8
+     - 266.9
+     - 189.3
+     - 146.0
    * - The same against the mean clk_cfg arrival at the block's registers
-     - -25.7
-     - -25.1
-     - -25.6
+     - -27.4
+     - -26.5
+     - -26.8
 
-These figures come from run f15's final layout and extraction, read by ``make check-clocks`` at the
+These figures come from run f18's final layout and extraction, read by ``make check-clocks`` at the
 output pin of the buffer that drives ``cfg_clk`` (the wire from there to the pin is not included),
 against the register mean of the same check, at nominal delay without the OCV derate. The port
-leads the register mean by about 25 ps at every corner, so the master's own tree may add that much
+leads the register mean by about 27 ps at every corner, so the master's own tree may add that much
 insertion before its registers see the edge at the block's mean.
 
 ``cfg_clk`` stops low while ``rst_cfg_n`` is asserted and starts a few clk_core cycles after its
@@ -281,29 +281,30 @@ While the chains shift, the tester or the chip's test controller must hold:
   ``clk_pass`` together. ``cfg_clk`` then follows ``clk_core``.
 
 The shift constraints put the test clock on the four clock ports with no skew between them. In
-run f15, shift-mode hold holds by 8.7 ps at FF at worst, on a scan shift path inside the clk_core
-tree (from ``g_link[3].u_link_framer.out_store[160]`` to the SI pin of
-``g_link[1].u_link_framer.out_store[54]`` in chain 10). That pin is also the worst of the scan
-flops' SI pins, and every other chain holds by 10.1 ps or more. The worst path between two trees, an
-SDI read pointer's synchronizer launched on the clk_sdi tree and captured on the clk_core tree,
-holds by 10.9 ps. The block therefore has little margin for skew between the four ports, and the
+run f18, shift-mode hold holds by 8.0 ps at FF at worst, on the SI pin of
+``u_anc_formatter.g_queue[2].u_queue.write_data[3]`` in chain 11, inside the clk_core tree, and
+every other chain holds by 11.5 ps or more. The block therefore has little margin for skew between the four ports, and the
 chip must balance them. Every other input can take any value, since each scan flop takes its scan
 input while ``scan_en`` is 1. The scan ports are timed at 2.0 ns in and out, 0 ps minimum, against
 the mean test-clock arrival at the block's registers. Under the hand-off shift constraints, in
 which ``scan_en`` is an input like the others, its hold into the SE pins is +4.1 ps at FF at worst
-in run f15 (``anc_drop_count[49]``), so ``scan_en`` must not change before the test clock's edge
+in run f15 (``anc_drop_count[49]``, not measured in run f18), so ``scan_en`` must not change before the test clock's edge
 at the block's registers.
 
-.. list-table:: Scan chains, run f15
+.. list-table:: Scan chains, run f18
    :header-rows: 1
 
    * - Chains
      - Clock tree
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - 0 to 13
+   * - 0 to 12
      - clk_core
-     - 587
+     - 588
+     - not inverted
+   * - 13
+     - clk_core
+     - 577
      - inverted
    * - 14
      - clk_cfg
@@ -315,19 +316,19 @@ at the block's registers.
      - not inverted
    * - 16
      - clk_hdmi
-     - 547
-     - inverted
+     - 550
+     - not inverted
    * - 17
      - clk_sdi
-     - 555
+     - 557
      - inverted
    * - 18, 19
      - clk_pass
      - 432
      - not inverted
 
-Lengths and polarity are those that the shift simulation of run f15's final netlist saw. A full load
-takes 587 shift cycles, 2.94 us at 200 MHz. Only shift has been simulated. Capture has not.
+Lengths and polarity are those that the shift simulation of run f18's final netlist saw. A full load
+takes 588 shift cycles, 2.94 us at 200 MHz. Only shift has been simulated. Capture has not.
 
 Pins
 ----
@@ -459,17 +460,17 @@ has its own mesh on M8 (each net every 5.4 um), straps on M5 and rails on M1 and
 The static IR drop below is measured from ideal supplies at the block's own M9 pins. The chip's drop
 up to those pins adds to it, since the drops of the two levels add. We take the 3% per rail of LOESS-H2S
 requirements as the budget from the chip's supply to any cell of the block, which is 21 mV at 0.70 V.
-In run f15 the block uses 15.0 mV of that on VSS (15.0 / 21 = 71%) and 14.2 mV on VDD (68%). That
+In run f18 the block uses 15.0 mV of that on VSS (15.0 / 21 = 71%) and 14.2 mV on VDD (68%). That
 leaves the chip 21 - 15.0 = 6.0 mV (0.86%) on VSS and 21 - 14.2 = 6.8 mV (0.97%) on VDD at the
-block's pins, while the block draws about 209 mA (146.5 mW at 0.70 V).
+block's pins, while the block draws about 212 mA (148.3 mW at 0.70 V).
 
-.. list-table:: Power and IR drop, run f15
+.. list-table:: Power and IR drop, run f18
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Power on the workload, func mode, TT
-     - 146.5 mW
+     - 148.3 mW
    * - Of which in the 22 macros (estimate)
      - 115.9 mW
    * - Static IR drop, VDD
@@ -525,12 +526,13 @@ still answers SLVERR.
 Open items
 ----------
 
-Release 1.2 (run f15) is signed off in both modes at every corner, and every clock limit of the
-specification is met at SS. The clk_core tree reaches 293.6 ps with 58.9 ps of skew, and its
-registers spread over 37.0 ps. The clk_hdmi, clk_sdi, clk_pass and clk_cfg registers spread over
-17.5, 20.7, 22.0 and 14.1 ps. All 28 macro clock pins lead their domain's register mean by 31.6 to
-38.5 ps at SS. Setup at SS has 35.8 ps of slack (``scan_in[13]`` into the SI pin of
-``u_anc_formatter.used_words[2]``), and hold at FF has 8.7 ps in both modes.
+Release 1.4 (run f18) passes the sign-off command in both modes at every corner, with setup at SS
+4.6 ps and hold at FF 8.0 ps in both modes. It is not signed off, because two clock targets of the
+specification are missed at SS. The clk_core registers spread over 45.4 ps against 40, and the clock
+pin of ancillary queue 0's macro leads the clk_core register mean by 49.4 ps against 30 to 40. The
+other 27 macro clock pins lead by 31.5 to 38.2 ps, and the clk_hdmi, clk_sdi, clk_pass and clk_cfg
+registers spread over 13.0, 27.2, 10.3 and 14.7 ps. A chip that balances to the register means of
+the first table sees the registers of the block within that spread.
 
 Little is left open for integration. The figures that rest on the SRAMs (timing to and from the
 macros, the insertion at their clock pins, power and the IR drop) come from the kit's abstract models
