@@ -446,7 +446,8 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 6789454 (release 1.4)
      - ``make signoff`` from a clean clone: post-route ECO applied at its third route (two
        DRT-1231 stops on untouched pass-through pins); SIGNOFF PASS, 27 passed; every own check
-       passed but the clock check (clk_core register spread 45.4 ps, one macro lead 49.4 ps), exit 2
+       passed but the clock check (clk_core register spread 45.4 ps, one macro lead 49.4 ps), exit 2;
+       release run on the same build at 7fd69a9: SIGNOFF PASS, 29 passed
      - +4.6 (at sign-off)
      - not recorded
      - 0 (setup)

@@ -114,3 +114,13 @@ after the tree stage on the routed parasitics, and the leaf step of the post-rou
 in ``signoff/pending``. The picture ``f18_units.png`` shows ancillary queue 0's macro at the north-west
 corner with few cells near it, so its clock branch is short. A further pass of the leaf step, or a tree retuned to the new netlist, was
 not run.
+
+Release run
+-----------
+
+The release run ``signoff run signoff/loess_h2s.toml --release -j 12 --out build/signoff/release``
+ran on the same build from 02:56 to 03:34, in the clone moved to commit 7fd69a9 (records, documents
+and the bench check of commit 651daf7 after 6789454; RTL and stage scripts unchanged) with a copy of
+the locked limits beside it. It gave **SIGNOFF PASS**, 29 passed, lock and record among them, and
+frozen, antenna, rebuilt, levels and faults do not apply. The own clock check is not part of it, so
+its two misses stand.

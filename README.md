@@ -38,8 +38,10 @@ had touched. The sign-off command gave **SIGNOFF PASS**, 27 passed (setup +4.6 p
 at FF), and `runs/signoff.csv` holds its figures. Every own check passed but the clock check, which
 finds the clk_core register spread at 45.4 ps against 40 and one ancillary queue's clock pin 49.4 ps
 ahead of the register mean against 30 to 40, so `make signoff` exited 2. Both misses stand in
-`signoff/pending`, and release 1.4 is therefore not signed off. CI passed on commit 8cfb738 in a
-fresh clone with an empty HOME in 24 minutes.
+`signoff/pending`, and release 1.4 is therefore not signed off. The release run `signoff run
+signoff/loess_h2s.toml --release` on run f18's build, with the clone moved to commit 7fd69a9 (records,
+documents and one bench check after 6789454), gave **SIGNOFF PASS**, 29 passed, lock and record among
+them. CI passed on commit 0832474 in a fresh clone with an empty HOME in 25 minutes.
 
 ## Release 1.3
 
@@ -80,7 +82,7 @@ parentheses.
 
 | Target | Limit | Measured (release 1.4, run f18) |
 |---|---|---|
-| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 27 passed (release 1.3: SIGNOFF PASS, 29 passed, and 30 in the release run) |
+| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 27 passed, and 29 in the release run (release 1.3: SIGNOFF PASS, 29 passed, and 30 in the release run) |
 | Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +4.6 ps worst (func, SS; 1.3 +35.7), from a line buffer's frame word counter to a framer's read word; TT +133.8 ps, FF +193.8 ps; shift +2,339.9 ps |
 | Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +13.5 ps SS, +11.7 ps TT, +8.0 ps FF; shift +26.6 ps SS, +16.3 ps TT, +8.0 ps FF (1.3: FF +8.7 ps) |
 | Placed cells | about 48,000 | 53,541 standard cells besides taps and fill, 8,220.0 um2 (1.3: 53,933, 8,218.8 um2) |
@@ -121,7 +123,6 @@ Open or not established:
   been run.
 * Setup at SS has +4.6 ps in run f18, under the 10 ps aim, on the framer's window check across the
   die.
-* The release run (`signoff run signoff/loess_h2s.toml --release`) of release 1.4 has not been run.
 * Why the ECO's incremental route stops with DRT-1231 on untouched pins (runs f1, e1, f5, e6 and
   twice in f18, each time on a pin near the touched cells) was not established. In run f18 the
   retry with those pins' nets removed routed clean at the third route; the full route, the last
