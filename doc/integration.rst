@@ -99,7 +99,7 @@ registers, so that mean is what the chip balances its own tree to. The sign-off 
 on its own extraction, midway between early and late arrival with the 5% derate, and the second
 table gives its figures.
 
-.. list-table:: Mean register arrival that the port budgets count from (ps), run f15
+.. list-table:: Mean register arrival that the port budgets count from (ps), run f18
    :header-rows: 1
 
    * - Clock
@@ -107,29 +107,31 @@ table gives its figures.
      - TT
      - FF
    * - clk_core
-     - 266.6
-     - 212.2
-     - 184.8
+     - 278.1
+     - 221.0
+     - 192.3
    * - clk_cfg (from the clk_core port)
-     - 292.9
-     - 213.7
-     - 170.0
+     - 285.9
+     - 209.8
+     - 168.3
    * - clk_hdmi
-     - 194.5
-     - 155.9
-     - 136.6
+     - 200.5
+     - 162.0
+     - 142.6
    * - clk_sdi
-     - 215.9
-     - 174.2
-     - 153.4
+     - 235.8
+     - 189.8
+     - 166.9
    * - clk_pass
-     - 197.7
-     - 158.0
-     - 138.4
+     - 169.3
+     - 135.0
+     - 117.9
    * - clk_test (shift, all five trees)
-     - 249.5
-     - 198.4
-     - 172.7
+     - 257.4
+     - 204.5
+     - 177.9
+
+The means are those of the sign-off command's port skew check in run f18.
 
 cfg_clk and the AXI master
 --------------------------
@@ -337,12 +339,12 @@ The pins follow the data flow. HDMI with its clock and reset is on the west edge
 clock and reset on the east. The AXI port, the other clocks and resets and the scan ports are on the
 south edge, and the pass-through bus crosses the die's centre from south to north. The table gives pin
 centres in um from the die's lower-left corner, as ``make report-pins`` reads them from the final
-database of run f15 (the same pins as in runs f10 and earlier). The die is 283.122 x 177.66 um.
+database of run f18. The die is 283.122 x 177.66 um.
 West and east pins are on M4 and south and north pins on M5, each 0.084 um long and 0.024 um wide,
 and the pin placer packed each bus onto neighbouring tracks 0.048 um apart near the logic it serves.
 The hand-off LEF carries the same pins.
 
-.. list-table:: Pin map, run f15
+.. list-table:: Pin map, run f18
    :header-rows: 1
    :widths: 16 38 8 8 30
 
@@ -376,7 +378,7 @@ The hand-off LEF carries the same pins.
      - ``cfg_rresp[0]``, ``cfg_bresp[0]``
      - south
      - M5
-     - x 66.684 and 66.780
+     - x 70.140 and 71.580
    * - Pass-through in
      - ``pass_in`` (288 pins, bit 0 westmost, in bit order)
      - south
@@ -396,17 +398,17 @@ The hand-off LEF carries the same pins.
      - ``clk_pass``
      - south
      - M5
-     - x 5.820
+     - x 53.916
    * -
      - ``clk_hdmi``
      - west
      - M4
-     - y 162.252
+     - y 137.196
    * -
      - ``clk_sdi``
      - east
      - M4
-     - y 137.052
+     - y 136.908
    * - Resets
      - ``rst_core_n``, ``rst_cfg_n``
      - south
@@ -436,12 +438,12 @@ The hand-off LEF carries the same pins.
      - ``scan_en``, ``scan_mode``
      - south
      - M5
-     - x 153.180 and 134.604
+     - x 153.180 and 109.116
 
 The ten unread AXI inputs reach no cell, because the registers are 32-bit words and the protection
 type is ignored, so the placer put them at the west end of the south edge. The chip can tie them
 rather than route its master's bits there. The two constant outputs are always 0 and sit at
-x 66.7 um, away from the rest of the bus, so the master can tie those inputs low itself instead.
+x 70.1 and 71.6 um, away from the rest of the bus, so the master can tie those inputs low itself instead.
 
 Power
 -----
@@ -520,8 +522,12 @@ Release 1.4 is a new layout from its own RTL. Against release 1.3 its behaviour 
 * DROP_COUNT, UNDERFLOW_COUNT, IRQ_STATUS and the snapshot registers no longer take a reset that
   asserts at any phase of their clock as data, so a reset alone never leaves a mixed count.
 
-The ports, registers, pin sides and outline are those of release 1.3, and a write to an RO register
-still answers SLVERR.
+The ports, registers, pin sides, bus pin ranges and outline are those of release 1.3, and a write to
+an RO register
+still answers SLVERR. The pin placer moved six single pins along their edges: ``clk_pass`` (south,
+x 53.916), ``clk_hdmi`` (west, y 137.196), ``clk_sdi`` (east, y 136.908), ``scan_mode`` (south,
+x 109.116) and the two constant outputs ``cfg_bresp[0]`` and ``cfg_rresp[0]`` (south, x 70.140 and
+71.580). Section Pins gives every group.
 
 Open items
 ----------

@@ -4,8 +4,8 @@ f18: make signoff of release 1.4
 Run f18 is ``make signoff RUN_NAME=f18 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 6789454,
 started from an empty build folder at 21:27 with nothing pulled forward. The commit holds the RTL of
 release 1.4 (the write response of release 1.3 and the mends of five defects, commits bd9cc0d,
-a17b128 and 6789454) and builds it with the stage scripts of release 1.2, unchanged. Run f18a, the
-same command on commit a17b128 started at 20:45, was stopped at global route at 21:26, because the
+a17b128 and 6789454) and builds it with the stage scripts of release 1.2, unchanged. Run f18a,
+``make final`` on commit a17b128 started at 20:45, was stopped in global route at 21:26, because the
 reset-crossing check then found seven more registers to mend (commit 6789454). Its placement gave
 +18.3 ps and its clock tree +3.3 ps of setup at SS, so the first mends cost no timing there.
 

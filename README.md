@@ -124,7 +124,7 @@ Open or not established:
 * Setup at SS has +4.6 ps in run f18, under the 10 ps aim, on the framer's window check across the
   die.
 * Why the ECO's incremental route stops with DRT-1231 on untouched pins (runs f1, e1, f5, e6 and
-  twice in f18, each time on a pin near the touched cells) was not established. In run f18 the
+  twice in f18) was not established. In run f18 the
   retry with those pins' nets removed routed clean at the third route; the full route, the last
   fall-back, has run only with a stand-in for the router (record `runs/t16_eco_kept_wires.rst`).
 * Under the hand-off shift constraints, which time `scan_en` as an input, its hold into the SE
@@ -132,8 +132,6 @@ Open or not established:
   not measured on release 1.4. Sign-off holds `scan_en` by case analysis and does not time it.
 * The figures that rest on the SRAMs (their timing, clock pin insertion, power and IR drop) come
   from the kit's abstract models with a typical view only, so they are estimates.
-* The integration notes' clock, scan, pin and power tables give run f15 (release 1.2) where they
-  name it.
 
 ## Hand-off
 
