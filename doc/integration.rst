@@ -523,8 +523,7 @@ Release 1.4 is a new layout from its own RTL. Against release 1.3 its behaviour 
   asserts at any phase of their clock as data, so a reset alone never leaves a mixed count.
 
 The ports, registers, pin sides, bus pin ranges and outline are those of release 1.3, and a write to
-an RO register
-still answers SLVERR. The pin placer moved six single pins along their edges: ``clk_pass`` (south,
+an RO register still answers SLVERR. The pin placer moved six single pins along their edges: ``clk_pass`` (south,
 x 53.916), ``clk_hdmi`` (west, y 137.196), ``clk_sdi`` (east, y 136.908), ``scan_mode`` (south,
 x 109.116) and the two constant outputs ``cfg_bresp[0]`` and ``cfg_rresp[0]`` (south, x 70.140 and
 71.580). Section Pins gives every group.
