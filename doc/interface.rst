@@ -489,7 +489,9 @@ packet ends by word B - 3. The rest of HANC is blanking. Packets are also sent w
 is black. Each link sends its packets in their order of arrival, less those dropped for it and a
 packet cut off when a start event ends a line early. A packet is sent on the first line whose HANC
 (word 4) begins on the port at least 0.4 us after the packet's last input word, if it fits there
-behind the packets queued before it. HANC goes out blank only when the link's queue is empty.
+behind the packets queued before it. HANC goes out blank only when the link's queue is empty, or on
+line 1 after a start event that cut a packet off, while the cut packet's remaining words are read
+from the queue; the packets queued behind it then go out from line 2.
 
 Framing events
 ~~~~~~~~~~~~~~

@@ -367,12 +367,15 @@ payload ID on its line, back to back while the whole packet ends by word B - 3. 
 fit waits for the next line, and packets leave each queue in their order of arrival. The framer
 begins a packet at word 4 or right after the previous packet, whenever the queue holds a complete
 packet two clk_core cycles before, because the next packet's reads start as soon as the last word of
-the previous one is taken. HANC therefore goes out blank only when the queue is empty. A packet is
-sent on the first line whose HANC (word 4) begins on the port at least 0.4 us after the packet's last
-input word, if it fits there behind the packets queued before it. The bound adds the input FIFO's
-longest wait (128 entries, 228 ns at P = 2), the path from the port through the splitter and
-``anc_formatter`` to the queue count (13 ns, measured in simulation) and the framer's lead over the
-port (at most 40 words, 135 ns).
+the previous one is taken. HANC therefore goes out blank only when the queue is empty, or on line 1
+after a start event that cut a packet off (Missed window), while the framer reads the cut packet's
+remaining words from the queue and drops them. A packet is sent on the first line whose HANC (word
+4) begins on the port at least 0.4 us after the packet's last input word, if it fits there behind
+the packets queued before it, except on that line 1, whose HANC is missed while the cut packet is
+read out, so that such a packet goes out on line 2. The bound adds the input FIFO's longest wait
+(128 entries, 228 ns at P = 2), the path from the port through the splitter and ``anc_formatter`` to
+the queue count (13 ns, measured in simulation) and the framer's lead over the port (at most 40
+words, 135 ns).
 
 HANC capacity
 ~~~~~~~~~~~~~
@@ -662,10 +665,12 @@ Reset of one domain alone
        high at the release gives its first rise only after it has been low, and the frame whose
        vsync rose before the release is discarded. A reset that costs pixel data makes running links
        miss their window and go black, and they realign at the first start event after the input
-       returns. A reset that starts after a frame's last active beat and ends before the next vsync
-       rise costs none, and the links keep running. A link that is already black may realign on a
-       count that began before the reset. The cfg copies of DROP_COUNT, RASTER_LINE
-       and RASTER_FRAME read 0 until the next snapshot.
+       returns. A reset that starts after the input FIFO has passed a frame's last active beat to the
+       splitter (up to 228 ns after that beat at the port, the FIFO's longest wait at P = 2 in Start
+       event and output phase) and ends before the next vsync rise costs none, and the links keep
+       running. One that comes while the FIFO still holds any of those beats costs them. A link
+       that is already black may realign on a count that began before the reset. The cfg copies of
+       DROP_COUNT, RASTER_LINE and RASTER_FRAME read 0 until the next snapshot.
    * - ``rst_core_n``
      - Clears the splitter, line buffers, framers, ancillary queues and the core counters
        (WINDOW_MISS_COUNT, ANC_DROP_COUNT) and both sides of all five FIFOs. While the input FIFO's
