@@ -50,7 +50,7 @@ $(STAMP)/place: flow/place.tcl flow/platform.tcl $(CONSTRAINTS) $(PD)/4_pdn.odb
 $(STAMP)/cts: flow/cts.tcl flow/clock_tree.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/5_place.odb
 $(STAMP)/grt: flow/route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/6_cts.odb
 $(STAMP)/route: flow/route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/7_grt.odb
-$(STAMP)/eco: flow/eco.tcl flow/eco_leaves.tcl flow/eco_macro.tcl flow/eco_shift.tcl flow/eco_route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/8_route.odb
+$(STAMP)/eco: flow/eco.tcl flow/eco_delays.tcl flow/eco_leaves.tcl flow/eco_macro.tcl flow/eco_shift.tcl flow/eco_route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/8_route.odb
 $(STAMP)/final: flow/finish.tcl $(TIMING_SCRIPTS) $(PD)/9_eco.odb
 
 # ABC reads one Liberty file: the slow corner's combinational cells, three Vt
@@ -93,6 +93,7 @@ $(PD)/8_route.odb: $(STAMP)/route
 # up to three routes of the touched nets around the kept wires, then one
 # full route (eco_route.tcl says when)
 $(PD)/9_eco.odb: $(STAMP)/eco
+	ECO_STEP=delays $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_delays.log
 	ECO_STEP=leaves $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_leaves.log
 	ECO_STEP=macro $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_macro.log
 	$(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco.log

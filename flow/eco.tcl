@@ -1,7 +1,9 @@
 # Post-route ECO: timing on the extracted parasitics at both corners, and a
 # repair round where either corner fails, placed incrementally and routed
-# around the wires of the nets that it left as they were. Five steps
-# (ECO_STEP): "leaves" (eco_leaves.tcl) resizes the drivers of register
+# around the wires of the nets that it left as they were. Six steps
+# (ECO_STEP): "delays" (eco_delays.tcl) gives delay cells on paths near
+# setup failure a faster size where their hold slack allows, "leaves"
+# (eco_leaves.tcl) resizes the drivers of register
 # leaves outside the spread window at SS, "macro"
 # (eco_macro.tcl) resizes macro clock branch buffers whose lead at SS is off
 # its aim, "repair" legalises
@@ -234,6 +236,10 @@ if {$step eq "shift"} {
   source [file join $flow_dir eco_shift.tcl]
   exit 0
 }
+if {$step eq "delays"} {
+  source [file join $flow_dir eco_delays.tcl]
+  exit 0
+}
 if {$step eq "leaves"} {
   source [file join $flow_dir eco_leaves.tcl]
   exit 0
@@ -358,7 +364,7 @@ if {$failing || [llength $macro_changed] || [llength $bypasses]} {
 
   # The route step reads this database.
   write_db $result_dir/9_eco_placed.odb
-  write_status "placed: [llength $changed] new or resized cells, [llength $macro_changed] of them clock tree cells of the leaf and macro steps, and [llength $bypasses] pads taken out"
+  write_status "placed: [llength $changed] new or resized cells, [llength $macro_changed] of them cells that the delay cell, leaf and macro steps resized, and [llength $bypasses] pads taken out"
 } else {
   write_db $result_dir/9_eco.odb
   file copy -force $result_dir/8_route.spef $result_dir/9_eco.spef

@@ -1,5 +1,5 @@
 # Register leaf step of the post-route ECO, sourced by eco.tcl with
-# ECO_STEP=leaves, ahead of the macro lead step
+# ECO_STEP=leaves, after the delay cell step and ahead of the macro lead step
 #
 # The specification (Clock plan) asks a domain's registers to spread over
 # 40 ps at most at SS. The clk_core tree spreads over about 32 ps at the tree
@@ -26,14 +26,15 @@
 # net keeps its extracted parasitics; the repair step legalises the resized
 # cells and repairs the hold that they move.
 #
-# Writes 9_eco_leaves.odb, 9_eco_leaves.txt (each domain's window and each
+# Reads the delay cell step's database: the routed one, with the delay cells
+# that it resized. Writes 9_eco_leaves.odb, 9_eco_leaves.txt (each domain's window and each
 # leaf changed) and 9_eco_leaves_changed.txt (the resized instances).
 set window 34.0
 set derate 1.05
 set slew_limit 45.0
 set setup_floor 10.0
 
-read_db $result_dir/8_route.odb
+read_db $result_dir/9_eco_delays.odb
 read_corner_views slow
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

@@ -14,9 +14,13 @@
 # while each drives one load, and the first buffer whose input net has other
 # loads: the macro branch buffer, its pads, and a feeder chain. Each stage
 # tries each size; the one change that brings the pin's lead nearest 35 ps is
-# kept, and a second round may add one more. A stage keeps the slew at its
-# load under 50 ps, or under its own slew before the change where that was
-# higher. Resizes change only masters, so the routed SPEF stays valid for
+# kept, and a second and third round may add one more each. A stage keeps
+# the slew at its load under 60 ps, or under its own slew before the change
+# where that was higher. In run f18, with two rounds and 50 ps, ancillary
+# queue 0's pin stayed at 49.4 ps of lead: its branch ends in a pad of
+# BUFx8 next to the macro, and a BUFx4 there, the third change, brings the
+# lead to 35.2 ps with 54.9 ps of slew at the pin (the macro's Liberty
+# allows 227 ps). Resizes change only masters, so the routed SPEF stays valid for
 # every net, with the new pin capacitances from the Liberty. A pin that the
 # resizes leave late may also lose up to two stacked pads (see below); the
 # step measures without them and leaves them in its database, for the
@@ -29,7 +33,7 @@
 # 9_eco_macro_bypass.txt (the pads to take out).
 set macro_aim 35.0
 set macro_window 3.5
-set slew_limit 50.0
+set slew_limit 60.0
 
 read_db $result_dir/9_eco_leaves.odb
 read_corner_views slow
@@ -199,11 +203,11 @@ proc undo_bypass {inst} {
   [$inst findITerm A] connect $input
 }
 
-# Up to two rounds of resizes on a branch's stages: each round keeps the one
+# Up to three rounds of resizes on a branch's stages: each round keeps the one
 # change that brings the pin's lead nearest the aim. Returns the new lead.
 proc resize_rounds {iterm mean lead stages} {
   global sizes slew_limit macro_aim macro_window changes changed
-  for {set round 0} {$round < 2 && abs($lead - $macro_aim) > $macro_window} {incr round} {
+  for {set round 0} {$round < 3 && abs($lead - $macro_aim) > $macro_window} {incr round} {
     set best ""
     set best_error [expr {abs($lead - $macro_aim)}]
     foreach inst $stages {
@@ -257,7 +261,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     # stage's estimate (run f11: four pins at 21.9 to 28.4 ps after the
     # resizes, each behind a stack of pads of about 14 ps each). The pad
     # whose delay brings the pin's clock lead nearest the aim goes, if that
-    # leaves it under the aim plus 10 ps, and two more rounds of resizes follow
+    # leaves it under the aim plus 10 ps, and up to three more rounds of resizes follow
     # on the shorter branch. Where the pin then ends no nearer the aim, the
     # pad and the branch's sizes are put back.
     for {set taken 0} {$taken < 2 && $lead < $macro_aim - $macro_window} {incr taken} {
@@ -319,14 +323,16 @@ puts $report "resized: [dict size $changed] buffers; taken out: [llength $bypass
 close $report
 puts [read [open $result_dir/9_eco_macro.txt]]
 
-# The leaf step's resized cells are passed on with these.
-set file [open $result_dir/9_eco_leaves_changed.txt]
-foreach name [split [string trim [read $file]] \n] {
-  if {$name ne ""} {
-    dict set changed $name 1
+# The delay cell and leaf steps' resized cells are passed on with these.
+foreach step {delays leaves} {
+  set file [open $result_dir/9_eco_${step}_changed.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name ne ""} {
+      dict set changed $name 1
+    }
   }
+  close $file
 }
-close $file
 set file [open $result_dir/9_eco_macro_changed.txt w]
 foreach name [dict keys $changed] {
   puts $file $name
