@@ -490,8 +490,8 @@ is black. Each link sends its packets in their order of arrival, less those drop
 packet cut off when a start event ends a line early. A packet is sent on the first line whose HANC
 (word 4) begins on the port at least 0.4 us after the packet's last input word, if it fits there
 behind the packets queued before it. HANC goes out blank only when the link's queue is empty, or on
-line 1 after a start event that cut a packet off, while the cut packet's remaining words are read
-from the queue; the packets queued behind it then go out from line 2.
+line 1 after a start event that cut a packet off, while the framer is still reading the cut
+packet's remaining words from the queue. Packets kept off line 1 go out from line 2.
 
 Framing events
 ~~~~~~~~~~~~~~

@@ -367,12 +367,13 @@ payload ID on its line, back to back while the whole packet ends by word B - 3. 
 fit waits for the next line, and packets leave each queue in their order of arrival. The framer
 begins a packet at word 4 or right after the previous packet, whenever the queue holds a complete
 packet two clk_core cycles before, because the next packet's reads start as soon as the last word of
-the previous one is taken. HANC therefore goes out blank only when the queue is empty, or on line 1
-after a start event that cut a packet off (Missed window), while the framer reads the cut packet's
-remaining words from the queue and drops them. A packet is sent on the first line whose HANC (word
-4) begins on the port at least 0.4 us after the packet's last input word, if it fits there behind
-the packets queued before it, except on that line 1, whose HANC is missed while the cut packet is
-read out, so that such a packet goes out on line 2. The bound adds the input FIFO's longest wait
+the previous one is taken. HANC therefore goes out blank only when the queue is empty, save for the
+case of line 1 below. A packet is sent on the first line whose HANC (word 4) begins on the port at
+least 0.4 us after the packet's last input word, if it fits there behind the packets queued before
+it, except that line 1 after a start event that cut a packet off (Missed window) may miss them: the
+framer first reads the cut packet's remaining words from the queue and drops them, and begins the
+next packet only when those reads are done. When few words remain, line 1 carries packets from word
+4; otherwise its HANC goes out blank and the packets go out from line 2. The bound adds the input FIFO's longest wait
 (128 entries, 228 ns at P = 2), the path from the port through the splitter and ``anc_formatter`` to
 the queue count (13 ns, measured in simulation) and the framer's lead over the port (at most 40
 words, 135 ns).
