@@ -24,7 +24,7 @@ export QT_QPA_PLATFORM := offscreen
 export RESULT_DIR := $(PD)
 export MERGED_LIB := $(PD)/lib/merged_ss.lib
 
-.PHONY: synth floorplan scan pdn place cts route eco final views ci-flow check-floorplan check-clocks hold-report images clean-pd FORCE
+.PHONY: synth floorplan scan pdn place cts route eco trim final views ci-flow check-floorplan check-clocks hold-report images clean-pd FORCE
 
 synth: $(PD)/1_synth.v
 floorplan: $(PD)/2_floorplan.odb
@@ -34,6 +34,7 @@ place: $(PD)/5_place.odb
 cts: $(PD)/6_cts.odb
 route: $(PD)/8_route.odb
 eco: $(PD)/9_eco.odb
+trim: $(PD)/9_trim.odb
 final: $(PD)/final.gds
 
 # Stamps
@@ -51,7 +52,8 @@ $(STAMP)/cts: flow/cts.tcl flow/clock_tree.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) 
 $(STAMP)/grt: flow/route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/6_cts.odb
 $(STAMP)/route: flow/route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/7_grt.odb
 $(STAMP)/eco: flow/eco.tcl flow/eco_delays.tcl flow/eco_leaves.tcl flow/eco_macro.tcl flow/eco_shift.tcl flow/eco_route.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/8_route.odb
-$(STAMP)/final: flow/finish.tcl $(TIMING_SCRIPTS) $(PD)/9_eco.odb
+$(STAMP)/trim: flow/trim.tcl $(TIMING_SCRIPTS) $(CONSTRAINTS) $(PD)/9_eco.odb
+$(STAMP)/final: flow/finish.tcl $(TIMING_SCRIPTS) $(PD)/9_trim.odb
 
 # ABC reads one Liberty file: the slow corner's combinational cells, three Vt
 $(MERGED_LIB): $(STAMP)/lib
@@ -106,6 +108,19 @@ $(PD)/9_eco.odb: $(STAMP)/eco
 	      $(TIME) $(OPENROAD) flow/eco.tcl > $(LOG)/9_eco_route_$$attempt.log || exit 1; \
 	  done; \
 	fi
+
+# Threshold voltage trim on sign-off's terms (trim.tcl says why): the setup
+# step at SS, then the hold step in each mode at each corner, one session
+# each, side by side
+TRIM_SESSIONS := func_fast shift_fast func_slow shift_slow
+$(PD)/9_trim.odb: $(STAMP)/trim
+	TRIM_STEP=setup $(TIME) $(OPENROAD) flow/trim.tcl > $(LOG)/9_trim.log
+	pids=""; for session in $(TRIM_SESSIONS); do \
+	  TRIM_STEP=hold TRIM_MODE=$${session%_*} TRIM_CORNER=$${session#*_} \
+	    $(OPENROAD) flow/trim.tcl > $(LOG)/9_trim_hold_$$session.log & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then rm -f $@; exit 1; fi
 
 # Filler, final database, DEF and GDS
 # KLayout reads relative LEF paths from the DEF's folder, so its technology

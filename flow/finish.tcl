@@ -4,7 +4,7 @@ source [file join $flow_dir platform.tcl]
 set result_dir $::env(RESULT_DIR)
 set_thread_count 8
 
-read_db $result_dir/9_eco.odb
+read_db $result_dir/9_trim.odb
 
 # Filler and decap in every gap of the rows
 # Each gap takes fill of its neighbours' threshold voltage, so all three
