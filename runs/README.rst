@@ -455,6 +455,20 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0
      - 0 routing, 0 DRC
      - 8,220
+   * - :doc:`f19_release_1_4`
+     - b235100
+     - ``make signoff`` on run f18's build, stages to detailed route reused by their stamps: delay
+       cell step, leaf and macro steps, ECO applied at its third route; SIGNOFF FAIL on setup at SS
+       (scan_in[0] to an input FIFO scan input, -5.4 ps), 27 passed; every own check passed, the
+       clock check among them (spread 35.7 ps, leads 30.6 to 36.6 ps); the constraints' reference
+       register, picked before the parasitics in the flow, found 13 ps early
+     - -5.4 (at sign-off)
+     - not recorded
+     - -5.4 (setup)
+     - +7.5 (FF, at sign-off)
+     - 0
+     - 0 routing, 0 DRC
+     - 8,220
 
 Pictures: ``f18_units.png`` is run f18's (release 1.4) final layout with the standard cells coloured
 by unit and the SRAMs named. ``f16_eco_cells.png`` shows the two cells of the release 1.3 ECO, framed in red, on M1 to
