@@ -172,7 +172,7 @@ inputs changes.
 | `make floorplan`, `make scan`, `make pdn` | Outline, macros, pins and taps; scan flops swapped in; power grid |
 | `make place` | Scan chains and the scan_en tree, timing-driven global placement, detailed placement |
 | `make cts` | Clock trees, post-tree repair at SS, hold repair at FF in both modes |
-| `make route`, `make eco`, `make final` | Global and detailed route, the post-route ECO (register leaf and macro clock branch buffers resized to the spread and lead at SS on the routed parasitics, repair under the func constraints at SS and FF, shift-mode hold repair at FF, detailed route of the touched nets around the untouched nets' wires, with a full route as the last fall-back), fill, DEF and GDS |
+| `make route`, `make eco`, `make trim`, `make final` | Global and detailed route; the post-route ECO (faster delay cells on register paths near setup failure where hold allows, register leaf and macro clock branch buffers resized to the spread and lead at SS on the routed parasitics, repair under the func constraints at SS and FF, shift-mode hold repair at FF, detailed route of the touched nets around the untouched nets' wires, with a full route as the last fall-back); the trim (cells on paths under 10 ps of setup at SS, timed one corner per session as sign-off times them, turned to their LVT twin of the same footprint, with hold through each checked in both modes at SS and FF); fill, DEF and GDS |
 | `make handoff` or `make views` | The hand-off folder `build/pd/handoff/` (see Hand-off) |
 | `make check-clocks`, `make clock-path` | Insertion delay and skew of every tree, and at SS the register spread and macro leads; clk_core's path to its latest register, earliest macro pin and median register, stage by stage |
 | `make image-units`, `make image-tree`, `make report-pins` | Pictures of the final layout by unit and of the clk_core tree, and the pin map |
