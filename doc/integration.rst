@@ -36,7 +36,7 @@ frame, and the links would miss their window after about four frames.
 
 clk_core (1.125 GHz) comes from the chip PLL, and clk_pass (1.0 GHz) from the frame synchronizer's
 clock. The first table gives each tree's insertion delay from its clock port to every register and
-macro clock pin, as our clock check measures it on the final layout of run f18 (release 1.4) with the
+macro clock pin, as our clock check measures it on the final layout of run f20 (release 1.4) with the
 parasitics extracted after the ECO's route, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
 range and mean counts the registers and the macro clock pins together. clk_cfg counts from the
 clk_core port. The same parasitics serve every corner (the hand-off SPEFs of the three corners differ only in
@@ -44,7 +44,7 @@ their header's date).
 The TT figures come from the same check run once more at the typical corner on that database,
 outside ``make signoff``.
 
-.. list-table:: Clocks and insertion delay (ps), run f18
+.. list-table:: Clocks and insertion delay (ps), run f20
    :header-rows: 1
    :widths: 13 10 25 19 19 19
 
@@ -57,15 +57,15 @@ outside ``make signoff``.
    * - clk_core
      - 888.889
      - port ``clk_core``, chip PLL
-     - 235.5 to 310.6, mean 284.8
-     - 187.9 to 252.2, mean 226.0
-     - 163.0 to 222.4, mean 196.5
+     - 245.9 to 300.9, mean 282.4
+     - 194.7 to 243.7, mean 224.5
+     - 167.8 to 214.7, mean 195.6
    * - clk_cfg
      - 1777.778
      - clk_core divided by 2 in the block, forwarded on ``cfg_clk``
-     - 286.0 to 300.7, mean 294.4
-     - 208.2 to 221.8, mean 215.8
-     - 165.5 to 178.7, mean 172.7
+     - 286.8 to 301.6, mean 295.2
+     - 208.9 to 222.4, mean 216.4
+     - 165.9 to 179.1, mean 173.1
    * - clk_hdmi
      - 1683.502
      - port ``clk_hdmi``, HDMI receiver
@@ -75,21 +75,21 @@ outside ``make signoff``.
    * - clk_sdi
      - 3367.003
      - port ``clk_sdi``, SDI transmit PLL
-     - 206.5 to 258.9, mean 241.4
-     - 159.7 to 213.3, mean 193.9
-     - 135.2 to 190.7, mean 170.2
+     - 206.5 to 259.0, mean 241.4
+     - 159.7 to 213.4, mean 194.0
+     - 135.2 to 190.8, mean 170.2
    * - clk_pass
      - 1000
      - port ``clk_pass``, frame synchronizer
      - 168.7 to 179.0, mean 174.4
-     - 132.2 to 145.6, mean 138.8
+     - 132.2 to 145.5, mean 138.8
      - 113.9 to 129.3, mean 121.1
    * - clk_test (shift)
      - 5000
      - tester, on ports ``clk_core``, ``clk_hdmi``, ``clk_sdi`` and ``clk_pass``
-     - as above, but clk_cfg 189.7 to 204.5, mean 198.1
-     - as above, but clk_cfg 143.5 to 157.1, mean 151.1
-     - as above, but clk_cfg 119.5 to 132.7, mean 126.7
+     - as above, but clk_cfg 189.6 to 204.4, mean 198.0
+     - as above, but clk_cfg 143.4 to 157.0, mean 151.0
+     - as above, but clk_cfg 119.5 to 132.6, mean 126.7
 
 In shift mode clk_cfg comes from the clk_core port through the scan bypass mux instead of the
 divider, which is why its insertion is shorter there.
@@ -99,7 +99,7 @@ registers, so that mean is what the chip balances its own tree to. The sign-off 
 on its own extraction, midway between early and late arrival with the 5% derate, and the second
 table gives its figures.
 
-.. list-table:: Mean register arrival that the port budgets count from (ps), run f18
+.. list-table:: Mean register arrival that the port budgets count from (ps), run f20
    :header-rows: 1
 
    * - Clock
@@ -107,31 +107,31 @@ table gives its figures.
      - TT
      - FF
    * - clk_core
-     - 278.1
-     - 221.0
-     - 192.3
+     - 275.8
+     - 219.6
+     - 191.5
    * - clk_cfg (from the clk_core port)
-     - 285.9
-     - 209.8
-     - 168.3
+     - 286.7
+     - 210.5
+     - 168.7
    * - clk_hdmi
      - 200.5
      - 162.0
      - 142.6
    * - clk_sdi
      - 235.8
-     - 189.8
+     - 189.9
      - 166.9
    * - clk_pass
      - 169.3
      - 135.0
      - 117.9
    * - clk_test (shift, all five trees)
-     - 257.4
-     - 204.5
-     - 177.9
+     - 255.7
+     - 203.4
+     - 177.2
 
-The means are those of the sign-off command's port skew check in run f18.
+The means are those of the sign-off command's port skew check in run f20.
 
 cfg_clk and the AXI master
 --------------------------
@@ -150,15 +150,15 @@ port's latency below.
      - TT
      - FF
    * - ``cfg_clk`` latency at the port buffer's output, from the clk_core port
-     - 266.9
-     - 189.3
-     - 146.0
+     - 267.8
+     - 189.9
+     - 146.4
    * - The same against the mean clk_cfg arrival at the block's registers
      - -27.4
      - -26.5
      - -26.8
 
-These figures come from run f18's final layout and extraction, read by ``make check-clocks`` at the
+These figures come from run f20's final layout and extraction, read by ``make check-clocks`` at the
 output pin of the buffer that drives ``cfg_clk`` (the wire from there to the pin is not included),
 against the register mean of the same check, at nominal delay without the OCV derate. The port
 leads the register mean by about 27 ps at every corner, so the master's own tree may add that much
@@ -283,17 +283,18 @@ While the chains shift, the tester or the chip's test controller must hold:
   ``clk_pass`` together. ``cfg_clk`` then follows ``clk_core``.
 
 The shift constraints put the test clock on the four clock ports with no skew between them. In
-run f18, shift-mode hold holds by 8.0 ps at FF at worst, on the SI pin of
-``u_anc_formatter.g_queue[2].u_queue.write_data[3]`` in chain 11, inside the clk_core tree, and
-every other chain holds by 11.5 ps or more. The block therefore has little margin for skew between the four ports, and the
+run f20, shift-mode hold holds by 7.5 ps at FF at worst, on the SI pin of
+``g_link[2].u_line_buffer.read_data[0]`` in chain 8, inside the clk_core tree, and every other
+chain holds by 10.8 ps or more. The block therefore has little margin for skew between the four ports, and the
 chip must balance them. Every other input can take any value, since each scan flop takes its scan
 input while ``scan_en`` is 1. The scan ports are timed at 2.0 ns in and out, 0 ps minimum, against
 the mean test-clock arrival at the block's registers. Under the hand-off shift constraints, in
-which ``scan_en`` is an input like the others, its hold into the SE pins is +4.1 ps at FF at worst
-in run f15 (``anc_drop_count[49]``, not measured in run f18), so ``scan_en`` must not change before the test clock's edge
-at the block's registers.
+which ``scan_en`` is an input like the others, the worst hold of any path at FF is +7.55 ps in run
+f20, so ``scan_en``'s hold into the SE pins is at least that (its own worst path, read in run f15,
+was +4.1 ps at ``anc_drop_count[49]``). ``scan_en`` must therefore not change before the test
+clock's edge at the block's registers.
 
-.. list-table:: Scan chains, run f18
+.. list-table:: Scan chains, run f20
    :header-rows: 1
 
    * - Chains
@@ -329,7 +330,7 @@ at the block's registers.
      - 432
      - not inverted
 
-Lengths and polarity are those that the shift simulation of run f18's final netlist saw. A full load
+Lengths and polarity are those that the shift simulation of run f20's final netlist saw. A full load
 takes 588 shift cycles, 2.94 us at 200 MHz. Only shift has been simulated. Capture has not.
 
 Pins
@@ -339,12 +340,12 @@ The pins follow the data flow. HDMI with its clock and reset is on the west edge
 clock and reset on the east. The AXI port, the other clocks and resets and the scan ports are on the
 south edge, and the pass-through bus crosses the die's centre from south to north. The table gives pin
 centres in um from the die's lower-left corner, as ``make report-pins`` reads them from the final
-database of run f18. The die is 283.122 x 177.66 um.
+database of run f18, whose placement and pins run f20 keeps. The die is 283.122 x 177.66 um.
 West and east pins are on M4 and south and north pins on M5, each 0.084 um long and 0.024 um wide,
 and the pin placer packed each bus onto neighbouring tracks 0.048 um apart near the logic it serves.
 The hand-off LEF carries the same pins.
 
-.. list-table:: Pin map, run f18
+.. list-table:: Pin map, runs f18 and f20
    :header-rows: 1
    :widths: 16 38 8 8 30
 
@@ -462,17 +463,17 @@ has its own mesh on M8 (each net every 5.4 um), straps on M5 and rails on M1 and
 The static IR drop below is measured from ideal supplies at the block's own M9 pins. The chip's drop
 up to those pins adds to it, since the drops of the two levels add. We take the 3% per rail of LOESS-H2S
 requirements as the budget from the chip's supply to any cell of the block, which is 21 mV at 0.70 V.
-In run f18 the block uses 15.0 mV of that on VSS (15.0 / 21 = 71%) and 14.2 mV on VDD (68%). That
+In run f20 the block uses 15.0 mV of that on VSS (15.0 / 21 = 71%) and 14.2 mV on VDD (68%). That
 leaves the chip 21 - 15.0 = 6.0 mV (0.86%) on VSS and 21 - 14.2 = 6.8 mV (0.97%) on VDD at the
-block's pins, while the block draws about 212 mA (148.3 mW at 0.70 V).
+block's pins, while the block draws about 212 mA (148.2 mW at 0.70 V).
 
-.. list-table:: Power and IR drop, run f18
+.. list-table:: Power and IR drop, run f20
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Power on the workload, func mode, TT
-     - 148.3 mW
+     - 148.2 mW
    * - Of which in the 22 macros (estimate)
      - 115.9 mW
    * - Static IR drop, VDD
@@ -531,13 +532,12 @@ x 109.116) and the two constant outputs ``cfg_bresp[0]`` and ``cfg_rresp[0]`` (s
 Open items
 ----------
 
-Release 1.4 (run f18) passes the sign-off command in both modes at every corner, with setup at SS
-4.6 ps and hold at FF 8.0 ps in both modes. It is not signed off, because two clock targets of the
-specification are missed at SS. The clk_core registers spread over 45.4 ps against 40, and the clock
-pin of ancillary queue 0's macro leads the clk_core register mean by 49.4 ps against 30 to 40. The
-other 27 macro clock pins lead by 31.5 to 38.2 ps, and the clk_hdmi, clk_sdi, clk_pass and clk_cfg
-registers spread over 13.0, 27.2, 10.3 and 14.7 ps. A chip that balances to the register means of
-the first table sees the registers of the block within that spread.
+Release 1.4 (run f20) is signed off: it passes the sign-off command in both modes at every corner,
+with setup at SS +19.1 ps and hold at FF +7.5 ps in both modes, and meets every clock target of the
+specification at SS. The clk_core registers spread over 35.7 ps against 40, the clk_cfg, clk_hdmi,
+clk_sdi and clk_pass registers over 14.7, 13.0, 27.3 and 10.3 ps, and the 28 macro clock pins lead
+their domain's register mean by 30.6 to 36.6 ps against 30 to 40. A chip that balances to the
+register means of the first table sees the registers of the block within that spread.
 
 Little is left open for integration. The figures that rest on the SRAMs (timing to and from the
 macros, the insertion at their clock pins, power and the IR drop) come from the kit's abstract models

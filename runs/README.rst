@@ -469,8 +469,22 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - 0
      - 0 routing, 0 DRC
      - 8,220
+   * - :doc:`f20_release_1_4`
+     - 721ec37 (release 1.4)
+     - ``make signoff`` on the build of runs f18 and f19, stamps held to the ECO: trim stage (one
+       HB4xp67 to its LVT twin on scan_in[0]'s path, -5.4 to +26.7 ps); SIGNOFF PASS, 28 passed,
+       lock among them; every own check passed, the clock check among them (spread 35.7 ps, leads
+       30.6 to 36.6 ps), exit 0
+     - +19.1 (at sign-off)
+     - not recorded
+     - 0 (setup)
+     - +7.5 (FF, at sign-off)
+     - 0
+     - 0 routing, 0 DRC
+     - 8,220
 
-Pictures: ``f18_units.png`` is run f18's (release 1.4) final layout with the standard cells coloured
+Pictures: ``f20_units.png`` is run f20's (release 1.4) final layout with the standard cells coloured
+by unit and the SRAMs named. ``f18_units.png`` is run f18's final layout with the standard cells coloured
 by unit and the SRAMs named. ``f16_eco_cells.png`` shows the two cells of the release 1.3 ECO, framed in red, on M1 to
 M3 of run f16's final GDS, ``e8_eco_cells.png`` the same cells on run e8's, routed with every
 other net held, and ``e10_eco_cells.png`` on run e10's, routed with the nets with a non-default

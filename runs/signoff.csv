@@ -2,19 +2,19 @@ name,figure,value
 loess_h2s,bench_activity_end_ns,4931
 loess_h2s,bench_activity_start_ns,2506.7
 loess_h2s,bench_gpixels_per_s,2.2501
-loess_h2s,cell_area_um2,8219.97
+loess_h2s,cell_area_um2,8220.35
 loess_h2s,core_area_um2,49308.8
 loess_h2s,die_area_um2,50299.5
 loess_h2s,excepted_endpoints,668
 loess_h2s,exceptions,22
-loess_h2s,hold_slack_ns,0.008028
+loess_h2s,hold_slack_ns,0.007549
 loess_h2s,max_delays_ns,6.35017
 loess_h2s,period_ns,0.888889
-loess_h2s,power_mw,148.27
-loess_h2s,setup_slack_ns,0.004638
+loess_h2s,power_mw,148.235
+loess_h2s,setup_slack_ns,0.019148
 loess_h2s,synth_cells,43102
 loess_h2s,timed_endpoints,49697
-loess_h2s,wire_length_um,624006
+loess_h2s,wire_length_um,624042
 loess_h2s_ro_write_error,bench_activity_end_ns,4931
 loess_h2s_ro_write_error,bench_activity_start_ns,2506.7
 loess_h2s_ro_write_error,bench_gpixels_per_s,2.2501

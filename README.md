@@ -9,7 +9,7 @@ packets for the HDMI audio and InfoFrames. A 288-bit bus of the frame synchroniz
 exactly three register stages on its own clock. The block is one flat level, `loess_h2s`, with 22
 SRAMs, five clocks and the modes `func` and `shift`.
 
-![Final layout of run f18 (release 1.4): standard cells by unit, SRAMs outlined and named](runs/f18_units.png)
+![Final layout of run f20 (release 1.4): standard cells by unit, SRAMs outlined and named](runs/f20_units.png)
 
 ## Release 1.4
 
@@ -30,18 +30,30 @@ release 1.4:
   6789454, found by the reset-crossing check).
 
 The write response of release 1.3 (SLVERR for a write to an RO register) is now part of `rtl/` and
-`tb/` (commit bd9cc0d). `make signoff` therefore builds release 1.4 from `rtl/` alone, with no ECO
-stage. Run f18, `make signoff RUN_NAME=f18 SIGNOFF_FLAGS=--record` of commit 6789454 in a fresh clone
-(record `runs/f18_release_1_4.rst`), built the layout to GDS and the hand-off views. Its post-route
-ECO routed clean at the third route, after two stops with DRT-1231 on pass-through pins that no step
-had touched. The sign-off command gave **SIGNOFF PASS**, 27 passed (setup +4.6 ps at SS, hold +8.0 ps
-at FF), and `runs/signoff.csv` holds its figures. Every own check passed but the clock check, which
-finds the clk_core register spread at 45.4 ps against 40 and one ancillary queue's clock pin 49.4 ps
-ahead of the register mean against 30 to 40, so `make signoff` exited 2. Both misses stand in
-`signoff/pending`, and release 1.4 is therefore not signed off. The release run `signoff run
-signoff/loess_h2s.toml --release` on run f18's build, with the clone moved to commit 7fd69a9 (records,
-documents and one bench check after 6789454), gave **SIGNOFF PASS**, 29 passed, lock and record among
-them. CI passed on commit 0832474 in a fresh clone with an empty HOME in 25 minutes.
+`tb/` (commit bd9cc0d). `make signoff` therefore builds release 1.4 from `rtl/` alone, with no
+functional ECO.
+
+Release 1.4 is signed off on run f20's build of commit 721ec37 (record `runs/f20_release_1_4.rst`).
+`make signoff RUN_NAME=f20 SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS**, 28 passed with lock among
+them (setup +19.1 ps at SS, hold +7.5 ps at FF), and every own check passed, the clock check among
+them; `runs/signoff.csv` holds its figures. The release run is recorded in the same record. Run f20
+reused earlier stages by their content stamps, which held at 721ec37:
+
+* run f18 (commit 6789454, `runs/f18_release_1_4.rst`) built synthesis to detailed route from an
+  empty build folder. Its ECO missed two clock targets at SS: the clk_core register spread (45.4 ps
+  against 40) and ancillary queue 0's clock lead (49.4 ps against 30 to 40).
+* run f19 (commit b235100, `runs/f19_release_1_4.rst`) ran the post-route ECO again with a delay
+  cell step and a third round of macro branch resizes with a 60 ps slew limit. It met both clock
+  targets (spread 35.7 ps, leads 30.6 to 36.6 ps), but sign-off found setup at SS 5.4 ps short on
+  `scan_in[0]` to an input FIFO register's scan input: the flow reads the constraints before the
+  parasitics, so the register that the scan inputs' delay counts from was picked 13 ps early.
+* run f20 added the trim stage, which times as sign-off does, one corner per session with the
+  parasitics read first. It turned one hold buffer on that path to its LVT twin of the same
+  footprint, with no new route.
+
+A clean clone of 721ec37 runs every stage again from an empty build folder; that full run was not
+made at this commit. CI passed on commit 2aa3abf (the stage scripts of 721ec37) in a fresh clone
+with an empty HOME in 21 minutes.
 
 ## Release 1.3
 
@@ -76,60 +88,60 @@ spread and macro lead targets, which the sign-off command does not measure.
 
 ## Status
 
-The table gives each target of the specification with the figure of run f18 (release 1.4), from its
+The table gives each target of the specification with the figure of run f20 (release 1.4), from its
 sign-off command and own checks. Where release 1.3 (runs f16 and f17) differs, its figure follows in
 parentheses.
 
-| Target | Limit | Measured (release 1.4, run f18) |
+| Target | Limit | Measured (release 1.4, run f20) |
 |---|---|---|
-| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 27 passed, and 29 in the release run (release 1.3: SIGNOFF PASS, 29 passed, and 30 in the release run) |
-| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +4.6 ps worst (func, SS; 1.3 +35.7), from a line buffer's frame word counter to a framer's read word; TT +133.8 ps, FF +193.8 ps; shift +2,339.9 ps |
-| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +13.5 ps SS, +11.7 ps TT, +8.0 ps FF; shift +26.6 ps SS, +16.3 ps TT, +8.0 ps FF (1.3: FF +8.7 ps) |
-| Placed cells | about 48,000 | 53,541 standard cells besides taps and fill, 8,220.0 um2 (1.3: 53,933, 8,218.8 um2) |
+| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release 1.3: SIGNOFF PASS, 29 passed, and 30 in the release run) |
+| Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +19.1 ps worst (func, SS; 1.3 +35.7), from a line buffer's frame word counter to a framer's read word; TT +135.7 ps, FF +195.2 ps; shift +2,339.8 ps |
+| Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +13.5 ps SS, +11.7 ps TT, +7.5 ps FF; shift +27.7 ps SS, +18.2 ps TT, +7.5 ps FF (1.3: FF +8.7 ps) |
+| Placed cells | about 48,000 | 53,541 standard cells besides taps and fill, 8,220.3 um2 (1.3: 53,933, 8,218.8 um2) |
 | SRAMs | 22 | 22 |
 | Die area (locked goal) | at most 50,300 um2 | 50,299 um2 (283.122 x 177.66 um) |
 | Utilization at start | 53% | 53.0% of the core at floorplan, 55.85% routed (cells, taps and macros) |
-| SLVT share | at most 35% of cells | 5.35% of cells (6.81% of area) |
-| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 310.6 ps latest (1.3 293.8), 284.8 ps mean; clk_cfg 300.7 ps; others 179.0 to 258.9 ps |
-| Clock skew per domain at SS | 80 ps | clk_core 75.2 ps (59.4 at FF); clk_cfg 14.7, clk_hdmi 41.3, clk_sdi 52.5, clk_pass 10.3 ps |
-| Register spread of a domain at SS | 40 ps | **missed**: clk_core 45.4 ps (1.3 37.1); clk_cfg 14.7, clk_hdmi 13.0, clk_sdi 27.2, clk_pass 10.3 ps |
-| Macro clock lead at SS | 30 to 40 ps ahead of the domain's register mean | **missed** on one pin: ancillary queue 0 at 49.4 ps; the other 27 pins 31.5 to 38.2 ps |
-| Clock slew | 60 ps (sign-off) | met on every clock pin, worst 51.5 ps |
+| SLVT share | at most 35% of cells | 5.35% of cells (6.82% of area) |
+| Clock insertion delay at SS | 350 ps, clk_cfg 420 ps from the clk_core port | clk_core 300.9 ps latest (1.3 293.8), 282.4 ps mean; clk_cfg 301.6 ps; others 179.0 to 259.0 ps |
+| Clock skew per domain at SS | 80 ps | clk_core 55.0 ps (46.9 at FF); clk_cfg 14.7, clk_hdmi 41.3, clk_sdi 52.5, clk_pass 10.3 ps |
+| Register spread of a domain at SS | 40 ps | clk_core 35.7 ps (1.3 37.1); clk_cfg 14.7, clk_hdmi 13.0, clk_sdi 27.3, clk_pass 10.3 ps |
+| Macro clock lead at SS | 30 to 40 ps ahead of the domain's register mean | all 28 pins within, 30.6 to 36.6 ps |
+| Clock slew | 60 ps (sign-off) | met on every clock pin, worst 54.7 ps |
 | Hold buffers | under 10% of cell area | 7.03% (5,666 buffers, 578.2 of 8,220.0 um2) |
-| Shift-mode hold at FF by scan chain | no negative slack | all 20 chains pass, worst +8.0 ps |
+| Shift-mode hold at FF by scan chain | no negative slack | all 20 chains pass, worst +7.5 ps |
 | Routing | no overflow, no violation | 0 overflow at global route (19.82%), 0 violations after detailed route and after the ECO route; DRC 0 violations |
 | Slew and capacitance | Liberty limits | met at every corner in both modes (sign-off electrical, 13 of 13) |
 | Static IR drop | 3% per rail | 2.14% (15.0 mV), worst rail |
-| Power on the workload | reported | 148.3 mW (1.3 146.5 mW) |
+| Power on the workload | reported | 148.2 mW (1.3 146.5 mW) |
 | Input rate of the workload | at least 2.249 Gpixel/s | 2.2501 Gpixel/s |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (commit 651daf7; the sign-off run of 6789454 passed the same bars) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (commit 651daf7; the sign-off runs of 6789454 and 721ec37 passed the same bars) |
 | Scan shift through every chain of the final netlist | all 20 flush | all 20 flush (652 cycles) |
 
 Closed: the specification and interface, the reference model, the RTL of release 1.4 with the five
 mends, the testbench with every run passing, coverage and mutants above their bars and in CI, the
 reset-crossing check, the constraints of both modes, scan insertion with 20 chains that flush on the
-final netlist, insertion delay and skew of every tree, setup and hold in both modes at every corner
-(the 10 ps setup aim missed, +4.6 ps), slew and capacitance at every corner, global and detailed
-routing without violations, the post-route ECO (applied in run f18 at its third route), the power
-grid within its drop limit, the GDS and the hand-off views with their checks.
+final netlist, insertion delay, skew, register spread and macro leads of every tree, setup and hold
+in both modes at every corner (setup +19.1 ps at SS, above the 10 ps aim), slew and capacitance at
+every corner, global and detailed routing without violations, the post-route ECO (applied in run f19
+at its third route) and the trim (run f20), the power grid within its drop limit, the GDS and the
+hand-off views with their checks.
 
 Open or not established:
 
-* Release 1.4 is not signed off. The clk_core register spread (45.4 ps) and the clock lead of
-  ancillary queue 0's macro (49.4 ps) miss the specification's 40 ps and 30 to 40 ps at SS in run
-  f18 (`signoff/pending`). The tree stage and the post-route leaf step, unchanged since release 1.2,
-  met both on release 1.2's netlist; another leaf pass or a tree retuned to the new netlist has not
-  been run.
-* Setup at SS has +4.6 ps in run f18, under the 10 ps aim, on the framer's window check across the
-  die.
+* The stages up to the ECO read the constraints before the parasitics, so the reference register of
+  every port budget is picked on timing without wires, and their own timing differs from
+  sign-off's on port paths (13 ps on `scan_in[0]` in run f19). The trim stage times as sign-off
+  does and mends what is left, but only by LVT twins of cells on the failing path. Reading the
+  parasitics first in the ECO would rerun its routes and was not done.
 * Why the ECO's incremental route stops with DRT-1231 on untouched pins (runs f1, e1, f5, e6 and
-  twice in f18) was not established. In run f18 the
+  twice each in f18 and f19, on the same two pins) was not established. In runs f18 and f19 the
   retry with those pins' nets removed routed clean at the third route; the full route, the last
   fall-back, has run only with a stand-in for the router (record `runs/t16_eco_kept_wires.rst`).
-* Under the hand-off shift constraints, which time `scan_en` as an input, its hold into the SE
-  pins was +4.05 ps at FF in release 1.2 and +4.12 ps in release 1.3, under the 5 ps aim. It was
-  not measured on release 1.4. Sign-off holds `scan_en` by case analysis and does not time it.
+* Sign-off holds `scan_en` by case analysis and does not time it. Under the hand-off shift
+  constraints, which time `scan_en` as an input, the worst hold of any path in shift mode at FF is
+  +7.55 ps in run f20 (hand-off hold table), so `scan_en`'s hold into the SE pins is at least that;
+  its own worst path was not read out (+4.05 ps in release 1.2 and +4.12 ps in release 1.3).
 * The figures that rest on the SRAMs (their timing, clock pin insertion, power and IR drop) come
   from the kit's abstract models with a typical view only, so they are estimates.
 
