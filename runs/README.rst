@@ -474,7 +474,7 @@ flow SDC (constraints/flow.sdc), so hold and clock skew are not judged there.
      - ``make signoff`` on the build of runs f18 and f19, stamps held to the ECO: trim stage (one
        HB4xp67 to its LVT twin on scan_in[0]'s path, -5.4 to +26.7 ps); SIGNOFF PASS, 28 passed,
        lock among them; every own check passed, the clock check among them (spread 35.7 ps, leads
-       30.6 to 36.6 ps), exit 0
+       30.6 to 36.6 ps), exit 0; release run on the same build at 9f3217a: SIGNOFF PASS, 29 passed
      - +19.1 (at sign-off)
      - not recorded
      - 0 (setup)

@@ -36,7 +36,9 @@ functional ECO.
 Release 1.4 is signed off on run f20's build of commit 721ec37 (record `runs/f20_release_1_4.rst`).
 `make signoff RUN_NAME=f20 SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS**, 28 passed with lock among
 them (setup +19.1 ps at SS, hold +7.5 ps at FF), and every own check passed, the clock check among
-them; `runs/signoff.csv` holds its figures. The release run is recorded in the same record. Run f20
+them; `runs/signoff.csv` holds its figures. The release run `signoff run signoff/loess_h2s.toml
+--release` on run f20's build, with the clone moved to commit 9f3217a (records and documents after
+721ec37), gave **SIGNOFF PASS**, 29 passed, lock and record among them. Run f20
 reused earlier stages by their content stamps, which held at 721ec37:
 
 * run f18 (commit 6789454, `runs/f18_release_1_4.rst`) built synthesis to detailed route from an
@@ -94,7 +96,7 @@ parentheses.
 
 | Target | Limit | Measured (release 1.4, run f20) |
 |---|---|---|
-| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release 1.3: SIGNOFF PASS, 29 passed, and 30 in the release run) |
+| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 28 passed, and 29 in the release run (release 1.3: SIGNOFF PASS, 29 passed, and 30 in the release run) |
 | Setup at SS, 5% OCV, every clock, both modes | WNS >= 0, 10 ps aimed for | +19.1 ps worst (func, SS; 1.3 +35.7), from a line buffer's frame word counter to a framer's read word; TT +135.7 ps, FF +195.2 ps; shift +2,339.8 ps |
 | Hold at SS, TT and FF, both modes | WNS >= 0, 5 ps aimed for | func +13.5 ps SS, +11.7 ps TT, +7.5 ps FF; shift +27.7 ps SS, +18.2 ps TT, +7.5 ps FF (1.3: FF +8.7 ps) |
 | Placed cells | about 48,000 | 53,541 standard cells besides taps and fill, 8,220.3 um2 (1.3: 53,933, 8,218.8 um2) |
