@@ -93,7 +93,7 @@ Release run
 -----------
 
 The release run ``signoff run signoff/loess_h2s.toml --release -j 12 --out build/signoff/release``
-ran on the same build from 17:03 to 17:45, in the clone moved to commit 9f3217a (this record's first
+ran on the same build from 17:03 to 17:34, in the clone moved to commit 9f3217a (this record's first
 form, the README and the integration notes after 721ec37; RTL and stage scripts unchanged) with a
 copy of the locked limits beside it. It gave **SIGNOFF PASS**, 29 passed, lock and record among
 them, and frozen, antenna, rebuilt, levels and faults do not apply::
