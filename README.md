@@ -54,8 +54,8 @@ reused earlier stages by their content stamps, which held at 721ec37:
   footprint, with no new route.
 
 A clean clone of 721ec37 runs every stage again from an empty build folder; that full run was not
-made at this commit. CI passed on commit 2aa3abf (the stage scripts of 721ec37) in a fresh clone
-with an empty HOME in 21 minutes.
+made at this commit. CI passed on commit f93156c (the stage scripts of 721ec37, with run f20's
+records) in a fresh clone with an empty HOME in 20 minutes.
 
 ## Release 1.3
 
